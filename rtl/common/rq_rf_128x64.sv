@@ -1,0 +1,26 @@
+// Two-port register file macro, 128 x 64
+
+module rq_rf_128x64 (
+  input  logic        clk,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  // one clock for both ports, whole-word writes
+  fakeregfile_128x64 u_macro (
+    .wclk     (clk),
+    .wen_in   (wen),
+    .waddr_in (waddr),
+    .wdata_in (wdata),
+    .wmask_in ({64{1'b1}}),
+    .rclk     (clk),
+    .ren_in   (ren),
+    .raddr_in (raddr),
+    .rdata_out(rdata)
+  );
+
+endmodule
