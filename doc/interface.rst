@@ -499,7 +499,7 @@ The partition ``rq_plane`` is instantiated four times with no parameter override
      - east
      - Ring to the east neighbour
 
-``req_ready`` is a register. It is low in reset, until the settings have arrived, through the quiet period, and whenever the partition could not send one more header (no transmit credit, or the sequence FIFO full).
+``req_ready`` is a register. It is low in reset, until the settings have arrived, through the quiet period, and whenever the partition could not send one more header (no transmit credit, or the sequence FIFO full). Outside reset it falls only in a cycle in which the partition takes a packet, so the top may offer a packet whenever it saw ``req_ready`` high in the previous cycle and offered none then.
 
 Word ``w`` of slot ``s`` holds bytes ``32w`` to ``32w+31`` of the slot's 256-byte aligned block. A response's payload flits are packed in pairs by their line's position in that block, so the words of one packet run from ``address[7:5]`` to ``(address + length - 1)[7:5]``, and a word with only one line received has undefined data in the other half. Words leave in order, and the partition holds ``wr_*`` unchanged while ``wr_ready`` is low.
 
