@@ -3,7 +3,6 @@
   "files": [
     "rtl/common/rq_sync.sv",
     "rtl/common/rq_clock_gate.sv",
-    "rtl/common/rq_sram_64x256.sv",
     "rtl/common/rq_rf_128x64.sv",
     "rtl/common/rq_rf_64x64.sv",
     "rtl/common/rq_crc32_128.sv",
@@ -51,6 +50,7 @@
   "bench": {
     "top": "regent_rq_tb",
     "files": [
+      "rtl/common/rq_sram_64x256.sv",
       "rtl/top/rq_descriptor_store.sv",
       "rtl/top/rq_host_request.sv",
       "rtl/top/rq_output_fifo.sv",

@@ -204,7 +204,7 @@ Host request port
      - reserved
      - Ignored
 
-A read is split at every 256-byte boundary of the address into packets, each of which takes one reorder slot. A read of length 0 or above 4096 is not sent to the fabric: it takes one slot and returns one host word with ``error`` and ``last`` set and zero data. ``host_req_ready`` is driven by a register and never depends on ``host_req_valid`` or ``host_req_data`` in the same cycle. It is low while the block is in reset or not yet ready after it, while an earlier read is still being split into packets, and while fewer than 17 slots (the most that one read can need) are free.
+A read is split at every 256-byte boundary of the address into packets, each of which takes one reorder slot. A read of length 0 or above 4096 is not sent to the fabric: it takes one slot and returns one host word with ``error`` and ``last`` set and zero data. ``host_req_ready`` is driven by a register and never depends on ``host_req_valid`` or ``host_req_data`` in the same cycle. It is low while the block is in reset or not yet ready after it, and while an earlier read is still being split into packets. It does not wait for free slots. The packets take slots in order, one at a time, and a packet that finds no free slot waits until one is freed, holding back the rest of its read. Beyond the 128 packets that hold slots, at most one read and one further packet therefore wait. A slot is freed in the cycle in which the drain issues the read of its packet's final host word from the reorder banks, a few cycles before that word reaches ``host_rsp_*``.
 
 Host response port
 ------------------

@@ -30,6 +30,7 @@ module rq_plane_transmit (
   output logic [31:0]  link_tx_crc
 );
 
+  logic         take;
   logic         request_valid;
   logic [6:0]   request_slot;
   logic [63:0]  request_addr;
@@ -39,9 +40,9 @@ module rq_plane_transmit (
   logic         credit_in;
   logic [6:0]   credits;
   logic [6:0]   credits_now;
-  logic [1:0]   committed;
-  logic         credit_ok;
-  logic         room_ok;
+  logic [8:0]   entries;
+  logic         ready_idle;
+  logic         ready_taken;
   logic [8:0]   last_byte;
   logic [127:0] header;
   logic [31:0]  header_crc;
@@ -50,7 +51,7 @@ module rq_plane_transmit (
   // Capture the request
   rq_clock_gate u_request_gate (
     .clk        (clk),
-    .enable     (req_valid & req_ready),
+    .enable     (take),
     .test_enable(scan_en),
     .gated_clk  (request_clk)
   );
@@ -66,7 +67,7 @@ module rq_plane_transmit (
       request_valid <= 1'b0;
       credit_in     <= 1'b0;
     end else begin
-      request_valid <= req_valid & req_ready;
+      request_valid <= take;
       credit_in     <= link_tx_credit;
     end
     plane <= plane_index;
@@ -75,10 +76,13 @@ module rq_plane_transmit (
   // Count transmit credits
   // A request in the request register and one taken in this cycle have not
   // spent their credit or sequence entry yet, so both are held back here.
+  // Ready is formed for a take and for none, and the take only picks one,
+  // so req_ready falls only in a cycle that takes a packet.
+  assign take        = req_valid & req_ready;
   assign credits_now = credits + {6'd0, credit_in};
-  assign committed   = {1'b0, request_valid} + {1'b0, req_ready};
-  assign credit_ok   = credits_now > {5'd0, committed};
-  assign room_ok     = ({1'b0, sequence_count} + {7'd0, request_valid} + {7'd0, req_ready}) < 9'd128;
+  assign entries     = {1'b0, sequence_count} + {8'd0, request_valid};
+  assign ready_idle  = open & (credits_now > {6'd0, request_valid}) & (entries < 9'd128);
+  assign ready_taken = open & (credits_now > {6'd0, request_valid} + 7'd1) & (entries < 9'd127);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -86,7 +90,7 @@ module rq_plane_transmit (
       req_ready <= 1'b0;
     end else begin
       credits   <= credits_now - {6'd0, request_valid};
-      req_ready <= open & credit_ok & room_ok;
+      req_ready <= take ? ready_taken : ready_idle;
     end
   end
 

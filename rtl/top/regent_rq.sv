@@ -125,8 +125,7 @@ module regent_rq #(
   logic [3:0]          plane_open;
   logic                alloc;
   logic [6:0]          tail;
-  logic [7:0]          free_count;
-  logic                release_slot;
+  logic                slot_free;
 
   // reissue
   logic                send_valid;
@@ -186,13 +185,11 @@ module regent_rq #(
   logic                read_error;
   logic [15:0]         read_tag;
   logic                read_last;
-  logic                read_final;
   logic                drain_valid;
   logic [511:0]        drain_data;
   logic [15:0]         drain_tag;
   logic                drain_last;
   logic                drain_error;
-  logic                drain_final;
   logic                pop;
 
   // synchronize each reset in its own domain
@@ -236,8 +233,6 @@ module regent_rq #(
     .host_req_ready (host_req_ready),
     .plane_ready    (req_ready),
     .settings_valid (settings_valid),
-    .free_count     (free_count),
-    .release_slot   (release_slot),
     .pkt_valid      (pkt_valid),
     .pkt_address    (pkt_address),
     .pkt_length     (pkt_length),
@@ -281,7 +276,7 @@ module regent_rq #(
     .weight_nonzero (weight_nonzero),
     .plane_open     (plane_open),
     .tail           (tail),
-    .slot_free      (free_count != 8'd0),
+    .slot_free      (slot_free),
     .alloc          (alloc),
     .write_address  (write_address),
     .write_info     (write_info),
@@ -407,8 +402,7 @@ module regent_rq #(
     .rst_n          (core_rst_n),
     .alloc          (alloc),
     .tail           (tail),
-    .free_count     (free_count),
-    .release_slot   (release_slot),
+    .slot_free      (slot_free),
     .done_valid     (done_valid),
     .done_slot      (done_slot),
     .done_crc       (done_crc),
@@ -428,9 +422,6 @@ module regent_rq #(
     .read_error     (read_error),
     .read_tag       (read_tag),
     .read_last      (read_last),
-    .read_final     (read_final),
-    .drain_valid    (drain_valid),
-    .drain_final    (drain_final),
     .pop            (pop)
   );
 
@@ -449,13 +440,11 @@ module regent_rq #(
     .read_error (read_error),
     .read_tag   (read_tag),
     .read_last  (read_last),
-    .read_final (read_final),
     .drain_valid(drain_valid),
     .drain_data (drain_data),
     .drain_tag  (drain_tag),
     .drain_last (drain_last),
-    .drain_error(drain_error),
-    .drain_final(drain_final)
+    .drain_error(drain_error)
   );
 
   // output FIFO at the host response pins

@@ -1,8 +1,6 @@
 // Host request register and splitter
 
-module rq_host_request #(
-  parameter int MOST_PACKETS = 17
-) (
+module rq_host_request (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -12,11 +10,9 @@ module rq_host_request #(
   input  logic [127:0] host_req_data,
   output logic         host_req_ready,
 
-  // start-up and slot state
+  // start-up state
   input  logic [3:0]   plane_ready,
   input  logic         settings_valid,
-  input  logic [7:0]   free_count,
-  input  logic         release_slot,
 
   // packet register
   output logic         pkt_valid,
@@ -96,9 +92,10 @@ module rq_host_request #(
     block_next = block ^ {carry[54:0], 1'b1};
   end
 
-  // Ready is formed for both outcomes of the sprayer in this cycle and
-  // picked by pkt_take, so the sprayer's decision only drives a 2:1 mux.
-  // A packet still in the packet register has no slot yet.
+  // The request register takes a read whenever it will be empty, whatever
+  // the number of free slots, because each packet waits for its slot in the
+  // packet register. Both outcomes of the sprayer are formed in this cycle
+  // and picked by pkt_take, so the sprayer's decision only drives a 2:1 mux.
   always_ff @(posedge clk) begin
     logic last_step;
     logic active_taken;
@@ -108,10 +105,8 @@ module rq_host_request #(
     last_step    = bad || fits;
     active_taken = accept || (active && !last_step);
     active_kept  = accept || (active && !(!pkt_valid && last_step));
-    ready_taken  = settled && !active_taken &&
-                   free_count + 8'(release_slot) >= 8'(MOST_PACKETS) + 8'd1 + 8'(active);
-    ready_kept   = settled && !active_kept &&
-                   free_count + 8'(release_slot) >= 8'(MOST_PACKETS) + 8'(pkt_valid || active);
+    ready_taken  = settled && !active_taken;
+    ready_kept   = settled && !active_kept;
     if (!rst_n) begin
       host_req_ready <= 1'b0;
       active         <= 1'b0;

@@ -18,15 +18,13 @@ module rq_reorder_banks (
   input  logic               read_error,
   input  logic [15:0]        read_tag,
   input  logic               read_last,
-  input  logic               read_final,
 
   // drain register
   output logic               drain_valid,
   output logic [511:0]       drain_data,
   output logic [15:0]        drain_tag,
   output logic               drain_last,
-  output logic               drain_error,
-  output logic               drain_final
+  output logic               drain_error
 );
 
   logic [15:0][255:0] bank_rdata;
@@ -36,7 +34,6 @@ module rq_reorder_banks (
   logic               stage_error;
   logic [15:0]        stage_tag;
   logic               stage_last;
-  logic               stage_final;
   logic [255:0]       low_word;
   logic [255:0]       high_word;
   logic               gated_clk;
@@ -65,7 +62,6 @@ module rq_reorder_banks (
     stage_error <= read_error;
     stage_tag   <= read_tag;
     stage_last  <= read_last;
-    stage_final <= read_final;
   end
 
   // Word 2h of slot s sits in a bank whose lowest bit equals s[0], and word
@@ -96,7 +92,6 @@ module rq_reorder_banks (
     drain_tag   <= stage_tag;
     drain_last  <= stage_last;
     drain_error <= stage_error;
-    drain_final <= stage_final;
   end
 
   always_ff @(posedge clk) begin

@@ -10,8 +10,7 @@ module rq_window #(
   // slot allocation at the tail
   input  logic               alloc,
   output logic [6:0]         tail,
-  output logic [7:0]         free_count,
-  output logic               release_slot,
+  output logic               slot_free,
 
   // completions
   input  logic [3:0]         done_valid,
@@ -37,11 +36,8 @@ module rq_window #(
   output logic               read_error,
   output logic [15:0]        read_tag,
   output logic               read_last,
-  output logic               read_final,
 
   // output FIFO
-  input  logic               drain_valid,
-  input  logic               drain_final,
   input  logic               pop
 );
 
@@ -53,6 +49,11 @@ module rq_window #(
   logic [SLOTS-1:0]       head_select;
   logic                   head_error;
   logic [7:0]             window_count;
+  logic [7:0]             free_count;
+  logic                   free_any;
+  logic                   final_more;
+  logic                   single_read;
+  logic                   release_slot;
   logic                   head_complete;
   logic                   fire;
   logic                   issue_more;
@@ -68,6 +69,7 @@ module rq_window #(
   logic [6:0]             drain_slot;
   logic [1:0]             drain_line;
   logic [1:0]             drain_last_line;
+  logic                   drain_at_last;
   logic                   drain_error;
   logic [15:0]            drain_tag;
   logic                   drain_read_last;
@@ -118,7 +120,6 @@ module rq_window #(
   assign head_error    = |(error_map & head_select);
   assign fire          = head_complete && !busy && credit_ok && look_valid;
   assign issue_more    = busy && credit_ok;
-  assign release_slot  = drain_valid && drain_final;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -199,7 +200,7 @@ module rq_window #(
     end else if (fire) begin
       busy <= look_first_line != look_last_line;
     end else if (issue_more) begin
-      busy <= drain_line != drain_last_line;
+      busy <= !drain_at_last;
     end
   end
 
@@ -208,11 +209,13 @@ module rq_window #(
       drain_slot      <= head;
       drain_line      <= look_first_line + 2'd1;
       drain_last_line <= look_last_line;
+      drain_at_last   <= look_first_line + 2'd1 == look_last_line;
       drain_error     <= head_error;
       drain_tag       <= look_tag;
       drain_read_last <= look_last;
     end else if (issue_more) begin
-      drain_line <= drain_line + 2'd1;
+      drain_line    <= drain_line + 2'd1;
+      drain_at_last <= drain_line + 2'd1 == drain_last_line;
     end
   end
 
@@ -240,7 +243,6 @@ module rq_window #(
       read_high  <= high_select(head, look_first_line);
       read_error <= head_error;
       read_tag   <= look_tag;
-      read_final <= look_first_line == look_last_line;
       read_last  <= look_last && look_first_line == look_last_line;
     end else if (issue_more) begin
       read_row   <= drain_slot[6:1];
@@ -248,8 +250,7 @@ module rq_window #(
       read_high  <= high_select(drain_slot, drain_line);
       read_error <= drain_error;
       read_tag   <= drain_tag;
-      read_final <= drain_line == drain_last_line;
-      read_last  <= drain_read_last && drain_line == drain_last_line;
+      read_last  <= drain_read_last && drain_at_last;
     end
   end
 
@@ -271,11 +272,29 @@ module rq_window #(
     end
   end
 
+  // Free a slot in the cycle that issues its final read, and a one-word
+  // slot a cycle after the head check, to keep the check's path short. The
+  // sprayer may hand the slot out again in that cycle. Nothing of the old
+  // packet is touched after it, and a new packet must cross the fabric
+  // before it writes the slot or sets its bit.
+  assign final_more   = issue_more && drain_at_last;
+  assign release_slot = final_more || single_read;
+  assign slot_free    = free_any || release_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      single_read <= 1'b0;
+    end else begin
+      single_read <= fire && look_first_line == look_last_line;
+    end
+  end
+
   // tail and slot counts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail         <= '0;
       free_count   <= 8'(SLOTS);
+      free_any     <= 1'b1;
       window_count <= '0;
     end else begin
       if (alloc) begin
@@ -283,8 +302,10 @@ module rq_window #(
       end
       if (alloc && !release_slot) begin
         free_count <= free_count - 8'd1;
+        free_any   <= free_count > 8'd1;
       end else if (!alloc && release_slot) begin
         free_count <= free_count + 8'd1;
+        free_any   <= 1'b1;
       end
       if (alloc && !fire) begin
         window_count <= window_count + 8'd1;

@@ -1,0 +1,24 @@
+include = "signoff/regent_rq.limits.toml"
+design = "designs/regent_rq.json"
+
+# functional and scan shift modes
+[[mode]]
+name = "func"
+sdc = ["constraints/regent_rq.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/regent_rq.shift.sdc"]
+
+# reorder data and descriptor store macros
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
