@@ -23,3 +23,48 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
+
+# Port budgets of the partition, split from the top-level paths (doc/budgets.rst)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# Link ports under the top's die pins
+[[timing.port]]
+name = ["link_*"]
+modes = ["func"]
+input_ns = [0.0, 0.34]
+output_ns = [0.0, 0.34]
+
+# North ports toward the top's band registers
+[[timing.port]]
+name = ["plane_index*", "req_*", "wr_*", "evt_*", "weight*", "scan_in[0]", "scan_out[0]"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.48]
+
+# Synchronized core reset from the top
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+# Ring chain between neighbours: an output budget and the next input budget cover one ring period and the wire
+[[timing.port]]
+name = ["ring_*", "scan_in[1]", "scan_out[1]"]
+modes = ["func"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 2.5]
+
+# Every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0

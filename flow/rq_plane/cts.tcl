@@ -1,0 +1,14 @@
+# rq_plane timing repair after the clock tree
+
+# Read the constraints again, so that port budgets count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/rq_plane.func.sdc
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# Connect the supplies of clock and repair buffers
+global_connect
