@@ -361,7 +361,7 @@ A node that receives a read or write with ``hop`` zero takes it and sends a resp
      - ``EPOCH``
      - RO, 4 bits
      - 0
-     - Core resets of this plane since the last ring reset
+     - Core resets of this plane since both resets were last asserted together
 
 The smoothed round trip follows ``RTT = RTT + (sample - RTT) / 8`` (arithmetic shift, rounded toward minus infinity) for each matched response, where the sample is the cycles from the request's header leaving the port to its response header reaching it. The first sample after a core reset is taken as it is. The read-only counters live in the core domain and are cleared by a core reset. A ring read returns a copy that is at most 16 ``ring_clk`` cycles old. In the first 16 ``ring_clk`` cycles after the ring reset ends, no copy may have arrived yet, and a read-only register then reads as zero.
 
@@ -374,7 +374,7 @@ Core reset alone (``rst_n``)
    Every read in flight is abandoned and gets no host word. ``host_req_ready``, ``host_rsp_valid``, every ``planeN_tx_valid`` and ``planeN_link_up`` are low while the core domain is in reset. After release each partition takes the settings that its ring node holds and the new ``EPOCH``, returns its 64 receive credits, and then waits in a quiet period: it drops every flit received until one ``TIMEOUT`` period passes with no flit received. Only then does it accept requests, and ``host_req_ready`` rises once the top has its own settings, all four partitions have left the quiet period and slots are free. Responses to requests made before the reset carry the old ``epoch`` and are dropped as stale whenever they arrive, so they are never returned to the host. The ring domain, its registers and ``EPOCH`` are not changed, except that ``EPOCH`` counts the reset.
 
 Ring reset alone (``ring_rst_n``)
-   Every ring register returns to its reset value and ``EPOCH`` to zero. The ring ports take no word and send none while the ring domain is in reset, and a word in a node is lost. When it is released, every node sends its settings to the core domain, which then acts on the reset values. Traffic on the plane links and the host ports continues throughout, and the core keeps the epoch that it took at its own last reset.
+   Every ring register except ``EPOCH`` returns to its reset value. ``EPOCH`` keeps its count, so that a later core reset never repeats an epoch that responses still in the fabric may carry; It is cleared only while both resets are asserted at the same time. The ring ports take no word and send none while the ring domain is in reset, and a word in a node is lost. When it is released, every node sends its settings to the core domain, which then acts on the reset values. Traffic on the plane links and the host ports continues throughout, and the core keeps the epoch that it took at its own last reset.
 
 Both resets together
    The whole block starts from reset. The fabric port must be reset too, so that no response from before the reset is delivered, because the epoch restarts at zero.

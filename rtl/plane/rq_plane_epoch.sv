@@ -18,6 +18,7 @@ module rq_plane_epoch (
   logic request_seen;
   logic acknowledge;
   logic acknowledge_seen;
+  logic core_in_reset;
 
   // Decide whether this reset counts
   // A core reset counts only when the ring domain stayed out of reset all
@@ -64,16 +65,27 @@ module rq_plane_epoch (
   end
 
   // Count in the ring clock
+  // A ring reset alone keeps the count, so that the next core reset never
+  // repeats an epoch that responses still in the fabric may carry. Only both
+  // resets together clear it.
   rq_sync u_request_sync (
     .clk(ring_clk),
     .d  (request),
     .q  (request_seen)
   );
 
+  rq_sync u_core_sync (
+    .clk(ring_clk),
+    .d  (reset),
+    .q  (core_in_reset)
+  );
+
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       acknowledge <= 1'b0;
-      ring_epoch  <= '0;
+      if (core_in_reset) begin
+        ring_epoch <= '0;
+      end
     end else begin
       acknowledge <= request_seen;
       if (request_seen & ~acknowledge & counted) begin

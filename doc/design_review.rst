@@ -1,0 +1,188 @@
+Regent-RQ design review
+=======================
+
+The plan was reviewed against the requirements alone before any design work,
+by working concrete cases through it. Each row gives the failing case that
+was shown, its severity, the fix now in the specification, and the test or
+run that covers it. Rows R1 to R13 are the findings of that review. Rows D1
+to D6 are cases decided in a second reading of the plan, which the interface
+page now states. Rows P1 to P3 were found by the protocol models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The host holds ``host_rsp_ready`` low for three cycles after word 0,
+       and words 2 and 3 of the slot are overwritten, since only the drain and
+       output registers lie between the macros and the pins.
+     - Serious
+     - An output FIFO of at least six host words at the pins. Each pair read
+       is issued only against a free entry, counted per host word.
+     - ``test=backpressure``, with ``test=workload`` still at most 4250;
+       model ``pipeline``
+   * - R2
+     - Plane 0 returns slot 5 and then slot 9, one flit each, while the
+       crossbar holds plane 0. Header 9 pops its sequence entry, and flit 5
+       leaves with no slot.
+     - Serious
+     - A header record queue beside the ingress FIFO, 64 deep, gives each
+       word its slot and index.
+     - ``test=reads`` (16-byte packets among full ones),
+       ``test=backpressure``; model ``messages``
+   * - R3
+     - Headers and dropped flits never return credits. Four header CRC
+       errors exhaust the 64 credits, and the link stops after 64 packets
+       even with no error.
+     - Serious
+     - One credit back for every flit that leaves the port register.
+     - ``test=errors`` (five header errors and two stale packets, then 1,000
+       packets)
+   * - R4
+     - All timers lowered with the window full. Each partition times out one
+       entry a cycle, ``evt_*`` has no ready, events are lost and the head
+       stops for good.
+     - Serious
+     - A 128-bit pending-reissue map that takes four events a cycle, served
+       by a find-first search.
+     - ``test=window`` (timers lowered with the window full); model
+       ``pipeline``
+   * - R5
+     - Enable mask 0001 and plane 0 loses slot 9. Plane 0 is barred while
+       another plane has a weight, none is eligible, and the block hangs.
+     - Serious
+     - Candidates are enabled planes with a nonzero weight, the failed plane
+       only as the sole candidate, and no candidate completes with error.
+     - ``test=planes`` (mask 0001 with an error on plane 0, mask changed in
+       mid-traffic); model ``pipeline_eager``
+   * - R6
+     - ``rst_n`` alone with sequence numbers 0 to 5 outstanding on plane 2.
+       After release old response 0 matches the new head and returns old
+       data under a new tag.
+     - Serious
+     - A quiet period after the core reset, and the epoch (D4).
+     - ``test=core_reset`` (100 packets in flight, a read in the first
+       cycle after the reset); model ``messages``
+   * - R7
+     - Two ring writes to a weight (8, then 0) leave the toggle at 0, so after
+       ``rst_n`` alone the core keeps the default while a ring read returns 0.
+     - Serious
+     - Each node toggles once at its reset release, and the core asks for its
+       settings again at its own, with the sprayer idle until they arrive.
+     - ``test=core_reset`` (even and odd write counts), ``test=ring_reset``
+   * - R8
+     - About 1,800 wires cross over ``u_plane1``. A 50 um band gives 1,367
+       tracks, and a 10 um column channel 481 against 1,042 macro pins.
+     - Serious
+     - A 70 um band, M6 over the macro rows, 14 um column channels and an
+       outline of about 400 x 267 um.
+     - Top floorplan and global route, overflow by layer over ``u_plane1``,
+       ``u_plane2`` and the channels
+   * - R9
+     - The partition's three macros with halos need 93.6 to 101.6 um on a
+       94 um edge.
+     - Minor
+     - The two ingress macros side by side, a column of about 64 um, in an
+       80 x 80 um partition.
+     - Partition floorplan and the CI floorplan check
+   * - R10
+     - 662 host pins in the 60 um spine, where M5 at two tracks a pin holds
+       625.
+     - Minor
+     - Host pins on M5 and M7.
+     - Pin placement, the CI pin-side check, global route of the spine's foot
+   * - R11
+     - The covered round trip was given as 484 ns, but 33 of a slot's 544
+       cycles are spent outside the fabric.
+     - Minor
+     - The specification states 454 ns for 128 slots and 212 ns for 64.
+     - ``test=workload`` at 454 ns, ``test=latency`` at 400 and 470 ns
+   * - R12
+     - Going from 128 to 64 slots removes only about 300 cells (0.3%), so
+       ``SLOTS`` barely moves the count.
+     - Minor
+     - ``SLOTS`` is still set by its rule after the first synthesis, and the
+       planned count is corrected to the measured one.
+     - Synthesis at 64 and 128 slots, both counts recorded
+   * - R13
+     - The top's IR share rests on no stated source model. One point a bump
+       reads about 3.3%.
+     - Minor
+     - Bumps on a 50 um pitch, each as source points along the M9 straps
+       under a 16 um pad.
+     - ``signoff`` IR at the top with those sources
+   * - D1
+     - A packet's outcome with its last word and a gap or timeout of the next
+       entry want one plane's ``evt_*`` in the same cycle.
+     - Serious
+     - The outcome has priority. A gap or timeout is popped only in a cycle
+       with no last word offered.
+     - ``test=errors`` (gap and timeout against a last word); model
+       ``messages``
+   * - D2
+     - A core reset in mid-traffic drops flits staged or arriving without a
+       credit, and the fabric's count never recovers.
+     - Serious
+     - ``planeN_link_up``, low in core reset. The fabric zeroes its count
+       and the block returns 64 credits after it rises.
+     - ``test=core_reset`` (credits back to 64 at idle, traffic after the
+       reset)
+   * - D3
+     - After a burst loss new headers arrive before the skipped entries are
+       popped, one a cycle, and the link cannot be stalled.
+     - Serious
+     - Matching at the header record queue's output, with the payload held
+       while the gaps are popped and stale payload discarded there.
+     - ``test=errors`` (burst loss of 40, then two back to back); model
+       ``messages``
+   * - D4
+     - A late response from before a core reset matches a new request, since
+       sequence numbers restart.
+     - Serious
+     - ``EPOCH`` counts core resets in each ring node. The core writes it into
+       every header and drops responses with another epoch.
+     - ``test=core_reset`` (responses delayed by three timeouts); model
+       ``messages_resets``
+   * - D5
+     - A reissue waits for ever on a plane whose ``req_ready`` is stuck low,
+       and holds back every new packet.
+     - Serious
+     - Ready candidates only, the failed plane after 2048 cycles, a retry
+       counted after another 2048, and reissues first only while a candidate
+       is ready.
+     - ``test=planes`` (planes that stop returning credits, a stopped plane
+       with a reissue pending); models ``messages`` and ``pipeline_eager``
+   * - D6
+     - The data layout of unaligned reads was undefined.
+     - Serious
+     - Bytes keep their address lanes, each packet returns the host words it
+       touches, and the drain reads only those.
+     - ``test=reads`` (32 bytes at 0x1F0, 16 bytes at 0x108, random
+       alignments), ``test=latency`` layouts; model ``pipeline``
+   * - P1
+     - A ring reset between two core resets, or during one, sets ``EPOCH``
+       back, and a response from before it matches a new request.
+     - Serious
+     - A ring reset alone keeps ``EPOCH``; it is cleared only while both
+       resets are asserted together, when the fabric port is reset too.
+     - Model ``messages``; ``test=ring_reset`` must deliver no response
+       from before such a reset
+   * - P2
+     - A fabric that stops after a header and before its payload leaves a
+       matched packet that no timeout covers, and the window stops.
+     - Minor
+     - None in the block. The fabric delivers each packet whole, as the
+       interface states.
+     - Model ``messages``; the plane models stop only at a packet boundary
+   * - P3
+     - The quiet period ends between a header and its payload, and the
+       payload arrives with no header.
+     - Minor
+     - The partition leaves the quiet period dropping flits until the next
+       ``sop``.
+     - Model ``messages``; ``test=core_reset``
