@@ -22,3 +22,9 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# Hardened partition, by its abstract from the partition's flow
+[[macro]]
+name = "rq_plane"
+lef = "build/rq_plane/abstract/rq_plane.lef"
+lib = { slow = "build/rq_plane/abstract/rq_plane_SS.lib", typical = "build/rq_plane/abstract/rq_plane_TT.lib", fast = "build/rq_plane/abstract/rq_plane_FF.lib" }

@@ -83,6 +83,7 @@ module regent_rq #(
   output logic [31:0]  ring_out_data
 );
 
+  logic [127:0]        plane_tx_flit [4];
   logic                core_rst_n;
   logic                ring_core_rst_n;
 
@@ -468,6 +469,15 @@ module regent_rq #(
     .pop           (pop)
   );
 
+  // Tie the constant header fields at the top
+  // Reserved bits and the request kind are constants of the flit format.
+  // Tied here, these ports are driven by cells of this level, because the
+  // partition's abstract has no timing arc for a constant output.
+  assign plane0_tx_flit = {24'd0, 2'd1, plane_tx_flit[0][101:0]};
+  assign plane1_tx_flit = {24'd0, 2'd1, plane_tx_flit[1][101:0]};
+  assign plane2_tx_flit = {24'd0, 2'd1, plane_tx_flit[2][101:0]};
+  assign plane3_tx_flit = {24'd0, 2'd1, plane_tx_flit[3][101:0]};
+
   // partition 0
   rq_plane u_plane0 (
     .clk           (clk),
@@ -479,7 +489,7 @@ module regent_rq #(
     .scan_out      (plane_scan_out[0]),
     .link_tx_valid (plane0_tx_valid),
     .link_tx_sop   (plane0_tx_sop),
-    .link_tx_flit  (plane0_tx_flit),
+    .link_tx_flit  (plane_tx_flit[0]),
     .link_tx_crc   (plane0_tx_crc),
     .link_tx_credit(plane0_tx_credit),
     .link_rx_valid (plane0_rx_valid),
@@ -520,7 +530,7 @@ module regent_rq #(
     .scan_out      (plane_scan_out[1]),
     .link_tx_valid (plane1_tx_valid),
     .link_tx_sop   (plane1_tx_sop),
-    .link_tx_flit  (plane1_tx_flit),
+    .link_tx_flit  (plane_tx_flit[1]),
     .link_tx_crc   (plane1_tx_crc),
     .link_tx_credit(plane1_tx_credit),
     .link_rx_valid (plane1_rx_valid),
@@ -561,7 +571,7 @@ module regent_rq #(
     .scan_out      (plane_scan_out[2]),
     .link_tx_valid (plane2_tx_valid),
     .link_tx_sop   (plane2_tx_sop),
-    .link_tx_flit  (plane2_tx_flit),
+    .link_tx_flit  (plane_tx_flit[2]),
     .link_tx_crc   (plane2_tx_crc),
     .link_tx_credit(plane2_tx_credit),
     .link_rx_valid (plane2_rx_valid),
@@ -602,7 +612,7 @@ module regent_rq #(
     .scan_out      (plane_scan_out[3]),
     .link_tx_valid (plane3_tx_valid),
     .link_tx_sop   (plane3_tx_sop),
-    .link_tx_flit  (plane3_tx_flit),
+    .link_tx_flit  (plane_tx_flit[3]),
     .link_tx_crc   (plane3_tx_crc),
     .link_tx_credit(plane3_tx_credit),
     .link_rx_valid (plane3_rx_valid),
