@@ -168,10 +168,12 @@ page now states. Rows P1 to P3 were found by the protocol models.
      - A ring reset between two core resets, or during one, sets ``EPOCH``
        back, and a response from before it matches a new request.
      - Serious
-     - A ring reset alone keeps ``EPOCH``; it is cleared only while both
-       resets are asserted together, when the fabric port is reset too.
-     - Model ``messages``; ``test=ring_reset`` must deliver no response
-       from before such a reset
+     - A ring reset alone keeps ``EPOCH``. A core reset that overlaps a
+       ring reset is not counted and ``EPOCH`` is cleared, and the fabric
+       port is reset with both resets.
+     - Models ``messages_resets`` (ring reset between two core resets) and
+       ``messages`` (ring reset during a core reset); ``test=ring_reset``
+       must deliver no response from before such a reset
    * - P2
      - A fabric that stops after a header and before its payload leaves a
        matched packet that no timeout covers, and the window stops.

@@ -377,7 +377,7 @@ Ring reset alone (``ring_rst_n``)
    Every ring register except ``EPOCH`` returns to its reset value. ``EPOCH`` keeps its count, so that a later core reset never repeats an epoch that responses still in the fabric may carry; It is cleared only while both resets are asserted at the same time. The ring ports take no word and send none while the ring domain is in reset, and a word in a node is lost. When it is released, every node sends its settings to the core domain, which then acts on the reset values. Traffic on the plane links and the host ports continues throughout, and the core keeps the epoch that it took at its own last reset.
 
 Both resets together
-   The whole block starts from reset. The fabric port must be reset too, so that no response from before the reset is delivered, because the epoch restarts at zero.
+   The resets are together when they are asserted at the same time for at least four ``ring_clk`` cycles. A reset alone must begin at least 16 ``ring_clk`` cycles after the other domain's reset has ended, because each domain sees the other's reset through a synchronizer and resets closer than that can be counted as alone by one domain and as together by the other. The whole block starts from reset. The fabric port must be reset too, so that no response from before the reset is delivered, because the epoch restarts at zero.
 
 Outcome where requests meet
 ---------------------------

@@ -618,9 +618,9 @@ plane (an ordered queue of two packets, with loss, bad header CRC and bad
 payload CRC), the partition's receive path (the check stage, the header
 record queue with its staged payload, matching at the queue output, gaps,
 timeouts, stale discards, the quiet period and the dropping state), the
-epoch in each ring node, and the top (slots, the pending-reissue map with
-find-first, the reissue with both waits, new packets, and the in-order
-drain). It checks:
+``EPOCH`` count in each ring node with its rules for the two resets, and the
+top (slots, the pending-reissue map with find-first, the reissue with both
+waits, new packets, and the in-order drain). It checks:
 
 * that any message a state does not expect is an error: a failure or word
   for a slot that the reporting plane does not hold, a payload flit without
@@ -650,6 +650,11 @@ The model leaves out the following, on purpose:
   (a burst loss of 40).
 * Deficit round robin is a free choice among the eligible planes, and the
   settings crossing is not modelled.
+* Each reset is one step. A ring reset taken while the core is in reset
+  stands for every overlap of the two resets, and it clears ``EPOCH`` and
+  resets the fabric port. A ring reset alone changes nothing that the model
+  holds. Resets so close together that the core and ring domains disagree
+  on whether they overlapped are not modelled.
 * Sequence numbers and epochs do not wrap. The block's 16-bit sequence
   numbers alias only if a plane holds more than 32,767 requests, and its
   4-bit epoch only if a response survives 16 core resets.
@@ -708,12 +713,12 @@ Results
    * - ``messages``
      - 1 loss, 1 CRC error, 1 early timeout, 1 stopped plane, 1 core reset,
        1 ring reset
-     - 2,981,935
-     - 112 to 130 s
+     - 2,625,662
+     - 110 to 115 s
    * - ``messages_resets``
      - 2 core resets, 1 ring reset, 1 early timeout, no faults
-     - 96,898
-     - 3 to 4 s
+     - 82,852
+     - 3 s
    * - ``pipeline``
      - Free timing, 1 enable write, 1 stopped plane, safety only
      - 630,593
@@ -724,9 +729,11 @@ Results
      - 23 to 27 s
 
 The times are from runs on a machine shared with other jobs, and a whole
-``make model`` took 5 min 42 s including compilation. Every run passes. Each
+``make model`` took 5 min 25 s including compilation. Every run passes. Each
 model was also seen to fail on a copy with a seeded bug, and the copies were
-not kept.
+not kept. With two threads the number of states searched before an error is
+found changes from run to run. The rows of the messages model give the range
+over five runs, and those of the pipeline model one run.
 
 .. list-table::
    :header-rows: 1
@@ -736,13 +743,22 @@ not kept.
      - Result
    * - Epoch not compared
      - messages
-     - A response from before a core reset matches a new request, 3,245 states
+     - A response from before a core reset is matched as a new one, 326 to
+       3,219 states
+   * - ``EPOCH`` cleared by a ring reset alone
+     - messages_resets
+     - A response from before the second core reset is matched as a new one,
+       2,163 to 8,211 states
+   * - Fabric port not reset with both resets
+     - messages
+     - A response from before the resets is matched as a new one, 1,662 to
+       7,179 states
    * - Timeout pop while a last word is offered
      - messages
-     - Two events on ``evt`` in one cycle, 632 states
+     - Two events on ``evt`` in one cycle, 1,730 to 3,123 states
    * - Quiet period ends without the dropping state
      - messages
-     - Payload flit without a header, 2,724 states
+     - Payload flit without a header, 224 to 3,060 states
    * - Sequencer issues without a credit
      - pipeline
      - Credit count below zero, 4,766 states
@@ -757,16 +773,19 @@ Counterexamples and what the design does about them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A ring reset repeats an epoch
-   A core reset raises ``EPOCH`` to 1. A ring reset during it, or at any time
-   before the next core reset, sets ``EPOCH`` back to 0, and the core then
-   takes 0 (or later 1 again). A response from before the reset carries the
-   same epoch and sequence number as a new request and matches it, so the
-   host gets another read's data. The model without a rule fails in 6,473
-   states. The design answers it in the ring node: a ring reset alone keeps
-   ``EPOCH``, which is cleared only while both resets are asserted together,
-   when the fabric port is reset too. The model was run with the fabric
-   reset after a ring reset, which gives the same epoch sequence as keeping
-   the count; a run of the model with the count kept was not made.
+   A core reset raises ``EPOCH`` to 1. In the first version of the design a
+   ring reset cleared ``EPOCH``, during that core reset or at any time before
+   the next one, and the core then took 0 (or later 1 again). A response
+   from before the reset carries the same epoch and sequence number as a new
+   request and matches it, so the host could get another read's data. The
+   model failed in 6,473 states. The design now answers it in the ring node.
+   A ring reset alone keeps ``EPOCH``. A core reset that overlaps a ring
+   reset is not counted, ``EPOCH`` is cleared, and the fabric port is reset
+   with both resets, so no response from before them is left to match. The
+   model has this rule, and both runs pass. ``messages_resets`` covers a
+   ring reset between two core resets and ``messages`` one during a core
+   reset. Copies that clear ``EPOCH`` on a ring reset alone or leave out the
+   fabric reset fail again, as the table of seeded bugs shows.
 
 A fabric that stops in the middle of a packet
    A header matches, which pops its sequence entry, and the fabric then

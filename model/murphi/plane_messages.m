@@ -16,10 +16,6 @@ const
   CORE_RESETS: 1;
   RING_RESETS: 1;
 
-  -- With 1, the fabric port is reset with the first core reset that ends
-  -- after a ring reset. With 0 an epoch can repeat.
-  FLUSH_AFTER_RING_RESET: 1;
-
 type
   plane_t: scalarset(PLANES);
   slot_t: 0..SLOTS-1;
@@ -90,7 +86,6 @@ var
   fabrics: array [plane_t] of fabric_t;
   ring_epoch: array [plane_t] of epoch_t;
   in_reset: boolean;
-  ring_reset_seen: boolean;
   next_read: read_count_t;
   expected_read: read_count_t;
   losses_left: 0..LOSSES;
@@ -301,7 +296,6 @@ begin
     ring_epoch[p] := 0;
   end;
   in_reset := false;
-  ring_reset_seen := false;
   next_read := 0;
   expected_read := 0;
   losses_left := LOSSES;
@@ -597,29 +591,32 @@ rule "core reset ends"
 begin
   in_reset := false;
   for p: plane_t do
-    if FLUSH_AFTER_RING_RESET = 1 & ring_reset_seen then
-      undefine fabrics[p].packets;
-      fabrics[p].packet_count := 0;
-      fabrics[p].header_sent := false;
-      undefine fabrics[p].payload_bad;
-    endif;
     partitions[p].up := true;
     partitions[p].quiet := true;
     partitions[p].epoch := ring_epoch[p];
     fabrics[p].rx_credits := RX_CREDITS;
   end;
-  ring_reset_seen := false;
 end;
 
+-- A ring reset is one step. Taken while the core is in reset, it stands for
+-- every overlap of the two resets, and the core reset is then not counted.
+-- Alone it keeps EPOCH, and the ring's other registers are not modelled.
 rule "ring reset"
   ring_resets_left > 0
 ==>
 begin
   ring_resets_left := ring_resets_left - 1;
-  ring_reset_seen := true;
-  for p: plane_t do
-    ring_epoch[p] := 0;
-  end;
+  if in_reset then
+    for p: plane_t do
+      ring_epoch[p] := 0;
+
+      -- reset the fabric port with both resets
+      undefine fabrics[p].packets;
+      fabrics[p].packet_count := 0;
+      fabrics[p].header_sent := false;
+      undefine fabrics[p].payload_bad;
+    end;
+  endif;
 end;
 
 rule "finished"

@@ -1,0 +1,96 @@
+Workload rate at the 454 ns round trip
+======================================
+
+The bench's workload run (``+test=workload``: 150 reads of 4 KB, all planes
+full, host ready high, round trip 454 ns) printed
+``FIGURE cycles_per_1000_packets 4885`` against the goal of at most 4250 on
+the first complete RTL.
+
+Diagnosis
+---------
+
+A slot spent about 95 cycles outside the fabric instead of the plan's 33.
+``host_req_ready`` waited for 17 free slots, the most that one read can
+need, which kept about 11 slots idle on average (118.6 packets in flight at
+454 ns). Slots were freed when the final host word entered the output FIFO,
+and a freed slot waited for the next read to be split, 56 cycles on average.
+
+Fix
+---
+
+``host_req_ready`` now rises whenever the request register is free, and the
+packets of a read take slots one at a time as they are freed. A slot is
+freed when the drain issues its final read, and the sprayer may hand it out
+in the same cycle. The partition's ``req_ready`` was also made to fall only
+in a cycle that takes a packet (it had dropped without a take 1,412 times on
+plane 0 in the planes run).
+
+.. list-table:: Cycles per 1,000 packets against the round trip (bench workload case at other round trips, scratch copies)
+   :header-rows: 1
+
+   * - Round trip (cycles)
+     - 450
+     - 500
+     - 511
+     - 513
+     - 515
+     - 520
+     - 530
+     - 550
+   * - Before
+     - 4339
+     - 4787
+     - 4885
+     - 4903
+     - 4921
+     - 4965
+     - 5054
+     - 5232
+   * - After
+     - 4250
+     - 4250
+     - 4250
+     - 4281
+     - 4266
+     - 4297
+     - 4375
+     - 4535
+
+.. list-table:: Cycles a slot spends outside the fabric at full rate
+   :header-rows: 1
+
+   * - Stage
+     - Before
+     - After
+   * - Allocation to header at the plane port
+     - 3
+     - 3
+   * - Payload flits after the header
+     - 16
+     - 16
+   * - Last flit to completion event
+     - 7
+     - 7
+   * - Completion event to head check
+     - 6
+     - 1
+   * - Head check to slot freed
+     - 6
+     - 3
+   * - Freed to allocated again
+     - 56
+     - 0
+   * - Total
+     - about 95
+     - 30
+
+The knee now lies at a 512 to 514 cycle round trip, so the 511 cycles of
+the workload have a margin of about three cycles. The point at 513 cycles
+(4281) comes from a pattern that repeats every packet: the drain's bank read
+blocks the same plane's write, and the plane register takes one word every
+two cycles, so that cycle is not recovered. Letting the plane register take
+back-to-back words removed it in a scratch run, at the cost of a longer
+``wr_ready`` path; it was not taken.
+
+The window and back-pressure runs checked the old 17-slot rule and failed
+until the bench followed the new rule.
