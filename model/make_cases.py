@@ -50,6 +50,9 @@ WAIT_WINDOW = 0x1D
 WAIT_RELEASE = 0x1E
 WAIT_STAT = 0x1F
 CHECK_DELAY = 0x20
+SENT_ONCE = 0x21
+PLANE_DRIP = 0x22
+CHECK_TURNS = 0x23
 NEW_PLANE_EACH_TIME = 0xF0
 
 ALL_PLANES = 4
@@ -79,6 +82,7 @@ ACCUMULATE = 6
 ACCUMULATE_CHECK = 7
 EQUAL_PLUS_STAT = 8
 RANGE = 9
+RTT_MODEL = 10
 
 # Plane statistics
 STAT_REQUESTS = 0
@@ -96,6 +100,15 @@ READY_HIGH = 0
 READY_RANDOM = 1
 READY_STALLS = 2
 READY_LOW = 3
+
+SLOTS = 128
+
+# The interface sets no depth for the output FIFO, so the bench lets four
+# drained packets (16 host words) wait there beyond a full window.
+DRAINED_PACKETS = 4
+
+TURN_WARM_UP = 40
+TURN_CHECKED = 160
 
 PERIOD_PS = 889
 PLAN_ROUND_TRIP_PS = 454_000
@@ -210,6 +223,15 @@ class Case:
         self.weights = [17] * 4
         self.retry_limit = 3
 
+    def wait_window(self, refused, drained=0):
+        """Wait until a read is refused for a while, then check the packets in flight."""
+        self.command(WAIT_WINDOW, 0, drained, refused, SLOTS + 1)
+
+    def drip(self, plane, first, gap, count):
+        """After the next core reset, send count old responses: the first after first cycles, then
+        each gap cycles after the one before, the gap growing by one cycle each time."""
+        self.command(PLANE_DRIP, plane, 0, first, count << 32 | gap)
+
     def check_attempts(self, address, attempts, planes=0):
         self.command(CHECK_ATTEMPT, 0, planes, attempts, address)
 
@@ -295,6 +317,8 @@ def workload():
     case.issue()
     case.command(MEASURE, 0, 0, 400, 2200)
     case.wait_idle()
+    for plane in range(4):
+        case.ring_read(node(plane), RTT, RTT_MODEL)
     return case
 
 
@@ -545,13 +569,14 @@ def planes():
         case.command(PLANE_STOP, plane, 0, 1)
     case.full_reads(24, 4096)
     case.issue()
-    # A partition may keep its last credit in hand, so 62 requests are taken as stuck.
     for plane in (0, 1, 3):
-        case.command(WAIT_STAT, plane, STAT_REQUESTS, 62)
+        case.command(WAIT_STAT, plane, STAT_REQUESTS, 63)
     case.wait_cycles(300)
+    for plane in (0, 1, 3):
+        case.command(PLANE_CHECK, plane, STAT_REQUESTS, 64, 64)
 
-    # Each reissue can use up at most one credit left on a stuck plane, so the
-    # fourth packet at the latest must wait for its failed plane.
+    # Every credit of the stuck planes is spent, so each reissue waits for its
+    # failed plane.
     case.phase("header CRC errors on plane 2, others stuck")
     for attempt in range(4):
         stuck = case.fresh(256)
@@ -563,8 +588,19 @@ def planes():
         case.check_attempts(stuck, 2)
         case.command(CHECK_DELAY, int(attempt == 3), 0, 2000, stuck)
     for plane in (0, 1, 3):
-        case.command(PLANE_CHECK, plane, STAT_REQUESTS, 62, 64)
+        case.command(PLANE_CHECK, plane, STAT_REQUESTS, 64, 64)
         case.command(PLANE_STOP, plane, 0, 0)
+    case.wait_idle()
+
+    case.phase("plane 2 stops returning credits")
+    case.command(PLANE_MARK)
+    case.command(PLANE_STOP, 2, 0, 1)
+    case.full_reads(24, 4096)
+    case.issue()
+    case.command(WAIT_STAT, 2, STAT_REQUESTS, 63)
+    case.wait_cycles(300)
+    case.command(PLANE_CHECK, 2, STAT_REQUESTS, 64, 64)
+    case.command(PLANE_STOP, 2, 0, 0)
     case.wait_idle()
 
     case.phase("plane 2 alone stops with a reissue pending")
@@ -628,7 +664,7 @@ def backpressure():
     reads = case.full_reads(12, 4096)
     case.issue()
     case.wait_accept(reads[0])
-    case.command(WAIT_WINDOW, 0, 0, 400, 48)
+    case.wait_window(400, drained=DRAINED_PACKETS)
     case.command(HOST_READY, READY_HIGH)
     case.wait_idle()
 
@@ -644,6 +680,7 @@ def backpressure():
 def reads():
     case = Case("reads", 0x0000_0060_0000_0000)
     case.rtt(PLAN_ROUND_TRIP_PS)
+    case.command(SENT_ONCE, value=1)
 
     case.phase("short and unaligned reads")
     case.read(0x1F0, 32)
@@ -685,6 +722,23 @@ def reads():
     case.issue()
     case.wait_idle()
 
+    # Each packet costs as many flits as a plane's quantum, so deficit round
+    # robin sends them to the planes in turn once the deficits left by
+    # earlier traffic are spent.
+    case.phase("one-line packets at weight 2, planes in turn")
+    for plane in range(4):
+        case.set_weight(plane, 2)
+    turns = []
+    for _ in range(TURN_WARM_UP + TURN_CHECKED):
+        start = case.rng.randrange(0, 16)
+        length = case.rng.randrange(1, 17 - start)
+        turns.append(case.fresh_read(length, 16 * case.rng.randrange(0, 16) + start))
+    case.issue()
+    case.wait_idle()
+    case.command(CHECK_TURNS, value=turns[TURN_WARM_UP], extra=turns[-1] + 1)
+    for plane in range(4):
+        case.set_weight(plane, 17)
+
     case.phase("random lengths and alignments")
     case.command(HOST_READY, READY_RANDOM, 0, 90)
     case.command(HOST_GAP, 0, 0, 20)
@@ -694,6 +748,11 @@ def reads():
     case.wait_idle()
     case.command(HOST_READY, READY_HIGH)
     case.command(HOST_GAP, 0, 0, 0)
+
+    case.phase("no packet lost, stale or retried")
+    for plane in range(4):
+        for register in (CRC_ERRORS, GAP_EVENTS, TIMEOUT_EVENTS, STALE_DROPS):
+            case.ring_read(node(plane), register, EQUAL, 0)
     return case
 
 
@@ -702,6 +761,7 @@ def window():
     case.rtt(PLAN_ROUND_TRIP_PS)
 
     case.phase("every slot in use")
+    case.command(PLANE_MARK)
     case.command(PLANE_HOLD, ALL_PLANES, 0, 1)
     first = case.fresh_read(64)
     for _ in range(110):
@@ -711,7 +771,7 @@ def window():
         case.fresh_read(256)
     case.issue()
     case.wait_accept(first)
-    case.command(WAIT_WINDOW, 0, 0, 300, 112)
+    case.wait_window(300)
     case.command(PLANE_HOLD, ALL_PLANES, 0, 2)
     case.wait_idle()
 
@@ -721,10 +781,10 @@ def window():
         for register in (GAP_EVENTS, TIMEOUT_EVENTS, STALE_DROPS):
             case.ring_read(node(plane), register, BASELINE)
     case.command(PLANE_HOLD, ALL_PLANES, 0, 1)
-    reads = case.full_reads(8, 4096)
+    reads = case.full_reads(10, 4096)
     case.issue()
     case.wait_accept(reads[0])
-    case.command(WAIT_WINDOW, 0, 0, 200, 112)
+    case.wait_window(200)
     case.command(PLANE_HOLD, ALL_PLANES, 0, 0)
     case.rtt(cycles_ps(300))
     for plane in range(4):
@@ -767,9 +827,9 @@ def core_reset():
     case.command(PLANE_STOP, 0, 0, 1)
     case.full_reads(20, 4096)
     case.issue()
-    case.command(WAIT_STAT, 0, STAT_REQUESTS, 62)
+    case.command(WAIT_STAT, 0, STAT_REQUESTS, 63)
     case.wait_cycles(200)
-    case.command(PLANE_CHECK, 0, STAT_REQUESTS, 62, 64)
+    case.command(PLANE_CHECK, 0, STAT_REQUESTS, 64, 64)
     case.command(PLANE_STOP, 0, 0, 0)
     case.wait_idle()
     for plane in range(4):
@@ -833,6 +893,71 @@ def core_reset():
     case.full_reads(10, 4096)
     case.issue()
     case.wait_idle()
+
+    # Old responses on plane 3 arrive with gaps that grow by one cycle across
+    # TIMEOUT, so one of them comes in the last cycle of the quiet period.
+    case.phase("flits on plane 3 through the quiet period")
+    timeout = 400
+    case.rtt(cycles_ps(timeout // 2))
+    for plane in range(4):
+        case.ring_write(node(plane), TIMEOUT, timeout)
+    for plane in (0, 1, 2):
+        case.set_weight(plane, 0)
+    case.command(PLANE_MARK)
+    case.command(PLANE_HOLD, 3, 0, 1)
+    held = 12
+    for _ in range(held):
+        case.fresh_read(64)
+    case.issue()
+    case.command(WAIT_STAT, 3, STAT_REQUESTS, held)
+    case.drip(3, timeout // 2, timeout - 5, held)
+    case.command(CORE_RESET, 0, 0, 7, 0)
+    case.command(PLANE_MARK)
+    case.command(PLANE_HOLD, 3, 0, 0)
+    case.full_reads(6, 1024)
+    case.issue()
+    for plane in (0, 1, 2):
+        case.set_weight(plane, 17)
+    case.wait_idle()
+    case.command(PLANE_CHECK, 3, STAT_OLD_EPOCH, 4, 4)
+    case.ring_read(node(3), STALE_DROPS, EQUAL_PLUS_STAT, 0, STAT_OLD_EPOCH)
+    for plane in range(4):
+        case.ring_read(node(plane), EPOCH, EQUAL, 6)
+        case.ring_write(node(plane), TIMEOUT, RESET_TIMEOUT)
+
+    # The first header after the loss waits while 40 entries are popped, one
+    # a cycle, and the one-line responses behind it fill the record queue.
+    case.phase("burst loss of 40 on plane 3, one-line packets")
+    for plane in (0, 1, 2):
+        case.set_weight(plane, 0)
+    for register in (GAP_EVENTS, TIMEOUT_EVENTS, STALE_DROPS):
+        case.ring_read(node(3), register, BASELINE)
+    case.command(PLANE_MARK)
+    case.command(PLANE_BURST, 3, FAULT_DROP, 40)
+    for _ in range(120):
+        case.fresh_read(16, 16 * case.rng.randrange(0, 16))
+    case.issue()
+    case.wait_idle()
+    case.ring_read(node(3), GAP_EVENTS, ACCUMULATE)
+    case.ring_read(node(3), TIMEOUT_EVENTS, ACCUMULATE_CHECK, 40)
+    case.ring_read(node(3), STALE_DROPS, DELTA, 0)
+    case.command(PLANE_CHECK, 3, STAT_REQUESTS, 160, 160)
+    for plane in (0, 1, 2):
+        case.set_weight(plane, 17)
+
+    case.phase("round-trip estimate after a core reset")
+    case.command(CORE_RESET, 0, 0, 5, 0)
+    case.rtt(cycles_ps(301))
+    case.command(PLANE_JITTER, ALL_PLANES, 0, 10)
+    case.full_reads(8, 1024)
+    for _ in range(24):
+        case.random_read(0.7)
+    case.issue()
+    case.wait_idle()
+    case.command(PLANE_JITTER, ALL_PLANES, 0, 0)
+    for plane in range(4):
+        case.ring_read(node(plane), RTT, RTT_MODEL)
+        case.ring_read(node(plane), EPOCH, EQUAL, 7)
     return case
 
 

@@ -414,6 +414,13 @@ module regent_rq_tb;
       6: accumulated += delta;
       8: if (value != wanted) fail($sformatf("ring node %0d register %0d reads %0d, expected %0d", node, register, value, wanted));
       9: if (value < expected || value > upper) fail($sformatf("ring node %0d register %0d reads %0d, expected %0d to %0d", node, register, value, expected, upper));
+      10: begin
+        if (node < 1 || node > 4 || rtt_samples[node - 1] == 0) begin
+          fail($sformatf("ring node %0d: no round-trip samples to compare with", node));
+        end else if (longint'(value) != rtt_model[node - 1]) begin
+          fail($sformatf("ring node %0d RTT reads %0d, expected %0d from %0d samples", node, value, rtt_model[node - 1], rtt_samples[node - 1]));
+        end
+      end
       7: begin
         accumulated += delta;
         if (accumulated != wanted) fail($sformatf("ring counters ending at node %0d register %0d rose by %0d in all, expected %0d", node, register, accumulated, wanted));
@@ -780,14 +787,32 @@ module regent_rq_tb;
           end
         end
         OP_WAIT_WINDOW: begin
+          longint most;
           deadline = cycle + longint'(value) + 1500;
           while (refused_cycles < longint'(value) || packets_in_flight() < extra) begin
             next_cycle();
             check_deadline(deadline, $sformatf("the window to fill to %0d packets", extra));
           end
+
+          // A refused read means that the read in hand waits for a slot. Only
+          // it and one packet of the read before may wait beyond the slots,
+          // plus the drained packets that register allows for.
+          most = longint'(SLOTS + read_packets[accepted_reads - 1] + 1 + register);
           note($sformatf("window full: %0d packets in flight, host request refused for %0d cycles", packets_in_flight(), refused_cycles));
-          if (packets_in_flight() > 128 || packets_in_flight() < extra) begin
-            fail($sformatf("window stopped at %0d packets in flight, expected %0d to 128", packets_in_flight(), extra));
+          if (packets_in_flight() > most || packets_in_flight() < extra) begin
+            fail($sformatf("window stopped at %0d packets in flight, expected %0d to %0d", packets_in_flight(), extra, most));
+          end
+
+          // with nothing drained, exactly the packets that hold slots are sent
+          if (register == 0) begin
+            longint sent;
+            sent = 0;
+            for (int plane = 0; plane < 4; plane++) begin
+              sent += stat[plane][STAT_REQUESTS];
+            end
+            if (sent != longint'(SLOTS)) begin
+              fail($sformatf("%0d packets sent with the window full, expected %0d", sent, SLOTS));
+            end
           end
         end
         OP_WAIT_STAT: begin
@@ -818,6 +843,34 @@ module regent_rq_tb;
           if (target != 0 && same_plane_reissues == 0) begin
             fail("no reissue waited for its failed plane");
           end
+        end
+        OP_SENT_ONCE: begin
+          sent_once = value != 0;
+        end
+        OP_PLANE_DRIP: begin
+          drip_first[target] = value;
+          drip_gap[target] = int'(extra[31:0]);
+          drip_left[target] = int'(extra[63:32]);
+        end
+        OP_CHECK_TURNS: begin
+          int plane_before;
+          int plane_now;
+
+          // every packet goes to the plane after its predecessor's
+          for (int read = value; read < int'(extra); read++) begin
+            if (read_packets[read] != 1 || !first_request_plane.exists(read_address[read])) begin
+              fail($sformatf("read %0d is not a single packet that was sent", read));
+              break;
+            end
+            plane_now = first_request_plane[read_address[read]];
+            if (read > value && plane_now != (plane_before + 1) % 4) begin
+              fail($sformatf("read %0d (%0d bytes at %h) went to plane %0d after plane %0d", read, read_length[read],
+                             read_address[read], plane_now, plane_before));
+              break;
+            end
+            plane_before = plane_now;
+          end
+          note($sformatf("reads %0d to %0d went to the planes in turn", value, extra - 1));
         end
         OP_WAIT_RELEASE: begin
           while (cycle < core_release_cycle + longint'(value)) begin

@@ -11,6 +11,9 @@ package regent_rq_tb_pkg;
   localparam int MAX_WORDS    = 32768;
   localparam int MAX_FAULTS   = 2048;
 
+  // Reorder slots
+  localparam int SLOTS = 128;
+
   // Command codes, shared with model/make_cases.py
   localparam int OP_END           = 'h00;
   localparam int OP_PHASE         = 'h01;
@@ -45,6 +48,9 @@ package regent_rq_tb_pkg;
   localparam int OP_WAIT_RELEASE  = 'h1E;
   localparam int OP_WAIT_STAT     = 'h1F;
   localparam int OP_CHECK_DELAY   = 'h20;
+  localparam int OP_SENT_ONCE     = 'h21;
+  localparam int OP_PLANE_DRIP    = 'h22;
+  localparam int OP_CHECK_TURNS   = 'h23;
 
   // Fault kinds on a response
   localparam int FAULT_NONE        = 0;
@@ -165,6 +171,10 @@ package regent_rq_tb_pkg;
   logic [63:0] burst_address [4] = '{default: 0};
   bit forbid [4] = '{default: 0};
   longint forbid_from [4] = '{default: 0};
+  bit sent_once = 0;
+  int drip_first [4] = '{default: 0};
+  int drip_gap [4] = '{default: 0};
+  int drip_left [4] = '{default: 0};
 
   // Plane status
   longint stat [4][STATS] = '{default: '{default: 0}};
@@ -173,6 +183,8 @@ package regent_rq_tb_pkg;
   int block_credits [4] = '{default: 0};
   int buffer_used [4] = '{default: 0};
   longint quiet_end [4] = '{default: 0};
+  longint rtt_model [4] = '{default: 0};
+  int     rtt_samples [4] = '{default: 0};
 
   // Ring master mailbox
   logic [31:0] ring_send [$];

@@ -26,8 +26,13 @@ module regent_rq_tb_plane
   localparam int CREDIT_WINDOW = 64;
   localparam int QUIET_MARGIN = 4;
 
+  // The bench counts a flit as received in the quiet period when no more than
+  // TIMEOUT empty cycles separate it from the flit before it.
+  localparam int QUIET_SLACK = 2;
+
   typedef struct {
     longint       ready;
+    longint       sent;
     longint       order;
     logic [127:0] header;
     logic [63:0]  address;
@@ -48,6 +53,7 @@ module regent_rq_tb_plane
   longint    in_order_ready = 0;
   longint    quiet_anchor = 0;
   int        quiet_timeout = 0;
+  longint    drip_next = 0;
 
   longint buffer_leave [$];
   int     credit_owed = 0;
@@ -124,6 +130,9 @@ module regent_rq_tb_plane
 
     // count attempts across planes
     attempt = request_count.exists(address) ? request_count[address] : 0;
+    if (sent_once && attempt > 0 && !fault_kind.exists(address)) begin
+      fail($sformatf("plane %0d: packet at %h sent again in a phase without faults", plane, address));
+    end
     request_count[address] = attempt + 1;
     request_planes[address] = (request_planes.exists(address) ? request_planes[address] : 0) | (1 << plane);
     stat[plane][STAT_REQUESTS]++;
@@ -170,6 +179,7 @@ module regent_rq_tb_plane
     response.flits = payload_flits(address, length);
     response.epoch = epoch;
     response.old = 1'b0;
+    response.sent = now;
     response.held = (plane_hold[plane] == 1);
     response.order = order_count++;
     if (response.fault == FAULT_LATE) begin
@@ -186,12 +196,26 @@ module regent_rq_tb_plane
     responses.push_back(response);
   endtask
 
-  // Pick the next response to send: earliest ready, then oldest
+  // Smooth by one eighth, rounding toward minus infinity
+  function automatic void round_trip_sample(longint sample);
+    longint difference;
+    if (rtt_samples[plane] == 0) begin
+      rtt_model[plane] = sample;
+    end else begin
+      difference = sample - rtt_model[plane];
+      rtt_model[plane] = rtt_model[plane] + (difference >>> 3);
+    end
+    rtt_samples[plane]++;
+  endfunction
+
+  // Pick the next response to send: earliest ready, then oldest; old
+  // responses after a core reset keep to their drip gaps
   function automatic int pick_response(longint now);
     int best;
     best = -1;
     for (int position = 0; position < responses.size(); position++) begin
-      if (!responses[position].held && responses[position].ready <= now) begin
+      if (!responses[position].held && responses[position].ready <= now &&
+          !(responses[position].old && drip_left[plane] > 0 && now < drip_next)) begin
         if (best < 0 || responses[position].ready < responses[best].ready ||
             (responses[position].ready == responses[best].ready && responses[position].order < responses[best].order)) begin
           best = position;
@@ -213,6 +237,11 @@ module regent_rq_tb_plane
         next_rx_crc = next_rx_crc ^ 32'h0000_0100;
         stat[plane][STAT_HEADER_CRC]++;
       end
+
+      // follow the smoothed round trip over the headers that match
+      if (!current.old && current.fault != FAULT_HEADER_CRC && current.fault != FAULT_LATE) begin
+        round_trip_sample(now - current.sent);
+      end
     end else begin
       line = (current.address & ~64'hF) + 64'(16 * (flit_index - 1));
       next_rx_sop = 1'b0;
@@ -229,7 +258,7 @@ module regent_rq_tb_plane
     if (now < quiet_end[plane]) begin
       quiet_anchor = now;
       quiet_timeout = timeout_setting[plane];
-      quiet_end[plane] = quiet_anchor + longint'(quiet_timeout);
+      quiet_end[plane] = quiet_anchor + longint'(quiet_timeout) + QUIET_SLACK;
     end
 
     flit_index++;
@@ -245,6 +274,11 @@ module regent_rq_tb_plane
       end
       if (current.old && now >= quiet_end[plane]) begin
         stat[plane][STAT_OLD_EPOCH]++;
+      end
+      if (current.old && drip_left[plane] > 0) begin
+        drip_next = now + longint'(drip_gap[plane]);
+        drip_gap[plane]++;
+        drip_left[plane]--;
       end
     end
     progress_cycle = cycle;
@@ -319,22 +353,28 @@ module regent_rq_tb_plane
           end
           quiet_anchor = now;
           quiet_timeout = timeout_setting[plane];
-          quiet_end[plane] = quiet_anchor + longint'(quiet_timeout);
+          quiet_end[plane] = quiet_anchor + longint'(quiet_timeout) + QUIET_SLACK;
           foreach (responses[entry]) begin
             if (responses[entry].epoch != core_epoch) begin
               responses[entry].old = 1'b1;
               if (responses[entry].ready < now + old_response_delay) begin
                 responses[entry].ready = now + old_response_delay;
               end
+              if (drip_left[plane] > 0) begin
+                responses[entry].held = 1'b0;
+              end
             end
           end
           in_order_ready = 0;
+          drip_next = now + longint'(drip_first[plane]);
+          rtt_model[plane] = 0;
+          rtt_samples[plane] = 0;
         end
 
         // a TIMEOUT written during the quiet period may shorten it
         if (now < quiet_end[plane] && timeout_setting[plane] < quiet_timeout) begin
           quiet_timeout = timeout_setting[plane];
-          quiet_end[plane] = quiet_anchor + longint'(quiet_timeout);
+          quiet_end[plane] = quiet_anchor + longint'(quiet_timeout) + QUIET_SLACK;
         end
 
         // receive credits from the block
