@@ -1,6 +1,12 @@
 include = "signoff/regent_rq.limits.toml"
 design = "designs/regent_rq.json"
 
+# Synthesized netlist and the routed layout of the flow
+[files]
+synth = "build/regent_rq/results/asap7/regent_rq/base/1_2_yosys.v"
+odb = "build/regent_rq/results/asap7/regent_rq/base/6_final.odb"
+gds = "build/regent_rq/results/asap7/regent_rq/base/6_final.gds"
+
 # functional and scan shift modes
 [[mode]]
 name = "func"

@@ -1,6 +1,12 @@
 include = "signoff/rq_plane.limits.toml"
 design = "designs/rq_plane.json"
 
+# Synthesized netlist and the routed layout of the flow
+[files]
+synth = "build/rq_plane/results/asap7/rq_plane/base/1_2_yosys.v"
+odb = "build/rq_plane/results/asap7/rq_plane/base/6_final.odb"
+gds = "build/rq_plane/results/asap7/rq_plane/base/6_final.gds"
+
 # functional and scan shift modes
 [[mode]]
 name = "func"
