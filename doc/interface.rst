@@ -371,7 +371,7 @@ Resets of one domain
 --------------------
 
 Core reset alone (``rst_n``)
-   Every read in flight is abandoned and gets no host word. ``host_req_ready``, ``host_rsp_valid``, every ``planeN_tx_valid`` and ``planeN_link_up`` are low while the core domain is in reset. After release each partition takes the settings that its ring node holds and the new ``EPOCH``, returns its 64 receive credits, and then waits in a quiet period: it drops every flit received until more than ``TIMEOUT`` cycles pass with no flit received (a flit that arrives exactly ``TIMEOUT`` cycles after the previous one is still dropped). Only then does it accept requests, and ``host_req_ready`` rises once the top has its own settings, all four partitions have left the quiet period and slots are free. Responses to requests made before the reset carry the old ``epoch`` and are dropped as stale whenever they arrive, so they are never returned to the host. The ring domain, its registers and ``EPOCH`` are not changed, except that ``EPOCH`` counts the reset.
+   Every read in flight is abandoned and gets no host word. ``host_req_ready``, ``host_rsp_valid``, every ``planeN_tx_valid`` and ``planeN_link_up`` are low while the core domain is in reset. After release each partition takes the settings that its ring node holds and the new ``EPOCH``, returns its 64 receive credits, and then waits in a quiet period: it drops every flit received until more than ``TIMEOUT`` cycles pass with no flit received (a flit that arrives after exactly ``TIMEOUT`` empty cycles is still dropped, and the first flit accepted follows at least ``TIMEOUT`` + 1 empty cycles). Only then does it accept requests, and ``host_req_ready`` rises once the top has its own settings, all four partitions have left the quiet period and slots are free. Responses to requests made before the reset carry the old ``epoch`` and are dropped as stale whenever they arrive, so they are never returned to the host. The ring domain, its registers and ``EPOCH`` are not changed, except that ``EPOCH`` counts the reset.
 
 Ring reset alone (``ring_rst_n``)
    Every ring register except ``EPOCH`` returns to its reset value. ``EPOCH`` keeps its count, so that a later core reset never repeats an epoch that responses still in the fabric may carry; It is cleared only while both resets are asserted at the same time. The ring ports take no word and send none while the ring domain is in reset, and a word in a node is lost. When it is released, every node sends its settings to the core domain, which then acts on the reset values. Traffic on the plane links and the host ports continues throughout, and the core keeps the epoch that it took at its own last reset.

@@ -119,6 +119,27 @@ def node(plane):
     return plane + 1
 
 
+def dropped_as_stale(steps, timeout):
+    """Old responses that reach the check stage after the quiet period, paced as drip() sends them.
+
+    A flit that arrives TIMEOUT + 1 cycles after the one before, after exactly TIMEOUT empty cycles,
+    is still dropped in the quiet period, and restarts it. A longer gap ends it, and the partition then drops flits until the
+    next header, so a packet whose header came in the quiet period is never counted as stale.
+    """
+    if steps and steps[0][0] > timeout // 2:
+        raise ValueError("the first old response must come early in the quiet period, whose start is known only roughly")
+    quiet = True
+    stale = 0
+    for gap, pause in steps:
+        if quiet and gap > timeout + 1:
+            quiet = False
+        if not quiet:
+            stale += 1
+        elif pause > timeout + 1:
+            quiet = False
+    return stale
+
+
 def cycles_ps(cycles):
     return cycles * PERIOD_PS
 
@@ -144,6 +165,7 @@ class Case:
         self.tag = 0
         self.packets = 0
         self.cursor = base
+        self.timeout = [RESET_TIMEOUT] * 4
 
     # Commands
     def command(self, op, target=0, register=0, value=0, extra=0, text=""):
@@ -173,6 +195,8 @@ class Case:
         readback = value & ((1 << bits) - 1)
         if target == TOP and register == RETRY_LIMIT:
             self.retry_limit = readback
+        if target != TOP and register == TIMEOUT:
+            self.timeout[target - 1] = readback
         self.command(RING_WRITE, target, register, value, readback)
 
     def ring_read(self, target, register, mode=PRINT, expected=0, stat=NO_STAT, upper=0):
@@ -222,15 +246,19 @@ class Case:
         self.enable = 0xF
         self.weights = [17] * 4
         self.retry_limit = 3
+        self.timeout = [RESET_TIMEOUT] * 4
 
     def wait_window(self, refused, drained=0):
         """Wait until a read is refused for a while, then check the packets in flight."""
         self.command(WAIT_WINDOW, 0, drained, refused, SLOTS + 1)
 
-    def drip(self, plane, first, gap, count):
-        """After the next core reset, send count old responses: the first after first cycles, then
-        each gap cycles after the one before, the gap growing by one cycle each time."""
-        self.command(PLANE_DRIP, plane, 0, first, count << 32 | gap)
+    def drip(self, plane, steps):
+        """After the next core reset, send the plane's old responses one per step. A step is the
+        gap from the last flit of the response before (the first: from link_up rising) to the
+        header, and the pause from the header to the first payload flit."""
+        for gap, pause in steps:
+            self.command(PLANE_DRIP, plane, 0, gap, pause)
+        return dropped_as_stale(steps, self.timeout[plane])
 
     def check_attempts(self, address, attempts, planes=0):
         self.command(CHECK_ATTEMPT, 0, planes, attempts, address)
@@ -895,7 +923,8 @@ def core_reset():
     case.wait_idle()
 
     # Old responses on plane 3 arrive with gaps that grow by one cycle across
-    # TIMEOUT, so one of them comes in the last cycle of the quiet period.
+    # TIMEOUT, so one header comes in the last cycle of the quiet period and
+    # the next in the first cycle after it.
     case.phase("flits on plane 3 through the quiet period")
     timeout = 400
     case.rtt(cycles_ps(timeout // 2))
@@ -910,7 +939,7 @@ def core_reset():
         case.fresh_read(64)
     case.issue()
     case.command(WAIT_STAT, 3, STAT_REQUESTS, held)
-    case.drip(3, timeout // 2, timeout - 5, held)
+    stale = case.drip(3, [(timeout // 2, 1)] + [(timeout - 5 + step, 1) for step in range(held - 1)])
     case.command(CORE_RESET, 0, 0, 7, 0)
     case.command(PLANE_MARK)
     case.command(PLANE_HOLD, 3, 0, 0)
@@ -919,10 +948,48 @@ def core_reset():
     for plane in (0, 1, 2):
         case.set_weight(plane, 17)
     case.wait_idle()
-    case.command(PLANE_CHECK, 3, STAT_OLD_EPOCH, 4, 4)
+    case.command(PLANE_CHECK, 3, STAT_OLD_EPOCH, stale, stale)
     case.ring_read(node(3), STALE_DROPS, EQUAL_PLUS_STAT, 0, STAT_OLD_EPOCH)
     for plane in range(4):
         case.ring_read(node(plane), EPOCH, EQUAL, 6)
+
+    # The first payload comes exactly TIMEOUT cycles after its header and the
+    # second header exactly TIMEOUT cycles after that payload, so both are
+    # dropped. The second payload comes after the quiet period has ended, and
+    # must be dropped with its header. New responses follow on the same plane,
+    # so a payload flit kept by mistake would reach the host.
+    case.phase("old header in the quiet period, payload after it")
+    timeout = 300
+    for plane in range(4):
+        case.ring_write(node(plane), TIMEOUT, timeout)
+    for plane in (0, 1, 2):
+        case.set_weight(plane, 0)
+    case.command(PLANE_MARK)
+    case.command(PLANE_HOLD, 3, 0, 1)
+    held = 4
+    for _ in range(held):
+        case.fresh_read(256)
+    case.issue()
+    case.command(WAIT_STAT, 3, STAT_REQUESTS, held)
+    stale = case.drip(3, [(100, timeout), (timeout, timeout + 8), (1, 1), (1, 1)])
+    case.command(CORE_RESET, 0, 0, 6, 0)
+    case.command(PLANE_MARK)
+    case.command(PLANE_HOLD, 3, 0, 0)
+    # keep the new traffic light, so that none of it times out
+    case.rtt(cycles_ps(100))
+    case.full_reads(2, 256)
+    for _ in range(32):
+        case.fresh_read(16, 16 * case.rng.randrange(0, 16))
+    case.issue()
+    case.wait_idle()
+    case.command(PLANE_CHECK, 3, STAT_OLD_EPOCH, stale, stale)
+    case.ring_read(node(3), STALE_DROPS, EQUAL_PLUS_STAT, 0, STAT_OLD_EPOCH)
+    for register in (CRC_ERRORS, GAP_EVENTS, TIMEOUT_EVENTS):
+        case.ring_read(node(3), register, EQUAL, 0)
+    for plane in (0, 1, 2):
+        case.set_weight(plane, 17)
+    for plane in range(4):
+        case.ring_read(node(plane), EPOCH, EQUAL, 7)
         case.ring_write(node(plane), TIMEOUT, RESET_TIMEOUT)
 
     # The first header after the loss waits while 40 entries are popped, one
@@ -957,7 +1024,7 @@ def core_reset():
     case.command(PLANE_JITTER, ALL_PLANES, 0, 0)
     for plane in range(4):
         case.ring_read(node(plane), RTT, RTT_MODEL)
-        case.ring_read(node(plane), EPOCH, EQUAL, 7)
+        case.ring_read(node(plane), EPOCH, EQUAL, 8)
     return case
 
 
@@ -1025,6 +1092,54 @@ def ring_reset():
     case.issue()
     case.wait_idle()
     case.check_attempts(doomed, 4)
+
+    # Responses of epoch 1 are held in the fabric across a ring reset and the
+    # next core reset. Had the ring reset cleared EPOCH, the core would take
+    # epoch 1 again and the old responses would match the new requests that
+    # carry their sequence numbers.
+    case.phase("EPOCH kept through a ring reset alone")
+    for plane in range(4):
+        case.ring_read(node(plane), EPOCH, EQUAL, 0)
+    case.command(PLANE_HOLD, ALL_PLANES, 0, 1)
+    reads = case.full_reads(8, 1024)
+    case.issue()
+    case.wait_accept(reads[-1])
+    case.wait_cycles(100)
+    case.command(CORE_RESET, 0, 0, 6, 0)
+    reads = case.full_reads(8, 1024)
+    case.issue()
+    case.wait_accept(reads[-1])
+    case.wait_cycles(100)
+    for plane in range(4):
+        case.ring_read(node(plane), EPOCH, EQUAL, 1)
+    case.ring_reset()
+    # A read-only register may read zero in the first 16 ring cycles after the ring reset.
+    case.wait_cycles(100)
+    for plane in range(4):
+        case.ring_read(node(plane), EPOCH, EQUAL, 1)
+    reads = case.full_reads(2, 1024)
+    case.issue()
+    case.wait_accept(reads[-1])
+    case.wait_cycles(100)
+    case.command(CORE_RESET, 0, 0, 6, 0)
+    case.command(PLANE_MARK)
+    case.command(PLANE_HOLD, ALL_PLANES, 0, 0)
+    case.rtt(cycles_ps(1500))
+    reads = case.full_reads(16, 1024)
+    case.issue()
+    case.wait_accept(reads[-1])
+    for plane in range(4):
+        case.command(WAIT_STAT, plane, STAT_REQUESTS, 12)
+    case.command(PLANE_HOLD, ALL_PLANES, 0, 2)
+    case.wait_idle()
+    for plane in range(4):
+        case.command(PLANE_CHECK, plane, STAT_HELD, 12, 1000)
+        case.command(PLANE_CHECK, plane, STAT_OLD_EPOCH, 12, 1000)
+        case.ring_read(node(plane), STALE_DROPS, EQUAL_PLUS_STAT, 0, STAT_OLD_EPOCH)
+        case.ring_read(node(plane), GAP_EVENTS, EQUAL, 0)
+        case.ring_read(node(plane), TIMEOUT_EVENTS, EQUAL, 0)
+        case.ring_read(node(plane), EPOCH, EQUAL, 2)
+    case.rtt(PLAN_ROUND_TRIP_PS)
     return case
 
 

@@ -8,6 +8,7 @@ module regent_rq_tb;
   timeprecision 1ps;
 
   localparam int FORBID_GRACE = 24;
+  localparam int RESET_SPACING = 20;
   localparam int IDLE_SETTLE = 200;
   localparam longint WAIT_LIMIT = 200_000;
 
@@ -472,6 +473,11 @@ module regent_rq_tb;
   // Core reset alone, with packets in flight
   task automatic core_reset(int low_cycles, longint old_delay, bit ring_during_reset);
     logic [31:0] response;
+
+    // keep clear of the ring reset, so that both domains count this one alone
+    while (ring_cycle < ring_release_cycle + RESET_SPACING) begin
+      next_cycle();
+    end
     host_hold = 1'b1;
     rst_n = 1'b0;
     core_reset_low = 1'b1;
@@ -498,6 +504,7 @@ module regent_rq_tb;
     rst_n = 1'b1;
     core_reset_low = 1'b0;
     core_release_cycle = cycle;
+    core_release_ring_cycle = ring_cycle;
     next_cycle();
 
     // offer a read in the first cycle after the reset ends
@@ -509,6 +516,9 @@ module regent_rq_tb;
   // Ring reset alone, with an access in the first ring cycle after it
   task automatic ring_reset(int low_cycles);
     longint end_cycle;
+    while (ring_cycle < core_release_ring_cycle + RESET_SPACING) begin
+      next_cycle();
+    end
     @(posedge ring_clk);
     #(ring_drive_ns);
     ring_rst_n = 1'b0;
@@ -529,8 +539,7 @@ module regent_rq_tb;
     ring_reset_low = 1'b0;
     ring_release_cycle = ring_cycle;
 
-    // every ring register returns to its reset value
-    ring_epoch = 0;
+    // every ring register but EPOCH returns to its reset value
     retry_limit = 3;
     plane_enable = 'hF;
     for (int plane = 0; plane < 4; plane++) begin
@@ -848,9 +857,8 @@ module regent_rq_tb;
           sent_once = value != 0;
         end
         OP_PLANE_DRIP: begin
-          drip_first[target] = value;
-          drip_gap[target] = int'(extra[31:0]);
-          drip_left[target] = int'(extra[63:32]);
+          drip_gap[target].push_back(value);
+          drip_pause[target].push_back(int'(extra[31:0]));
         end
         OP_CHECK_TURNS: begin
           int plane_before;
@@ -921,6 +929,7 @@ module regent_rq_tb;
     ring_reset_low = 1'b0;
     core_release_cycle = cycle;
     ring_release_cycle = ring_cycle;
+    core_release_ring_cycle = ring_cycle;
     next_cycle();
     host_hold = 1'b0;
 

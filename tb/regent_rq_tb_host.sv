@@ -15,8 +15,6 @@ module regent_rq_tb_host
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int QUIET_MARGIN = 4;
-
   bit     offering = 0;
   int     stall_left = 0;
   int     stall_combination = 0;
@@ -39,14 +37,15 @@ module regent_rq_tb_host
     int          length;
     longint      earliest;
 
-    // no acceptance before every plane has left its quiet period
+    // no acceptance before every plane has left its quiet period and
+    // host_req_ready, a register, has followed
     earliest = 0;
     for (int plane = 0; plane < 4; plane++) begin
       if (quiet_end[plane] > earliest) begin
         earliest = quiet_end[plane];
       end
     end
-    if (cycle < earliest - QUIET_MARGIN) begin
+    if (cycle <= earliest) begin
       fail($sformatf("host read %0d accepted at cycle %0d, before the quiet period ends at %0d", index, cycle, earliest));
     end
 

@@ -146,6 +146,7 @@ package regent_rq_tb_pkg;
   bit     ring_reset_low = 1'b1;
   longint ring_fall_cycle = 0;
   longint ring_release_cycle = 0;
+  longint core_release_ring_cycle = 0;
   int ring_epoch = 0;
   int core_epoch = 0;
   longint old_response_delay = 0;
@@ -172,9 +173,8 @@ package regent_rq_tb_pkg;
   bit forbid [4] = '{default: 0};
   longint forbid_from [4] = '{default: 0};
   bit sent_once = 0;
-  int drip_first [4] = '{default: 0};
-  int drip_gap [4] = '{default: 0};
-  int drip_left [4] = '{default: 0};
+  int drip_gap [4][$];
+  int drip_pause [4][$];
 
   // Plane status
   longint stat [4][STATS] = '{default: '{default: 0}};

@@ -24,11 +24,6 @@ module regent_rq_tb_plane
   localparam int BUFFER_ENTRIES = 64;
   localparam int SERVICE_CYCLES = 3;
   localparam int CREDIT_WINDOW = 64;
-  localparam int QUIET_MARGIN = 4;
-
-  // The bench counts a flit as received in the quiet period when no more than
-  // TIMEOUT empty cycles separate it from the flit before it.
-  localparam int QUIET_SLACK = 2;
 
   typedef struct {
     longint       ready;
@@ -53,7 +48,15 @@ module regent_rq_tb_plane
   longint    in_order_ready = 0;
   longint    quiet_anchor = 0;
   int        quiet_timeout = 0;
+  bit        header_in_quiet = 0;
+
+  // Old responses paced after a core reset: the gap before each header and
+  // the pause from the header to the first payload flit
+  int        step_gap [$];
+  int        step_pause [$];
   longint    drip_next = 0;
+  longint    payload_at = 0;
+  int        current_pause = 1;
 
   longint buffer_leave [$];
   int     credit_owed = 0;
@@ -124,7 +127,8 @@ module regent_rq_tb_plane
     if (forbid[plane] && now >= forbid_from[plane]) begin
       fail($sformatf("plane %0d: request at %h on a plane that is disabled or at weight 0", plane, address));
     end
-    if (now < quiet_end[plane] - QUIET_MARGIN) begin
+    // a request taken in the first cycle after the quiet period shows here one cycle later
+    if (now <= quiet_end[plane]) begin
       fail($sformatf("plane %0d: request at cycle %0d, before the quiet period ends at %0d", plane, now, quiet_end[plane]));
     end
 
@@ -208,14 +212,14 @@ module regent_rq_tb_plane
     rtt_samples[plane]++;
   endfunction
 
-  // Pick the next response to send: earliest ready, then oldest; old
-  // responses after a core reset keep to their drip gaps
+  // Pick the next response to send: earliest ready, then oldest; paced old
+  // responses wait for their gap, and new ones may pass them
   function automatic int pick_response(longint now);
     int best;
     best = -1;
     for (int position = 0; position < responses.size(); position++) begin
       if (!responses[position].held && responses[position].ready <= now &&
-          !(responses[position].old && drip_left[plane] > 0 && now < drip_next)) begin
+          !(responses[position].old && step_gap.size() > 0 && now < drip_next)) begin
         if (best < 0 || responses[position].ready < responses[best].ready ||
             (responses[position].ready == responses[best].ready && responses[position].order < responses[best].order)) begin
           best = position;
@@ -230,6 +234,8 @@ module regent_rq_tb_plane
     logic [63:0] line;
     next_rx_valid = 1'b1;
     if (flit_index == 0) begin
+      header_in_quiet = now < quiet_end[plane];
+      payload_at = now + longint'(current_pause);
       next_rx_sop = 1'b1;
       next_rx_flit = current.header;
       next_rx_crc = crc32(current.header);
@@ -254,11 +260,14 @@ module regent_rq_tb_plane
     end
     rx_credits[plane]--;
 
-    // a flit in the quiet period restarts it
+    // A flit in the quiet period restarts it. One that arrives TIMEOUT + 1
+    // cycles after the flit before, after exactly TIMEOUT empty cycles, is
+    // still in it, so quiet_end is the first cycle in which a flit is no
+    // longer dropped.
     if (now < quiet_end[plane]) begin
       quiet_anchor = now;
       quiet_timeout = timeout_setting[plane];
-      quiet_end[plane] = quiet_anchor + longint'(quiet_timeout) + QUIET_SLACK;
+      quiet_end[plane] = quiet_anchor + longint'(quiet_timeout) + 2;
     end
 
     flit_index++;
@@ -272,13 +281,12 @@ module regent_rq_tb_plane
       if (current.fault == FAULT_LATE) begin
         stat[plane][STAT_LATE]++;
       end
-      if (current.old && now >= quiet_end[plane]) begin
+      // a packet whose header came in the quiet period is dropped whole, never as stale
+      if (current.old && !header_in_quiet) begin
         stat[plane][STAT_OLD_EPOCH]++;
       end
-      if (current.old && drip_left[plane] > 0) begin
-        drip_next = now + longint'(drip_gap[plane]);
-        drip_gap[plane]++;
-        drip_left[plane]--;
+      if (current.old && step_gap.size() > 0) begin
+        drip_next = now + longint'(step_gap[0]);
       end
     end
     progress_cycle = cycle;
@@ -288,6 +296,7 @@ module regent_rq_tb_plane
     longint now;
     longint next;
     int     position;
+    int     old_count;
 
     // sample at the edge
     if (core_started()) begin
@@ -351,22 +360,37 @@ module regent_rq_tb_plane
             credit_withheld = credit_owed;
             credit_owed = 0;
           end
-          quiet_anchor = now;
+          // the quiet period begins at the earliest as if a flit had come
+          // in the last cycle before link_up rose
+          quiet_anchor = now - 1;
           quiet_timeout = timeout_setting[plane];
-          quiet_end[plane] = quiet_anchor + longint'(quiet_timeout) + QUIET_SLACK;
+          quiet_end[plane] = quiet_anchor + longint'(quiet_timeout) + 2;
+
+          // old responses: paced ones are sent, the others stay held as told
+          step_gap = drip_gap[plane];
+          step_pause = drip_pause[plane];
+          drip_gap[plane].delete();
+          drip_pause[plane].delete();
+          old_count = 0;
           foreach (responses[entry]) begin
             if (responses[entry].epoch != core_epoch) begin
               responses[entry].old = 1'b1;
+              old_count++;
               if (responses[entry].ready < now + old_response_delay) begin
                 responses[entry].ready = now + old_response_delay;
               end
-              if (drip_left[plane] > 0) begin
+              if (step_gap.size() > 0) begin
                 responses[entry].held = 1'b0;
               end
             end
           end
+          if (step_gap.size() > old_count) begin
+            fail($sformatf("plane %0d: %0d paced steps for %0d old responses", plane, step_gap.size(), old_count));
+          end
           in_order_ready = 0;
-          drip_next = now + longint'(drip_first[plane]);
+          if (step_gap.size() > 0) begin
+            drip_next = now + longint'(step_gap[0]);
+          end
           rtt_model[plane] = 0;
           rtt_samples[plane] = 0;
         end
@@ -374,7 +398,7 @@ module regent_rq_tb_plane
         // a TIMEOUT written during the quiet period may shorten it
         if (now < quiet_end[plane] && timeout_setting[plane] < quiet_timeout) begin
           quiet_timeout = timeout_setting[plane];
-          quiet_end[plane] = quiet_anchor + longint'(quiet_timeout) + QUIET_SLACK;
+          quiet_end[plane] = quiet_anchor + longint'(quiet_timeout) + 2;
         end
 
         // receive credits from the block
@@ -416,7 +440,9 @@ module regent_rq_tb_plane
         // send a response flit once the start-up credits are checked
         if (!credit_check_due && rx_credits[plane] > 0 && random_below(100) >= jitter_percent[plane]) begin
           if (sending) begin
-            emit_flit(next);
+            if (flit_index > 1 || next >= payload_at) begin
+              emit_flit(next);
+            end
           end else begin
             position = pick_response(next);
             if (position >= 0) begin
@@ -427,6 +453,11 @@ module regent_rq_tb_plane
                 responses.delete(position);
                 sending = 1'b1;
                 flit_index = 0;
+                current_pause = 1;
+                if (current.old && step_gap.size() > 0) begin
+                  void'(step_gap.pop_front());
+                  current_pause = step_pause.pop_front();
+                end
                 emit_flit(next);
               end
             end
