@@ -73,6 +73,7 @@ module rq_plane (
   logic [3:0]   head_line_count;
   logic         head_expired;
 
+  logic         payload_offered;
   logic         payload_write;
   logic [127:0] payload_flit;
   logic         check_bad;
@@ -228,6 +229,7 @@ module rq_plane (
     .flit_taken       (flit_take),
     .now              (now),
     .quiet            (quiet),
+    .payload_offered  (payload_offered),
     .payload_write    (payload_write),
     .payload_flit     (payload_flit),
     .check_bad        (check_bad),
@@ -244,6 +246,7 @@ module rq_plane (
     .clk       (clk),
     .reset     (reset),
     .scan_en   (scan_en),
+    .offered   (payload_offered),
     .write     (payload_write),
     .write_flit(payload_flit),
     .check_bad (check_bad),

@@ -5,6 +5,7 @@ module rq_plane_ingress (
   input  logic         reset,
   input  logic         scan_en,
 
+  input  logic         offered,
   input  logic         write,
   input  logic [127:0] write_flit,
   input  logic         check_bad,
@@ -18,12 +19,14 @@ module rq_plane_ingress (
   logic [5:0]   write_address;
   logic [5:0]   read_address;
   logic [6:0]   stored;
+  logic         empty;
   logic         out_free;
   logic         read_enable;
   logic         bypass;
   logic         store;
   logic         out_from_bypass;
   logic [127:0] bypass_flit;
+  logic         bypass_load;
   logic         bypass_clk;
   logic [63:0]  read_low;
   logic [63:0]  read_high;
@@ -40,11 +43,13 @@ module rq_plane_ingress (
   // The output stage is either the bypass register or the macros' own read
   // register, which holds between reads.
   assign out_free    = ~out_valid | take;
-  assign read_enable = (stored != 7'd0) & out_free;
-  assign bypass      = write & (stored == 7'd0) & out_free;
+  assign read_enable = ~empty & out_free;
+  assign bypass      = write & empty & out_free;
   assign store       = write & ~bypass;
 
   // Count both ways ahead of take, which arrives late from the stream
+  // empty is kept as its own register, so that the bypass gate and the read
+  // enable do not wait for a zero test of the count.
   assign stored_up   = stored + 7'd1;
   assign stored_down = stored - 7'd1;
 
@@ -74,6 +79,7 @@ module rq_plane_ingress (
       write_address   <= '0;
       read_address    <= '0;
       stored          <= '0;
+      empty           <= 1'b1;
       out_valid       <= 1'b0;
       out_from_bypass <= 1'b0;
     end else begin
@@ -85,8 +91,10 @@ module rq_plane_ingress (
       end
       if (store & ~read_enable) begin
         stored <= stored_up;
+        empty  <= 1'b0;
       end else if (read_enable & ~store) begin
         stored <= stored_down;
+        empty  <= stored == 7'd1;
       end
       if (out_free) begin
         out_valid       <= read_enable | bypass;
@@ -132,9 +140,15 @@ module rq_plane_ingress (
   end
 
   // Hold a bypassed flit
+  // The gate opens for every payload flit that finds the FIFO empty and the
+  // output stage free, before its header's checks decide whether it is
+  // written. A flit that is dropped then lands in a register that holds
+  // nothing, and the CRC check stays off the enable.
+  assign bypass_load = offered & empty & out_free;
+
   rq_clock_gate u_bypass_gate (
     .clk        (clk),
-    .enable     (bypass),
+    .enable     (bypass_load),
     .test_enable(scan_en),
     .gated_clk  (bypass_clk)
   );

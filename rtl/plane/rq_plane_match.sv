@@ -43,10 +43,11 @@ module rq_plane_match (
 );
 
   logic        classified;
-  logic        stale;
+  logic        confirmed;
+  logic        discard_ready;
+  logic        match_ready;
   logic [6:0]  distance;
   logic [6:0]  distance_down;
-  logic        at_head;
   logic        classifying;
   logic [15:0] ahead;
   logic [15:0] behind;
@@ -82,25 +83,30 @@ module rq_plane_match (
   assign outside     = (ahead[15:7] != 9'd0) | (behind[15:7] != 9'd0);
 
   // Register the class and the distance to the head
-  // at_head holds the zero test of the distance, to keep it off the take path.
+  // The class is kept as the two ways a stream can start, a stale record that
+  // is discarded and a record at the head, so that the start, the flit take
+  // and the clock gate enables behind them are a few gates after registers.
+  assign confirmed     = record_valid | record_confirm;
   assign distance_down = distance - 7'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      classified <= 1'b0;
-      stale      <= 1'b0;
-      distance   <= '0;
-      at_head    <= 1'b0;
+      classified    <= 1'b0;
+      discard_ready <= 1'b0;
+      match_ready   <= 1'b0;
+      distance      <= '0;
     end else if (start) begin
-      classified <= 1'b0;
+      classified    <= 1'b0;
+      discard_ready <= 1'b0;
+      match_ready   <= 1'b0;
     end else if (classifying) begin
-      classified <= record_valid | record_confirm;
-      stale      <= outside;
-      distance   <= ahead[6:0];
-      at_head    <= ahead[6:0] == 7'd0;
+      classified    <= confirmed;
+      discard_ready <= confirmed & outside;
+      match_ready   <= confirmed & ~outside & (ahead[6:0] == 7'd0);
+      distance      <= ahead[6:0];
     end else if (gap) begin
-      distance   <= distance_down;
-      at_head    <= distance == 7'd1;
+      distance      <= distance_down;
+      match_ready   <= distance == 7'd1;
     end
   end
 
@@ -108,10 +114,10 @@ module rq_plane_match (
   // Entries skipped by a record ahead of the head are gaps. Timeouts wait
   // while a classified record still needs the head, and in the cycle that
   // classifies, because the distance is taken from the head of that cycle.
-  assign waiting       = classified & ~stale;
-  assign gap           = waiting & ~at_head & head_valid & event_free;
-  assign match         = waiting & at_head & head_valid & ~stream_active;
-  assign discard_start = classified & stale & ~stream_active;
+  assign waiting       = classified & ~discard_ready;
+  assign gap           = waiting & ~match_ready & head_valid & event_free;
+  assign match         = match_ready & head_valid & ~stream_active;
+  assign discard_start = discard_ready & ~stream_active;
   assign timed_out     = head_valid & head_expired & event_free & ~classifying & ~waiting;
   assign pop           = gap | match | timed_out;
 
@@ -120,13 +126,15 @@ module rq_plane_match (
 
   // Select the stream context
   // The first flit of a packet can move in the cycle of its match, so the
-  // context comes straight from the sequence FIFO head then.
+  // context comes straight from the sequence FIFO head then. Outside a stream
+  // the head's context is selected whether or not a stream starts, because
+  // nothing takes it without a start, and the select is then a register.
   assign active  = start | stream_active;
-  assign discard = start ? discard_start : stream_discard;
-  assign slot    = start ? head_slot : stream_slot;
-  assign line    = start ? head_first_line : stream_line;
-  assign left    = start ? record_line_count : stream_left;
-  assign error   = start ? (head_line_count != record_line_count) : stream_error;
+  assign discard = stream_active ? stream_discard : discard_ready;
+  assign slot    = stream_active ? stream_slot : head_slot;
+  assign line    = stream_active ? stream_line : head_first_line;
+  assign left    = stream_active ? stream_left : record_line_count;
+  assign error   = stream_active ? stream_error : (head_line_count != record_line_count);
   assign last    = left == 4'd0;
 
   assign flit_take  = active & flit_valid & (discard | word_accept);

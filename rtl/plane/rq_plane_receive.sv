@@ -19,6 +19,7 @@ module rq_plane_receive (
   input  logic [16:0]  now,
   output logic         quiet,
 
+  output logic         payload_offered,
   output logic         payload_write,
   output logic [127:0] payload_flit,
   output logic         check_bad,
@@ -35,6 +36,7 @@ module rq_plane_receive (
 
   logic         port_valid;
   logic         port_sop;
+  logic         port_payload;
   logic [127:0] port_flit;
   logic [31:0]  port_crc;
   logic         port_clk;
@@ -67,13 +69,17 @@ module rq_plane_receive (
     port_crc  <= link_rx_crc;
   end
 
+  // The payload test is registered as well, because it feeds the enable of
+  // the ingress bypass clock gate
   always_ff @(posedge clk) begin
     if (reset) begin
-      port_valid <= 1'b0;
-      port_sop   <= 1'b0;
+      port_valid   <= 1'b0;
+      port_sop     <= 1'b0;
+      port_payload <= 1'b0;
     end else begin
-      port_valid <= link_rx_valid;
-      port_sop   <= link_rx_sop;
+      port_valid   <= link_rx_valid;
+      port_sop     <= link_rx_sop;
+      port_payload <= link_rx_valid & ~link_rx_sop;
     end
   end
 
@@ -106,9 +112,10 @@ module rq_plane_receive (
   // The first payload flit reaches the port while its header is checked, so
   // the header's result decides for it directly. A header that fails either
   // check drops the flits after it up to the next sop.
-  assign accept_now    = check_header ? header_push : accepting;
-  assign payload_write = port_valid & ~port_sop & accept_now;
-  assign payload_flit  = port_flit;
+  assign accept_now      = check_header ? header_push : accepting;
+  assign payload_offered = port_payload;
+  assign payload_write   = port_payload & accept_now;
+  assign payload_flit    = port_flit;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -36,6 +36,7 @@ module rq_plane_records (
   logic                   available;
   logic                   from_queue;
   logic                   to_head;
+  logic                   head_load;
   logic                   head_clk;
 
   assign incoming = {capture_time, capture_line_count, capture_sequence};
@@ -112,9 +113,14 @@ module rq_plane_records (
   end
 
   // Load the head record
+  // The gate opens on a pending record before push confirms it, which keeps
+  // the CRC check off the enable. When the record fails, the head is free and
+  // takes the incoming fields, which nothing reads.
+  assign head_load = head_free & ((stored != 7'd0) | pending | capture);
+
   rq_clock_gate u_head_gate (
     .clk        (clk),
-    .enable     (from_queue | to_head),
+    .enable     (head_load),
     .test_enable(scan_en),
     .gated_clk  (head_clk)
   );

@@ -39,6 +39,7 @@ module rq_plane_words (
   logic         low_clk;
   logic         high_clk;
   logic         move;
+  logic         output_free;
   logic         output_clk;
   logic         wr_last;
   logic         holding_last;
@@ -47,8 +48,9 @@ module rq_plane_words (
   // The word is complete with an odd line or with the packet's last flit.
   // It takes a flit only when it is not complete or will surely leave,
   // so wr_ready never reaches the flit path.
-  assign move   = word_full & (~wr_valid | wr_ready);
-  assign accept = ~word_full | ~wr_valid;
+  assign output_free = ~wr_valid | wr_ready;
+  assign move        = word_full & output_free;
+  assign accept      = ~word_full | ~wr_valid;
 
   rq_clock_gate u_low_gate (
     .clk        (clk),
@@ -90,15 +92,20 @@ module rq_plane_words (
   end
 
   // Drive the write port
+  // The gate opens for every complete word, and wr_ready only selects between
+  // the new word and the held one. wr_ready spends most of the cycle outside
+  // and the gate's clock arrives early, so it is kept off the enable.
   rq_clock_gate u_output_gate (
     .clk        (clk),
-    .enable     (move),
+    .enable     (word_full),
     .test_enable(scan_en),
     .gated_clk  (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    wr_data <= {word_high, word_low};
+    if (output_free) begin
+      wr_data <= {word_high, word_low};
+    end
   end
 
   always_ff @(posedge clk) begin
