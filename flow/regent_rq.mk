@@ -1,0 +1,100 @@
+# regent_rq targets, included by the root Makefile
+
+TOP_FLOW := $(PROJECT_ROOT)/flow/regent_rq
+TOP_BUILD := $(BUILD)/regent_rq
+PLANE_ABSTRACT_FILES := $(addprefix $(BUILD)/rq_plane/abstract/,rq_plane.lef rq_plane_SS.lib rq_plane_FF.lib)
+
+# Environment of the top's own scripts
+TOP_ENV = TOP_DIR=$(TOP_FLOW) FLOW_LIB=$(PROJECT_ROOT)/flow/lib PLANE_ABSTRACT=$(BUILD)/rq_plane/abstract
+
+.PHONY: regent_rq-abstract-present
+regent_rq-abstract-present:
+	@for file in $(PLANE_ABSTRACT_FILES); do \
+	  if [ ! -f $$file ]; then echo "missing $$file: run make rq_plane-abstract first"; exit 1; fi; \
+	done
+
+# Top stages
+.PHONY: regent_rq-synth regent_rq-floorplan regent_rq-cts regent_rq-route regent_rq-finish
+regent_rq-synth: regent_rq-abstract-present
+	$(call orfs,regent_rq,synth)
+regent_rq-floorplan: regent_rq-abstract-present
+	$(call orfs,regent_rq,floorplan)
+regent_rq-cts: regent_rq-abstract-present
+	$(call orfs,regent_rq,cts)
+regent_rq-route: regent_rq-abstract-present
+	$(call orfs,regent_rq,route)
+regent_rq-finish: regent_rq-abstract-present
+	$(call orfs,regent_rq,finish)
+
+# Synthesis at the smallest slot count, in a variant beside the main build
+.PHONY: regent_rq-synth-64
+regent_rq-synth-64: regent_rq-abstract-present
+	$(call orfs,regent_rq,synth FLOW_VARIANT=slots64 SLOTS=64)
+
+# Placement, then the checks that CI relies on
+.PHONY: regent_rq-place regent_rq-checks
+regent_rq-place: regent_rq-abstract-present
+	$(call orfs,regent_rq,place)
+	$(MAKE) --no-print-directory regent_rq-checks
+regent_rq-checks:
+	for mode in func shift; do \
+	  $(TOP_ENV) CHECK_DATABASE=$(call results,regent_rq)/3_place.odb CHECK_MODE=$$mode \
+	  CHECK_SDC=$(PROJECT_ROOT)/constraints/regent_rq.$$mode.sdc \
+	  openroad -exit -no_init -threads $(NUM_CORES) -log $(TOP_BUILD)/check_place_$$mode.log \
+	    $(TOP_FLOW)/check_place.tcl || exit 1; \
+	done
+
+# Cell counts of the first synthesis (both slot counts) and of the placed design
+.PHONY: regent_rq-cells
+regent_rq-cells:
+	for database in $(call results,regent_rq)/1_synth.odb \
+	    $(TOP_BUILD)/results/asap7/regent_rq/slots64/1_synth.odb \
+	    $(call results,regent_rq)/3_place.odb; do \
+	  if [ -f $$database ]; then \
+	    CELL_DATABASE=$$database openroad -exit -no_init $(PROJECT_ROOT)/flow/lib/cell_count.tcl || exit 1; \
+	  fi; \
+	done
+
+# Placed timing at the slow and fast corners
+.PHONY: regent_rq-timing
+regent_rq-timing:
+	for corner in SS FF; do \
+	  $(TOP_ENV) TIMING_DATABASE=$(call results,regent_rq)/3_place.odb TIMING_CORNER=$$corner TIMING_PATHS=10 \
+	  TIMING_SDC=$(PROJECT_ROOT)/constraints/regent_rq.func.sdc \
+	  openroad -exit -no_init -threads $(NUM_CORES) -log $(TOP_BUILD)/timing_3_place_$$corner.log \
+	    $(TOP_FLOW)/report_timing.tcl || exit 1; \
+	done
+
+# Global route of the placed design, with overflow by layer and by region
+GROUTE_ITERATIONS ?= 8
+.PHONY: regent_rq-groute
+regent_rq-groute:
+	$(TOP_ENV) GROUTE_DATABASE=$(call results,regent_rq)/3_place.odb GROUTE_DIR=$(TOP_BUILD)/groute \
+	GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) \
+	openroad -exit -no_init -threads $(NUM_CORES) -log $(TOP_BUILD)/groute.log $(TOP_FLOW)/groute.tcl
+
+# Overflow by region of the last global route, without routing again
+.PHONY: regent_rq-congestion
+regent_rq-congestion:
+	$(TOP_ENV) GROUTE_DATABASE=$(call results,regent_rq)/3_place.odb GROUTE_DIR=$(TOP_BUILD)/groute \
+	openroad -exit -no_init -log $(TOP_BUILD)/congestion.log $(TOP_FLOW)/congestion_regions.tcl
+
+# Bump model for static IR: source points for the signoff configuration
+.PHONY: regent_rq-sources
+regent_rq-sources:
+	$(TOP_ENV) SOURCES_DATABASE=$(call results,regent_rq)/2_floorplan.odb SOURCES_FILE=$(TOP_BUILD)/power_sources.toml \
+	openroad -exit -no_init -log $(TOP_BUILD)/power_sources.log $(TOP_FLOW)/bump_sources.tcl
+
+# Layout picture of the placed top
+.PHONY: regent_rq-image
+regent_rq-image:
+	$(TOP_ENV) IMAGE_DATABASE=$(call results,regent_rq)/3_place.odb IMAGE_FILE=$(TOP_BUILD)/regent_rq_place.png \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init $(TOP_FLOW)/image.tcl
+
+.PHONY: regent_rq-clean
+regent_rq-clean:
+	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/objects $(TOP_BUILD)/reports
+
+# Any other ORFS target of the top (do-3_3_place_gp, clean_place, ...)
+regent_rq-%: regent_rq-abstract-present
+	$(call orfs,regent_rq,$*)

@@ -1,0 +1,94 @@
+# regent_rq flow settings
+
+# Design
+ifeq ($(PROJECT_ROOT),)
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+endif
+export PROJECT_ROOT
+export PLATFORM = asap7
+export DESIGN_NAME = regent_rq
+export DESIGN_NICKNAME = regent_rq
+export TOP_DIR = $(PROJECT_ROOT)/flow/regent_rq
+export FLOW_LIB = $(PROJECT_ROOT)/flow/lib
+
+# Sizing parameter, set once after the first synthesis
+SLOTS ?= 128
+export VERILOG_TOP_PARAMS = SLOTS $(SLOTS)
+
+# Sources. The partition comes in as a black box from its abstract's Liberty.
+TOP_VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)) \
+  $(PROJECT_ROOT)/rtl/common/rq_clock_gate.sv \
+  $(PROJECT_ROOT)/rtl/common/rq_sync.sv \
+  $(PROJECT_ROOT)/rtl/common/rq_ring_node.sv \
+  $(PROJECT_ROOT)/rtl/common/rq_settings_cdc.sv \
+  $(PROJECT_ROOT)/rtl/common/rq_rf_128x64.sv \
+  $(PROJECT_ROOT)/rtl/common/rq_sram_64x256.sv
+export VERILOG_FILES = $(TOP_VERILOG_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/regent_rq.func.sdc
+export TOP_SDC = $(SDC_FILE)
+export FLOW_SCAN_FREE = 1
+
+# Partition abstract
+PLANE_ABSTRACT ?= $(PROJECT_ROOT)/build/rq_plane/abstract
+PLANE_LEF ?= $(PLANE_ABSTRACT)/rq_plane.lef
+PLANE_LIB_SS ?= $(PLANE_ABSTRACT)/rq_plane_SS.lib
+PLANE_LIB_FF ?= $(PLANE_ABSTRACT)/rq_plane_FF.lib
+
+# Reorder and descriptor macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+  $(PLANE_LEF)
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(PLANE_LIB_SS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Libraries and corners
+# LVT comes first, so flops and clock buffers are LVT. RVT is loaded for the
+# clock gate that the RTL instantiates.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PLANE_LIB_SS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PLANE_LIB_FF)
+
+# Synthesis
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Floorplan: partitions, macros, keep-outs and pins all come from floorplan.tcl. The width holds
+# four 82.08 um partitions, the 10, 60 and 10 um gaps rounded up to the 0.432 um grid, and 5.184 um
+# at each edge for the wires to the partitions' west and east pins.
+export DIE_AREA = 0 0 419.472 270.0
+export CORE_AREA = 1.08 1.08 418.392 268.92
+export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
+export PIN_ORDER = $(PROJECT_ROOT)/floorplan/pin_order.csv
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_swap.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+
+# Routing M2 to M7; M8 and M9 carry only the power mesh
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY ?= 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = clk:scan_in[0]:scan_out[0] ring_clk:scan_in[1]:scan_out[1]
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
+export HOLD_BUF_CELL = BUFx2_ASAP7_75t_L
+
+# Clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_DIR)/clock.tcl
+export POST_CTS_TCL = $(TOP_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Band that the floorplan check holds the placed utilization to (percent)
+export UTILIZATION_BAND = 45 65

@@ -1,0 +1,122 @@
+# Floorplan of regent_rq
+
+source $::env(FLOW_LIB)/macros.tcl
+source $::env(FLOW_LIB)/pins.tcl
+
+# Macro x positions sit on a 0.432 um grid, which holds both the 0.054 um site and the 0.048 um M5 pitch,
+# so that the partitions' link pins land on the top's M5 tracks. Macro y positions sit on a 2.16 um grid,
+# which holds both the 0.27 um row and the 0.048 um M4 pitch of the macros' pins.
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+proc add_blockage {block name x1 y1 x2 y2 soft} {
+  set dbu [$block getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create $block \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  if {$soft} {
+    $blockage setSoft
+  }
+  puts [format "%s blockage %-24s (%8.3f, %8.3f) to (%8.3f, %8.3f)" \
+    [expr {$soft ? "soft" : "hard"}] $name $x1 $y1 $x2 $y2]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
+set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
+
+# Find the partitions
+set planes {}
+foreach index {0 1 2 3} {
+  set inst [$block findInst u_plane$index]
+  if {$inst eq "NULL"} {
+    error "floorplan: no instance u_plane$index"
+  }
+  lappend planes $inst
+}
+lassign [macro_size [lindex $planes 0]] plane_width plane_height
+
+# Place the partitions side by side against the south edge, with the host spine between u_plane1 and u_plane2
+set plane_y 4.32
+set plane_top [expr {$plane_y + $plane_height}]
+set edge_margin 5.184
+set pair_channel 10.0
+set spine_width 60.0
+set plane_x [list $edge_margin]
+foreach gap [list $pair_channel $spine_width $pair_channel] {
+  set previous [lindex $plane_x end]
+  lappend plane_x [snap_up [expr {$previous + $plane_width + $gap}] 0.432]
+}
+set east_margin [expr {$die_width - [lindex $plane_x 3] - $plane_width}]
+if {$east_margin < 5.0} {
+  error [format "floorplan: the partitions leave %.3f um at the east edge, below 5 um" $east_margin]
+}
+foreach inst $planes x $plane_x {
+  place_macro_fixed $inst $x $plane_y
+}
+set spine_x1 [expr {[lindex $plane_x 1] + $plane_width}]
+set spine_x2 [lindex $plane_x 2]
+
+# Place the reorder macros above the band, one column per bank with its pin channel to the west:
+# the even-slot macro in the lower row and the odd-slot macro in the upper row
+set srams [macros_of $block fakeram7_64x256]
+if {[llength $srams] != 16} {
+  error "floorplan: [llength $srams] instances of fakeram7_64x256, expected 16"
+}
+lassign [macro_size [lindex $srams 0]] sram_width sram_height
+set column_channel 14.0
+set band_height 70.0
+set column_pitch [expr {$sram_width + $column_channel}]
+set array_x [expr {($die_width - 8 * $column_pitch) / 2.0}]
+set row_y [list [snap_up [expr {$plane_top + $band_height}] 2.16]]
+lappend row_y [snap_up [expr {[lindex $row_y 0] + $sram_height}] 2.16]
+foreach inst $srams {
+  if {![regexp {g_macro\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+    error "floorplan: no macro index in [$inst getName]"
+  }
+  set bank [expr {$index % 8}]
+  set parity [expr {$index / 8}]
+  set x [snap_up [expr {$array_x + $bank * $column_pitch + $column_channel}] 0.054]
+  place_macro_fixed $inst $x [lindex $row_y $parity]
+}
+set array_top [expr {[lindex $row_y 1] + $sram_height}]
+
+# Place the descriptor store at the head of the spine, both macros with their pins facing west
+set regfiles [macros_of $block fakeregfile_128x64]
+if {[llength $regfiles] != 2} {
+  error "floorplan: [llength $regfiles] instances of fakeregfile_128x64, expected 2"
+}
+lassign [macro_size [lindex $regfiles 0]] regfile_width regfile_height
+set regfile_y [snap_down [expr {$plane_top - $regfile_height}] 2.16]
+set regfile_x [snap_up [expr {$spine_x1 + 15.0}] 0.054]
+foreach inst $regfiles {
+  place_macro_fixed $inst $regfile_x $regfile_y
+  set regfile_x [snap_up [expr {$regfile_x + $regfile_width + 13.0}] 0.054]
+}
+
+# The strips under the partitions stay open: global placement takes even a soft blockage as full,
+# and would push the link's port buffers away from the pins that they sit between.
+
+# Leave the channels beside the partitions to buffers
+set first_channel_x [expr {[lindex $plane_x 0] + $plane_width}]
+set last_channel_x [expr {[lindex $plane_x 2] + $plane_width}]
+add_blockage $block "west margin" 0 0 [lindex $plane_x 0] $plane_top 1
+add_blockage $block "u_plane0 to u_plane1" $first_channel_x 0 [lindex $plane_x 1] $plane_top 1
+add_blockage $block "u_plane2 to u_plane3" $last_channel_x 0 [lindex $plane_x 3] $plane_top 1
+add_blockage $block "east margin" [expr {[lindex $plane_x 3] + $plane_width}] 0 $die_width $plane_top 1
+
+# Leave the column channels to the macro pins' wires and their buffers
+foreach inst $srams {
+  if {[regexp {g_macro\\?\[([0-7])\\?\]} [$inst getName]]} {
+    set x [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
+    add_blockage $block "channel [$inst getName]" [expr {$x - $column_channel}] [lindex $row_y 0] $x $array_top 1
+  }
+}
+
+puts [format "floorplan: die %.3f x %.3f um, partitions %.3f x %.3f um, band %.3f um, array top %.3f um" \
+  $die_width $die_height $plane_width $plane_height [expr {[lindex $row_y 0] - $plane_top}] $array_top]
+
+# Place the pins
+source $::env(TOP_DIR)/pins.tcl

@@ -1,0 +1,32 @@
+# regent_rq timing summary at one corner
+
+# Inputs: TIMING_DATABASE, TIMING_CORNER (SS, TT or FF), TIMING_SDC and TIMING_PATHS
+set database $::env(TIMING_DATABASE)
+set corner $::env(TIMING_CORNER)
+foreach input [list $database {*}$::env(TIMING_SDC)] {
+  if {![file exists $input]} {
+    puts "FAIL: no $input"
+    exit 1
+  }
+}
+
+# Read one corner's views, the database and the mode's constraints
+source $::env(TOP_DIR)/libraries.tcl
+read_top_libraries $corner
+read_db $database
+foreach sdc $::env(TIMING_SDC) {
+  read_sdc $sdc
+}
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+# Print the figures, then the worst paths
+set setup_wns [sta::worst_slack_cmd max]
+set hold_wns [sta::worst_slack_cmd min]
+set setup_tns [sta::total_negative_slack_cmd max]
+set hold_tns [sta::total_negative_slack_cmd min]
+puts [format "timing %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+  [file tail $database] $corner [expr {$setup_wns * 1e12}] [expr {$setup_tns * 1e12}] \
+  [expr {$hold_wns * 1e12}] [expr {$hold_tns * 1e12}]]
+report_checks -path_delay max -group_path_count $::env(TIMING_PATHS) -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
