@@ -40,7 +40,7 @@ make --no-print-directory NUM_CORES="$flow_cores" rq_plane-place >"$log/rq_plane
 verdict "rq_plane flow through placement" $? "$log/rq_plane_place.log"
 
 # floorplan and scan targets of the placed partition
-python3 scripts/check_floorplan.py rq_plane >"$log/check_floorplan_rq_plane.log" 2>&1
+make --no-print-directory check-floorplan LEVEL=rq_plane >"$log/check_floorplan_rq_plane.log" 2>&1
 verdict "rq_plane floorplan check" $? "$log/check_floorplan_rq_plane.log"
 
 # early sign-off of the placed partition

@@ -1,0 +1,61 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup at SS (5% OCV,
+ideal clocks before the tree) and hold at FF, from the project's timing
+report target on the run's database. Area is standard-cell area without
+macros. Overflow is the global router's total over all layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - rq_plane placement 1
+     - rq_plane
+     - placement, then clock tree
+     - +96.3 placed, +11.4 after the tree
+     - 0
+     - -11.8 placed, +1.5 after the tree
+     - not routed
+     - not run
+     - 2,765 placed
+     - rq_plane_place_1.rst
+   * - rq_plane placement 2
+     - rq_plane
+     - placement, then clock tree
+     - +103.4 placed, +43.8 after the tree
+     - 0
+     - -12.0 placed, +2.3 after the tree
+     - not routed
+     - not run
+     - not recorded
+     - rq_plane_place_2.rst
+   * - regent_rq placement 1
+     - regent_rq
+     - placement, global route
+     - -191.4
+     - -4,330.4
+     - -3.9
+     - 102,432
+     - not run
+     - 6,010 before placement
+     - regent_rq_place_1.rst
+   * - workload rate
+     - regent_rq (bench)
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - workload_rate.rst

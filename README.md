@@ -2,13 +2,30 @@
 
 Regent-RQ is the read requester and reorder buffer for one host socket of a memory-fabric NIC. It takes host reads of up to 4 KB on a 128-bit request port, cuts them into 256-byte packets, sprays the packets over four fabric planes by deficit round robin, gathers the response flits into a 128-slot reorder buffer and returns the data in request order on a 512-bit response port. It is built in ASAP7 at 1.125 GHz as a top level, `regent_rq`, that holds four instances of one hardened partition, `rq_plane`, with 30 SRAM macros in all.
 
-![rq_plane placed](runs/img/rq_plane_place.png)
+![regent_rq placed](runs/img/regent_rq_place.png)
+
+The top after placement: the four partitions on the south edge, the host spine between `u_plane1` and `u_plane2` with the descriptor store, and the two rows of reorder macros. `runs/img/rq_plane_place.png` shows the placed partition.
 
 **Status: not signed off.** The RTL of both levels is complete and passes its bench; both levels are placed on their designed floorplans. Clock trees, routing, GDS and the full `signoff` run are not done yet. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
-STATUS_TABLE
+Figures from the runs named; placed timing uses ideal clocks and the abstract views of the SRAM macros, so every timing and area figure below is an estimate until the levels are routed and extracted.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | `rq_plane` placed +103.4 ps, +43.8 ps after its clock tree; `regent_rq` placed -191.4 ps (TNS -4.33 ns), on the read mux's select | runs/rq_plane_place_2.rst, runs/regent_rq_place_1.rst |
+| Hold at SS and FF | slack at least 0 | not measured on a routed layout; `rq_plane` +2.3 ps at FF after its clock tree | runs/rq_plane_place_2.rst |
+| Sustained rate, all planes full, 454 ns round trip | at most 4,250 cycles per 1,000 packets | 4,250 | bench `test=workload`, runs/workload_rate.rst |
+| Latency, last flit to first host word | at most 13 cycles | 12 | bench `test=latency` |
+| SLVT share | at most 35% of cells | `rq_plane` 2.2% placed; `regent_rq` not counted yet | runs/rq_plane_place_1.rst |
+| Partition utilization | 54% at RTL freeze | 55.5% placed (54.2% at floorplan); RTL not frozen | runs/rq_plane_place_1.rst |
+| Routing layers | M1 to M6 (partition), M1 to M7 with M8 and M9 for power (top) | set in the flow; no level routed yet | |
+| Channels between partitions | at most 12 um | 10 um by floorplan | flow/regent_rq/floorplan.tcl |
+| Global route of the top (plan finding R8) | no overflow | 102,432 gcell edges over capacity (M2 61,509), mostly over `u_plane1` and `u_plane2` | runs/regent_rq_place_1.rst |
+| Static IR drop | at most 3% (1% partition, 2% top) | not measured | |
+| Size | about 92,000 cells | 102,910 at first synthesis with 128 slots (4 x 16,439 + 37,154); 100,473 with 64 slots | runs/regent_rq_place_1.rst |
+| Sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants pass at both levels; the rest is open in `signoff/pending` | CI |
 
 ## Using the repository
 
