@@ -49,13 +49,31 @@ wrapper (``rq_sram_64x256``, ``rq_rf_128x64``, ``rq_rf_64x64``). Clock gates
 ``scan_en``) and synchronizers (``rq_sync``) have wrappers too.
 
 The sizing parameter ``SLOTS`` is the number of reorder slots, 64 to 128 with
-128 planned. It is set once, after the first synthesis, to the value that
-brings the total nearest to 92,000 cells. The macros do not change with it,
-and going from 128 to 64 slots removes only about 300 cells (the completion
-map and the head select), so 128 is the likely outcome. Where the total is
-still far from 92,000, the planned count is corrected to the measured one, and
-the design is neither padded nor cut. Slot fields stay 7 bits wide for every
-value of ``SLOTS``.
+128 planned. It was to be set once, after the first synthesis, to the value
+that brings the total nearest to 92,000 cells, on the plan's estimate that 64
+slots remove only about 300 cells. The first synthesis (ORFS, ASAP7) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SLOTS``
+     - ``rq_plane``
+     - ``regent_rq`` alone
+     - All levels
+   * - 128
+     - 16,439
+     - 37,154
+     - 102,910
+   * - 64
+     - 16,439
+     - 34,717
+     - 100,473
+
+64 slots remove 2,437 cells, not 300, and both totals lie 9 to 12% above
+92,000. ``SLOTS`` stays at 128: 64 slots would halve the covered round trip
+(to about 215 ns) to bring the count 2.6% closer, which would cut the design
+to reach a size. The planned size is corrected to the measured 102,910 cells.
+Slot fields stay 7 bits wide for every value of ``SLOTS``.
 
 Clocks, modes and resets
 ------------------------
