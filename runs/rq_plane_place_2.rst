@@ -32,5 +32,16 @@ scripts.
      - +1.5 ps
      - +2.3 ps
 
-All bench runs pass on the changed RTL. Routing was not run, and the cell
-count and area of this run were not recorded.
+The cells grew from 16,436 to 16,817 at synthesis (+381, mostly the
+256-bit hold mux on ``wr_data`` that replaces the output gate's dependence
+on ``wr_ready``) and from 16,958 to 17,260 placed, 2,808 um2 of cell area,
+56.2% utilization. The weakest clock-gate enable after the tree now has
++154.7 ps. The worst path after the tree runs from the ``rst_n`` port to
+``link_tx_valid`` and ``link_up`` (+43.8 ps): it has no logic, and hold
+buffers on its input budget take the setup time, so it belongs to the
+constraints' rebudget.
+
+All bench runs pass on the changed RTL, and a lockstep comparison of the
+old and new partition over 6 million cycles of random traffic on six seeds
+showed no output difference. Routing, extracted timing and mutants were not
+run in this record.

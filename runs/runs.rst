@@ -37,7 +37,7 @@ macros. Overflow is the global router's total over all layers.
      - -12.0 placed, +2.3 after the tree
      - not routed
      - not run
-     - not recorded
+     - 2,808 placed
      - rq_plane_place_2.rst
    * - regent_rq placement 1
      - regent_rq
