@@ -59,3 +59,13 @@ macros. Overflow is the global router's total over all layers.
      -
      -
      - workload_rate.rst
+   * - regent_rq placement 2
+     - regent_rq
+     - placement (scratch RTL, not taken)
+     - -199.2
+     - -5,375.7
+     - -7.5
+     - not routed
+     - not run
+     - not recorded
+     - regent_rq_place_2.rst
