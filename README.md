@@ -27,6 +27,14 @@ Figures from the runs named; placed timing uses ideal clocks and the abstract vi
 | Size | about 92,000 cells | 102,910 at first synthesis with 128 slots (4 x 16,439 + 37,154); 100,473 with 64 slots | runs/regent_rq_place_1.rst |
 | Sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants pass at both levels; the rest is open in `signoff/pending` | CI |
 
+## Open items
+
+- The top misses placed setup at SS by 191.4 ps (goal for this stage: -45 ps or better), on the 16:1 read mux's select across the bank array; a first attempt with replicated select registers did not help (runs/regent_rq_place_2.rst).
+- The top's global route overflows (102,432 gcell edges, mostly over `u_plane1` and `u_plane2` and on M2), so detailed routing has not been started.
+- Clock trees, routing, GDS, views, power and IR, flat timing, coverage and RTL freeze are the next work; `signoff/pending` lists each sign-off check that is open.
+
+The figures above come from the runs named, on the RTL of commit 29d1e10 for the partition (its clock-gate enable change) and e01b107 for the top.
+
 ## Using the repository
 
 The test command, which CI runs, is:
