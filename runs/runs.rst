@@ -69,3 +69,13 @@ macros. Overflow is the global router's total over all layers.
      - not run
      - not recorded
      - regent_rq_place_2.rst
+   * - regent_rq placement 3
+     - regent_rq
+     - placement with repair
+     - -7.2
+     - -53.4
+     - +0.2
+     - not run
+     - not run
+     - not recorded
+     - regent_rq_place_3.rst

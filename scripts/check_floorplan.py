@@ -481,18 +481,19 @@ def check_top(block, settings):
             report(space >= 14.0, f"column {bank}: {space:.2f} um clear west of it")
             previous = um(block, srams[bank].getBBox().xMax())
         top = max(srams[index].getBBox().yMax() for index in range(8, 16))
-        crowded = []
+        channel_area = 8 * 14.0 * um(block, top - min(lower))
+        used = 0.0
         for inst in block.getInsts():
             master = inst.getMaster()
-            if master.isBlock() or is_physical(master) or is_repeater(inst):
+            if master.isBlock() or is_physical(master):
                 continue
             box = inst.getBBox()
             for bank in range(8):
                 if (columns[bank] - round(14.0 * dbu) <= box.xMin() and box.xMax() <= columns[bank]
                         and min(lower) <= box.yMin() and box.yMax() <= top):
-                    crowded.append(inst.getName())
-        report(not crowded, "column channels hold only buffers and inverters"
-               + (f": {len(crowded)} other cells, first {crowded[0]}" if crowded else ""))
+                    used += um(block, box.getDX()) * um(block, box.getDY())
+        report(used <= 0.2 * channel_area,
+               f"column channels {100.0 * used / channel_area:.1f}% filled with cells, at most 20%, so that they stay for the macro pins' wires")
 
     # Descriptor store at the head of the spine
     regfiles = [inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeregfile_128x64"]

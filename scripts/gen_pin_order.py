@@ -5,8 +5,6 @@ import argparse
 import csv
 import sys
 
-PLANES = 4
-
 
 def bits(name, width):
     return [f"{name}[{index}]" for index in range(width)]

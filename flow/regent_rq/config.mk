@@ -75,6 +75,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
+# Routability-driven placement is off: its inflation loop went on for over an hour on this design
+# without converging, and the global route after placement measures congestion directly.
 export PLACE_DENSITY ?= 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl

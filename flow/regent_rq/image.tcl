@@ -9,6 +9,6 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
-save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 1800 $::env(IMAGE_FILE)
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 1100 $::env(IMAGE_FILE)
 puts "image: wrote $::env(IMAGE_FILE)"
 exit

@@ -14,7 +14,7 @@ Figures from the runs named; placed timing uses ideal clocks and the abstract vi
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | `rq_plane` placed +103.4 ps, +43.8 ps after its clock tree; `regent_rq` placed -191.4 ps (TNS -4.33 ns), on the read mux's select | runs/rq_plane_place_2.rst, runs/regent_rq_place_1.rst |
+| Core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | `rq_plane` placed +103.4 ps, +43.8 ps after its clock tree; `regent_rq` placed -7.2 ps (TNS -53.4 ps) after a repair step, -191.4 ps without it | runs/rq_plane_place_2.rst, runs/regent_rq_place_3.rst |
 | Hold at SS and FF | slack at least 0 | not measured on a routed layout; `rq_plane` +2.3 ps at FF after its clock tree | runs/rq_plane_place_2.rst |
 | Sustained rate, all planes full, 454 ns round trip | at most 4,250 cycles per 1,000 packets | 4,250 | bench `test=workload`, runs/workload_rate.rst |
 | Latency, last flit to first host word | at most 13 cycles | 12 | bench `test=latency` |
@@ -29,11 +29,11 @@ Figures from the runs named; placed timing uses ideal clocks and the abstract vi
 
 ## Open items
 
-- The top misses placed setup at SS by 191.4 ps (goal for this stage: -45 ps or better), on the 16:1 read mux's select across the bank array; a first attempt with replicated select registers did not help (runs/regent_rq_place_2.rst).
+- The top's placed setup at SS is -7.2 ps only after a timing repair step; the read mux's select and the write crossbar still lead, and their structural fixes remain (runs/regent_rq_place_1.rst to runs/regent_rq_place_3.rst).
 - The top's global route overflows (102,432 gcell edges, mostly over `u_plane1` and `u_plane2` and on M2), so detailed routing has not been started.
 - Clock trees, routing, GDS, views, power and IR, flat timing, coverage and RTL freeze are the next work; `signoff/pending` lists each sign-off check that is open.
 
-The figures above come from the runs named, on the RTL of commit 29d1e10 for the partition (its clock-gate enable change) and e01b107 for the top.
+The figures above come from the runs named: the partition's on its RTL with the clock-gate enable change (commit 29d1e10), the top's third placement on the top RTL as it stands (unchanged since commit a2a95b8) with the first partition abstract.
 
 ## Using the repository
 
