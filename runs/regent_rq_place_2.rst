@@ -32,3 +32,14 @@ needs the read mux cut by position: a first mux stage per column registered
 beside the column (which costs a latency cycle unless the head check's
 stage absorbs it), and plane registers placed nearer the band's centre or
 split into a register at the partition and one at the banks.
+
+A second version registered each copy from its own macro's read strobe, so
+that the placer pulls it toward its column, and kept each column's AND
+stage as its own net. Without the repair step of ``regent_rq placement 3``
+it placed at -143.9 ps (TNS -2,750.4 ps); with that step at -30.9 ps (TNS
+-195.5 ps), worse than placement 3 without the change (-7.2 ps). The worst
+paths then ran from the east column's macro output through about 270 ps of
+wire to an AND placed mid-way. It was not taken either: the copies and
+their gates need a region beside each column in the floorplan before the
+RTL change pays.
+
