@@ -71,11 +71,11 @@ macros. Overflow is the global router's total over all layers.
      - regent_rq_place_2.rst
    * - regent_rq placement 3
      - regent_rq
-     - placement with repair
+     - placement with repair, global route
      - -7.2
      - -53.4
      - +0.2
-     - not run
+     - 4,931
      - not run
      - not recorded
      - regent_rq_place_3.rst

@@ -22,7 +22,7 @@ Figures from the runs named; placed timing uses ideal clocks and the abstract vi
 | Partition utilization | 54% at RTL freeze | 55.5% placed (54.2% at floorplan); RTL not frozen | runs/rq_plane_place_1.rst |
 | Routing layers | M1 to M6 (partition), M1 to M7 with M8 and M9 for power (top) | set in the flow; no level routed yet | |
 | Channels between partitions | at most 12 um | 10 um by floorplan | flow/regent_rq/floorplan.tcl |
-| Global route of the top (plan finding R8) | no overflow | 102,432 gcell edges over capacity (M2 61,509), mostly over `u_plane1` and `u_plane2` | runs/regent_rq_place_1.rst |
+| Global route of the top (plan finding R8) | no overflow | 4,931 gcell edges over capacity (102,432 on the first placement), in the band where it meets the lower macro row | runs/regent_rq_place_3.rst |
 | Static IR drop | at most 3% (1% partition, 2% top) | not measured | |
 | Size | about 92,000 cells | 102,910 at first synthesis with 128 slots (4 x 16,439 + 37,154); 100,473 with 64 slots | runs/regent_rq_place_1.rst |
 | Sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants pass at both levels; the rest is open in `signoff/pending` | CI |
@@ -30,7 +30,7 @@ Figures from the runs named; placed timing uses ideal clocks and the abstract vi
 ## Open items
 
 - The top's placed setup at SS is -7.2 ps only after a timing repair step; the read mux's select and the write crossbar still lead, and their structural fixes remain (runs/regent_rq_place_1.rst to runs/regent_rq_place_3.rst).
-- The top's global route overflows (102,432 gcell edges, mostly over `u_plane1` and `u_plane2` and on M2), so detailed routing has not been started.
+- The top's global route overflows by 4,931 gcell edges, in the band where the read and write data meet the lower macro row, so detailed routing has not been started.
 - Clock trees, routing, GDS, views, power and IR, flat timing, coverage and RTL freeze are the next work; `signoff/pending` lists each sign-off check that is open.
 
 The figures above come from the runs named: the partition's on its RTL with the clock-gate enable change (commit 29d1e10), the top's third placement on the top RTL as it stands (unchanged since commit a2a95b8) with the first partition abstract.
