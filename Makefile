@@ -91,7 +91,7 @@ check-floorplan:
 	  --pin-order $(PROJECT_ROOT)/floorplan/pin_order.csv
 
 # Partition abstract: LEF and one Liberty view per corner, each in its own session
-ABSTRACT_SOURCE ?= 3_place
+ABSTRACT_SOURCE ?= 6_final
 ABSTRACT_DIR := $(BUILD)/rq_plane/abstract
 .PHONY: rq_plane-abstract
 rq_plane-abstract:

@@ -82,7 +82,7 @@ regent_rq-congestion:
 # Bump model for static IR: source points for the signoff configuration
 .PHONY: regent_rq-sources
 regent_rq-sources:
-	$(TOP_ENV) SOURCES_DATABASE=$(call results,regent_rq)/2_floorplan.odb SOURCES_FILE=$(TOP_BUILD)/power_sources.toml \
+	$(TOP_ENV) SOURCES_DATABASE=$(call results,regent_rq)/2_floorplan.odb SOURCES_FILE=$(PROJECT_ROOT)/signoff/regent_rq.sources.toml \
 	openroad -exit -no_init -log $(TOP_BUILD)/power_sources.log $(TOP_FLOW)/bump_sources.tcl
 
 # Layout picture of the placed top

@@ -49,7 +49,7 @@ signoff run signoff/rq_plane.toml --early "$placed" -j "$flow_cores" --out build
 verdict "rq_plane early sign-off" $? "$log/early_rq_plane.log"
 
 # top synthesis against the partition's abstract, then its early sign-off
-make --no-print-directory NUM_CORES="$flow_cores" rq_plane-abstract regent_rq-synth >"$log/regent_rq_synth.log" 2>&1
+make --no-print-directory NUM_CORES="$flow_cores" ABSTRACT_SOURCE=3_place rq_plane-abstract regent_rq-synth >"$log/regent_rq_synth.log" 2>&1
 verdict "regent_rq synthesis" $? "$log/regent_rq_synth.log"
 synthesized=build/regent_rq/results/asap7/regent_rq/base/1_2_yosys.v
 signoff run signoff/regent_rq.toml --early "$synthesized" -j "$flow_cores" --out build/signoff/ci_early_regent_rq >"$log/early_regent_rq.log" 2>&1

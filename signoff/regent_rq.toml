@@ -1,4 +1,4 @@
-include = "signoff/regent_rq.limits.toml"
+include = ["signoff/regent_rq.limits.toml", "signoff/regent_rq.sources.toml"]
 design = "designs/regent_rq.json"
 
 # Synthesized netlist and the routed layout of the flow
@@ -33,4 +33,11 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "rq_plane"
 lef = "build/rq_plane/abstract/rq_plane.lef"
+gds = "build/rq_plane/results/asap7/rq_plane/base/6_final.gds"
 lib = { slow = "build/rq_plane/abstract/rq_plane_SS.lib", typical = "build/rq_plane/abstract/rq_plane_TT.lib", fast = "build/rq_plane/abstract/rq_plane_FF.lib" }
+
+# Power of the macros from the specification's SRAM estimates; the bump sources are in the included
+# fragment, and each partition counts with its own run's power
+[power]
+macro_mw.fakeram7_64x256 = 4.0
+macro_mw.fakeregfile_128x64 = 3.0

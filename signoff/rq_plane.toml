@@ -74,3 +74,8 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# Power of the macros from the specification's SRAM estimates (two-port 128x64 and 64x64)
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeregfile_64x64 = 2.0

@@ -34,6 +34,7 @@ PLANE_ABSTRACT ?= $(PROJECT_ROOT)/build/rq_plane/abstract
 PLANE_LEF ?= $(PLANE_ABSTRACT)/rq_plane.lef
 PLANE_LIB_SS ?= $(PLANE_ABSTRACT)/rq_plane_SS.lib
 PLANE_LIB_FF ?= $(PLANE_ABSTRACT)/rq_plane_FF.lib
+PLANE_GDS ?= $(PROJECT_ROOT)/build/rq_plane/results/asap7/rq_plane/base/6_final.gds
 
 # Reorder and descriptor macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
@@ -42,6 +43,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
 MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(PLANE_LIB_SS)
+export ADDITIONAL_GDS = $(PLANE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Libraries and corners
@@ -91,6 +93,9 @@ export PRE_CTS_TCL = $(TOP_DIR)/clock.tcl
 export POST_CTS_TCL = $(TOP_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl
 
 # Band that the floorplan check holds the placed utilization to (percent)
 export UTILIZATION_BAND = 45 65

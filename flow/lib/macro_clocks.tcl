@@ -1,0 +1,88 @@
+# Macro clock pins off the tree builder's macro tree
+
+# Take the clock pins of macros off their nets, and keep them in
+# ::detached_macro_clocks as {instance pin net}. Pins come as a dict of
+# master and clock pin names.
+proc detach_macro_clocks {block pins} {
+  set ::detached_macro_clocks {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $pins $master]} continue
+    foreach pin_name [dict get $pins $master] {
+      set iterm [$inst findITerm $pin_name]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        error "macro clocks: [$inst getName]/$pin_name has no net"
+      }
+      lappend ::detached_macro_clocks [list [$inst getName] $pin_name [$net getName]]
+      $iterm disconnect
+    }
+  }
+  puts "macro clocks: detached [llength $::detached_macro_clocks] clock pins"
+}
+
+# Return 1 when a net reaches the clock port through buffers alone
+proc ungated_clock_net {net port_name} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port_name} {
+        return 1
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+# Connect each detached pin to the nearest leaf net of the register tree, a
+# tree buffer's output that clocks registers, reaches the port through buffers
+# alone and so runs at the registers' own latency
+proc attach_macro_clocks {block port_name} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    if {$registers == 0 || ![ungated_clock_net $net $port_name]} continue
+    lassign [$inst getLocation] x y
+    lappend leaves [list $net $x $y]
+  }
+  if {![llength $leaves]} {
+    error "macro clocks: no leaf net of $port_name's tree"
+  }
+
+  foreach entry $::detached_macro_clocks {
+    lassign $entry inst_name pin_name net_name
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf net x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    $iterm connect $best
+    puts [format "macro clocks: %s/%s on %s, %.1f um away" $inst_name $pin_name [$best getName] \
+      [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+}
