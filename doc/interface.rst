@@ -363,7 +363,7 @@ A node that receives a read or write with ``hop`` zero takes it and sends a resp
      - 0
      - Core resets of this plane since both resets were last asserted together
 
-The smoothed round trip follows ``RTT = RTT + (sample - RTT) / 8`` (arithmetic shift, rounded toward minus infinity) for each matched response, where the sample is the cycles from the request's header leaving the port to its response header reaching it. The first sample after a core reset is taken as it is. The read-only counters live in the core domain and are cleared by a core reset. A ring read returns a copy that is at most 16 ``ring_clk`` cycles old. In the first 16 ``ring_clk`` cycles after the ring reset ends, no copy may have arrived yet, and a read-only register then reads as zero.
+The smoothed round trip follows ``RTT = RTT + (sample - RTT) / 8`` (arithmetic shift, rounded toward minus infinity) for each matched response, where the sample is the cycles from the request's header leaving the port to its response header reaching it, saturating at 65,535. The first sample after a core reset is taken as it is. The read-only counters live in the core domain and are cleared by a core reset. A ring read returns a copy that is at most 16 ``ring_clk`` cycles old. In the first 16 ``ring_clk`` cycles after the ring reset ends, no copy may have arrived yet, and a read-only register then reads as zero.
 
 A written setting reaches the core domain within 8 ``ring_clk`` cycles plus 4 ``clk`` cycles of the write's response leaving the node, and the core always acts on the value that a ring read returns once that time has passed.
 

@@ -583,7 +583,9 @@ reference model and ends each run with ``BENCH PASS`` or ``BENCH FAIL``.
    * - ``test=errors``
      - Header and payload CRC errors, losses, stale late responses, the retry
        limit, five header errors and two stale packets followed by 1,000
-       packets, a burst loss of 40, and a gap or timeout against a last word.
+       packets, a burst loss of 40 whose first packet after the loss has a bad
+       payload CRC, a gap or timeout against a last word, and responses that
+       match no request, at idle and with responses held in the fabric.
    * - ``test=planes``
      - A plane disabled by ``PLANE_ENABLE`` or at weight 0, the mask 0001
        with an error on plane 0, the mask changed in mid-traffic, planes that

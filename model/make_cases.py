@@ -53,6 +53,7 @@ CHECK_DELAY = 0x20
 SENT_ONCE = 0x21
 PLANE_DRIP = 0x22
 CHECK_TURNS = 0x23
+PLANE_PHANTOM = 0x24
 NEW_PLANE_EACH_TIME = 0xF0
 
 ALL_PLANES = 4
@@ -259,6 +260,10 @@ class Case:
         for gap, pause in steps:
             self.command(PLANE_DRIP, plane, 0, gap, pause)
         return dropped_as_stale(steps, self.timeout[plane])
+
+    def phantom(self, plane, offset, lines):
+        """A response on the plane whose sequence number is the next request's plus offset."""
+        self.command(PLANE_PHANTOM, plane, lines, offset, self.fresh(16 * lines))
 
     def check_attempts(self, address, attempts, planes=0):
         self.command(CHECK_ATTEMPT, 0, planes, attempts, address)
@@ -468,16 +473,61 @@ def errors():
     case.issue()
     case.wait_idle()
 
+    # A fabric fault can deliver a response that no outstanding request
+    # holds, ahead of every request sent or behind the head. Each is dropped
+    # as stale, with nothing reported lost, and traffic then goes on.
+    case.phase("responses that match no request on plane 1")
+    for register in (GAP_EVENTS, TIMEOUT_EVENTS, STALE_DROPS):
+        case.ring_read(node(1), register, BASELINE)
+    idle_phantoms = [(0, 4), (1, 1), (127, 16), (4000, 2), (-1, 1), (-128, 16), (-129, 3)]
+    for offset, lines in idle_phantoms:
+        case.phantom(1, offset, lines)
+    case.wait_idle()
+    case.ring_read(node(1), STALE_DROPS, DELTA, len(idle_phantoms))
+
+    # With requests held in the fabric, the next sequence number lies just
+    # past the outstanding range.
+    case.ring_read(node(1), STALE_DROPS, BASELINE)
+    for plane in (0, 2, 3):
+        case.set_weight(plane, 0)
+    case.command(PLANE_MARK)
+    case.command(PLANE_HOLD, 1, 0, 1)
+    held = [case.fresh_read(256) for _ in range(6)]
+    case.issue()
+    case.command(WAIT_STAT, 1, STAT_REQUESTS, 6)
+    case.wait_cycles(40)
+    held_phantoms = [(0, 16), (-7, 2), (121, 1)]
+    for offset, lines in held_phantoms:
+        case.phantom(1, offset, lines)
+    case.wait_cycles(200)
+    case.command(PLANE_HOLD, 1, 0, 2)
+    case.wait_done(held[-1])
+    case.wait_idle()
+    case.ring_read(node(1), STALE_DROPS, DELTA, len(held_phantoms))
+    case.ring_read(node(1), GAP_EVENTS, DELTA, 0)
+    case.ring_read(node(1), TIMEOUT_EVENTS, DELTA, 0)
+    for plane in (0, 2, 3):
+        case.set_weight(plane, 17)
+    case.full_reads(8, 1024)
+    case.issue()
+    case.wait_idle()
+
     case.phase("burst loss of 40 on plane 0, two back to back")
     for plane in (1, 2, 3):
         case.set_weight(plane, 0)
     case.ring_read(node(0), GAP_EVENTS, BASELINE)
     case.ring_read(node(0), TIMEOUT_EVENTS, BASELINE)
     case.command(PLANE_BURST, 0, FAULT_DROP, 40)
-    for _ in range(42):
+    for _ in range(40):
         case.fresh_read(256)
+    # the first payload flit after the loss waits while the gaps are popped
+    after_burst = case.fresh(256)
+    case.fault(after_burst, FAULT_PAYLOAD_CRC, 0b1, 1)
+    case.read(after_burst, 256)
+    case.fresh_read(256)
     case.issue()
     case.wait_idle()
+    case.check_attempts(after_burst, 2)
     case.ring_read(node(0), GAP_EVENTS, ACCUMULATE)
     case.ring_read(node(0), TIMEOUT_EVENTS, ACCUMULATE_CHECK, 40)
 

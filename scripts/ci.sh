@@ -31,8 +31,8 @@ start_signoff() {
 }
 
 # start the function checks of both levels beside the flow
-start_signoff function_rq_plane signoff/rq_plane.toml --only lock,design,bench,mutants -j "$sim_cores" --out build/signoff/ci_function_rq_plane
-start_signoff function_regent_rq signoff/regent_rq.toml --only lock,design,bench,mutants -j "$sim_cores" --out build/signoff/ci_function_regent_rq
+start_signoff function_rq_plane signoff/rq_plane.toml --only lock,design,bench,mutants,coverage -j "$sim_cores" --out build/signoff/ci_function_rq_plane
+start_signoff function_regent_rq signoff/regent_rq.toml --only lock,design,bench,mutants,coverage -j "$sim_cores" --out build/signoff/ci_function_regent_rq
 
 # partition through placement, with its constraint, macro and supply checks
 echo "running rq_plane synthesis and placement"

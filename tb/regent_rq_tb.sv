@@ -860,6 +860,11 @@ module regent_rq_tb;
           drip_gap[target].push_back(value);
           drip_pause[target].push_back(int'(extra[31:0]));
         end
+        OP_PLANE_PHANTOM: begin
+          phantom_offset[target].push_back(value);
+          phantom_lines[target].push_back(register);
+          phantom_address[target].push_back(extra);
+        end
         OP_CHECK_TURNS: begin
           int plane_before;
           int plane_now;

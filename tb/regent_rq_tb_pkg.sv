@@ -51,6 +51,7 @@ package regent_rq_tb_pkg;
   localparam int OP_SENT_ONCE     = 'h21;
   localparam int OP_PLANE_DRIP    = 'h22;
   localparam int OP_CHECK_TURNS   = 'h23;
+  localparam int OP_PLANE_PHANTOM = 'h24;
 
   // Fault kinds on a response
   localparam int FAULT_NONE        = 0;
@@ -175,6 +176,11 @@ package regent_rq_tb_pkg;
   bit sent_once = 0;
   int drip_gap [4][$];
   int drip_pause [4][$];
+
+  // Responses that match no outstanding request, by sequence offset from the plane's next request
+  int          phantom_offset [4][$];
+  int          phantom_lines [4][$];
+  logic [63:0] phantom_address [4][$];
 
   // Plane status
   longint stat [4][STATS] = '{default: '{default: 0}};

@@ -38,6 +38,7 @@ module regent_rq_tb_plane
     int           epoch;
     bit           held;
     bit           old;
+    bit           phantom;
   } response_t;
 
   response_t responses [$];
@@ -183,6 +184,7 @@ module regent_rq_tb_plane
     response.flits = payload_flits(address, length);
     response.epoch = epoch;
     response.old = 1'b0;
+    response.phantom = 1'b0;
     response.sent = now;
     response.held = (plane_hold[plane] == 1);
     response.order = order_count++;
@@ -197,6 +199,36 @@ module regent_rq_tb_plane
         in_order_ready = response.ready;
       end
     end
+    responses.push_back(response);
+  endtask
+
+  // Queue a response whose sequence number no outstanding request holds
+  task automatic queue_phantom(longint now);
+    response_t response;
+    int        offset;
+    int        lines;
+
+    offset = phantom_offset[plane].pop_front();
+    lines = phantom_lines[plane].pop_front();
+    response.address = phantom_address[plane].pop_front();
+    response.length = 16 * lines;
+    response.flits = payload_flits(response.address, response.length);
+    response.header = '0;
+    response.header[63:0] = response.address;
+    response.header[72:64] = 9'(response.length);
+    response.header[95:80] = 16'(expected_sequence + offset);
+    response.header[99:96] = 4'(core_epoch);
+    response.header[101:100] = index;
+    response.header[103:102] = 2'd2;
+    response.fault = FAULT_NONE;
+    response.param = 0;
+    response.epoch = core_epoch;
+    response.old = 1'b0;
+    response.phantom = 1'b1;
+    response.held = 1'b0;
+    response.sent = now;
+    response.ready = now;
+    response.order = order_count++;
     responses.push_back(response);
   endtask
 
@@ -245,7 +277,7 @@ module regent_rq_tb_plane
       end
 
       // follow the smoothed round trip over the headers that match
-      if (!current.old && current.fault != FAULT_HEADER_CRC && current.fault != FAULT_LATE) begin
+      if (!current.old && !current.phantom && current.fault != FAULT_HEADER_CRC && current.fault != FAULT_LATE) begin
         round_trip_sample(now - current.sent);
       end
     end else begin
@@ -273,9 +305,11 @@ module regent_rq_tb_plane
     flit_index++;
     if (flit_index > current.flits) begin
       sending = 1'b0;
-      last_flit_cycle[current.address] = now;
-      if (!first_response_cycle.exists(current.address)) begin
-        first_response_cycle[current.address] = now;
+      if (!current.phantom) begin
+        last_flit_cycle[current.address] = now;
+        if (!first_response_cycle.exists(current.address)) begin
+          first_response_cycle[current.address] = now;
+        end
       end
       stat[plane][STAT_RESPONSES]++;
       if (current.fault == FAULT_LATE) begin
@@ -399,6 +433,11 @@ module regent_rq_tb_plane
         if (now < quiet_end[plane] && timeout_setting[plane] < quiet_timeout) begin
           quiet_timeout = timeout_setting[plane];
           quiet_end[plane] = quiet_anchor + longint'(quiet_timeout) + 2;
+        end
+
+        // queue responses that match no request
+        while (phantom_offset[plane].size() > 0) begin
+          queue_phantom(next);
         end
 
         // receive credits from the block
