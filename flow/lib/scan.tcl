@@ -209,6 +209,12 @@ proc buffer_port {block port_name master_name} {
   set label [string map {[ _ ] {}} $port_name]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${label}_buffer]
   $port disconnect
+
+  # Rename the inner net, which still carries the port's name. A netlist
+  # written later would take that name for the port and loop the buffer.
+  if {[$net getName] eq $port_name} {
+    $net rename ${label}_core
+  }
   set port_net [odb::dbNet_create $block ${label}_pin]
   $port connect $port_net
   if {[$port getIoType] eq "INPUT"} {
