@@ -34,10 +34,6 @@ module rq_reorder_banks (
   logic               stage_error;
   logic [15:0]        stage_tag;
   logic               stage_last;
-  logic [7:0][255:0]  low_leg;
-  logic [7:0][255:0]  high_leg;
-  logic [3:0][255:0]  low_pair;
-  logic [3:0][255:0]  high_pair;
   logic [255:0]       low_word;
   logic [255:0]       high_word;
   logic               gated_clk;
@@ -69,29 +65,18 @@ module rq_reorder_banks (
   end
 
   // Word 2h of slot s sits in a bank whose lowest bit equals s[0], and word
-  // 2h+1 in one whose lowest bit differs. Each column c thus holds one macro
-  // of each half: row c[0] for the low half and row !c[0] for the high half,
-  // each picked by select {row, c[2:1]}, decoded a cycle early.
+  // 2h+1 in one whose lowest bit differs, so each half is an 8:1 mux over
+  // {parity, bank[2:1]} instead of 16:1. The selects are decoded a cycle
+  // early.
   always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      logic [2:0] column;
-      column = 3'(c);
-      low_leg[c]  = {256{stage_low[{column[0], column[2:1]}]}}
-                  & bank_rdata[{column[0], column}];
-      high_leg[c] = {256{stage_high[{!column[0], column[2:1]}]}}
-                  & bank_rdata[{!column[0], column}];
+    low_word = '0;
+    high_word = '0;
+    for (int i = 0; i < 8; i++) begin
+      logic parity;
+      parity = i[2];
+      low_word  = low_word  | ({256{stage_low[i]}}  & bank_rdata[{parity, i[1:0], parity}]);
+      high_word = high_word | ({256{stage_high[i]}} & bank_rdata[{parity, i[1:0], !parity}]);
     end
-  end
-
-  // Merge the columns in a tree that follows their order across the array,
-  // so that each OR joins neighbours and only two words reach the drain.
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      low_pair[k]  = low_leg[2*k] | low_leg[2*k+1];
-      high_pair[k] = high_leg[2*k] | high_leg[2*k+1];
-    end
-    low_word  = (low_pair[0] | low_pair[1]) | (low_pair[2] | low_pair[3]);
-    high_word = (high_pair[0] | high_pair[1]) | (high_pair[2] | high_pair[3]);
   end
 
   // load the drain register only for a read
