@@ -79,3 +79,13 @@ macros. Overflow is the global router's total over all layers.
      - not run
      - not recorded
      - regent_rq_place_3.rst
+   * - regent_rq placement 4
+     - regent_rq
+     - placement with repair, global route (positional read tree, not taken)
+     - -111.6
+     - -320.3
+     - -0.2
+     - 27,938
+     - not run
+     - not recorded
+     - regent_rq_place_4.rst
