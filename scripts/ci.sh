@@ -43,6 +43,11 @@ verdict "rq_plane flow through placement" $? "$log/rq_plane_place.log"
 make --no-print-directory check-floorplan LEVEL=rq_plane >"$log/check_floorplan_rq_plane.log" 2>&1
 verdict "rq_plane floorplan check" $? "$log/check_floorplan_rq_plane.log"
 
+# scan shift through the placed partition's chains, beside the early sign-off
+echo "starting rq_plane scan shift"
+make --no-print-directory scan-shift LEVEL=rq_plane SCAN_STAGE=3_place SIM_OUT=build/ci/sim >"$log/scan_shift_rq_plane.log" 2>&1 &
+scan_pid=$!
+
 # early sign-off of the placed partition
 placed=build/rq_plane/results/asap7/rq_plane/base/3_place.odb
 signoff run signoff/rq_plane.toml --early "$placed" -j "$flow_cores" --out build/signoff/ci_early_rq_plane >"$log/early_rq_plane.log" 2>&1
@@ -55,7 +60,13 @@ synthesized=build/regent_rq/results/asap7/regent_rq/base/1_2_yosys.v
 signoff run signoff/regent_rq.toml --early "$synthesized" -j "$flow_cores" --out build/signoff/ci_early_regent_rq >"$log/early_regent_rq.log" 2>&1
 verdict "regent_rq early sign-off" $? "$log/early_regent_rq.log"
 
-# collect the function checks
+# control outputs after reset, four-state
+make --no-print-directory four-state SIM_OUT=build/ci/sim >"$log/four_state.log" 2>&1
+verdict "four-state simulation" $? "$log/four_state.log"
+
+# collect the scan shift and the function checks
+wait "$scan_pid"
+verdict "rq_plane scan shift" $? "$log/scan_shift_rq_plane.log"
 for name in function_rq_plane function_regent_rq; do
   wait "$(cat "$log/$name.pid")"
   verdict "$name" $? "$log/$name.log"

@@ -41,7 +41,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with its constraint, macro and supply checks, the floorplan check, `signoff run --early` on the placed partition and on the synthesized top, and prints a closing line with the counts of passed and failed steps. It takes about 30 minutes on 15 cores.
+It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with its constraint, macro and supply checks, the floorplan check, the scan shift simulation through the placed partition's chains, the four-state simulation of both levels after reset, `signoff run --early` on the placed partition and on the synthesized top, and prints a closing line with the counts of passed and failed steps. It takes about 30 minutes on 15 cores.
 
 Other targets:
 
@@ -51,6 +51,12 @@ Other targets:
 | `make rq_plane-abstract` | The partition's LEF and one Liberty view per corner, for the top |
 | `make regent_rq-place` | The same for the top, with the partition's abstract |
 | `make check-floorplan LEVEL=rq_plane` | Floorplan, pin, macro, layer and scan targets of a placed level |
+| `make signoff` | Rebuilds both levels to GDS from empty result folders, runs `signoff` at both levels and every script below, and writes the hand-off views (hours) |
+| `make check-targets` | SLVT share, partition utilization, channels between partitions, south pin order, IR drop summed over both levels, clock arrival at port registers |
+| `make flat-timing` | Setup and hold across both levels, flat, in `func` and `shift` at SS and FF, with each port's worst instance |
+| `make scan-shift LEVEL=...` | Shifts patterns through every scan chain of a level's gate-level netlist (the top's through the partitions) |
+| `make four-state` | Icarus simulation of both levels in which no control output may be unknown after reset |
+| `make handoff` | Copies GDS, netlist, SPEF, LEF, Liberty, SDC and pin order of both levels to `build/handoff/` |
 | `make -C model` | The two Murphi protocol models (outside CI) |
 | `python3 model/make_cases.py` | Regenerates the bench's cases in `tests/cases/` from the reference model |
 
