@@ -436,6 +436,29 @@ Cell counts and outline
    utilization of the measured cell and macro area. The cell counts and the
    final outlines are set after the first synthesis.
 
+Scan and clock trees
+--------------------
+
+Every flop is a scan flop (``SDFHx1``, whose only output is ``QN``, so a
+chain inverts at each stage). The flow swaps the flops after the floorplan
+and stitches one chain per clock by location after global placement, with
+each synchronizer's first stage followed by its second, so no chain ends on
+a first stage. The partition has two chains, ``clk`` on ``scan_in[0]`` to
+``scan_out[0]`` and ``ring_clk`` on ``scan_in[1]`` to ``scan_out[1]``. The
+top threads its ``ring_clk`` chain through the four partitions' ring chains
+from west to east, and hands each partition's ``clk`` chain a top-level port
+pair of its own, so the top has six chains. Clock gates are ``ICGx1`` with
+their test enable on ``scan_en``.
+
+The clock trees use ``BUFx4``, ``BUFx8`` and ``BUFx12f`` in LVT, sized for
+wires on M5. In the partition the three register-file macros hang on the
+same tree as the flops. In the top the reorder and descriptor macros are
+taken off the tree builder's macro tree, which would clock them well ahead
+of the registers around them, and each is connected to the nearest leaf of
+the register tree once the tree is built. The partitions' clock pins are
+balanced against the insertion delay that their Liberty views give as clock
+tree paths.
+
 Floorplan
 ---------
 

@@ -98,3 +98,15 @@ regent_rq-clean:
 # Any other ORFS target of the top (do-3_3_place_gp, clean_place, ...)
 regent_rq-%: regent_rq-abstract-present
 	$(call orfs,regent_rq,$*)
+
+# Placed top with the overflowing gcells of the last global route over it
+TOP_LEFS := $(PLANE_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BUILD)/rq_plane/abstract/rq_plane.lef
+.PHONY: regent_rq-congestion-image
+regent_rq-congestion-image:
+	$(call orfs,regent_rq,3_place.odb.def)
+	QT_QPA_PLATFORM=offscreen klayout -zz \
+	  -rd def_file=$(call results,regent_rq)/3_place.odb.def \
+	  -rd image=$(TOP_BUILD)/regent_rq_congestion.png \
+	  -rd lefs="$(TOP_LEFS)" \
+	  -rd congestion=$(TOP_BUILD)/groute/congestion.rpt \
+	  -r $(PROJECT_ROOT)/flow/lib/layout_image.py

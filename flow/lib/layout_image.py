@@ -73,12 +73,28 @@ for master, x, y, orient in components:
         kind = "cell"
     top.shapes(kinds[kind]).insert(pya.DBox(x, y, x + width, y + height))
 
+# Overlay the overflowing gcells of a global route's congestion report, if one is given
+congestion_file = congestion if "congestion" in dir() else ""
+overflow_boxes = 0
+if congestion_file:
+    if not os.path.isfile(congestion_file):
+        raise SystemExit(f"no congestion report {congestion_file}")
+    kinds["overflow"] = layout.layer(6, 0, "overflow")
+    box_pattern = r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)"
+    with open(congestion_file) as handle:
+        for match in re.finditer(box_pattern, handle.read()):
+            x1, y1, x2, y2 = (float(value) for value in match.groups())
+            top.shapes(kinds["overflow"]).insert(pya.DBox(x1, y1, x2, y2))
+            overflow_boxes += 1
+    print(f"overlaid {overflow_boxes} overflowing gcells from {congestion_file}")
+
 # Render with fixed colours and save
 view = pya.LayoutView()
 index = view.create_layout(True)
 view.cellview(index).layout().assign(layout)
 view.cellview(index).cell_name = "picture"
-colours = {"die": 0x404040, "cell": 0x4a7fc1, "flop": 0xd9822b, "buffer": 0x6aa84f, "macro": 0x7f3fbf}
+colours = {"die": 0x404040, "cell": 0x4a7fc1, "flop": 0xd9822b, "buffer": 0x6aa84f, "macro": 0x7f3fbf,
+           "overflow": 0xe00000}
 for name, layer in kinds.items():
     properties = pya.LayerPropertiesNode()
     properties.source = f"{layout.get_info(layer).layer}/0@{index + 1}"

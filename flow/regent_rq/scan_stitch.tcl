@@ -36,3 +36,73 @@ $buffer_input disconnect
 $buffer_input connect $partition_chain_end
 $plane_scan_in connect $top_chain_end
 puts "scan: chain scan_in\[1\] continues into u_plane0 from [$top_chain_end getName]"
+
+# End each partition's clk chain on a top flop beside it. A partition's scan_out[0] is budgeted for a
+# register in the band above it, and the die's scan_out pins on the west edge lie up to 400 um away,
+# so the nearest top flop of chain 0 leaves that chain and takes the partition's output to the pin.
+set dbu [$block getDbUnitsPerMicron]
+set next_flop {}
+foreach flop [flops_of $block SDFH*] {
+  dict set next_flop [[[$flop findITerm SI] getNet] getName] $flop
+}
+foreach index {0 1 2 3} {
+  set chain_out "scan_out\[[expr {$index + 2}]\]"
+  set plane [$block findInst u_plane$index]
+  set plane_out [$plane findITerm {scan_out[0]}]
+  set out_net [$plane_out getNet]
+  # The pin may sit behind buffers, whose first input then moves instead
+  set port [$block findBTerm $chain_out]
+  set port_side $port
+  set net [$port getNet]
+  while {$net ne $out_net} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "scan: $chain_out is not on u_plane$index's scan_out\[0\]"
+    }
+    set port_side [lindex [signal_inputs [$driver getInst]] 0]
+    set net [$port_side getNet]
+  }
+  set pin [$plane_out getBBox]
+
+  # Pick the nearest clk flop of chain 0 that lies between two flops and is no synchronizer stage
+  set best ""
+  set best_distance 0
+  foreach flop [flops_of $block SDFH*] {
+    if {[string match *stage* [$flop getName]] || [clock_port [$flop findITerm CLK]] ne "clk"} continue
+    set qn_net [[$flop findITerm QN] getNet]
+    if {$qn_net eq "NULL" || ![dict exists $next_flop [$qn_net getName]]} continue
+    set driver [net_driver [[$flop findITerm SI] getNet]]
+    if {$driver eq "" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - [$pin xCenter]) + abs($y - [$pin yCenter])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "scan: no top flop to end u_plane$index's chain"
+  }
+
+  # Close chain 0 over the flop
+  set si [$best findITerm SI]
+  set qn_net [[$best findITerm QN] getNet]
+  set predecessor_net [$si getNet]
+  set successor [dict get $next_flop [$qn_net getName]]
+  [$successor findITerm SI] disconnect
+  [$successor findITerm SI] connect $predecessor_net
+  dict set next_flop [$predecessor_net getName] $successor
+  dict unset next_flop [$qn_net getName]
+
+  # Put the flop behind the partition and in front of the pin. The partition's net gives up the
+  # port's name, which a netlist would otherwise take for the port.
+  $si disconnect
+  $si connect $out_net
+  $port_side disconnect
+  $port_side connect $qn_net
+  if {[$out_net getName] eq $chain_out} {
+    $out_net rename "u_plane${index}_scan_out_0"
+  }
+  puts [format "scan: chain scan_in\[%d\] ends on %s, %.1f um from u_plane%d" [expr {$index + 2}] \
+    [$best getName] [expr {$best_distance / double($dbu)}] $index]
+}
