@@ -56,6 +56,7 @@
       "rtl/top/rq_output_fifo.sv",
       "rtl/top/rq_plane_register.sv",
       "rtl/top/rq_reissue.sv",
+      "rtl/top/rq_read_column.sv",
       "rtl/top/rq_reorder_banks.sv",
       "rtl/top/rq_sprayer.sv",
       "rtl/top/rq_top_settings.sv",

@@ -89,3 +89,23 @@ macros. Overflow is the global router's total over all layers.
      - not run
      - not recorded
      - regent_rq_place_4.rst
+   * - regent_rq placement 5
+     - regent_rq
+     - placement with repair, global route
+     - -59.5
+     - -67.1
+     - +0.1
+     - 5,132
+     - not run
+     - not recorded
+     - regent_rq_place_5.rst
+   * - regent_rq placement 6
+     - regent_rq
+     - placement with repair (partition chains end on a top flop)
+     - -6.7
+     - -20.6
+     - not measured
+     - not routed
+     - not run
+     - not recorded
+     - regent_rq_place_5.rst

@@ -34,6 +34,8 @@ module rq_reorder_banks (
   logic               stage_error;
   logic [15:0]        stage_tag;
   logic               stage_last;
+  logic [9:0][255:0]  chain_low;
+  logic [9:0][255:0]  chain_high;
   logic [255:0]       low_word;
   logic [255:0]       high_word;
   logic               gated_clk;
@@ -65,19 +67,41 @@ module rq_reorder_banks (
   end
 
   // Word 2h of slot s sits in a bank whose lowest bit equals s[0], and word
-  // 2h+1 in one whose lowest bit differs, so each half is an 8:1 mux over
-  // {parity, bank[2:1]} instead of 16:1. The selects are decoded a cycle
-  // early.
-  always_comb begin
-    low_word = '0;
-    high_word = '0;
-    for (int i = 0; i < 8; i++) begin
-      logic parity;
-      parity = i[2];
-      low_word  = low_word  | ({256{stage_low[i]}}  & bank_rdata[{parity, i[1:0], parity}]);
-      high_word = high_word | ({256{stage_high[i]}} & bank_rdata[{parity, i[1:0], !parity}]);
-    end
+  // 2h+1 in one whose lowest bit differs. Column c thus holds one macro of
+  // each half: row c[0] for the low half and row !c[0] for the high half,
+  // picked by selects {row, c[2:1]}, decoded a cycle early.
+  //
+  // The columns pass their words along two chains, from column 0 east and
+  // from column 7 west, which meet at the drain in the middle. Each crossing
+  // between columns then carries two words rather than those of every column
+  // beyond it. Synthesis keeps rq_read_column as a module of its own, so the
+  // chains keep their order across the array.
+  for (genvar c = 0; c < 8; c++) begin : g_column
+    localparam int LOW_MACRO = (c % 2) * 8 + c;
+    localparam int HIGH_MACRO = (1 - c % 2) * 8 + c;
+    localparam int LOW_SELECT = (c % 2) * 4 + c / 2;
+    localparam int HIGH_SELECT = (1 - c % 2) * 4 + c / 2;
+    localparam int CHAIN_IN = c < 4 ? c : c + 2;
+
+    rq_read_column u_column (
+      .low_select (stage_low[LOW_SELECT]),
+      .high_select(stage_high[HIGH_SELECT]),
+      .low_rdata  (bank_rdata[LOW_MACRO]),
+      .high_rdata (bank_rdata[HIGH_MACRO]),
+      .low_in     (chain_low[CHAIN_IN]),
+      .high_in    (chain_high[CHAIN_IN]),
+      .low_out    (chain_low[c+1]),
+      .high_out   (chain_high[c+1])
+    );
   end
+
+  // the west chain enters at column 0 and the east chain at column 7
+  assign chain_low[0]  = '0;
+  assign chain_high[0] = '0;
+  assign chain_low[9]  = '0;
+  assign chain_high[9] = '0;
+  assign low_word  = chain_low[4]  | chain_low[5];
+  assign high_word = chain_high[4] | chain_high[5];
 
   // load the drain register only for a read
   rq_clock_gate u_gate (
