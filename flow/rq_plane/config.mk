@@ -67,6 +67,9 @@ export HOLD_BUF_CELL = BUFx2_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
+# Final report
+export PRE_FINAL_REPORT_TCL = $(PLANE_DIR)/final_report.tcl
+
 # Band of placed utilization for the floorplan check (percent). Placement adds
 # port buffers, taps and repair to the 54% of the floorplan.
 export UTILIZATION_BAND = 52 60
