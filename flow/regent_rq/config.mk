@@ -57,8 +57,6 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PLANE_LIB_FF)
 
 # Synthesis
 export ADDER_MAP_FILE :=
-# Keep each column's read mux stage whole, so that ABC cannot regroup the chains across the array
-export SYNTH_KEEP_MODULES = rq_read_column
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 

@@ -1,5 +1,8 @@
 // Read mux stage of one reorder column
 
+// Synthesis keeps each column's stage whole, so that ABC cannot regroup the
+// chains across the array
+(* keep_hierarchy *)
 module rq_read_column (
   input  logic         low_select,
   input  logic         high_select,

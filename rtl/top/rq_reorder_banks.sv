@@ -74,8 +74,7 @@ module rq_reorder_banks (
   // The columns pass their words along two chains, from column 0 east and
   // from column 7 west, which meet at the drain in the middle. Each crossing
   // between columns then carries two words rather than those of every column
-  // beyond it. Synthesis keeps rq_read_column as a module of its own, so the
-  // chains keep their order across the array.
+  // beyond it.
   for (genvar c = 0; c < 8; c++) begin : g_column
     localparam int LOW_MACRO = (c % 2) * 8 + c;
     localparam int HIGH_MACRO = (1 - c % 2) * 8 + c;
