@@ -37,9 +37,10 @@ $buffer_input connect $partition_chain_end
 $plane_scan_in connect $top_chain_end
 puts "scan: chain scan_in\[1\] continues into u_plane0 from [$top_chain_end getName]"
 
-# End each partition's clk chain on a top flop beside it. A partition's scan_out[0] is budgeted for a
-# register in the band above it, and the die's scan_out pins on the west edge lie up to 400 um away,
-# so the nearest top flop of chain 0 leaves that chain and takes the partition's output to the pin.
+# End each partition's clk chain on a top flop between it and its pin. A partition's scan_out[0] is
+# budgeted for a register in the band above it, and the die's scan_out pins on the west edge lie up to
+# 400 um away, too far for one cycle, so the top flop of chain 0 nearest to the midpoint of the two
+# leaves that chain and splits the distance.
 set dbu [$block getDbUnitsPerMicron]
 set next_flop {}
 foreach flop [flops_of $block SDFH*] {
@@ -62,9 +63,13 @@ foreach index {0 1 2 3} {
     set port_side [lindex [signal_inputs [$driver getInst]] 0]
     set net [$port_side getNet]
   }
-  set pin [$plane_out getBBox]
+  set plane_pin [$plane_out getBBox]
+  set die_pin [[lindex [$port getBPins] 0] getBBox]
+  set middle_x [expr {([$plane_pin xCenter] + [$die_pin xCenter]) / 2}]
+  set middle_y [expr {([$plane_pin yCenter] + [$die_pin yCenter]) / 2}]
 
-  # Pick the nearest clk flop of chain 0 that lies between two flops and is no synchronizer stage
+  # Pick the clk flop of chain 0 nearest to the midpoint that lies between two flops and is no
+  # synchronizer stage
   set best ""
   set best_distance 0
   foreach flop [flops_of $block SDFH*] {
@@ -74,7 +79,7 @@ foreach index {0 1 2 3} {
     set driver [net_driver [[$flop findITerm SI] getNet]]
     if {$driver eq "" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} continue
     lassign [$flop getLocation] x y
-    set distance [expr {abs($x - [$pin xCenter]) + abs($y - [$pin yCenter])}]
+    set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $flop
       set best_distance $distance
@@ -103,6 +108,6 @@ foreach index {0 1 2 3} {
   if {[$out_net getName] eq $chain_out} {
     $out_net rename "u_plane${index}_scan_out_0"
   }
-  puts [format "scan: chain scan_in\[%d\] ends on %s, %.1f um from u_plane%d" [expr {$index + 2}] \
-    [$best getName] [expr {$best_distance / double($dbu)}] $index]
+  puts [format "scan: chain scan_in\[%d\] ends on %s, %.1f um from the midpoint of u_plane%d and its pin" \
+    [expr {$index + 2}] [$best getName] [expr {$best_distance / double($dbu)}] $index]
 }
