@@ -109,3 +109,13 @@ macros. Overflow is the global router's total over all layers.
      - not run
      - not recorded
      - regent_rq_place_5.rst
+   * - regent_rq placement 7
+     - regent_rq
+     - placement with repair, global route; clock tree stopped
+     - -66.0
+     - -231.2
+     - +0.1
+     - 1,105
+     - not run
+     - not recorded
+     - regent_rq_place_7.rst

@@ -79,3 +79,53 @@ load_ff = 4.0
 [power]
 macro_mw.fakeregfile_128x64 = 3.0
 macro_mw.fakeregfile_64x64 = 2.0
+
+# Scan chains stitched by the flow onto the RTL's scan ports, compared with scan_en held low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flow swaps every flop to a scan flop and stitches the chains by location; the RTL ties scan_out low."
+
+# The request header's kind field is always 1 and its top bits are reserved, so these bits are constant
+[[allow]]
+what = "constant_output"
+names = ["link_tx_flit[102]", "link_tx_flit[103]", "link_tx_flit[104]", "link_tx_flit[105]", "link_tx_flit[106]", "link_tx_flit[107]", "link_tx_flit[108]", "link_tx_flit[109]", "link_tx_flit[110]", "link_tx_flit[111]", "link_tx_flit[112]", "link_tx_flit[113]", "link_tx_flit[114]", "link_tx_flit[115]", "link_tx_flit[116]", "link_tx_flit[117]", "link_tx_flit[118]", "link_tx_flit[119]", "link_tx_flit[120]", "link_tx_flit[121]", "link_tx_flit[122]", "link_tx_flit[123]", "link_tx_flit[124]", "link_tx_flit[125]", "link_tx_flit[126]", "link_tx_flit[127]"]
+reason = "Request header: kind (bits 103:102) is 1 for every request and bits 127:104 are reserved, driven as zero."
+
+# Toggle handshakes between clk and ring_clk, each through a two-stage rq_sync
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_epoch.acknowledge", "u_epoch.request", "u_registers.u_settings.asking", "u_registers.u_settings.request", "u_registers.u_settings.seen", "u_registers.u_status.request", "u_registers.u_status.seen"]
+reason = "Request and acknowledge toggles of the settings, status and epoch transfers; each enters its own rq_sync."
+
+# Each domain's registered reset enters the other domain only through rq_sync
+[[crossing]]
+scheme = "reset"
+from = ["reset", "ring_reset"]
+reason = "The core and ring resets are registered in their own domains and seen by the other only through rq_sync."
+
+# Held words, loaded in the other domain only after the synchronized toggle arrives
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_status.held"]
+to = ["u_registers.u_status.ring_status"]
+reason = "Status snapshot held in clk while the toggle crosses; ring_clk loads it on the synchronized toggle."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_settings.held"]
+to = ["u_registers.u_settings.core_settings"]
+reason = "Settings held in ring_clk while the toggle crosses; clk loads them on the synchronized toggle."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_epoch.counted"]
+to = ["u_epoch.ring_epoch"]
+reason = "Core reset count held in clk; ring_clk loads it on the synchronized acknowledge."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_epoch.ring_epoch"]
+to = ["u_epoch.core_epoch"]
+reason = "Epoch held in ring_clk; clk loads it on the synchronized request."

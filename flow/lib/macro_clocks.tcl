@@ -42,26 +42,26 @@ proc ungated_clock_net {net port_name} {
   return 0
 }
 
-# Connect each detached pin to the nearest leaf net of the register tree, a
-# tree buffer's output that clocks registers, reaches the port through buffers
-# alone and so runs at the registers' own latency
+# Connect each detached pin to the nearest net of the register tree that
+# reaches the port through buffers alone, measured to the net's nearest pin.
+# Leaf nets beside the macros are mostly behind clock gates, so the nearest
+# ungated net is often the one that feeds those gates, one buffer short of a
+# leaf.
 proc attach_macro_clocks {block port_name} {
-  set leaves {}
+  set candidates {}
   foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
-    set registers 0
+    if {$net eq "NULL" || ![ungated_clock_net $net $port_name]} continue
+    set points {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-        incr registers
-      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points $x $y
     }
-    if {$registers == 0 || ![ungated_clock_net $net $port_name]} continue
-    lassign [$inst getLocation] x y
-    lappend leaves [list $net $x $y]
+    lappend candidates [list $net $points]
   }
-  if {![llength $leaves]} {
-    error "macro clocks: no leaf net of $port_name's tree"
+  if {![llength $candidates]} {
+    error "macro clocks: no ungated net of $port_name's tree"
   }
 
   foreach entry $::detached_macro_clocks {
@@ -73,16 +73,18 @@ proc attach_macro_clocks {block port_name} {
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set best ""
     set best_distance 0
-    foreach leaf $leaves {
-      lassign $leaf net x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+    foreach candidate $candidates {
+      lassign $candidate net points
+      foreach {x y} $points {
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
       }
     }
     $iterm connect $best
-    puts [format "macro clocks: %s/%s on %s, %.1f um away" $inst_name $pin_name [$best getName] \
-      [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    puts [format "macro clocks: %s/%s on %s, %.1f um from its nearest pin" $inst_name $pin_name \
+      [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }
 }

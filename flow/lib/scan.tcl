@@ -215,7 +215,7 @@ proc buffer_port {block port_name master_name} {
   if {[$net getName] eq $port_name} {
     $net rename ${label}_core
   }
-  set port_net [odb::dbNet_create $block ${label}_pin]
+  set port_net [odb::dbNet_create $block $port_name]
   $port connect $port_net
   if {[$port getIoType] eq "INPUT"} {
     [$buffer findITerm A] connect $port_net
