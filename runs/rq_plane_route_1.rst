@@ -89,3 +89,45 @@ Three causes lay behind its misses:
 
 ``rq_plane route 1, run 2`` below is the run on the database with the port
 nets renamed and the entries added.
+
+Run 2, on the same layout with the port nets renamed and the entries added
+(``signoff run signoff/rq_plane.toml --record``), passed every check but
+``clocks``, whose only miss is the port register above; the other failures
+it printed are pending rows that no longer fail, now removed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  clocks       15 of 16 items passed
+         fail port_skew/func/SS/clk: 0.044494 ns (at most 0.04445), u_ingress.bypass_flit[50]$_DFF_P_/CLK at 0.2198, mean 0.2643
+   ir_drop_pct=0.897 ir_drop_mv=6.279 clock_latency_ns=0.2643 clock_skew_ns=0.0767 clock_slew_ps=36.0
+
+The static drop of 0.90% is within the partition's share of 1%. ``rtl``
+rests 64 of its 13,700 compare points (the receive CRC syndrome) on 20,000
+random cycles rather than a proof, as its note says. The figures went to
+``runs/signoff.csv``. The scan shift simulation on the final netlist passed
+(``make scan-shift LEVEL=rq_plane``: 2 chains, 0 failed checks), and the
+project's port-clock script agreed with ``signoff`` on the one register
+(44.5 ps at SS against 44.4 ps; TT and FF pass).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placed (``rq_plane placement 2``)
+     - Routed (run 2)
+   * - Setup slack at SS
+     - +103.4 ps (ideal clocks)
+     - +54.1 ps
+   * - Hold slack
+     - +2.3 ps at FF after the tree
+     - +6.7 ps
+   * - Cell area
+     - 2,808 um2
+     - 3,037.8 um2
+   * - Utilization (signoff's count, cells, taps and macros)
+     - not counted
+     - 59.8%

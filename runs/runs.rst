@@ -119,3 +119,13 @@ macros. Overflow is the global router's total over all layers.
      - not run
      - not recorded
      - regent_rq_place_7.rst
+   * - rq_plane route 1
+     - rq_plane
+     - GDS, full signoff (run 2: all but clocks)
+     - +54.1
+     - 0
+     - +6.7
+     - 0
+     - 0 (router); drc passes
+     - 3,037.8
+     - rq_plane_route_1.rst

@@ -2,38 +2,40 @@
 
 Regent-RQ is the read requester and reorder buffer for one host socket of a memory-fabric NIC. It takes host reads of up to 4 KB on a 128-bit request port, cuts them into 256-byte packets, sprays the packets over four fabric planes by deficit round robin, gathers the response flits into a 128-slot reorder buffer and returns the data in request order on a 512-bit response port. It is built in ASAP7 at 1.125 GHz as a top level, `regent_rq`, that holds four instances of one hardened partition, `rq_plane`, with 30 SRAM macros in all.
 
-![regent_rq placed](runs/img/regent_rq_place.png)
+![rq_plane routed](runs/img/rq_plane_route.png)
 
-The top after placement: the four partitions on the south edge, the host spine between `u_plane1` and `u_plane2` with the descriptor store, and the two rows of reorder macros. `runs/img/rq_plane_place.png` shows the placed partition.
+The partition `rq_plane` after routing: link pins on the south edge, crossbar and request pins on the north edge, and the three register-file macros on the east edge. `runs/img/regent_rq_place_7_congestion.png` shows the placed top with what is left of its global route overflow.
 
-**Status: not signed off.** The RTL of both levels is complete and passes its bench; both levels are placed on their designed floorplans. Clock trees, routing, GDS and the full `signoff` run are not done yet. Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL of both levels passes its bench with full line coverage. The partition is routed to GDS with no routing violation and has had a full `signoff` run, in which one port register misses its skew limit by 0.04 ps. The top is placed; its global route still overflows and its clock tree is not built, so it has no routed database, GDS or full `signoff` run. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
-Figures from the runs named; placed timing uses ideal clocks and the abstract views of the SRAM macros, so every timing and area figure below is an estimate until the levels are routed and extracted.
+Figures come from the runs named. Timing and power involve the register-file and SRAM macros, whose views are abstract and typical only, so every timing, power and IR figure is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | `rq_plane` placed +103.4 ps, +43.8 ps after its clock tree; `regent_rq` placed -7.2 ps (TNS -53.4 ps) after a repair step, -191.4 ps without it | runs/rq_plane_place_2.rst, runs/regent_rq_place_3.rst |
-| Hold at SS and FF | slack at least 0 | not measured on a routed layout; `rq_plane` +2.3 ps at FF after its clock tree | runs/rq_plane_place_2.rst |
+| Core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | `rq_plane` routed +54.1 ps (`signoff`); `regent_rq` placed -66.0 ps, on a scan output whose stitch has since changed | runs/rq_plane_route_1.rst, runs/regent_rq_place_7.rst |
+| Hold at SS and FF | slack at least 0 | `rq_plane` routed +6.7 ps (`signoff`); `regent_rq` not routed | runs/rq_plane_route_1.rst |
+| Skew at port registers | within 5% of the period or 30 ps of the mean | `rq_plane` 44.5 ps at SS against 44.4 ps (one register); `regent_rq` no tree | runs/rq_plane_route_1.rst |
 | Sustained rate, all planes full, 454 ns round trip | at most 4,250 cycles per 1,000 packets | 4,250 | bench `test=workload`, runs/workload_rate.rst |
 | Latency, last flit to first host word | at most 13 cycles | 12 | bench `test=latency` |
-| SLVT share | at most 35% of cells | `rq_plane` 2.2% placed; `regent_rq` not counted yet | runs/rq_plane_place_1.rst |
-| Partition utilization | 54% at RTL freeze | 55.5% placed (54.2% at floorplan); RTL not frozen | runs/rq_plane_place_1.rst |
-| Routing layers | M1 to M6 (partition), M1 to M7 with M8 and M9 for power (top) | set in the flow; no level routed yet | |
-| Channels between partitions | at most 12 um | 10 um by floorplan | flow/regent_rq/floorplan.tcl |
-| Global route of the top (plan finding R8) | no overflow | 4,931 gcell edges over capacity (102,432 on the first placement), in the band where it meets the lower macro row | runs/regent_rq_place_3.rst |
-| Static IR drop | at most 3% (1% partition, 2% top) | not measured | |
+| Coverage | 90% of lines and branches at both levels | lines 100% at both levels, branches 99.0% (`rq_plane`) and 99.5% (`regent_rq`) | CI |
+| SLVT share | at most 35% of cells | 6.5% of all cells, placed (`rq_plane` 2.5%, `regent_rq` 12.4%) | `make check-targets` on placement 6 |
+| Partition utilization | 54% at RTL freeze | 55.3% at the floorplan; RTL not frozen | `make check-targets` |
+| Routing layers | M1 to M6 (partition), M1 to M7 with M8 and M9 for power (top) | `rq_plane` routed on M2 to M6; top not routed | runs/rq_plane_route_1.rst |
+| Channels between partitions | at most 12 um | 10.37 um | `make check-targets` |
+| Global route of the top (plan finding R8) | no overflow | 1,105 gcell edges over capacity (5,132 before the read mux became two chains), at the lower macro row's pin corners | runs/regent_rq_place_7.rst |
+| Static IR drop | at most 3% (1% partition, 2% top) | `rq_plane` passes its 1% in `signoff`; the top is not routed | runs/rq_plane_route_1.rst |
 | Size | about 92,000 cells | 102,910 at first synthesis with 128 slots (4 x 16,439 + 37,154); 100,473 with 64 slots | runs/regent_rq_place_1.rst |
-| Sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants pass at both levels; the rest is open in `signoff/pending` | CI |
+| Sign-off | SIGNOFF PASS at both levels | `rq_plane`: every check but `clocks` (port skew) and `record` passes or is listed; `regent_rq`: lock, design, bench, mutants and coverage pass | runs/rq_plane_route_1.rst, CI |
 
 ## Open items
 
-- The top's placed setup at SS is -7.2 ps only after a timing repair step; the read mux's select and the write crossbar still lead, and their structural fixes remain (runs/regent_rq_place_1.rst to runs/regent_rq_place_3.rst).
-- The top's global route overflows by 4,931 gcell edges, in the band where the read and write data meet the lower macro row, so detailed routing has not been started.
-- Clock trees, routing, GDS, views, power and IR, flat timing, coverage and RTL freeze are the next work; `signoff/pending` lists each sign-off check that is open.
-
-The figures above come from the runs named: the partition's on its RTL with the clock-gate enable change (commit 29d1e10), the top's third placement on the top RTL as it stands (unchanged since commit a2a95b8) with the first partition abstract.
+- The top's global route overflows by 1,105 gcell edges at the lower left corners of the lower macro row, so its detailed route has not been started.
+- The top's clock tree: the reorder macros' clock pins have no ungated clock net near them, and the repair after the first tree reported -447 ps on a `ring_clk` synchronizer stage fed from `clk`. Both are described in runs/regent_rq_place_7.rst.
+- One port register of the partition is clocked 0.04 ps early at SS; the ECO that would move it is not written.
+- Flat timing across both levels, the top's scan shift simulation on its final netlist, the summed IR drop, the partition's outline at 54% and the RTL freeze wait for the routed top.
+- The partition's detailed route took 3 hours 22 minutes, most of it on M2 and M3.
 
 ## Using the repository
 
