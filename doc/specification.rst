@@ -227,7 +227,12 @@ The head check issues the pair read of the slot's first host word, and the
 drain sequencer issues the others, one per cycle. Only the host words that
 the packet touches are read. A pair read takes words ``2h`` and ``2h+1``,
 which lie in two different banks, through the read mux into the drain
-register beside the banks and on into the output FIFO at the pins. The FIFO
+register beside the banks and on into the output FIFO at the pins. The read
+mux runs along the macro rows: each column adds its two words (one for each
+half of the host word) to one of two chains, from column 0 east and from
+column 7 west, which meet at the drain register in the middle. Each crossing
+between columns thus carries two 256-bit words, not those of every column
+beyond it, which keeps the band routable. The FIFO
 holds at least six 512-bit host words with their tag, last and error bits,
 and its head register drives ``host_rsp_*``. Every pair read is issued only
 against a free FIFO entry, counted per host word in a credit register that
