@@ -210,10 +210,12 @@ proc buffer_port {block port_name master_name} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${label}_buffer]
   $port disconnect
 
-  # Rename the inner net, which still carries the port's name. A netlist
-  # written later would take that name for the port and loop the buffer.
-  if {[$net getName] eq $port_name} {
-    $net rename ${label}_core
+  # Give the port's name to the port's own net. The inner net, or a net that
+  # the stitch has taken off the port, may still carry it, and a netlist
+  # written later would take that net for the port and loop the buffer.
+  set named [$block findNet $port_name]
+  if {$named ne "NULL"} {
+    $named rename ${label}_core
   }
   set port_net [odb::dbNet_create $block $port_name]
   $port connect $port_net
