@@ -45,7 +45,7 @@ verdict "rq_plane floorplan check" $? "$log/check_floorplan_rq_plane.log"
 
 # scan shift through the placed partition's chains, beside the early sign-off
 echo "starting rq_plane scan shift"
-make --no-print-directory scan-shift LEVEL=rq_plane SCAN_STAGE=3_place SIM_OUT=build/ci/sim >"$log/scan_shift_rq_plane.log" 2>&1 &
+make --no-print-directory scan-shift LEVEL=rq_plane SCAN_STAGE=3_place SIM_OUT="$PWD/build/ci/sim" >"$log/scan_shift_rq_plane.log" 2>&1 &
 scan_pid=$!
 
 # early sign-off of the placed partition
@@ -61,7 +61,7 @@ signoff run signoff/regent_rq.toml --early "$synthesized" -j "$flow_cores" --out
 verdict "regent_rq early sign-off" $? "$log/early_regent_rq.log"
 
 # control outputs after reset, four-state
-make --no-print-directory four-state SIM_OUT=build/ci/sim >"$log/four_state.log" 2>&1
+make --no-print-directory four-state SIM_OUT="$PWD/build/ci/sim" >"$log/four_state.log" 2>&1
 verdict "four-state simulation" $? "$log/four_state.log"
 
 # collect the scan shift and the function checks
