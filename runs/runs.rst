@@ -129,3 +129,13 @@ macros. Overflow is the global router's total over all layers.
      - 0 (router); drc passes
      - 3,037.8
      - rq_plane_route_1.rst
+   * - regent_rq placement 8
+     - regent_rq
+     - placement with repair (scan tail flops midway to their pins)
+     - -84.2
+     - -88.9
+     - -0.3
+     - not routed
+     - not run
+     - not recorded
+     - regent_rq_place_8.rst

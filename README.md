@@ -14,7 +14,7 @@ Figures come from the runs named. Timing and power involve the register-file and
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | `rq_plane` routed +54.1 ps (`signoff`); `regent_rq` placed -66.0 ps, on a scan output whose stitch has since changed | runs/rq_plane_route_1.rst, runs/regent_rq_place_7.rst |
+| Core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | `rq_plane` routed +54.1 ps (`signoff`); `regent_rq` placed -84.2 ps on the scan output `scan_out[5]`, every other endpoint within -1.9 ps | runs/rq_plane_route_1.rst, runs/regent_rq_place_8.rst |
 | Hold at SS and FF | slack at least 0 | `rq_plane` routed +6.7 ps (`signoff`); `regent_rq` not routed | runs/rq_plane_route_1.rst |
 | Skew at port registers | within 5% of the period or 30 ps of the mean | `rq_plane` 44.5 ps at SS against 44.4 ps (one register); `regent_rq` no tree | runs/rq_plane_route_1.rst |
 | Sustained rate, all planes full, 454 ns round trip | at most 4,250 cycles per 1,000 packets | 4,250 | bench `test=workload`, runs/workload_rate.rst |
@@ -31,6 +31,7 @@ Figures come from the runs named. Timing and power involve the register-file and
 
 ## Open items
 
+- The top's placed setup is limited by the scan outputs on the west edge (-84.2 ps on `scan_out[5]`), whose long wires the repair buffers in long hops (runs/regent_rq_place_8.rst).
 - The top's global route overflows by 1,105 gcell edges at the lower left corners of the lower macro row, so its detailed route has not been started.
 - The top's clock tree: the reorder macros' clock pins have no ungated clock net near them, and the repair after the first tree reported -447 ps on a `ring_clk` synchronizer stage fed from `clk`. Both are described in runs/regent_rq_place_7.rst.
 - One port register of the partition is clocked 0.04 ps early at SS; the ECO that would move it is not written.
