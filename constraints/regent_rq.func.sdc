@@ -10,6 +10,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
   # Scan enable is low in functional mode, so the scan multiplexers and the clock gates' test enables are off.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Leave scan enable's setup to the tester in the flow only. It is constant in both sign-off modes, and
+  # a 445 ps budget on a net to every scan flop of the die is not a functional path; its hold stays timed.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Port groups

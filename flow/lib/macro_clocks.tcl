@@ -1,90 +1,58 @@
-# Macro clock pins off the tree builder's macro tree
+# Macro clock pins as register sinks of the clock tree
+#
+# The tree builder puts every macro clock pin on a macro tree of its own, which
+# clocked the top's reorder macros well before the registers around them. A
+# clock buffer placed at each macro clock pin turns the pin into one sink of
+# the register tree: the tree builder reaches the buffer's input like any
+# register's clock pin, and the buffer drives the macro over a few microns.
+# The flops next to the macros are mostly behind clock gates, so hanging the
+# macros on an existing leaf after the tree would mean up to 200 um of
+# unbuffered clock wire.
 
-# Take the clock pins of macros off their nets, and keep them in
-# ::detached_macro_clocks as {instance pin net}. Pins come as a dict of
-# master and clock pin names.
-proc detach_macro_clocks {block pins} {
-  set ::detached_macro_clocks {}
+# Insert one buffer of master $cell in front of each clock pin named in
+# $pins, a dict of macro master and clock pin names, at $offset um to the
+# west of the pin (the macros' pins face west into their channels). The
+# buffers are named macro_clkbuf_<n> and their nets macro_clk_<n>, with any
+# suffix that insert_buffer adds. net_driver comes from scan.tcl.
+proc buffer_macro_clocks {block pins cell offset} {
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![dict exists $pins $master]} continue
     foreach pin_name [dict get $pins $master] {
       set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        error "macro clocks: [$inst getName] has no pin $pin_name"
+      }
       set net [$iterm getNet]
       if {$net eq "NULL"} {
         error "macro clocks: [$inst getName]/$pin_name has no net"
       }
-      lappend ::detached_macro_clocks [list [$inst getName] $pin_name [$net getName]]
-      $iterm disconnect
-    }
-  }
-  puts "macro clocks: detached [llength $::detached_macro_clocks] clock pins"
-}
-
-# Return 1 when a net reaches the clock port through buffers alone
-proc ungated_clock_net {net port_name} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $port_name} {
-        return 1
+      set box [$iterm getBBox]
+      set x [expr {[$box xMin] / double($dbu) - $offset}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set name macro_clkbuf_$count
+      insert_buffer -buffer_cell $cell -load_pins [list "[$inst getName]/$pin_name"] \
+        -location [list $x $y] -buffer_name $name -net_name macro_clk_$count
+      # insert_buffer may add a suffix to the names: find the buffer from the pin's new net
+      set driver [net_driver [$iterm getNet]]
+      if {$driver eq "" || [[$driver getInst] getName] eq [$inst getName] \
+          || [[[$driver getInst] getMaster] getName] ne $cell} {
+        error "macro clocks: [$inst getName]/$pin_name has no $cell driver after insert_buffer"
       }
-    }
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      return 0
-    }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return 0
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return 0
-}
+      set buffer [$driver getInst]
 
-# Connect each detached pin to the nearest net of the register tree that
-# reaches the port through buffers alone, measured to the net's nearest pin.
-# Leaf nets beside the macros are mostly behind clock gates, so the nearest
-# ungated net is often the one that feeds those gates, one buffer short of a
-# leaf.
-proc attach_macro_clocks {block port_name} {
-  set candidates {}
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || ![ungated_clock_net $net $port_name]} continue
-    set points {}
-    foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend points $x $y
+      # Mark the buffer as the netlist's own: the tree builder skips every net that already holds a
+      # buffer of timing repair's source type (CTS-0105), which left the clock's root net unbuilt
+      $buffer setSourceType NETLIST
+      puts [format "macro clocks: %s/%s (net %s) behind %s at (%.2f, %.2f)" \
+        [$inst getName] $pin_name [$net getName] [$buffer getName] $x $y]
+      incr count
     }
-    lappend candidates [list $net $points]
   }
-  if {![llength $candidates]} {
-    error "macro clocks: no ungated net of $port_name's tree"
+  if {$count == 0} {
+    error "macro clocks: no macro clock pin found"
   }
-
-  foreach entry $::detached_macro_clocks {
-    lassign $entry inst_name pin_name net_name
-    set inst [$block findInst $inst_name]
-    set iterm [$inst findITerm $pin_name]
-    set pin_box [$iterm getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best ""
-    set best_distance 0
-    foreach candidate $candidates {
-      lassign $candidate net points
-      foreach {x y} $points {
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-        }
-      }
-    }
-    $iterm connect $best
-    puts [format "macro clocks: %s/%s on %s, %.1f um from its nearest pin" $inst_name $pin_name \
-      [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-  }
+  puts "macro clocks: buffered $count clock pins"
 }

@@ -1,12 +1,12 @@
 # regent_rq timing repair after the clock tree
 
-# Clock the reorder and descriptor macros from the nearest leaf of the register tree
-attach_macro_clocks [ord::get_db_block] clk
-
 # Read the constraints again, so that port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
+
+# The worst setup paths of each group before the repair, for the run's record
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
 
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
