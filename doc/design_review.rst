@@ -79,8 +79,9 @@ page now states. Rows P1 to P3 were found by the protocol models.
      - About 1,800 wires cross over ``u_plane1``. A 50 um band gives 1,367
        tracks, and a 10 um column channel 481 against 1,042 macro pins.
      - Serious
-     - A 70 um band, M6 over the macro rows, 14 um column channels and an
-       outline of about 400 x 267 um.
+     - A 70 um band, M6 over the macro rows, 18 um column channels (14 um
+       overflowed at the channels' mouths) and an outline of about 400 x
+       267 um.
      - Top floorplan and global route, overflow by layer over ``u_plane1``,
        ``u_plane2`` and the channels
    * - R9

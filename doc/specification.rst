@@ -402,10 +402,12 @@ Band and column channels
    after the flow's layer adjustment of 0.25. That is 106% of the demand, and
    M6 over the macro rows, kept clear of the macros' pin rows, takes the
    longest buses. A column of two reorder macros has 1,042 signal pins on
-   M4 at its west edge. A 14 um channel gives 673 vertical tracks on M3, M5
+   M4 at its west edge. An 18 um channel gives 867 vertical tracks on M3, M5
    and M7 after adjustment, and M5 and M7 over the 33.25 um column, which the
-   macros leave free, give another 908. The global route of the top floorplan
-   checks these figures by layer.
+   macros leave free, give another 908. Wires reach the column's M5 and M7
+   only over M6, which the band's buses share, so the channel's mouth carries
+   most of the column's pins. The global route of the top floorplan checks
+   these figures by layer.
 
 Host pins
    The host ports have 662 pins (130 for requests, 532 for responses) in the
@@ -424,7 +426,7 @@ SRAM power (estimates)
    The requirements give 4 mW for a 64x256 macro, 3 mW for a two-port 128x64
    and 2 mW for a two-port 64x64. The top's macros draw 16 x 4 + 2 x 3 = 70
    mW, each partition's 3 + 2 x 2 = 7 mW, and the block's 98 mW. The 16
-   reorder macros put 64 mW on their region of 378 x 93.6 um, about 1.8
+   reorder macros put 64 mW on their region of 410 x 93.6 um, about 1.7
    W/mm2. All of these figures are estimates.
 
 IR drop
@@ -452,17 +454,22 @@ a first stage. The partition has two chains, ``clk`` on ``scan_in[0]`` to
 ``scan_out[0]`` and ``ring_clk`` on ``scan_in[1]`` to ``scan_out[1]``. The
 top threads its ``ring_clk`` chain through the four partitions' ring chains
 from west to east, and hands each partition's ``clk`` chain a top-level port
-pair of its own, so the top has six chains. Clock gates are ``ICGx1`` with
-their test enable on ``scan_en``.
+pair of its own, so the top has six chains. The scan pins lie on the west
+edge, up to 400 um from a partition, so each partition's ``clk`` chain takes
+two top flops of the top's ``clk`` chain: a head flop near its ``scan_in``
+pin and a tail flop midway between the partition and its ``scan_out`` pin.
+Each of these flops drives the long scan wire through a buffer of its own,
+apart from its functional loads. Clock gates are ``ICGx1`` with their test
+enable on ``scan_en``.
 
 The clock trees use ``BUFx4``, ``BUFx8`` and ``BUFx12f`` in LVT, sized for
 wires on M5. In the partition the three register-file macros hang on the
-same tree as the flops. In the top the reorder and descriptor macros are
-taken off the tree builder's macro tree, which would clock them well ahead
-of the registers around them, and each is connected to the nearest leaf of
-the register tree once the tree is built. The partitions' clock pins are
-balanced against the insertion delay that their Liberty views give as clock
-tree paths.
+same tree as the flops. In the top each reorder and descriptor macro clock
+pin gets a ``BUFx4`` of its own before the tree is built, which makes the pin
+a register sink of the tree. Left to itself, the tree builder puts macros on
+a separate macro tree that clocks them well ahead of the registers around
+them. The partitions' clock pins are balanced against the insertion delay
+that their Liberty views give as clock tree paths.
 
 Floorplan
 ---------
@@ -494,9 +501,9 @@ The top is about 400 x 267 um (3:2), with its long side on the south edge.
   the write muxes, the window tracker, the reissue and the drain.
 * The 16 reorder macros fill the north part in two rows of eight columns,
   one column a bank, with the even-slot macro in one row and the odd-slot
-  macro in the other. All are R0 with their pins on their west edge, and a
-  14 um channel lies west of each column. Eight columns of 33.25 um with
-  their channels take 378 um of the 400.
+  macro in the other. All are R0 with their pins on their west edge, and an
+  18 um channel lies west of each column. Eight columns of 33.25 um with
+  their channels take 410 um of the core's 417.3 um.
 * The wide ports leave on the south edge in this order from west to east:
   plane 0, plane 1, host request, host response, plane 2, plane 3. The host
   pins use M5 and M7. Clocks, resets, scan and the ring are on the west

@@ -30,9 +30,13 @@ proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
 
-# Place a macro in R0 with its lower left corner at x y (um) and fix it
-proc place_macro_fixed {inst x y} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+# Place a macro with its lower left corner at x y (um) and fix it
+proc place_macro_fixed {inst x y {orientation R0}} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
-  puts [format "placed %s (%s) at %.3f %.3f R0" [$inst getName] [[$inst getMaster] getName] $x $y]
+  set box [$inst getBBox]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  puts [format "placed %s (%s) at %.3f %.3f %s, box (%.3f, %.3f) to (%.3f, %.3f)" [$inst getName] \
+    [[$inst getMaster] getName] $x $y $orientation [expr {[$box xMin] / double($dbu)}] \
+    [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }

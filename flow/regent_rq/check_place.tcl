@@ -61,7 +61,8 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_
   puts "timing: every endpoint constrained"
 }
 
-# Macros must be fixed, R0, inside the core, on the grid and apart
+# Macros must be fixed, R0 (reorder macros R0 or MX, both with their pins west), inside the core,
+# on the grid and apart
 set tech [$block getTech]
 set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
 set core [$block getCoreArea]
@@ -74,8 +75,9 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     fail "macro $name is [$inst getPlacementStatus], not fixed"
   }
-  if {[$inst getOrient] ne "R0"} {
-    fail "macro $name is [$inst getOrient], not R0"
+  set allowed [expr {[[$inst getMaster] getName] eq "fakeram7_64x256" ? {R0 MX} : {R0}}]
+  if {[$inst getOrient] ni $allowed} {
+    fail "macro $name is [$inst getOrient], not [join $allowed { or }]"
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     fail "macro $name leaves the core"

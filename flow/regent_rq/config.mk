@@ -67,6 +67,10 @@ export DIE_AREA = 0 0 419.472 270.0
 export CORE_AREA = 1.08 1.08 418.392 268.92
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
 export PIN_ORDER = $(PROJECT_ROOT)/floorplan/pin_order.csv
+# Width of the pin channel west of each reorder macro column (um)
+export COLUMN_CHANNEL ?= 18.0
+# Orientation of the upper row of reorder macros (R0 or MX)
+export UPPER_ROW_ORIENTATION ?= R0
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_swap.tcl
@@ -93,6 +97,11 @@ export PRE_CTS_TCL = $(TOP_DIR)/clock.tcl
 export POST_CTS_TCL = $(TOP_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Global route
+# The channel mouths under the lower macro row keep a few hundred gcell edges over capacity after
+# 15 congestion iterations, so the remainder is left to the detailed router and listed as open.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl

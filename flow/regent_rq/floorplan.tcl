@@ -60,13 +60,15 @@ set spine_x1 [expr {[lindex $plane_x 1] + $plane_width}]
 set spine_x2 [lindex $plane_x 2]
 
 # Place the reorder macros above the band, one column per bank with its pin channel to the west:
-# the even-slot macro in the lower row and the odd-slot macro in the upper row
+# the even-slot macro in the lower row and the odd-slot macro in the upper row. UPPER_ROW_ORIENTATION
+# MX mirrors the upper row, so that its read data pins sit at the array's top edge and their wires
+# can come down over the macros on M5 and M7 instead of through the channel's mouth.
 set srams [macros_of $block fakeram7_64x256]
 if {[llength $srams] != 16} {
   error "floorplan: [llength $srams] instances of fakeram7_64x256, expected 16"
 }
 lassign [macro_size [lindex $srams 0]] sram_width sram_height
-set column_channel 14.0
+set column_channel $::env(COLUMN_CHANNEL)
 set band_height 70.0
 set column_pitch [expr {$sram_width + $column_channel}]
 set array_x [expr {($die_width - 8 * $column_pitch) / 2.0}]
@@ -79,7 +81,7 @@ foreach inst $srams {
   set bank [expr {$index % 8}]
   set parity [expr {$index / 8}]
   set x [snap_up [expr {$array_x + $bank * $column_pitch + $column_channel}] 0.054]
-  place_macro_fixed $inst $x [lindex $row_y $parity]
+  place_macro_fixed $inst $x [lindex $row_y $parity] [expr {$parity ? $::env(UPPER_ROW_ORIENTATION) : "R0"}]
 }
 set array_top [expr {[lindex $row_y 1] + $sram_height}]
 
