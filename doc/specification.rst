@@ -439,9 +439,17 @@ IR drop
    run measures them.
 
 Cell counts and outline
-   The partition's outline (about 80 x 80 um) is fixed at RTL freeze from 54%
-   utilization of the measured cell and macro area. The cell counts and the
-   final outlines are set after the first synthesis.
+   The partition's outline is fixed at RTL freeze from 54% utilization of the
+   measured cell and macro area. The RTL froze at commit 38bf69e. Its
+   partition floorplan holds 2,782.9 um2 of cells and 749.1 um2 of macros,
+   so 54% needs a core of 80.87 x 80.87 um and a die of 83.03 x 83.03 um,
+   83.16 um on the 0.27 um row grid. The partition built so far is 82.08 um
+   square, at 55.3%. The top's outline follows from its floorplan: four
+   partitions, the 10, 60 and 10 um gaps on the 0.432 um grid, and 5 um at
+   each edge. With 82.08 um partitions the die is 419.472 x 270.0 um; with
+   83.16 um partitions it becomes 423.792 x 270.0 um, worked out by the
+   floorplan script's rules but not yet built. The partition figures come
+   from ``make check-targets`` (utilization) on the partition's floorplan.
 
 Scan and clock trees
 --------------------

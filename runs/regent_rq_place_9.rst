@@ -100,11 +100,47 @@ starts at y = 157.7 um):
      - 52
      - 272
      - 324
+   * - 20
+     - 0
+     - 46
+     - 154
+     - 200
+   * - 25
+     - 0
+     - 30
+     - 97
+     - 127
 
 What stays lies in the mouths of channels 2 to 5 (x = 120 to 280 um), over
 the drain and the read columns. The five nets over the partitions (the
 ring clock, ``ring_rst_n`` and ``rst_n`` to the partitions' west pins) found
 their way round through the band by iteration 10.
+
+The 30 iterations ended at 108 gcell edges over capacity, and the stock
+flow then stops (GRT-0116):
+
+.. code-block:: text
+
+   M2             1660402        630058           37.95%             3 /  0 /  7
+   M3             2092450        929802           44.44%             0 /  3 / 25
+   M4             1612323        606803           37.64%             1 /  0 /  4
+   M5             1817045        660367           36.34%             0 /  3 / 36
+   M6             1402123        371293           26.48%             2 /  0 / 15
+   M7             1413835        234141           16.56%             0 /  1 / 21
+   Total          9998178       3432464           34.33%             6 /  7 / 108
+
+A second run with 15 iterations and ``-allow_congestion`` ended at 305 and
+went on into the repair at global route, which buffered 1,000 nets every
+five minutes after its first 30,000 and was stopped after 50 minutes. The
+flow now runs 30 iterations with ``-allow_congestion`` and skips the repair
+at global route (``SKIP_INCREMENTAL_REPAIR``); the detailed route started
+from the database of the 30-iteration run, whose guides are the same.
+
+.. image:: img/regent_rq_place_9_congestion.png
+
+The picture (the 15-iteration run's overflow on the same placement, in red)
+shows the rest at the lower left corners of columns 1 to 5, where each lower macro's 256 read data
+pins fill every M4 track of its bottom 12.3 um.
 
 A variant with the upper macro row mirrored (MX), so that its read data
 pins sit at the array's top edge, was placed and routed to its fifth

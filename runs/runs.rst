@@ -139,3 +139,23 @@ macros. Overflow is the global router's total over all layers.
      - not run
      - not recorded
      - regent_rq_place_8.rst
+   * - regent_rq clock tree 1
+     - regent_rq
+     - clock tree with repair, on placement 8
+     - -61.5 after the tree's repair
+     - -120.8
+     - +10.0 (repair's own, with its 10 ps margin)
+     - not routed
+     - not run
+     - 60,295 with macros (flow's design area)
+     - regent_rq_cts_1.rst
+   * - regent_rq placement 9
+     - regent_rq
+     - placement, clock tree with repair, global route
+     - +0.3 after the tree's repair
+     - 0
+     - +10.0 (repair's own)
+     - 108 after 30 iterations
+     - not run
+     - 60,410 with macros (flow's design area)
+     - regent_rq_place_9.rst

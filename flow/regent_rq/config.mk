@@ -99,9 +99,12 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Global route
-# The channel mouths under the lower macro row keep a few hundred gcell edges over capacity after
-# 15 congestion iterations, so the remainder is left to the detailed router and listed as open.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The channel mouths under the lower macro row keep about a hundred gcell edges over capacity after
+# 30 congestion iterations, so the remainder is left to the detailed router and listed as open.
+# The repair at global route is skipped: it buffered 1,000 nets in five minutes at this size, and
+# timing is repaired after the tree and again on the routed database.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl
