@@ -134,7 +134,13 @@ went on into the repair at global route, which buffered 1,000 nets every
 five minutes after its first 30,000 and was stopped after 50 minutes. The
 flow now runs 30 iterations with ``-allow_congestion`` and skips the repair
 at global route (``SKIP_INCREMENTAL_REPAIR``); the detailed route started
-from the database of the 30-iteration run, whose guides are the same.
+from the database of the 30-iteration run, whose guides are the same. The
+stock flow writes that database as ``5_1_grt-failed.odb``; it holds guides
+for 66,084 of 66,254 nets, but the detailed route's first check
+(``grt::have_routes``) refused it. Its guides were written to a guide file
+and read back with ``read_guides`` in a scratch session, and the database
+written from there was accepted. A run of the committed flow writes
+``5_1_grt.odb`` directly.
 
 .. image:: img/regent_rq_place_9_congestion.png
 

@@ -28,6 +28,7 @@ make --no-print-directory rq_plane-clean regent_rq-clean >/dev/null
 
 # partition to GDS, its views, then the top to GDS
 step rq_plane_flow make --no-print-directory NUM_CORES="$cores" rq_plane-finish
+step rq_plane_eco make --no-print-directory NUM_CORES="$cores" rq_plane-eco
 step rq_plane_abstract make --no-print-directory NUM_CORES="$cores" rq_plane-abstract
 step regent_rq_flow make --no-print-directory NUM_CORES="$cores" regent_rq-finish
 
