@@ -159,3 +159,13 @@ macros. Overflow is the global router's total over all layers.
      - not run
      - 60,410 with macros (flow's design area)
      - regent_rq_place_9.rst
+   * - rq_plane ECO 1
+     - rq_plane
+     - threshold-swap ECO on the routed database, GDS, full signoff (run 3: SIGNOFF PASS)
+     - +50.1
+     - 0
+     - +7.1
+     - not rerouted
+     - 0 (drc passes)
+     - 3,037.8
+     - rq_plane_eco_1.rst

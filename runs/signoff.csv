@@ -6,11 +6,11 @@ rq_plane,core_area_um2,6387.21
 rq_plane,die_area_um2,6737.13
 rq_plane,excepted_endpoints,484
 rq_plane,exceptions,10
-rq_plane,hold_slack_ns,0.006691
+rq_plane,hold_slack_ns,0.007135
 rq_plane,max_delays_ns,0.889
 rq_plane,period_ns,0.889
-rq_plane,power_mw,32.4415
-rq_plane,setup_slack_ns,0.054062
+rq_plane,power_mw,32.4402
+rq_plane,setup_slack_ns,0.050072
 rq_plane,synth_cells,16817
 rq_plane,timed_endpoints,18506
 rq_plane,wire_length_um,127822

@@ -6,7 +6,7 @@ Regent-RQ is the read requester and reorder buffer for one host socket of a memo
 
 The partition `rq_plane` after routing: link pins on the south edge, crossbar and request pins on the north edge, and the three register-file macros on the east edge. `runs/img/regent_rq_place_9_congestion.png` shows the top after its clock tree, with what is left of its global route overflow in red.
 
-**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage. The partition is routed to GDS with no routing violation and has had a full `signoff` run, in which one port register misses its skew limit by 0.04 ps. The top has its clock tree, meets setup after the tree's repair and is globally routed with 108 gcell edges over capacity at the mouths of its macro channels; its detailed route, GDS and full `signoff` run are not done yet. Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage. The partition is routed to GDS and signed off: `signoff run` gives SIGNOFF PASS after an ECO that moved one early port register (runs/rq_plane_eco_1.rst). The top has its clock tree, meets setup after the tree's repair and is globally routed with 108 gcell edges over capacity at the mouths of its macro channels; its detailed route, GDS and full `signoff` run are not done yet. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -14,9 +14,9 @@ Figures come from the runs named. Timing and power involve the register-file and
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | `rq_plane` routed +54.1 ps (`signoff`); `regent_rq` +0.3 ps after the clock tree's repair, with placement parasitics | runs/rq_plane_route_1.rst, runs/regent_rq_place_9.rst |
-| Hold at SS and FF | slack at least 0 | `rq_plane` routed +6.7 ps (`signoff`); `regent_rq` not routed (the flow's repair ends at +10.0 ps with its 10 ps margin) | runs/rq_plane_route_1.rst, runs/regent_rq_place_9.rst |
-| Skew at port registers | within 5% of the period or 30 ps of the mean | `rq_plane` 44.5 ps at SS against 44.4 ps (one register); `regent_rq` not measured on a routed tree (its registers' arrivals span 589.2 to 769.8 ps at SS after the tree) | runs/rq_plane_route_1.rst, runs/regent_rq_place_9.rst |
+| Core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | `rq_plane` +50.1 ps after its ECO (`signoff`); `regent_rq` +0.3 ps after the clock tree's repair, with placement parasitics | runs/rq_plane_eco_1.rst, runs/regent_rq_place_9.rst |
+| Hold at SS and FF | slack at least 0 | `rq_plane` +7.1 ps after its ECO (`signoff`); `regent_rq` not routed (the flow's repair ends at +10.0 ps with its 10 ps margin) | runs/rq_plane_route_1.rst, runs/regent_rq_place_9.rst |
+| Skew at port registers | within 5% of the period or 30 ps of the mean | `rq_plane` 38.3 ps at SS against 44.4 ps after its ECO (`signoff`, `make rq_plane-eco`); `regent_rq` not measured on a routed tree (its registers' arrivals span 589.2 to 769.8 ps at SS after the tree) | runs/rq_plane_route_1.rst, runs/regent_rq_place_9.rst |
 | Sustained rate, all planes full, 454 ns round trip | at most 4,250 cycles per 1,000 packets | 4,250 | bench `test=workload`, runs/workload_rate.rst |
 | Latency, last flit to first host word | at most 13 cycles | 12 | bench `test=latency` |
 | Coverage | 90% of lines and branches at both levels | lines 100% at both levels, branches 99.0% (`rq_plane`) and 99.5% (`regent_rq`) | CI |
@@ -25,16 +25,15 @@ Figures come from the runs named. Timing and power involve the register-file and
 | Routing layers | M1 to M6 (partition), M1 to M7 with M8 and M9 for power (top) | `rq_plane` routed on M2 to M6; top not routed | runs/rq_plane_route_1.rst |
 | Channels between partitions | at most 12 um | 10.37 um | `make check-targets` |
 | Global route of the top (plan finding R8) | no overflow | 108 gcell edges over capacity after 30 iterations, at the mouths of column channels 1 to 5; 5,132 before the read mux became two chains, 1,105 with 14 um channels | runs/regent_rq_place_9.rst |
-| Static IR drop | at most 3% (1% partition, 2% top) | `rq_plane` passes its 1% in `signoff`; the top is not routed | runs/rq_plane_route_1.rst |
+| Static IR drop | at most 3% (1% partition, 2% top) | `rq_plane` 0.896% in `signoff` (run 3), within its 1%; the top is not routed | runs/rq_plane_eco_1.rst |
 | Size | about 92,000 cells | 102,910 at first synthesis with 128 slots (4 x 16,439 + 37,154); 100,473 with 64 slots | runs/regent_rq_place_1.rst |
-| Sign-off | SIGNOFF PASS at both levels | `rq_plane`: every check but `clocks` (port skew) and `record` passes or is listed; `regent_rq`: lock, design, bench, mutants and coverage pass in CI; structure, crossings, equiv, rtl, macros and gatesim pass all but their pending rows on placement 8's database (`-D stage=3_place`); no full run | runs/rq_plane_route_1.rst, CI |
+| Sign-off | SIGNOFF PASS at both levels | `rq_plane`: SIGNOFF PASS (27 checks passed, run 3); `regent_rq`: lock, design, bench, mutants and coverage pass in CI; structure, crossings, equiv, rtl, macros and gatesim pass all but their pending rows on placement 8's database (`-D stage=3_place`); no full run | runs/rq_plane_eco_1.rst, CI |
 
 ## Open items
 
 - The top's global route leaves 108 gcell edges over capacity at the lower left corners of the lower macro row, where 256 read data pins of each macro fill every M4 track of its bottom 12.3 um. Wider channels (14 to 18 um) cut it from 1,105; mirroring the upper row made it worse (runs/regent_rq_place_9.rst). The flow leaves the rest to the detailed router.
 - The top has no detailed route, GDS or full `signoff` run, so flat timing across both levels, the top's port register skew, the summed IR drop and the top's scan shift on its final netlist are not measured. The scan shift passes on the top's clock tree netlist (`make scan-shift LEVEL=regent_rq SCAN_STAGE=4_cts`).
 - The top's clock tree puts chains of ten delay buffers in front of its ungated registers to match the gated branches, for an insertion delay of about 650 ps, and its registers' arrivals span 180 ps; the hold repair after the tree inserted 5,939 buffers (runs/regent_rq_place_9.rst).
-- One port register of the partition is clocked 0.04 ps early at SS; the ECO that moves it has not finished.
 - The partition is built at 55.3% utilization; the outline derived at freeze (83.03 um) needs the top's die to grow to 423.792 um.
 - The partition's detailed route took 3 hours 22 minutes, most of it on M2 and M3.
 
