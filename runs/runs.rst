@@ -169,3 +169,13 @@ macros. Overflow is the global router's total over all layers.
      - 0 (drc passes)
      - 3,037.8
      - rq_plane_eco_1.rst
+   * - regent_rq route 1
+     - regent_rq
+     - detailed route stopped after two iterations, final database and SPEF
+     - -1,070.1 in flat timing (func, SS), from unfinished routes
+     - -312,336.2
+     - -106.2 (flat, func, SS)
+     - 108 (global route)
+     - 19,233 (router)
+     - not recorded
+     - regent_rq_route_1.rst

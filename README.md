@@ -6,7 +6,7 @@ Regent-RQ is the read requester and reorder buffer for one host socket of a memo
 
 The partition `rq_plane` after routing: link pins on the south edge, crossbar and request pins on the north edge, and the three register-file macros on the east edge. `runs/img/regent_rq_place_9_congestion.png` shows the top after its clock tree, with what is left of its global route overflow in red.
 
-**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage. The partition is routed to GDS and signed off: `signoff run` gives SIGNOFF PASS after an ECO that moved one early port register (runs/rq_plane_eco_1.rst). The top has its clock tree, meets setup after the tree's repair and is globally routed with 108 gcell edges over capacity at the mouths of its macro channels; its detailed route, GDS and full `signoff` run are not done yet. Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage. The partition is routed to GDS and signed off: `signoff run` gives SIGNOFF PASS after an ECO that moved one early port register (runs/rq_plane_eco_1.rst). The top has its clock tree and meets setup after the tree's repair. Its global route leaves 108 gcell edges over capacity at the mouths of its macro channels, and a first detailed route, stopped after two iterations, leaves 19,233 routing violations (runs/regent_rq_route_1.rst). The top has no clean route, GDS or `signoff` run yet. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -22,7 +22,7 @@ Figures come from the runs named. Timing and power involve the register-file and
 | Coverage | 90% of lines and branches at both levels | lines 100% at both levels, branches 99.0% (`rq_plane`) and 99.5% (`regent_rq`) | CI |
 | SLVT share | at most 35% of cells | 6.5% of all cells, placed (`rq_plane` 2.5%, `regent_rq` 12.4%) | `make check-targets` on placement 6 |
 | Partition utilization | 54% at RTL freeze | 55.3% at the floorplan (82.08 um die); 54% needs a die of 83.03 um, derived at freeze and not built | `make check-targets` |
-| Routing layers | M1 to M6 (partition), M1 to M7 with M8 and M9 for power (top) | `rq_plane` routed on M2 to M6; top not routed | runs/rq_plane_route_1.rst |
+| Routing layers | M1 to M6 (partition), M1 to M7 with M8 and M9 for power (top) | `rq_plane` routed on M2 to M6; top routed on M2 to M7 with 19,233 violations left | runs/rq_plane_route_1.rst, runs/regent_rq_route_1.rst |
 | Channels between partitions | at most 12 um | 10.37 um | `make check-targets` |
 | Global route of the top (plan finding R8) | no overflow | 108 gcell edges over capacity after 30 iterations, at the mouths of column channels 1 to 5; 5,132 before the read mux became two chains, 1,105 with 14 um channels | runs/regent_rq_place_9.rst |
 | Static IR drop | at most 3% (1% partition, 2% top) | `rq_plane` 0.896% in `signoff` (run 3), within its 1%; the top is not routed | runs/rq_plane_eco_1.rst |
@@ -32,7 +32,7 @@ Figures come from the runs named. Timing and power involve the register-file and
 ## Open items
 
 - The top's global route leaves 108 gcell edges over capacity at the lower left corners of the lower macro row, where 256 read data pins of each macro fill every M4 track of its bottom 12.3 um. Wider channels (14 to 18 um) cut it from 1,105; mirroring the upper row made it worse (runs/regent_rq_place_9.rst). The flow leaves the rest to the detailed router.
-- The top has no detailed route, GDS or full `signoff` run, so flat timing across both levels, the top's port register skew, the summed IR drop and the top's scan shift on its final netlist are not measured. The scan shift passes on the top's clock tree netlist (`make scan-shift LEVEL=regent_rq SCAN_STAGE=4_cts`).
+- The top's detailed route needs to run to the router's own end: two iterations took 1 hour 48 minutes on 12 threads and left 19,233 violations, 17,442 of them on M2 to M4. Flat timing on that route reads -1,070.1 ps (func, SS), from nets left in long detours, so the top's timing, port register skew, summed IR drop and `signoff` run wait for a clean route. The scan shift passes on the top's clock tree netlist (`make scan-shift LEVEL=regent_rq SCAN_STAGE=4_cts`).
 - The top's clock tree puts chains of ten delay buffers in front of its ungated registers to match the gated branches, for an insertion delay of about 650 ps, and its registers' arrivals span 180 ps; the hold repair after the tree inserted 5,939 buffers (runs/regent_rq_place_9.rst).
 - The partition is built at 55.3% utilization; the outline derived at freeze (83.03 um) needs the top's die to grow to 423.792 um.
 - The partition's detailed route took 3 hours 22 minutes, most of it on M2 and M3.
