@@ -67,11 +67,14 @@ regent_rq-timing:
 
 # Global route of the placed design, with overflow by layer and by region
 GROUTE_ITERATIONS ?= 8
+GROUTE_ADJUSTMENTS ?=
+GROUTE_STAGE ?= 3_place
+GROUTE_DIR ?= $(TOP_BUILD)/groute
 .PHONY: regent_rq-groute
 regent_rq-groute:
-	$(TOP_ENV) GROUTE_DATABASE=$(call results,regent_rq)/3_place.odb GROUTE_DIR=$(TOP_BUILD)/groute \
-	GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) \
-	openroad -exit -no_init -threads $(NUM_CORES) -log $(TOP_BUILD)/groute.log $(TOP_FLOW)/groute.tcl
+	$(TOP_ENV) GROUTE_DATABASE=$(call results,regent_rq)/$(GROUTE_STAGE).odb GROUTE_DIR=$(GROUTE_DIR) \
+	GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) GROUTE_ADJUSTMENTS="$(GROUTE_ADJUSTMENTS)" \
+	openroad -exit -no_init -threads $(NUM_CORES) -log $(GROUTE_DIR).log $(TOP_FLOW)/groute.tcl
 
 # Overflow by region of the last global route, without routing again
 .PHONY: regent_rq-congestion

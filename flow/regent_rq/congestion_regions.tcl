@@ -16,14 +16,27 @@ foreach name {u_plane1 u_plane2} {
 }
 set band_bottom [[[$block findInst u_plane1] getBBox] yMax]
 set array_bottom {}
+set lower_row {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
   set box [$inst getBBox]
   lappend array_bottom [$box yMin]
   if {[regexp {g_macro\\?\[([0-7])\\?\]} [$inst getName] -> bank]} {
-    set channel_top [expr {[$box yMax] + [$box getDY] + 720}]
-    lappend regions [list "channel $bank" [expr {[$box xMin] - 14000}] [$box yMin] [$box xMin] $channel_top]
+    lappend lower_row [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] [$box getDY] $bank]
   }
+}
+# The channel west of each column is as wide as the gap between neighbouring columns
+set lower_row [lsort -integer -index 0 $lower_row]
+set channel_width {}
+foreach west [lrange $lower_row 0 end-1] east [lrange $lower_row 1 end] {
+  lappend channel_width [expr {[lindex $east 0] - [lindex $west 1]}]
+}
+set channel_width [tcl::mathfunc::min {*}$channel_width]
+puts [format "groute: column channels %.3f um wide" [expr {$channel_width / double($dbu)}]]
+foreach column $lower_row {
+  lassign $column x_min x_max y_min y_max height bank
+  set channel_top [expr {$y_max + $height + 720}]
+  lappend regions [list "channel $bank" [expr {$x_min - $channel_width}] $y_min $x_min $channel_top]
 }
 lappend regions [list "band" 0 $band_bottom [[$block getDieArea] xMax] [tcl::mathfunc::min {*}$array_bottom]]
 
