@@ -59,6 +59,30 @@ its timing reads the same detours as above. The finish wrote the final
 database and SPEF; the GDS merge was still running when this record was
 written.
 
+Continuing from the routed database
+-----------------------------------
+
+A scratch session read route 1's ``5_2_route.odb`` and called ``detailed_route``
+on it again (14 threads, the same arguments without an end iteration), to
+carry on from 19,233 violations instead of starting over. The router kept
+every wire it read and only checked them:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 19113.
+   [INFO DRT-0267] cpu time = 06:37:40, elapsed time = 00:32:06, memory = 29758.92 (MB), peak = 34299.21 (MB)
+   Total wire length = 1968675 um.
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 19113.
+   [INFO DRT-0267] cpu time = 05:49:36, elapsed time = 00:27:25, memory = 30375.96 (MB), peak = 34614.08 (MB)
+   Total wire length = 1968675 um.
+
+Two iterations (an hour) left the wire length and the count unchanged, so
+the run was stopped in its third. On a database that already holds wires,
+the router reroutes only nets without them: an ECO's route must take the
+wires off the nets that it wants routed again. Route 2 starts from the global
+route instead.
+
 Next steps
 ----------
 
