@@ -1,6 +1,10 @@
 include = ["signoff/regent_rq.limits.toml", "signoff/regent_rq.sources.toml"]
 design = "designs/regent_rq.json"
 
+# The top holds four partitions' layouts and about 74,000 instances of its own, against about
+# 25,000 in a partition, so every tool's time-out is multiplied by four
+patience = 4
+
 # Flow stage whose database the logic checks read; an earlier one (-D stage=3_place) serves before routing
 [vars]
 stage = "6_final"
