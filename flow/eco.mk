@@ -36,3 +36,30 @@ rq_plane-eco-port-clock:
 	  grep -E "^(PASS|FAIL|INFO|port_clock)" $(ECO_LOGS)/port_clock_$$corner.log || status=1; \
 	done; \
 	exit $$status
+
+# regent_rq timing ECO on the routed top, then its final views again
+TOP_ECO_RESULTS := $(call results,regent_rq)
+TOP_ECO_LOGS := $(BUILD)/regent_rq/logs/asap7/regent_rq/base
+
+regent_rq-eco-edit: SHELL := /bin/bash
+regent_rq-eco-edit: .SHELLFLAGS := -o pipefail -c
+
+.PHONY: regent_rq-eco regent_rq-eco-edit regent_rq-eco-finish
+regent_rq-eco: regent_rq-eco-edit
+	$(MAKE) --no-print-directory regent_rq-eco-finish
+
+regent_rq-eco-edit:
+	mkdir -p $(TOP_ECO_LOGS)
+	rm -f $(TOP_ECO_RESULTS)/6_0_eco.edited
+	ECO_SOURCE=$(TOP_ECO_RESULTS) ECO_RESULTS=$(TOP_ECO_RESULTS) \
+	ECO_SDC=$(PROJECT_ROOT)/constraints/regent_rq.func.sdc FLOW_SCAN_FREE=1 \
+	PLANE_ABSTRACT=$(BUILD)/rq_plane/abstract \
+	openroad -exit -no_init -threads $(NUM_CORES) -log $(TOP_ECO_LOGS)/6_0_eco.log \
+	  $(PROJECT_ROOT)/flow/regent_rq/eco.tcl | grep --line-buffered -E "^(eco|PASS|FAIL|Error|\\[ERROR)"
+
+# The edit writes nothing, and no marker, when the routed database meets its margins; the views are then current
+regent_rq-eco-finish:
+	if [ -f $(TOP_ECO_RESULTS)/6_0_eco.edited ]; then \
+	  $(call orfs,regent_rq,do-6_report do-gds) && \
+	  cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc; \
+	fi

@@ -1,0 +1,180 @@
+# regent_rq timing ECO on the routed database
+#
+# Inputs: ECO_SOURCE (folder of 6_final.odb and 6_final.spef), ECO_RESULTS (folder that gets
+# 6_1_fill.odb), ECO_SDC (the functional constraints) and PLANE_ABSTRACT (the partition's views).
+#
+# Reads the routed top with its extracted parasitics at SS and FF. Where setup or hold is below
+# its margin, it repairs timing as the tree's step does, moves only new and resized cells, takes
+# the wires off every net whose pins changed or moved, and routes those nets again, globally and
+# in detail. It then places the fill cells again and writes the fill stage, from which the flow
+# writes the final views. A database that meets both margins is left as it is.
+
+set corners {SS FF}
+set setup_margin 5.0
+set hold_margin 5.0
+set started [clock seconds]
+
+# Read the kit's views, the reorder and descriptor macros and the partition's abstract at both corners
+define_corners {*}$corners
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach corner $corners {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach flavor {LVT RVT SLVT} {
+      read_liberty -corner $corner [lindex [lsort [glob $library_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*]] 0]
+    }
+  }
+  foreach macro {fakeram7_64x256 fakeregfile_128x64} {
+    read_liberty -corner $corner $library_dir/$macro.lib
+  }
+  set view [file join $::env(PLANE_ABSTRACT) rq_plane_$corner.lib]
+  if {![file isfile $view]} {
+    error "eco: no partition view $view"
+  }
+  read_liberty -corner $corner $view
+}
+
+set source_dir $::env(ECO_SOURCE)
+set results_dir $::env(ECO_RESULTS)
+read_db $source_dir/6_final.odb
+puts "eco: read $source_dir/6_final.odb"
+set block [ord::get_db_block]
+
+# Read the constraints with the tree built, then the extracted parasitics of each corner
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+proc read_parasitics {} {
+  foreach corner $::corners {
+    read_spef -corner $corner $::source_dir/6_final.spef
+  }
+}
+read_parasitics
+
+# Worst setup and hold slack at each corner, with the number of endpoints below zero
+proc measure {label} {
+  set result [dict create]
+  foreach corner $::corners {
+    foreach {check side} {setup max hold min} {
+      set paths [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack -group_path_count 1]
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      set failing [llength [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 \
+        -group_path_count 100000 -endpoint_path_count 1]]
+      dict set result $corner $check $slack
+      puts [format "eco: %s %s %s %.1f ps at %s, %d endpoints below zero" $label $corner $check \
+        $slack [get_full_name [get_property $path endpoint]] $failing]
+    }
+  }
+  return $result
+}
+
+set routed [measure routed]
+set needed 0
+foreach corner $corners {
+  if {[dict get $routed $corner setup] < $setup_margin || [dict get $routed $corner hold] < $hold_margin} {
+    set needed 1
+  }
+}
+if {!$needed} {
+  puts "PASS  setup and hold meet their margins at [join $corners {, }], so the database stays as it is"
+  exit 0
+}
+
+# Keep each instance's master and place, and each net's pins, to find what the repair changes
+proc snapshot {} {
+  set insts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $insts $nets]
+}
+
+# Repair on the routed database: fillers out, the global router tracking the edits
+remove_fillers
+lassign [snapshot] insts_before nets_before
+global_route -start_incremental -allow_congestion
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Only new and resized cells move while the placement is legalized
+set changed_insts {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $insts_before $name] &&
+      [lindex [dict get $insts_before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed_insts $name
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco: [llength $changed_insts] instances new or resized"
+
+# Take the wires off every net whose pins changed, or that reaches a new, resized or moved instance
+set moved [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $insts_before $name] ||
+      [dict get $insts_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    dict set moved $name 1
+  }
+}
+set rewired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+  if {!$touched} {
+    foreach pin $pins {
+      if {[dict exists $moved [lindex $pin 0]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+puts "eco: [dict size $moved] instances new, resized or moved; wires taken off $rewired nets"
+
+# Route the changed nets again, then fill and connect the supplies
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $results_dir/6_0_eco_drc.rpt -verbose 1
+# The platform's fill and decap cells in the three flavors that the flow loads
+set fill_cells {}
+foreach tag {L R SL} {
+  foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${base}_ASAP7_75t_$tag
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# The final report extracts the new wires; the slack is judged there and by sign-off
+write_db $results_dir/6_1_fill.odb
+if {[file normalize $source_dir] ne [file normalize $results_dir]} {
+  file copy -force $source_dir/6_1_fill.sdc $results_dir/6_1_fill.sdc
+}
+set marker [open $results_dir/6_0_eco.edited w]
+puts $marker "6_1_fill.odb written by the timing ECO from $source_dir/6_final.odb"
+close $marker
+puts "eco: wrote $results_dir/6_1_fill.odb in [expr {[clock seconds] - $started}] s"
