@@ -88,11 +88,14 @@ regent_rq-sources:
 	$(TOP_ENV) SOURCES_DATABASE=$(call results,regent_rq)/2_floorplan.odb SOURCES_FILE=$(PROJECT_ROOT)/signoff/regent_rq.sources.toml \
 	openroad -exit -no_init -log $(TOP_BUILD)/power_sources.log $(TOP_FLOW)/bump_sources.tcl
 
-# Layout picture of the placed top
-.PHONY: regent_rq-image
+# Layout pictures of the placed and the routed top
+.PHONY: regent_rq-image regent_rq-route-image
 regent_rq-image:
 	$(TOP_ENV) IMAGE_DATABASE=$(call results,regent_rq)/3_place.odb IMAGE_FILE=$(TOP_BUILD)/regent_rq_place.png \
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init $(TOP_FLOW)/image.tcl
+regent_rq-route-image:
+	$(TOP_ENV) IMAGE_DATABASE=$(call results,regent_rq)/6_final.odb IMAGE_FILE=$(TOP_BUILD)/regent_rq_route.png IMAGE_WIRES=1 IMAGE_WIDTH=700 \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads 1 $(TOP_FLOW)/image.tcl
 
 .PHONY: regent_rq-clean
 regent_rq-clean:
