@@ -179,3 +179,13 @@ macros. Overflow is the global router's total over all layers.
      - 19,233 (router)
      - not recorded
      - regent_rq_route_1.rst
+   * - regent_rq route 2
+     - regent_rq
+     - detailed route to the router's end (10 iterations, 3 h 7 min on 14 threads), fill, final report, GDS; signoff --only runs
+     - -1,048.5 (signoff, func, SS)
+     - -296,700 (signoff, func, SS)
+     - -115.2 (signoff, func, FF)
+     - 108 (global route)
+     - 0 (router)
+     - 60,844 with macros (flow's design area)
+     - regent_rq_route_2.rst

@@ -4,9 +4,9 @@ Regent-RQ is the read requester and reorder buffer for one host socket of a memo
 
 ![rq_plane routed](runs/img/rq_plane_route.png)
 
-The partition `rq_plane` after routing: link pins on the south edge, crossbar and request pins on the north edge, and the three register-file macros on the east edge. `runs/img/regent_rq_place_9_congestion.png` shows the top after its clock tree, with what is left of its global route overflow in red.
+The partition `rq_plane` after routing: link pins on the south edge, crossbar and request pins on the north edge, and the three register-file macros on the east edge. `runs/img/regent_rq_route_2.png` shows the routed top (M1 to M7), and `runs/img/regent_rq_place_9_congestion.png` the top after its clock tree, with what is left of its global route overflow in red.
 
-**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage. The partition is routed to GDS and signed off: `signoff run` gives SIGNOFF PASS after an ECO that moved one early port register (runs/rq_plane_eco_1.rst). The top has its clock tree and meets setup after the tree's repair. Its global route leaves 108 gcell edges over capacity at the mouths of its macro channels, and a first detailed route, stopped after two iterations, leaves 19,233 routing violations (runs/regent_rq_route_1.rst). The top has no clean route, GDS or `signoff` run yet. Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage. The partition is routed to GDS and signed off: `signoff run` gives SIGNOFF PASS after an ECO that moved one early port register (runs/rq_plane_eco_1.rst). The top is routed to GDS with no routing violation (route 2, 10 iterations in 3 hours 7 minutes on 14 threads, runs/regent_rq_route_2.rst), and passes `placement`, `macros`, `grid`, `antenna`, `power`, `lvs`, `structure`, `crossings`, `corners` and `parasitics` in `signoff run --only` runs on it. It misses timing: setup by 1,048.5 ps at SS, from about 250 nets that the router sent round on M2 and M3 at the mouths of the macro channels, and hold by 115.2 ps at FF on the partitions' link inputs, where clock nets routed on M2 and M3 delay the partitions' clock pins. The top's whole `signoff` run, its drc and its timing ECO have not run yet. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -14,25 +14,27 @@ Figures come from the runs named. Timing and power involve the register-file and
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | `rq_plane` +50.1 ps after its ECO (`signoff`); `regent_rq` +0.3 ps after the clock tree's repair, with placement parasitics | runs/rq_plane_eco_1.rst, runs/regent_rq_place_9.rst |
-| Hold at SS and FF | slack at least 0 | `rq_plane` +7.1 ps after its ECO (`signoff`); `regent_rq` not routed (the flow's repair ends at +10.0 ps with its 10 ps margin) | runs/rq_plane_route_1.rst, runs/regent_rq_place_9.rst |
-| Skew at port registers | within 5% of the period or 30 ps of the mean | `rq_plane` 38.3 ps at SS against 44.4 ps after its ECO (`signoff`, `make rq_plane-eco`); `regent_rq` not measured on a routed tree (its registers' arrivals span 589.2 to 769.8 ps at SS after the tree) | runs/rq_plane_route_1.rst, runs/regent_rq_place_9.rst |
+| Core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | `rq_plane` +50.1 ps after its ECO (`signoff`); `regent_rq` -1,048.5 ps routed (`signoff --only slack`, 2,633 of 18,521 endpoints), +0.3 ps after the clock tree's repair with placement parasitics | runs/rq_plane_eco_1.rst, runs/regent_rq_route_2.rst |
+| Hold at SS and FF | slack at least 0 | `rq_plane` +7.1 ps after its ECO (`signoff`); `regent_rq` -48.9 ps at SS and -115.2 ps at FF routed (`signoff --only slack`), on the partitions' link inputs | runs/rq_plane_route_1.rst, runs/regent_rq_route_2.rst |
+| Skew at port registers | within 5% of the period or 30 ps of the mean | `rq_plane` 38.3 ps at SS against 44.4 ps after its ECO (`signoff`, `make rq_plane-eco`); `regent_rq` routed: 52.3 ps at SS (62 of 666 port registers of `clk` over), 37.8 ps at TT (`make port-clock`, `signoff --only clocks`) | runs/rq_plane_route_1.rst, runs/regent_rq_route_2.rst |
 | Sustained rate, all planes full, 454 ns round trip | at most 4,250 cycles per 1,000 packets | 4,250 | bench `test=workload`, runs/workload_rate.rst |
 | Latency, last flit to first host word | at most 13 cycles | 12 | bench `test=latency` |
 | Coverage | 90% of lines and branches at both levels | lines 100% at both levels, branches 99.0% (`rq_plane`) and 99.5% (`regent_rq`) | CI |
-| SLVT share | at most 35% of cells | 6.5% of all cells, placed (`rq_plane` 2.5%, `regent_rq` 12.4%) | `make check-targets` on placement 6 |
+| SLVT share | at most 35% of cells | 8.6% of all cells routed (`regent_rq` 16.0%, the four partitions 2.8%) | `make check-targets` on route 2 and the partition's ECO |
 | Partition utilization | 54% at RTL freeze | 55.3% at the floorplan (82.08 um die); 54% needs a die of 83.03 um, derived at freeze and not built | `make check-targets` |
-| Routing layers | M1 to M6 (partition), M1 to M7 with M8 and M9 for power (top) | `rq_plane` routed on M2 to M6; top routed on M2 to M7 with 19,233 violations left | runs/rq_plane_route_1.rst, runs/regent_rq_route_1.rst |
+| Routing layers | M1 to M6 (partition), M1 to M7 with M8 and M9 for power (top) | `rq_plane` routed on M2 to M6; `regent_rq` routed on M2 to M7 with no violation, power on M8 and M9 | runs/rq_plane_route_1.rst, runs/regent_rq_route_2.rst |
 | Channels between partitions | at most 12 um | 10.37 um | `make check-targets` |
 | Global route of the top (plan finding R8) | no overflow | 108 gcell edges over capacity after 30 iterations, at the mouths of column channels 1 to 5; 5,132 before the read mux became two chains, 1,105 with 14 um channels | runs/regent_rq_place_9.rst |
-| Static IR drop | at most 3% (1% partition, 2% top) | `rq_plane` 0.896% in `signoff` (run 3), within its 1%; the top is not routed | runs/rq_plane_eco_1.rst |
+| Static IR drop | at most 3% (1% partition, 2% top) | `rq_plane` 0.896% in `signoff` (run 3), within its 1%; `regent_rq` 3.48% (VDD) and 4.03% (VSS) routed, over its 2%; summed 4.92% (`make check-targets`), an estimate | runs/rq_plane_eco_1.rst, runs/regent_rq_route_2.rst |
 | Size | about 92,000 cells | 102,910 at first synthesis with 128 slots (4 x 16,439 + 37,154); 100,473 with 64 slots | runs/regent_rq_place_1.rst |
-| Sign-off | SIGNOFF PASS at both levels | `rq_plane`: SIGNOFF PASS (27 checks passed, run 3); `regent_rq`: lock, design, bench, mutants and coverage pass in CI; structure, crossings, equiv, rtl, macros and gatesim pass all but their pending rows on placement 8's database (`-D stage=3_place`); no full run | runs/rq_plane_eco_1.rst, CI |
+| Sign-off | SIGNOFF PASS at both levels | `rq_plane`: SIGNOFF PASS (27 checks passed, run 3); `regent_rq`: lock, design, bench, mutants and coverage pass in CI; on route 2, placement, macros, grid, antenna, power, lvs, structure, crossings, corners and parasitics pass in `--only` runs, slack and electrical miss; no whole run | runs/rq_plane_eco_1.rst, runs/regent_rq_route_2.rst, CI |
 
 ## Open items
 
 - The top's global route leaves 108 gcell edges over capacity at the lower left corners of the lower macro row, where 256 read data pins of each macro fill every M4 track of its bottom 12.3 um. Wider channels (14 to 18 um) cut it from 1,105; mirroring the upper row made it worse (runs/regent_rq_place_9.rst). The flow leaves the rest to the detailed router.
-- The top's detailed route needs to run to the router's own end: two iterations took 1 hour 48 minutes on 12 threads and left 19,233 violations, 17,442 of them on M2 to M4. Flat timing on that route reads -1,070.1 ps (func, SS), from nets left in long detours, so the top's timing, port register skew, summed IR drop and `signoff` run wait for a clean route. The scan shift passes on the top's clock tree netlist (`make scan-shift LEVEL=regent_rq SCAN_STAGE=4_cts`).
+- The top's route is clean but slow: 247 nets are routed at more than three times their pins' half perimeter (58,664 um of extra wire, most on M2 and M3) in the band's top 30 um and the column channels, and they set the setup misses (flat timing func/SS -1,048.5 ps). The channel mouths need room at placement and global route.
+- 895 of the top's 1,056 clock nets have more than half their wire on M2 and M3, as the global route's guides put them, although the platform sets clock nets to M4 and up; the partitions' clock pins arrive up to 170 ps late through them, which sets the hold misses on the link inputs. The cause in the global router was not found in this pass.
+- The top's timing ECO on the routed database (`make regent_rq-eco`) is written and has not run. The scan shift passes on the top's clock tree netlist (`make scan-shift LEVEL=regent_rq SCAN_STAGE=4_cts`), not yet on the routed one.
 - The top's clock tree puts chains of ten delay buffers in front of its ungated registers to match the gated branches, for an insertion delay of about 650 ps, and its registers' arrivals span 180 ps; the hold repair after the tree inserted 5,939 buffers (runs/regent_rq_place_9.rst).
 - The partition is built at 55.3% utilization; the outline derived at freeze (83.03 um) needs the top's die to grow to 423.792 um.
 - The partition's detailed route took 3 hours 22 minutes, most of it on M2 and M3.
