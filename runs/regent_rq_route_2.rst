@@ -83,9 +83,17 @@ against 3%. Its other items pass on this route: SLVT 8.6% of all cells
 (16.0% of the top's), the channels between partitions 10.37 um, the south
 pin order (1,970 pins).
 
-Not run on this route: ``drc`` (hours at this size), ``gatesim``, ``equiv``
-and ``rtl`` (left for the netlist of the timing ECO), the checks that CI runs
-on every commit, and the scan shift on the routed netlist. ``make flat-timing`` on
+A third ``--only`` run took ``gatesim``, ``equiv``, ``rtl``, ``size``,
+``sdc``, ``constrained`` and ``exceptions``: all pass their items (the
+first three but for stale pending rows, removed). ``equiv`` and ``rtl``
+compare with ``scan_en`` and the partitions' scan inputs held low, as
+``[[inserted]]`` states.
+
+Not run on this route: ``drc`` (hours at this size), the checks that CI
+runs on every commit, and a whole ``signoff run``. ``make scan-shift
+LEVEL=regent_rq`` on the routed netlist built the six chains (23,546 scan
+flops) and was stopped by a 25-minute time-out in its Icarus simulation,
+before a verdict; it passed on the tree's netlist. ``make flat-timing`` on
 this route and the partition's ECO'd final views:
 
 .. list-table::
@@ -160,6 +168,10 @@ What follows
   this pass and not yet run) repairs hold and setup with extracted
   parasitics and routes the changed nets again, after their wires are taken
   off, since the router keeps the wires it reads (route 1's record).
-* A global route of the same tree with M2 and M3 held freer (adjustments of
-  0.5 and 0.35, the rest at 0.25) was run beside this route on one thread:
-  see below.
+* A global route of the same tree with M2 and M3 held freer (``make
+  regent_rq-groute GROUTE_STAGE=4_cts GROUTE_ITERATIONS=30
+  GROUTE_ADJUSTMENTS="M2 0.5 M3 0.35 M4-M7 0.25"``) ran beside this route on
+  one thread. After 30 iterations in about 4 hours it started a second series
+  without printing its overflow, and was stopped with no figure. It read no
+  constraints, so it found no clock nets (GRT-0019), and it is no judge of
+  the clock layers.

@@ -6,7 +6,7 @@ Regent-RQ is the read requester and reorder buffer for one host socket of a memo
 
 The partition `rq_plane` after routing: link pins on the south edge, crossbar and request pins on the north edge, and the three register-file macros on the east edge. `runs/img/regent_rq_route_2.png` shows the routed top (M1 to M7), and `runs/img/regent_rq_place_9_congestion.png` the top after its clock tree, with what is left of its global route overflow in red.
 
-**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage. The partition is routed to GDS and signed off: `signoff run` gives SIGNOFF PASS after an ECO that moved one early port register (runs/rq_plane_eco_1.rst). The top is routed to GDS with no routing violation (route 2, 10 iterations in 3 hours 7 minutes on 14 threads, runs/regent_rq_route_2.rst), and passes `placement`, `macros`, `grid`, `antenna`, `power`, `lvs`, `structure`, `crossings`, `corners` and `parasitics` in `signoff run --only` runs on it. It misses timing: setup by 1,048.5 ps at SS, from about 250 nets that the router sent round on M2 and M3 at the mouths of the macro channels, and hold by 115.2 ps at FF on the partitions' link inputs, where clock nets routed on M2 and M3 delay the partitions' clock pins. The top's whole `signoff` run, its drc and its timing ECO have not run yet. Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage. The partition is routed to GDS and signed off: `signoff run` gives SIGNOFF PASS after an ECO that moved one early port register (runs/rq_plane_eco_1.rst). The top is routed to GDS with no routing violation (route 2, 10 iterations in 3 hours 7 minutes on 14 threads, runs/regent_rq_route_2.rst), and passes `placement`, `macros`, `grid`, `routing`, `antenna`, `power`, `lvs`, `size`, `equiv`, `rtl`, `gatesim`, `structure`, `crossings`, `corners`, `parasitics`, `sdc`, `constrained` and `exceptions` in `signoff run --only` runs on it. It misses timing: setup by 1,048.5 ps at SS, from about 250 nets that the router sent round on M2 and M3 at the mouths of the macro channels, and hold by 115.2 ps at FF on the partitions' link inputs, where clock nets routed on M2 and M3 delay the partitions' clock pins. Its port register skew (52.3 ps at SS against 44.45) and static drop (3.48% and 4.03% against 2%, an estimate) miss too. The top's whole `signoff` run, its drc and its timing ECO have not run yet. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -27,14 +27,15 @@ Figures come from the runs named. Timing and power involve the register-file and
 | Global route of the top (plan finding R8) | no overflow | 108 gcell edges over capacity after 30 iterations, at the mouths of column channels 1 to 5; 5,132 before the read mux became two chains, 1,105 with 14 um channels | runs/regent_rq_place_9.rst |
 | Static IR drop | at most 3% (1% partition, 2% top) | `rq_plane` 0.896% in `signoff` (run 3), within its 1%; `regent_rq` 3.48% (VDD) and 4.03% (VSS) routed, over its 2%; summed 4.92% (`make check-targets`), an estimate | runs/rq_plane_eco_1.rst, runs/regent_rq_route_2.rst |
 | Size | about 92,000 cells | 102,910 at first synthesis with 128 slots (4 x 16,439 + 37,154); 100,473 with 64 slots | runs/regent_rq_place_1.rst |
-| Sign-off | SIGNOFF PASS at both levels | `rq_plane`: SIGNOFF PASS (27 checks passed, run 3); `regent_rq`: lock, design, bench, mutants and coverage pass in CI; on route 2, placement, macros, grid, antenna, power, lvs, structure, crossings, corners and parasitics pass in `--only` runs, slack and electrical miss; no whole run | runs/rq_plane_eco_1.rst, runs/regent_rq_route_2.rst, CI |
+| Sign-off | SIGNOFF PASS at both levels | `rq_plane`: SIGNOFF PASS (27 checks passed, run 3); `regent_rq`: lock, design, bench, mutants and coverage pass in CI; on route 2, 18 checks pass in `--only` runs, and slack, electrical, clocks and ir miss; drc and a whole run have not run | runs/rq_plane_eco_1.rst, runs/regent_rq_route_2.rst, CI |
 
 ## Open items
 
 - The top's global route leaves 108 gcell edges over capacity at the lower left corners of the lower macro row, where 256 read data pins of each macro fill every M4 track of its bottom 12.3 um. Wider channels (14 to 18 um) cut it from 1,105; mirroring the upper row made it worse (runs/regent_rq_place_9.rst). The flow leaves the rest to the detailed router.
 - The top's route is clean but slow: 247 nets are routed at more than three times their pins' half perimeter (58,664 um of extra wire, most on M2 and M3) in the band's top 30 um and the column channels, and they set the setup misses (flat timing func/SS -1,048.5 ps). The channel mouths need room at placement and global route.
 - 895 of the top's 1,056 clock nets have more than half their wire on M2 and M3, as the global route's guides put them, although the platform sets clock nets to M4 and up; the partitions' clock pins arrive up to 170 ps late through them, which sets the hold misses on the link inputs. The cause in the global router was not found in this pass.
-- The top's timing ECO on the routed database (`make regent_rq-eco`) is written and has not run. The scan shift passes on the top's clock tree netlist (`make scan-shift LEVEL=regent_rq SCAN_STAGE=4_cts`), not yet on the routed one.
+- The top's static drop is 3.48% (VDD) and 4.03% (VSS) against its 2%, worst over the partitions, at 299.7 mW on 0.113 mm2 (an estimate).
+- The top's timing ECO on the routed database (`make regent_rq-eco`) is written and has not run. The scan shift passes on the top's clock tree netlist (`make scan-shift LEVEL=regent_rq SCAN_STAGE=4_cts`); on the routed netlist it was stopped after 25 minutes in its Icarus simulation, before a verdict.
 - The top's clock tree puts chains of ten delay buffers in front of its ungated registers to match the gated branches, for an insertion delay of about 650 ps, and its registers' arrivals span 180 ps; the hold repair after the tree inserted 5,939 buffers (runs/regent_rq_place_9.rst).
 - The partition is built at 55.3% utilization; the outline derived at freeze (83.03 um) needs the top's die to grow to 423.792 um.
 - The partition's detailed route took 3 hours 22 minutes, most of it on M2 and M3.
