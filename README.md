@@ -32,8 +32,8 @@ Figures come from the runs named. Timing and power involve the register-file and
 ## Open items
 
 - The top's global route leaves 108 gcell edges over capacity at the lower left corners of the lower macro row, where 256 read data pins of each macro fill every M4 track of its bottom 12.3 um. Wider channels (14 to 18 um) cut it from 1,105; mirroring the upper row made it worse (runs/regent_rq_place_9.rst). The flow leaves the rest to the detailed router.
-- The top's route is clean but slow: 247 nets are routed at more than three times their pins' half perimeter (58,664 um of extra wire, most on M2 and M3) in the band's top 30 um and the column channels, and they set the setup misses (flat timing func/SS -1,048.5 ps). The channel mouths need room at placement and global route.
-- 895 of the top's 1,056 clock nets have more than half their wire on M2 and M3, as the global route's guides put them, although the platform sets clock nets to M4 and up; the partitions' clock pins arrive up to 170 ps late through them, which sets the hold misses on the link inputs. The cause in the global router was not found in this pass.
+- The top's route is clean but leaves long detours: 247 nets are routed at more than three times their pins' half perimeter (58,664 um of extra wire, most on M2 and M3) in the band's top 30 um and the column channels, and they set the setup misses (flat timing func/SS -1,048.5 ps). The channel mouths need room at placement and global route.
+- 895 of the top's 1,056 clock nets have more than half their wire on M2 and M3, as the global route's guides put them, although the platform sets clock nets to M4 and up; the last clock net to `u_plane2`'s clock pin alone adds 170 ps of wire delay, which sets the hold misses on the link inputs. The cause in the global router was not found in this pass.
 - The top's static drop is 3.48% (VDD) and 4.03% (VSS) against its 2%, worst over the partitions, at 299.7 mW on 0.113 mm2 (an estimate).
 - The top's timing ECO on the routed database (`make regent_rq-eco`) is written and has not run. The scan shift passes on the top's clock tree netlist (`make scan-shift LEVEL=regent_rq SCAN_STAGE=4_cts`); on the routed netlist it was stopped after 25 minutes in its Icarus simulation, before a verdict.
 - The top's clock tree puts chains of ten delay buffers in front of its ungated registers to match the gated branches, for an insertion delay of about 650 ps, and its registers' arrivals span 180 ps; the hold repair after the tree inserted 5,939 buffers (runs/regent_rq_place_9.rst).
