@@ -152,8 +152,10 @@ of wire delay with a 510 ps slew. That is general: 895 of the top's 1,056
 clock nets have more than half their wire on M2 and M3, and the global
 route's guides put them there (``clknet_leaf_4_clk``: 25 guides on M1 to M3,
 2 on M4) although the platform sets clock nets to M4 and up
-(``MIN_CLK_ROUTING_LAYER``, read by its ``fastroute.tcl``). Why the global
-router does not hold them to it was not found in this pass. On the tree's
+(``MIN_CLK_ROUTING_LAYER``, read by its ``fastroute.tcl``), the floorplan's
+database holds that range (``getMinLayerForClock`` 4, ``getMaxLayerForClock``
+7), and the global route's log counts the clock nets (``Found 1214 clock
+nets``). Why the guides do not follow it was not found in this pass. On the tree's
 database these paths read -3.2 and -3.0 ps with the partition's present
 views, after a repair that ended at +10 ps with the views of its time.
 
