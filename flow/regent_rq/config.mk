@@ -95,6 +95,10 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_DIR)/clock.tcl
 export POST_CTS_TCL = $(TOP_DIR)/cts.tcl
+# Clock nets longer than this (um, pin half perimeter) with at most this many register sinks get a
+# buffer at each sink after the tree, so that their long runs take the clock layers (cts.tcl)
+export CLOCK_LEAF_LENGTH ?= 100
+export CLOCK_LEAF_SINKS ?= 6
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
@@ -105,6 +109,8 @@ export SETUP_SLACK_MARGIN = 0
 # timing is repaired after the tree and again on the routed database.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/groute_layers.tcl
+export GROUTE_LAYER_ADJUSTMENTS ?=
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl

@@ -1,5 +1,13 @@
 # regent_rq timing repair after the clock tree
 
+source $::env(FLOW_LIB)/scan.tcl
+source $::env(FLOW_LIB)/clock_leaves.tcl
+
+# Put the long runs of the tree's leaf nets on the clock layers (flow/lib/clock_leaves.tcl): route 2
+# had the nets to the partitions' clock pins and to a few far flops on M2 and M3, 100 to 250 um long
+buffer_long_clock_leaves [ord::get_db_block] $::env(CLOCK_LEAF_LENGTH) $::env(CLOCK_LEAF_SINKS) \
+  BUFx4_ASAP7_75t_L 2.0
+
 # Read the constraints again, so that port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)

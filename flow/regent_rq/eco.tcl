@@ -51,32 +51,25 @@ proc read_parasitics {} {
 }
 read_parasitics
 
-# Worst setup and hold slack at each corner, with the number of endpoints below zero
+# Worst setup and hold slack over both corners, with the total below zero
 proc measure {label} {
   set result [dict create]
-  foreach corner $::corners {
-    foreach {check side} {setup max hold min} {
-      set paths [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack -group_path_count 1]
-      set path [lindex $paths 0]
-      set slack [get_property $path slack]
-      set failing [llength [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 \
-        -group_path_count 100000 -endpoint_path_count 1]]
-      dict set result $corner $check $slack
-      puts [format "eco: %s %s %s %.1f ps at %s, %d endpoints below zero" $label $corner $check \
-        $slack [get_full_name [get_property $path endpoint]] $failing]
+  foreach {check side} {setup max hold min} {
+    set slack [expr {[sta::worst_slack_cmd $side] * 1e12}]
+    set total [expr {[sta::total_negative_slack_cmd $side] * 1e12}]
+    set endpoint "none"
+    set paths [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1]
+    if {[llength $paths]} {
+      set endpoint [get_full_name [[lindex $paths 0] pin]]
     }
+    dict set result $check $slack
+    puts [format "eco: %s %s WNS %.1f ps, TNS %.1f ps, worst at %s" $label $check $slack $total $endpoint]
   }
   return $result
 }
 
 set routed [measure routed]
-set needed 0
-foreach corner $corners {
-  if {[dict get $routed $corner setup] < $setup_margin || [dict get $routed $corner hold] < $hold_margin} {
-    set needed 1
-  }
-}
-if {!$needed} {
+if {[dict get $routed setup] >= $setup_margin && [dict get $routed hold] >= $hold_margin} {
   puts "PASS  setup and hold meet their margins at [join $corners {, }], so the database stays as it is"
   exit 0
 }
@@ -100,7 +93,10 @@ proc snapshot {} {
 remove_fillers
 lassign [snapshot] insts_before nets_before
 global_route -start_incremental -allow_congestion
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
+# Resize only for setup: the repair's buffering builds its trees from the global routes, which a
+# routed database does not hold in full (RSZ-0074 on route 2)
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Only new and resized cells move while the placement is legalized
@@ -118,7 +114,15 @@ foreach inst [$block getInsts] {
     lappend changed_insts $name
   }
 }
-detailed_placement
+if {[catch {detailed_placement} message]} {
+  # Upsized cells in full rows find no site with their neighbours held, so free every cell then
+  puts "eco: detailed placement with unchanged cells locked failed ($message), placing again with every cell free"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set locked {}
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
