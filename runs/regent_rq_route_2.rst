@@ -89,11 +89,17 @@ first three but for stale pending rows, removed). ``equiv`` and ``rtl``
 compare with ``scan_en`` and the partitions' scan inputs held low, as
 ``[[inserted]]`` states.
 
-Not run on this route: ``drc`` (hours at this size), the checks that CI
-runs on every commit, and a whole ``signoff run``. ``make scan-shift
-LEVEL=regent_rq`` on the routed netlist built the six chains (23,546 scan
-flops) and was stopped by a 25-minute time-out in its Icarus simulation,
-before a verdict; it passed on the tree's netlist. ``make flat-timing`` on
+These ``--only`` runs were followed by a whole run (below). ``make
+scan-shift LEVEL=regent_rq`` on the routed netlist shifted through the six
+chains (23,546 scan flops) and passed in 1,963 s; a first try had been
+stopped by a 25-minute time-out of its own before a verdict.
+
+.. code-block:: text
+
+   scan-shift: scan_out[0]: 6508 bits returned after exactly 6444 cycles
+   scan-shift: regent_rq 6_final: 6 chains, 0 failed checks, 1963 s: PASS
+
+``make flat-timing`` on
 this route and the partition's ECO'd final views:
 
 .. list-table::
@@ -120,6 +126,28 @@ Each partition port's worst instance, with its setup and hold slack, is in
 that ``make flat-timing`` (``flow/lib/flat_timing.tcl``) wrote for this
 route, kept for the rebudget of the partition's ports. They carry the
 detours and the clock wiring described below.
+
+Signoff run 1 of the top
+------------------------
+
+``signoff run signoff/regent_rq.toml -j 3 --record`` ran every check in
+both modes on this route, in 2 hours 50 minutes, most of it in ``drc``
+(10,185 s) and ``mutants`` (8,307 s):
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 10185 s
+           fail pending/*: nothing fails under the pending row regent_rq:drc: remove the row
+           note: the deck ran on 227 of the die's 1134 windows; --seed draws others
+           note: 177541 markers lie in 17 rules that stock blocks break too, and are not judged
+   SIGNOFF FAIL regent_rq (not signed off): 23 passed; failed: drc, levels, record; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The deck found no judged marker in the windows that it drew, and the GDS
+holds every wire and cell of the database. ``drc``, ``levels`` and
+``record`` failed only on their pending rows, which this run made stale and
+which were removed; ``runs/signoff.csv`` now holds the top's figures. The
+open checks are the misses above, now also at TT: setup -795.7 ps and hold
+-90.5 ps (``plane2_rx_flit[106]``), and slew over the limit on 2,088 pins.
 
 Diagnosis: detours at the channel mouths
 ----------------------------------------

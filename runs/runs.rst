@@ -181,11 +181,41 @@ macros. Overflow is the global router's total over all layers.
      - regent_rq_route_1.rst
    * - regent_rq route 2
      - regent_rq
-     - detailed route to the router's end (10 iterations, 3 h 7 min on 14 threads), fill, final report, GDS; signoff --only runs
+     - detailed route to the router's end (10 iterations, 3 h 7 min on 14 threads), fill, final report, GDS; signoff --only runs, then signoff run 1 of the top (every check, both modes)
      - -1,048.5 (signoff, func, SS)
      - -296,700 (signoff, func, SS)
      - -115.2 (signoff, func, FF)
      - 108 (global route)
-     - 0 (router)
+     - 0 (router); 0 judged markers in 227 of 1,134 windows (signoff drc)
      - 60,844 with macros (flow's design area)
      - regent_rq_route_2.rst
+   * - regent_rq ECO 1
+     - regent_rq
+     - timing ECO trial on route 2: resize-only setup repair, hold repair, legalization, incremental global route; detailed route killed at 10% for lack of memory
+     - -741.3 (repair's estimate, SS and FF)
+     - -77,579 (repair's estimate)
+     - -39.9 (repair's estimate)
+     - not measured
+     - not routed
+     - +0.2% (repair)
+     - regent_rq_eco_1.rst
+   * - regent_rq global route 3
+     - regent_rq
+     - clock tree of placement 9 with the long clock leaves buffered; global route with and without layer adjustments (no database written)
+     - +0.2 after the tree's repair
+     - 0 after the tree's repair
+     - not measured
+     - 1 after 30 iterations, 292 after layer assignment (M4 290)
+     - not routed
+     - as placement 9
+     - regent_rq_groute_3.rst
+   * - regent_rq IR study 1
+     - regent_rq
+     - M8 and M9 mesh replaced on copies of route 2, signoff --only ir
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - deck's M7 to M9 rules only
+     - as route 2
+     - regent_rq_ir_study_1.rst
