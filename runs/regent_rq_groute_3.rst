@@ -56,7 +56,7 @@ endpoints repaired; 5,894 hold buffers against 5,939).
 Global routes
 -------------
 
-The flow's global route (30 congestion iterations) ran on the new tree two
+The flow's global route (30 congestion iterations) ran on the new tree three
 ways, beside placement 9's own figures (``runs/regent_rq_place_9.rst``). Overflow is the total of the
 router's reports every five iterations, and the router's own table at the
 end, which counts after the layer assignment:
@@ -68,34 +68,42 @@ end, which counts after the layer assignment:
      - Placement 9 (route 2)
      - Clock leaves only
      - Clock leaves, M2 0.45, M3 0.35, M4 0.25, M5 to M7 0.10
+     - The same with M4 at 0.15
    * - 5
      - 1,804
      - 1,856
      - 1,469
+     - 1,103
    * - 10
      - 511
      - 587
      - 180
+     - 69
    * - 15
      - 324
      - 380 (stopped)
      - 102
+     - 36
    * - 20
      - 200
      -
      - 85
+     - 0 (ended)
    * - 25
      - 127
      -
      - 22
+     - 0 (ended)
    * - 30
      - not kept
      -
      - 1
+     - 0 (ended)
    * - Router's final table, after layer assignment
      - 108 (3 tracks at most on an edge)
      -
      - 292 (1 track at most on an edge)
+     - 0
 
 The third column is the layer adjustment of the router's capacity that
 ``GROUTE_LAYER_ADJUSTMENTS`` now sets (``flow/regent_rq/groute_layers.tcl``):
@@ -118,10 +126,44 @@ power recovery ends with an incremental route that has no
 ``groute_layers.tcl`` now adds the flag to the stock script's incremental
 routes, so that a stage with overflow still writes ``5_1_grt.odb``.
 
-What is open
-------------
+Global route with M4 at 0.15
+----------------------------
 
-The global route was run again with the fix, once with the same adjustments
-and once with M4 at 0.15 to take the layer assignment's M4 overflow; their
-figures are below when they finished in this pass. No detailed route followed
-this pass, since one takes about three hours.
+With M4 given more of its tracks as well, the global route ran again with the
+fix above and came out clean on every layer, in 33 minutes of routing
+(58 minutes for the stage on two threads, pin access included):
+
+.. code-block:: text
+
+   M2             1200297        393468           32.78%             0 /  0 /  0
+   M4             1797457        627347           34.90%             0 /  0 /  0
+   M5             2080467        672071           32.30%             0 /  0 /  0
+   Total         10475088       3195266           30.50%             0 /  0 /  0
+
+These adjustments are now the flow's default (``GROUTE_LAYER_ADJUSTMENTS``
+in ``flow/regent_rq/config.mk``). In its guides, 1 of the 42 clock nets over
+60 um lies mostly on M1 to M3 (``net43726``, 135 of 261 um), where route 2
+had nearly all of its long leaves there.
+
+Setup reads worse at the global route than on placement 9's guides, with the
+global router's parasitics at SS and FF (a scratch script that loads the
+database, reads the functional constraints and estimates from the guides):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Setup WNS (TNS), ps
+     - Hold WNS (TNS), ps
+   * - Placement 9, 15 iterations (route 2's guides)
+     - +79.3 (0)
+     - -107.8 (-130,059.8)
+   * - This run
+     - -186.8 (-41,347.6)
+     - -86.0 (-3,083.8)
+
+The worst setup paths end at the drain registers (``u_banks.drain_data``) and
+at the reorder macros' write data (``wd_in``). No timing repair runs at the
+global route in this flow, so these paths reach the detailed route as they
+are; the detailed route of this global route was started at the end of this
+pass.

@@ -109,8 +109,10 @@ export SETUP_SLACK_MARGIN = 0
 # timing is repaired after the tree and again on the routed database.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
+# M2 and M3 are held back for the cells' pins, so that the wires down the macro channels take M5 and
+# M7 over the macros; with M4 at 0.25 the layer assignment left M4 over capacity on 290 edges
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/groute_layers.tcl
-export GROUTE_LAYER_ADJUSTMENTS ?=
+export GROUTE_LAYER_ADJUSTMENTS ?= M2 0.45 M3 0.35 M4 0.15 M5-M7 0.10
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl
