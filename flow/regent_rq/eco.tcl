@@ -159,6 +159,15 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $moved] instances new, resized or moved; wires taken off $rewired nets"
 
+# Count every net that the detailed route must wire: resizing can leave nets without wires before this
+set unwired 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unwired
+  }
+}
+puts "eco: $unwired nets without wires before the detailed route"
+
 # Route the changed nets again, then fill and connect the supplies
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $results_dir/6_0_eco_drc.rpt -verbose 1
