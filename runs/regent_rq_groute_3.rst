@@ -165,5 +165,34 @@ database, reads the functional constraints and estimates from the guides):
 The worst setup paths end at the drain registers (``u_banks.drain_data``) and
 at the reorder macros' write data (``wd_in``). No timing repair runs at the
 global route in this flow, so these paths reach the detailed route as they
-are; the detailed route of this global route was started at the end of this
-pass.
+are.
+
+Detailed route, stopped
+-----------------------
+
+The flow's detailed route of this global route (``FLOW_VARIANT=r3c``, 14
+threads) ran for 2 hours 8 minutes, partly beside a CI run, and was stopped
+in its fourth iteration at the end of this pass, before a database was
+written. Against route 2 it started with fewer violations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Route 2
+     - This global route
+   * - 0
+     - 52,409
+     - 38,109 (40 min)
+   * - 1
+     - 19,233
+     - 12,807 (61 min)
+   * - 2
+     - 18,503
+     - 12,007 (31 min)
+   * - 3
+     - 2,343
+     - stopped at 10%
+
+A detailed route of this global route, about three hours on 14 threads with
+the machine to itself, comes next.

@@ -45,3 +45,47 @@ gives about 10 of the 14.3 mV. The next grid therefore needs M7 straps of
 both nets close to the middle of each partition (a new floorplan and route),
 together with the uniform M8 and M9 mesh, which keeps the bumps where they
 are.
+
+M7 straps over the partitions
+-----------------------------
+
+A second set of copies added one VDD and one VSS strap on M7 (0.544 um wide,
+0.096 um apart) over the middle of each partition, with V6 cuts to the
+partition's M6 pins of the same net and V7 cuts to the M8 straps above. A
+second pair of copies put a strap of the other net beside every M7 strap over
+the partitions, so that each net has one every 5.4 um there. Route 2 has no
+M7 signal wire over the partitions (none of its 8,576 M7 signal segments), so
+the new straps cross no signal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mesh
+     - VDD drop
+     - VSS drop
+     - Worst point
+   * - Route 2's M8 and M9, middle M7 straps
+     - 2.57%
+     - 3.18%
+     - ``u_plane0``
+   * - Route 2's M8 and M9, M7 straps twice as dense over the partitions
+     - 2.52%
+     - 3.33%
+     - ``u_plane0`` (VDD), ``u_plane3`` (VSS)
+   * - Uniform M8 and M9, middle M7 straps
+     - 1.62%
+     - 1.57%
+     - the descriptor macros
+   * - Uniform M8 and M9, M7 straps twice as dense over the partitions
+     - 1.62%
+     - 1.78%
+     - ``u_descriptors`` (VDD), ``u_plane3`` (VSS)
+
+On the uniform M8 and M9 mesh both M7 patterns are under the 2% share, and
+the bumps stay where the plan puts them. The middle straps gain from the
+analysis's model, which takes a pin's current at the middle of its strip,
+while a partition spreads it along the strip; the 5.4 um pattern does not rely
+on that and is the one to build. The deck's M7 to M9 rules on the supply nets
+flag only V7.M8.AUX.2, as on route 2's grid, plus 35 cuts of a partial V7
+array where a new strap ends 0.4 um into an M8 strap; V6, the whole deck and
+LVS were not run on these copies. The grid needs a new floorplan and route.

@@ -25,7 +25,7 @@ Figures come from the runs named. Timing and power involve the register-file and
 | Routing layers | M1 to M6 (partition), M1 to M7 with M8 and M9 for power (top) | `rq_plane` routed on M2 to M6; `regent_rq` routed on M2 to M7 with no violation, power on M8 and M9 | runs/rq_plane_route_1.rst, runs/regent_rq_route_2.rst |
 | Channels between partitions | at most 12 um | 10.37 um | `make check-targets` |
 | Global route of the top (plan finding R8) | no overflow | 108 gcell edges over capacity after 30 iterations (route 2); with layer adjustments 1 after 30 iterations and 292 (M4) after layer assignment, not routed in detail | runs/regent_rq_place_9.rst, runs/regent_rq_groute_3.rst |
-| Static IR drop | at most 3% (1% partition, 2% top) | `rq_plane` 0.896% in `signoff` (run 3), within its 1%; `regent_rq` 3.48% (VDD) and 4.03% (VSS) in signoff run 1 of the top, over its 2%; summed 4.92% (`make check-targets`); a denser M8 and M9 mesh read 2.05% and 2.06% on copies of route 2, not in the flow; all estimates | runs/rq_plane_eco_1.rst, runs/regent_rq_route_2.rst, runs/regent_rq_ir_study_1.rst |
+| Static IR drop | at most 3% (1% partition, 2% top) | `rq_plane` 0.896% in `signoff` (run 3), within its 1%; `regent_rq` 3.48% (VDD) and 4.03% (VSS) in signoff run 1 of the top, over its 2%; summed 4.92% (`make check-targets`); a uniform M8 and M9 mesh with denser M7 straps over the partitions read 1.62% and 1.78% on copies of route 2, not in the flow; all estimates | runs/rq_plane_eco_1.rst, runs/regent_rq_route_2.rst, runs/regent_rq_ir_study_1.rst |
 | Size | about 92,000 cells | 102,910 at first synthesis with 128 slots (4 x 16,439 + 37,154); 100,473 with 64 slots | runs/regent_rq_place_1.rst |
 | Sign-off | SIGNOFF PASS at both levels | `rq_plane`: SIGNOFF PASS (27 checks passed, run 3); `regent_rq`: SIGNOFF FAIL in its first whole run on route 2 (23 checks pass, drc included; slack, electrical, clocks and ir open) | runs/rq_plane_eco_1.rst, runs/regent_rq_route_2.rst |
 
@@ -34,8 +34,9 @@ Figures come from the runs named. Timing and power involve the register-file and
 - The top's global route leaves 108 gcell edges over capacity at the lower left corners of the lower macro row, where 256 read data pins of each macro fill every M4 track of its bottom 12.3 um. Wider channels (14 to 18 um) cut it from 1,105; mirroring the upper row made it worse (runs/regent_rq_place_9.rst). Layer adjustments of 0.45 (M2), 0.35 (M3), 0.25 (M4) and 0.10 (M5 to M7) took it to 1 after 30 iterations, but the layer assignment then left M4 over by one track on 290 edges (runs/regent_rq_groute_3.rst); two more global routes, the second with M4 at 0.15, had not finished when this was written.
 - The top's route is clean but leaves long detours: 247 nets are routed at more than three times their pins' half perimeter (58,664 um of extra wire, most on M2 and M3) in the band's top 30 um and the column channels, and they set the setup misses (flat timing func/SS -1,048.5 ps). The channel mouths need room at placement and global route.
 - On route 2, 906 of the top's 936 leaf clock nets have most of their wire on M2 and M3: the global router keeps only clock nets that drive no register on M4 and up. The last clock net to `u_plane2`'s clock pin alone adds 170 ps of wire delay, which sets the hold misses on the link inputs. The tree step now buffers each register sink of the clock nets over 100 um (19 buffers on placement 9, runs/regent_rq_groute_3.rst); no route has been made with it yet.
-- The top's static drop is 3.48% (VDD) and 4.03% (VSS) against its 2%, worst over the partitions, at 299.7 mW on 0.113 mm2 (an estimate). A denser M8 and M9 mesh reads 2.05% and 2.06%; the rest lies between the partitions' M6 pins and the nearest M7 straps, so the next grid needs M7 straps of both nets near the middle of each partition (runs/regent_rq_ir_study_1.rst).
-- The top's timing ECO (`make regent_rq-eco`) ran as a trial on route 2: resizing took setup to -741.3 ps by its own estimate and hold repair stopped at -39.9 ps, and its detailed route was killed at 10% when the machine ran out of memory (runs/regent_rq_eco_1.rst). An ECO's detailed route on the top needs the machine to itself. The scan shift passes on the routed top netlist (`make scan-shift LEVEL=regent_rq`, 1,963 s).
+- The detailed route of the clean global route (runs/regent_rq_groute_3.rst) started with 38,109 violations against route 2's 52,409 and was stopped in its fourth iteration when this pass ended; it needs about three hours with the machine to itself. Setup reads -186.8 ps at that global route, on the drain registers and the macros' write data.
+- The top's static drop is 3.48% (VDD) and 4.03% (VSS) against its 2%, worst over the partitions, at 299.7 mW on 0.113 mm2 (an estimate). On copies of route 2, a uniform M8 and M9 mesh of 2 um straps with M7 straps of both nets every 5.4 um over the partitions reads 1.62% and 1.78%; it needs a new floorplan and route (runs/regent_rq_ir_study_1.rst).
+- The top's timing ECO (`flow/regent_rq/eco.tcl`, which `make regent_rq-eco` runs) ran as a trial on route 2 into a scratch folder: resizing took setup to -741.3 ps by its own estimate and hold repair stopped at -39.9 ps, and its detailed route was killed at 10% when the machine ran out of memory (runs/regent_rq_eco_1.rst). An ECO's detailed route on the top needs the machine to itself. The scan shift passes on the routed top netlist (`make scan-shift LEVEL=regent_rq`, 1,963 s).
 - The top's clock tree puts chains of ten delay buffers in front of its ungated registers to match the gated branches, for an insertion delay of about 650 ps, and its registers' arrivals span 180 ps; the hold repair after the tree inserted 5,939 buffers (runs/regent_rq_place_9.rst).
 - The partition is built at 55.3% utilization; the outline derived at freeze (83.03 um) needs the top's die to grow to 423.792 um.
 - The partition's detailed route took 3 hours 22 minutes, most of it on M2 and M3.
