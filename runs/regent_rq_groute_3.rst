@@ -171,7 +171,7 @@ Detailed route, stopped
 -----------------------
 
 The flow's detailed route of this global route (``FLOW_VARIANT=r3c``, 14
-threads) ran for 2 hours 8 minutes, partly beside a CI run, and was stopped
+threads) ran for over two hours, partly beside a CI run, and was stopped
 in its fourth iteration at the end of this pass, before a database was
 written. Against route 2 it started with fewer violations:
 
