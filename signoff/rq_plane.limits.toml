@@ -30,3 +30,11 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline fixed at RTL freeze: 54% utilization of the frozen netlist's cells and
+# macros (2,782.9 + 749.1 um2) gives a core of 80.87 um and a die of 83.16 um
+# square on the row grid, 6,915.6 um2
+[[goal]]
+figure = "die_area_um2"
+min = 6900
+max = 6930
