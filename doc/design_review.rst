@@ -6,7 +6,10 @@ by working concrete cases through it. Each row gives the failing case that
 was shown, its severity, the fix now in the specification, and the test or
 run that covers it. Rows R1 to R13 are the findings of that review. Rows D1
 to D6 are cases decided in a second reading of the plan, which the interface
-page now states. Rows P1 to P3 were found by the protocol models.
+page now states. Rows P1 to P3 were found by the protocol models. Rows F1 to
+F9 are the findings of a review of the second top floorplan, its power grid
+and its clock gate placement, made on the specification alone before the
+floorplan was built.
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +192,74 @@ page now states. Rows P1 to P3 were found by the protocol models.
      - The partition leaves the quiet period dropping flits until the next
        ``sop``.
      - Model ``messages``; ``test=core_reset``
+   * - F1
+     - The plan listed no M6 straps, so the macros' M5 straps could reach M8
+       only by stacks through M6 and M7, and their landings would take M6
+       over the upper macro from 576 to about 180 tracks (76% to 89% use of
+       the upper row's way east).
+     - Serious
+     - The specification now states the whole grid: M5 and M6 straps every
+       10.8 um, M7 pairs every 5.4 um, each pair of adjacent layers joined
+       where they cross and no layer skipped. The macros' own M5 straps join
+       M6.
+     - Global route of top floorplan 2 (overflow by layer); detour report
+   * - F2
+     - The rails' via stacks to M5 break M4 tracks in the band. At an M5
+       pitch of 5.4 um and counting every broken track as lost, the band's
+       busiest cut ran at about 99%.
+     - Serious
+     - The core's M5 and M6 straps are 10.8 um apart, and the macros take
+       M5 straps of their own. The cut table gives the band's M4 both with
+       and without the broken tracks (70% to 83% on M4 and M6, 54% to 62%
+       with M2).
+     - Global route of top floorplan 2
+   * - F3
+     - The plan put the partition's two ingress macros side by side, so the
+       east macro's 208 pins would face the west macro's blockage.
+     - Serious
+     - No change to the layout: the macro script already leaves an 8 um
+       channel between them. The specification now says so.
+     - Partition route at the freeze outline (pin access of the east macro)
+   * - F4
+     - Each header record entry's 37 registers lie in 37 bit slices across
+       the queue, so the medians of all 64 entries fall near one or two
+       points, and the gated trees again leave there.
+     - Moderate
+     - Open. The placed partition shows the gates in two groups about 16 um
+       apart. Cloning each entry's gate for each group of nearby registers
+       would make every gated tree local.
+     - Partition clock tree report; listed as open
+   * - F5
+     - An M7 strap pair with its spacing takes 24.7% of M7, not 22%.
+     - Minor
+     - The cut table uses 25%. Every cut stays under 75%.
+     - None needed
+   * - F6
+     - About a quarter of the host pins on M7 lie under an M7 strap pair and
+       need a jog to M6 in the 1.08 um below the core's edge.
+     - Minor
+     - None in the floorplan. The first M6 strap lies 1.6 um in, so the jogs
+       have M6 tracks. An earlier route had a tenth of these pins under
+       straps and routed them clean.
+     - Detailed route of floorplan 2 (pin access)
+   * - F7
+     - An 83.16 um partition is not a whole number of 0.432 um steps, so the
+       channels are 10.152 um and the spine 60.264 um, not 10.4 and 60.
+     - Minor
+     - The specification states the partitions' x positions and the widths.
+     - ``make check-floorplan`` (channels at most 12 um)
+   * - F8
+     - A lower-row macro's clock pin lies at its north-west corner, in the
+       soft-blocked channel and gap, 46.6 um from the band's rows.
+     - Minor
+     - None needed: the flow places each macro clock's ``BUFx4`` 2 um west of
+       the pin before the tree, and detailed placement honours no soft
+       blockage. The specification now says so.
+     - Top clock tree report
+   * - F9
+     - The south edge carries 1,970 pins, 9.4% above the requirement's
+       "about 1,800".
+     - Minor
+     - None: the count follows from the link's fields (327 a plane) and the
+       host ports (662).
+     - ``make check-floorplan`` (pin order)

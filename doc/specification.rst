@@ -394,20 +394,65 @@ Header record queue depth
    since their flits hold credits until they are discarded at the output.
 
 Band and column channels
-   At a cut over ``u_plane1`` about 1,800 wires run east to west: four plane
-   buses of about 267 bits, the 512-bit read path and the control. Over a
-   partition the top has only M7, which runs north to south, so these wires
-   cross in the band above the partitions. In 70 um the band's M4 (48 nm
-   pitch) gives 1,458 tracks and its M6 (64 nm) 1,093, 2,551 in all, or 1,913
-   after the flow's layer adjustment of 0.25. That is 106% of the demand, and
-   M6 over the macro rows, kept clear of the macros' pin rows, takes the
-   longest buses. A column of two reorder macros has 1,042 signal pins on
-   M4 at its west edge. An 18 um channel gives 867 vertical tracks on M3, M5
-   and M7 after adjustment, and M5 and M7 over the 33.25 um column, which the
-   macros leave free, give another 908. Wires reach the column's M5 and M7
-   only over M6, which the band's buses share, so the channel's mouth carries
-   most of the column's pins. The global route of the top floorplan checks
-   these figures by layer.
+   The top's wires are counted at five cuts, and each cut's demand is held to
+   about 75% of its capacity after the global router's layer adjustments
+   (M2 0.45, M3 0.35, M4 0.15, M5 to M7 0.10). Capacity counts the tracks of
+   each layer across the cut less the power straps on that layer and their
+   spacing: M5 2% in the band and 5% over the macros, M6 6%, and M7 25%. The
+   table gives the figures for the floorplan below, whose band is 83.16 um
+   tall and whose macro rows stand 11.52 um apart.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Cut
+        - Demand
+        - Capacity by layer after adjustment
+        - Use
+      * - Band, north to south over ``u_plane1`` (east-west wires)
+        - 1,800: four plane buses of about 267 bits, the 512-bit read
+          chains and the control
+        - M4 1,075 to 1,473, M6 1,097, and M2 1,173 shared with the cells'
+          pins
+        - 70% to 83% on M4 and M6, 54% to 62% with M2
+      * - Mouth of a column channel, 18 um at the lower row's south edge
+        - 521: the lower macro's pins
+        - M3 325, M5 330, M7 190
+        - 62%
+      * - Over a lower macro, 33.25 um (north-south wires)
+        - 521: the upper macro's pins
+        - M5 592, M7 352
+        - 55%
+      * - From the channel east onto a column, beside the upper macro and
+          across the row gap
+        - 521: the upper macro's pins
+        - M6 617 over the upper macro, and M2 162, M4 204, M6 152 in the gap
+        - 46%
+      * - Host spine at the south edge, 60 um
+        - 662 host pins at two tracks a pin
+        - M5 625, M7 353 clear of the straps
+        - 68%
+
+   The band's M4 figure depends on how the rails' via stacks are counted.
+   Each M5 strap pair meets the M2 rails of every row through a stack whose
+   M4 landing breaks one or two of the row's 5.6 M4 tracks. The lower figure
+   counts those tracks as lost, while the higher one lets a wire jog round
+   the stacks, which stand 10.8 um apart. The core's M5 and M6 straps are
+   10.8 um apart rather than 5.4 um for this reason, and the macros get M5
+   straps of their own every 5.4 um.
+
+   A column of two reorder macros has 1,042 signal pins on M4 at its west
+   edge. Were all of them to leave through the channel's mouth, they would
+   need 123% of it, which is what an earlier floorplan without the gap did:
+   its global route kept 108 edges over capacity at the mouths and the
+   detailed route sent about 250 nets round at over three times their
+   length. The upper macro's wires therefore leave the channel east, over
+   their own macro on M6 or through the row gap on M4 and M2, and run south
+   over the lower macro on M5 and M7, which the macros (blocked on M1 to M4
+   only) leave free. The bank logic below each column, the write muxes and
+   the column's read stage, then takes the wires over the column's whole
+   width instead of at the mouth alone. Over the partitions the top has only
+   M7, which carries the power straps and no signal.
 
 Host pins
    The host ports have 662 pins (130 for requests, 532 for responses) in the
@@ -418,9 +463,11 @@ Host pins
 Partition macro column
    The sequence FIFO macro is 8.36 x 33.6 um and each ingress FIFO macro
    8.36 x 28 um. Stacked in one column the three need 89.6 um plus halos on
-   an 80 um edge. With the two ingress macros side by side under the
-   sequence FIFO the column is 33.6 + 2 + 28 = 63.6 um tall and 16.7 um wide,
-   and with the 2 um halos it leaves about 12 um of the edge free.
+   an 81 um core edge. With the two ingress macros side by side under the
+   sequence FIFO the column is 33.6 + 4 + 28 = 65.6 um tall with both halos.
+   The ingress macros stand 8 um apart, so that the east macro's 208 pins on
+   its west edge face a channel of rows rather than the west macro, and the
+   pair is 24.7 um wide.
 
 SRAM power (estimates)
    The requirements give 4 mW for a 64x256 macro, 3 mW for a two-port 128x64
@@ -433,22 +480,22 @@ IR drop
    The limit of 3% per rail is shared out because the drops of the two levels
    add: 1% for the partition and 2% for the top. The top is fed at VDD and VSS
    bumps on a 50 um pitch. Each bump is modelled as source points along the
-   M9 straps under a 16 um pad. One point a bump reads about 3.3% at the
-   reorder macros' density, and points along the straps about 1.6%, inside
-   the top's 2%. Both figures are estimates from scaling, until the sign-off
-   run measures them.
+   M9 straps under a 16 um pad. The partitions draw about 4.8 W/mm2, and
+   their M6 supply pins take the current to the top's M7 straps, so the M7
+   pitch over them decides much of the top's drop. With 2 um M8 and M9 straps
+   (M8 every 6.0 um and M9 every 6.25 um a net) and M7 straps of both nets
+   every 5.4 um, copies of an earlier route read 1.62% on VDD and 1.78% on
+   VSS (IR study 1 in the run records). These figures are estimates.
 
 Cell counts and outline
    The partition's outline is fixed at RTL freeze from 54% utilization of the
    measured cell and macro area. The RTL froze at commit 38bf69e. Its
    partition floorplan holds 2,782.9 um2 of cells and 749.1 um2 of macros,
    so 54% needs a core of 80.87 x 80.87 um and a die of 83.03 x 83.03 um,
-   83.16 um on the 0.27 um row grid. The partition built so far is 82.08 um
-   square, at 55.3%. The top's outline follows from its floorplan: four
-   partitions, the 10, 60 and 10 um gaps on the 0.432 um grid, and 5 um at
-   each edge. With 82.08 um partitions the die is 419.472 x 270.0 um; with
-   83.16 um partitions it becomes 423.792 x 270.0 um, worked out by the
-   floorplan script's rules but not yet built. The partition figures come
+   83.16 um on the 0.27 um row grid, which is the partition's outline. The
+   top's width follows from its floorplan: four partitions, the 10, 60 and
+   10 um gaps on the 0.432 um grid, and 5 um at each edge, 423.792 um in all.
+   Its height, 280.8 um, gives an aspect of 1.51. The partition figures come
    from ``make check-targets`` (utilization) on the partition's floorplan.
 
 Scan and clock trees
@@ -468,7 +515,12 @@ two top flops of the top's ``clk`` chain: a head flop near its ``scan_in``
 pin and a tail flop midway between the partition and its ``scan_out`` pin.
 Each of these flops drives the long scan wire through a buffer of its own,
 apart from its functional loads. Clock gates are ``ICGx1`` with their test
-enable on ``scan_en``.
+enable on ``scan_en``. After global placement each clock gate is moved to
+the median of the registers that it clocks. The placer would otherwise pull
+every gate toward the logic of its enable: in the partition the 64 entry
+gates of the header record queue stood round its write address decoder,
+each 18.5 um on average from its registers, whose 37 bits spread over 60 to
+90 um, and the 64 gated trees all left one spot.
 
 The clock trees use ``BUFx4``, ``BUFx8`` and ``BUFx12f`` in LVT, sized for
 wires on M5. In the partition the three register-file macros hang on the
@@ -485,41 +537,51 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is about 80 x 80 um. Its link pins lie on the south edge in the
+The partition is 83.16 x 83.16 um. Its link pins lie on the south edge in the
 order of the top's die pins above which the partition sits. The request,
 crossbar, event and weight pins lie on the north edge, toward the banks.
 Clocks, resets, scan inputs and the ring input are on the west edge, and the
 scan and ring outputs on the east edge, so the ring chains from west to east.
 The three macros stand at the east edge in R0 with their pins facing west
 into the logic and a 2 um halo: the sequence FIFO on top and the two ingress
-FIFO macros side by side below it. Routing uses M1 to M6.
+FIFO macros side by side below it, 8 um apart. Routing uses M1 to M6.
 
 Top
 ~~~
 
-The top is about 400 x 267 um (3:2), with its long side on the south edge.
+The top is 423.792 x 280.8 um (3:2 within 1%), with its long side on the
+south edge.
 
-* The four partitions sit against the south edge, 5 um above it, all in R0.
-  The channels between ``u_plane0`` and ``u_plane1`` and between ``u_plane2``
-  and ``u_plane3`` are 10 um wide (the limit is 12 um).
-* The host spine, 60 um wide, lies between ``u_plane1`` and ``u_plane2``.
+* The four partitions sit against the south edge, 4.32 um above it, all in
+  R0, at x = 5.184, 98.496, 241.92 and 335.232 um on the 0.432 um grid.
+  The channels between ``u_plane0`` and ``u_plane1`` and between
+  ``u_plane2`` and ``u_plane3`` are 10.152 um wide (the limit is 12 um),
+  and the east margin is 5.4 um.
+* The host spine, 60.264 um wide, lies between ``u_plane1`` and ``u_plane2``.
   The host port registers and the output FIFO stand at its foot, and the
   descriptor store, the splitter and the sprayer at its head.
-* A band of about 70 um above the partitions holds the four plane registers,
-  the write muxes, the window tracker, the reissue and the drain.
+* A band of 83.16 um above the partitions holds the four plane registers,
+  the write muxes, the window tracker, the reissue and the drain. The
+  placement density of 0.35 spreads its logic over the band's height
+  rather than packing it under the macro rows.
 * The 16 reorder macros fill the north part in two rows of eight columns,
-  one column a bank, with the even-slot macro in one row and the odd-slot
-  macro in the other. All are R0 with their pins on their west edge, and an
-  18 um channel lies west of each column. Eight columns of 33.25 um with
-  their channels take 410 um of the core's 417.3 um.
+  one column a bank, with the even-slot macro in the lower row and the
+  odd-slot macro in the upper row. All are R0 with their pins on their west
+  edge. Each macro's clock pin, at its north-west corner, gets a ``BUFx4``
+  2 um west of it before the tree is built, in the channel, so that no
+  clock wire runs from the band up the channel to a lower-row macro. An
+  18 um channel lies west of each column, and the rows stand
+  11.52 um apart. Both the channels and the gap are kept free of cells by
+  soft blockages, so that placement puts no logic there and repair can
+  still put buffers there. Eight columns of 33.25 um with their channels
+  take 410 um of the core's 421.6 um.
 * The wide ports leave on the south edge in this order from west to east:
   plane 0, plane 1, host request, host response, plane 2, plane 3. The host
   pins use M5 and M7. Clocks, resets, scan and the ring are on the west
   edge.
 
-The heights add up as 5 + 80 + 70 + 2 x 46.8 = 248.6 um, which leaves the
-rest of the 267 um for the macro halos and the north margin. Routing uses M1
-to M7.
+The heights add up as 4.32 + 83.16 + 83.16 + 46.8 + 11.52 + 46.8 = 275.76 um,
+which leaves 5.04 um of north margin. Routing uses M1 to M7.
 
 Power grids
 -----------
@@ -527,10 +589,20 @@ Power grids
 The partition has M1 and M2 rails under the cell rows, M5 and M6 straps, and
 its supply pins on M6. The top meets those pins from M7.
 
-The top carries a mesh on M8 and M9, fed at the bumps described under
-*IR drop*. The mesh feeds the partitions' M6 pins through M7 straps, and the
-macros' M4 supply pins through M5 straps over the macro columns. The top uses
-M8 and M9 for power only.
+The top has M1 and M2 rails under its cell rows, tied through via stacks to
+M5 straps 0.12 um wide (a VDD and a VSS strap every 10.8 um), which meet M6
+straps 0.288 um wide at the same pitch. Above them lie M7 straps 0.544 um
+wide, a VDD and a VSS strap side by side every 5.4 um, which feed the
+partitions' M6 pins. A mesh of 2 um straps on M8 (every 6.0 um for each net)
+and M9 (every 6.25 um for each net) is fed at the bumps described under
+*IR drop*. Each pair of adjacent layers is joined where their straps of one
+net cross, and no strap skips a layer. The macros' M4 supply pins meet M5
+straps of their own, every 5.4 um over each macro and its halo, which join
+M6. The top uses M8 and M9 for power only.
+
+About a quarter of the host pins on M7 lie under an M7 strap pair. The strap
+starts at the core's edge, 1.08 um in, so such a pin's wire turns onto M6
+below it, where the first M6 strap is 1.6 um in.
 
 Constraints
 -----------

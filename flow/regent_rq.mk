@@ -116,3 +116,15 @@ regent_rq-congestion-image:
 	  -rd lefs="$(TOP_LEFS)" \
 	  -rd congestion=$(TOP_BUILD)/groute/congestion.rpt \
 	  -r $(PROJECT_ROOT)/flow/lib/layout_image.py
+
+# Detour report: nets whose routed or guided length exceeds three times their pins' half perimeter.
+# Scan and ring chain nets may detour, since they follow the chain order rather than the data.
+DETOUR_STAGE ?= 5_1_grt
+.PHONY: regent_rq-detour
+regent_rq-detour:
+	DETOUR_DATABASE=$(call results,regent_rq)/$(DETOUR_STAGE).odb \
+	DETOUR_REPORT=$(TOP_BUILD)/detour_$(DETOUR_STAGE).csv DETOUR_EXEMPT="*scan* ring_*" \
+	openroad -exit -no_init -threads $(NUM_CORES) -log $(TOP_BUILD)/detour_$(DETOUR_STAGE).log \
+	  $(PROJECT_ROOT)/flow/lib/detour_report.tcl >/dev/null || \
+	  { grep -E "^(detour|FAIL)" $(TOP_BUILD)/detour_$(DETOUR_STAGE).log; exit 1; }
+	grep -E "^(detour|PASS)" $(TOP_BUILD)/detour_$(DETOUR_STAGE).log

@@ -61,14 +61,17 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
 # Floorplan: partitions, macros, keep-outs and pins all come from floorplan.tcl. The width holds
-# four 82.08 um partitions, the 10, 60 and 10 um gaps rounded up to the 0.432 um grid, and 5.184 um
-# at each edge for the wires to the partitions' west and east pins.
-export DIE_AREA = 0 0 419.472 270.0
-export CORE_AREA = 1.08 1.08 418.392 268.92
+# four 83.16 um partitions, the 10, 60 and 10 um gaps rounded up to the 0.432 um grid, and 5.184 um
+# at each edge for the wires to the partitions' west and east pins. The height gives 3:2 within
+# about 1%, room for an 83 um band and a gap between the macro rows.
+export DIE_AREA = 0 0 423.792 280.8
+export CORE_AREA = 1.08 1.08 422.712 279.72
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
 export PIN_ORDER = $(PROJECT_ROOT)/floorplan/pin_order.csv
 # Width of the pin channel west of each reorder macro column (um)
 export COLUMN_CHANNEL ?= 18.0
+# Gap between the two rows of reorder macros (um, before the 2.16 um row grid)
+export MACRO_ROW_GAP ?= 10.8
 # Orientation of the upper row of reorder macros (R0 or MX)
 export UPPER_ROW_ORIENTATION ?= R0
 export MACRO_ROWS_HALO_X = 2
@@ -82,8 +85,10 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 # Routability-driven placement is off: its inflation loop went on for over an hour on this design
-# without converging, and the global route after placement measures congestion directly.
-export PLACE_DENSITY ?= 0.50
+# without converging, and the global route after placement measures congestion directly. At 0.50
+# the bank logic stood in a strip of about 6 um under the lower macro row, where every column's wires
+# leave its channel; at 0.35 the placer spreads it over more of the band.
+export PLACE_DENSITY ?= 0.35
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = clk:scan_in[0]:scan_out[0] ring_clk:scan_in[1]:scan_out[1]
@@ -111,7 +116,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 # M2 and M3 are held back for the cells' pins, so that the wires down the macro channels take M5 and
 # M7 over the macros; with M4 at 0.25 the layer assignment left M4 over capacity on 290 edges
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/groute_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/groute_layers.tcl
 export GROUTE_LAYER_ADJUSTMENTS ?= M2 0.45 M3 0.35 M4 0.15 M5-M7 0.10
 
 # Final report

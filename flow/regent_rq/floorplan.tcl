@@ -59,21 +59,24 @@ foreach inst $planes x $plane_x {
 set spine_x1 [expr {[lindex $plane_x 1] + $plane_width}]
 set spine_x2 [lindex $plane_x 2]
 
-# Place the reorder macros above the band, one column per bank with its pin channel to the west:
-# the even-slot macro in the lower row and the odd-slot macro in the upper row. UPPER_ROW_ORIENTATION
-# MX mirrors the upper row, so that its read data pins sit at the array's top edge and their wires
-# can come down over the macros on M5 and M7 instead of through the channel's mouth.
+# Place the reorder macros in two rows of eight columns, one column per bank with its pin channel to
+# the west: the even-slot macro in the lower row and the odd-slot macro in the upper row. The upper
+# row sits under the north margin and the lower row a gap below it. The upper macros' wires go west
+# into the channel and east again over their own macro on M6 or through the gap on M4, then down
+# over the lower macro on M5 and M7, so that only the lower macro's pins crowd the channel's mouth.
 set srams [macros_of $block fakeram7_64x256]
 if {[llength $srams] != 16} {
   error "floorplan: [llength $srams] instances of fakeram7_64x256, expected 16"
 }
 lassign [macro_size [lindex $srams 0]] sram_width sram_height
 set column_channel $::env(COLUMN_CHANNEL)
-set band_height 70.0
+set row_gap $::env(MACRO_ROW_GAP)
+set north_margin 5.0
 set column_pitch [expr {$sram_width + $column_channel}]
 set array_x [expr {($die_width - 8 * $column_pitch) / 2.0}]
-set row_y [list [snap_up [expr {$plane_top + $band_height}] 2.16]]
-lappend row_y [snap_up [expr {[lindex $row_y 0] + $sram_height}] 2.16]
+set upper_y [snap_down [expr {$die_height - $north_margin - $sram_height}] 2.16]
+set lower_y [snap_down [expr {$upper_y - $row_gap - $sram_height}] 2.16]
+set row_y [list $lower_y $upper_y]
 foreach inst $srams {
   if {![regexp {g_macro\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
     error "floorplan: no macro index in [$inst getName]"
@@ -83,7 +86,8 @@ foreach inst $srams {
   set x [snap_up [expr {$array_x + $bank * $column_pitch + $column_channel}] 0.054]
   place_macro_fixed $inst $x [lindex $row_y $parity] [expr {$parity ? $::env(UPPER_ROW_ORIENTATION) : "R0"}]
 }
-set array_top [expr {[lindex $row_y 1] + $sram_height}]
+set array_top [expr {$upper_y + $sram_height}]
+set band_height [expr {$lower_y - $plane_top}]
 
 # Place the descriptor store at the head of the spine, both macros with their pins facing west
 set regfiles [macros_of $block fakeregfile_128x64]
@@ -117,8 +121,11 @@ foreach inst $srams {
   }
 }
 
-puts [format "floorplan: die %.3f x %.3f um, partitions %.3f x %.3f um, band %.3f um, array top %.3f um" \
-  $die_width $die_height $plane_width $plane_height [expr {[lindex $row_y 0] - $plane_top}] $array_top]
+# Leave the gap between the macro rows to the upper macros' wires
+add_blockage $block "row gap" $array_x [expr {$lower_y + $sram_height}] [expr {$array_x + 8 * $column_pitch}] $upper_y 1
+
+puts [format "floorplan: die %.3f x %.3f um, partitions %.3f x %.3f um, band %.3f um, row gap %.3f um, array top %.3f um" \
+  $die_width $die_height $plane_width $plane_height $band_height [expr {$upper_y - $lower_y - $sram_height}] $array_top]
 
 # Place the pins
 source $::env(TOP_DIR)/pins.tcl

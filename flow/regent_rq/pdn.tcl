@@ -10,15 +10,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 
-# M9 straps of each net 12.5 um apart, VDD centred on x = 25 um + 12.5 k and VSS 6.25 um east of it,
-# so that every bump of the 50 um grids sits over a strap of its own net. The offset counts from the
-# core's edge to the first strap's centre.
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 23.92 -starts_with POWER
+# M5 and M6 straps every 10.8 um: the top's own cells draw little, and each M5 strap ties the M2 rails
+# through a via stack at every row, whose M3 and M4 landings break the band's east-west tracks
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+
+# M7 straps of both nets side by side every 5.4 um, so that no point of a partition's M6 supply pins
+# lies more than 2.7 um from a strap of its net
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
+
+# M8 and M9 straps 2 um wide with the deck's 1 um between wide edges, M8 every 6.0 um and M9 every
+# 6.25 um for each net. VDD's M9 straps are centred on x = 25 um + 6.25 k, so that every bump of the
+# 50 um grids sits over straps of its own net; the offset counts from the core's edge.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 23.92 -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -33,7 +39,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name partitions -macro -cells rq_plane -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# Reorder and descriptor macros: their M4 supply pins meet the M5 straps that pass over them
+# Reorder and descriptor macros: M5 straps of their own every 5.4 um cross their M4 supply pins, so
+# that the 8.36 um descriptor macros get straps whatever the core's pitch
 define_pdn_grid -name macros -macro -cells {fakeram7_64x256 fakeregfile_128x64} -voltage_domains CORE \
   -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

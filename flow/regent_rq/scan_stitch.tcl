@@ -159,3 +159,7 @@ foreach index {0 1 2 3} {
   puts [format "scan: chain %s ends on %s, %.1f um from the midpoint of u_plane%d and its pin" \
     $chain_out [$tail getName] [expr {$tail_distance / double($dbu)}] $index]
 }
+
+# Move each clock gate to the registers that it clocks, before detailed placement
+source $::env(FLOW_LIB)/clock_gates.tcl
+place_clock_gates_at_sinks $block ICGx* GCLK

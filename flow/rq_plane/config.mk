@@ -39,10 +39,11 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
 # Floorplan
-# The core holds 3,460 um2 at 54%: 2,417 um2 of cells at the first synthesis,
-# 310 um2 more once every flop is a scan flop, and 734 um2 of macros.
-export DIE_AREA = 0 0 82.08 82.08
-export CORE_AREA = 1.08 1.08 81.0 81.0
+# The outline fixed at RTL freeze: 54% of the frozen netlist's 2,782.9 um2 of
+# cells and 749.1 um2 of macros needs a core of 80.87 um, a die of 83.03 um,
+# and 83.16 um on the 0.27 um row grid.
+export DIE_AREA = 0 0 83.16 83.16
+export CORE_AREA = 1.08 1.08 82.08 82.08
 export FOOTPRINT_TCL = $(PLANE_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PLANE_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -59,6 +60,9 @@ export SCAN_CHAINS = clk:scan_in[0]:scan_out[0] ring_clk:scan_in[1]:scan_out[1]
 export POST_DETAIL_PLACE_TCL = $(PLANE_DIR)/post_place.tcl
 
 # Clock tree
+# Each entry gate of the header record queue clocks 37 registers spread over
+# the array; scan_stitch.tcl moves every gate to its registers' median after
+# global placement, so the 64 gated trees do not all start at the decoder.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PLANE_DIR)/clock.tcl
@@ -66,6 +70,13 @@ export POST_CTS_TCL = $(PLANE_DIR)/cts.tcl
 export HOLD_BUF_CELL = BUFx2_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Global route
+# At the 82.08 um build the guides put 46% of M3's and 41% of M2's capacity to
+# use against 26%, 16% and 5% on M4 to M6, and M2 and M3 held most of the
+# detailed route's violations; M2 and M3 keep more room for pin access here.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/groute_layers.tcl
+export GROUTE_LAYER_ADJUSTMENTS ?= M2 0.50 M3 0.40 M4-M6 0.20
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PLANE_DIR)/final_report.tcl

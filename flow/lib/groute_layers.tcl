@@ -1,4 +1,4 @@
-# regent_rq layer adjustments of the flow's global route (PRE_GLOBAL_ROUTE_TCL)
+# Layer adjustments of the flow's global route (PRE_GLOBAL_ROUTE_TCL)
 #
 # GROUTE_LAYER_ADJUSTMENTS holds pairs of a layer range and the share of its capacity that the global
 # router leaves free. Empty keeps the platform's 0.25 on M2 to M7, set at the floorplan.
