@@ -40,6 +40,9 @@ Figures come from the runs named. Timing and power involve the register-file and
 - The top's clock tree puts chains of ten delay buffers in front of its ungated registers to match the gated branches, for an insertion delay of about 650 ps, and its registers' arrivals span 180 ps; the hold repair after the tree inserted 5,939 buffers (runs/regent_rq_place_9.rst).
 - The partition is built at 55.3% utilization; the outline derived at freeze (83.03 um) needs the top's die to grow to 423.792 um.
 - The partition's detailed route took 3 hours 22 minutes, most of it on M2 and M3.
+- Mutant 17 of the partition's `mutants` draw (the write clock of the sequence FIFO macro inverted) survives because no input reaches the one case that it changes. The inverted clock writes each entry half a cycle early, which shows only when a read takes the address being written in the same cycle. That needs 128 unread entries, but `req_ready` keeps the FIFO at 128 entries or fewer, and the staged register holds one of them whenever two or more are unread, so at most 127 are unread. `make formal` proves by induction that no write meets a read of its address (formal/sequence.sby), and `make formal-cover` reaches a full FIFO at cycle 132.
+- Mutant 108 of the top's draw (bit 7 of `window_count` stuck at 0 at the input of `window_count + 8'd1` in `rq_window`) survives for the same reason. The bit is set only while all 128 slots are counted in the window, and the sprayer allocates a slot only while one is free, so the count is never incremented from 128. `make formal` proves this by induction (formal/window.sby), and fails to prove it without the sprayer's rule.
+- Mutant 93 of the partition's draw (`!capture` stuck at 1 in `pending` of `rq_settings_cdc`) and mutant 23 of the top's draw (`access & access_write` stuck at 1 in `changed` of `u_plane1.u_registers`) make a plane's ring node send its settings to the core again whenever the crossing is idle. The core reloads values that it already holds, and a written setting reaches the core up to one `ring_clk` cycle earlier or later than it does now, never more than 3 `ring_clk` plus 3 `clk` cycles after the write's response leaves the node. That is inside the interface's bound of 8 `ring_clk` plus 4 `clk` cycles, so no bench that checks the interface can fail them.
 
 ## Using the repository
 
@@ -62,15 +65,16 @@ Other targets:
 | `make flat-timing` | Setup and hold across both levels, flat, in `func` and `shift` at SS and FF, with each port's worst instance |
 | `make scan-shift LEVEL=...` | Shifts patterns through every scan chain of a level's gate-level netlist (the top's through the partitions) |
 | `make four-state` | Icarus simulation of both levels in which no control output may be unknown after reset |
-| `make handoff` | Copies GDS, netlist, SPEF, LEF, Liberty, SDC and pin order of both levels to `build/handoff/` |
+| `make handoff` | Writes the hand-off views to `build/handoff/`: the partition's LEF and Liberty (SS, TT and FF for `func` and `shift`), GDS, netlist, SPEF and SDC of the partition, the top and the flat design, and the pin order; fails when a view can't be written or the flat GDS's partitions and macros differ from the netlists |
 | `make -C model` | The two Murphi protocol models (outside CI) |
+| `make formal` | SymbiYosys proofs of the sequence FIFO's and the window's bounds behind two surviving mutants (outside CI); `make formal-cover` shows the full FIFO reachable |
 | `python3 model/make_cases.py` | Regenerates the bench's cases in `tests/cases/` from the reference model |
 
 Builds go to `build/`, which may be a link to a cache folder.
 
 ## Tools
 
-The project needs the `signoff` command (its sign-off), Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Verilator 5, Icarus Verilog, KLayout, Python 3 and, for `make -C model`, Debian's `rumur`. `scripts/install_tools.sh` installs the Debian packages that the checks use and fails when a tool is missing.
+The project needs the `signoff` command (its sign-off), Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Verilator 5, Icarus Verilog, KLayout, Python 3, for `make -C model` Debian's `rumur`, and for `make formal` SymbiYosys with Yices. `scripts/install_tools.sh` installs the Debian packages that the checks use and fails when a tool is missing.
 
 ## Layout
 
