@@ -129,6 +129,16 @@ macros. Overflow is the global router's total over all layers.
      - 0 (router); drc passes
      - 3,037.8
      - rq_plane_route_1.rst
+   * - rq_plane route 2
+     - rq_plane
+     - GDS at the freeze outline (83.16 um), SIGNOFF PASS
+     - +46.1
+     - 0
+     - +2.4
+     - 0
+     - 0 (router); drc passes
+     - 3,056.4
+     - rq_plane_route_2.rst
    * - regent_rq placement 8
      - regent_rq
      - placement with repair (scan tail flops midway to their pins)
