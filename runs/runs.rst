@@ -229,3 +229,14 @@ macros. Overflow is the global router's total over all layers.
      - deck's M7 to M9 rules only
      - as route 2
      - regent_rq_ir_study_1.rst
+   * - regent_rq floorplan 2
+     - regent_rq
+     - placement, clock tree, global route (variant fp2)
+     - +2.1 placed; -720.1 after the tree; -573.8 at global route
+     - -183,026 at global route
+     - +0.1 placed (FF); -23.4 at global route
+     - 0
+     - not routed
+     - 7,346 placed
+     - regent_rq_floorplan_2.rst
+
