@@ -233,17 +233,17 @@ the block's 3%.
      - VSS
      - Run
    * - ``rq_plane``, against 1%
-     - 0.83%
-     - 0.90%
-     - rq_plane ECO 1, as ``make check-targets`` read it on route 2
+     - 0.865%
+     - 0.826%
+     - rq_plane route 2 (83.16 um), as ``check_targets.py ir`` reads it
    * - ``regent_rq``, against 2%
      - 3.48%
      - 4.03%
      - route 2, sign-off run 1 of the top
    * - Both levels summed, against 3%
-     - 4.31%
-     - 4.92%
-     - route 2, ``make check-targets``
+     - 4.34%
+     - 4.85%
+     - rq_plane route 2 and the top's route 2, ``check_targets.py ir``
    * - ``regent_rq`` with floorplan 2's M7, M8 and M9 grid, on copies of route 2
      - 1.62%
      - 1.78%
@@ -254,8 +254,9 @@ the block's 3%.
      -
 
 The block draws 299.7 mW at TT on the testbench's sustained workload, with
-each partition counted at the 32.44 mW of its own sign-off run (route 2,
-sign-off run 1 of the top, and rq_plane ECO 1). The macros' power in these
+each partition counted at the 32.44 mW of its own sign-off run then (route 2,
+sign-off run 1 of the top, and rq_plane ECO 1); rq_plane route 2 draws
+32.49 mW. The macros' power in these
 figures is the specification's estimate (4 mW for each 64x256 macro, 3 mW for
 each 128x64 and 2 mW for each 64x64), so every power and IR figure is an
 estimate.
@@ -294,20 +295,20 @@ arrival at the registers, counted from the block's pin.
      - 202.3 ps
      - route 2, ``make port-clock``
    * - ``rq_plane`` ``clk`` (mean)
-     - 264.3 ps
-     - not recorded
-     - not recorded
-     - rq_plane route 1 run 2, and ECO 1
+     - 269.8 ps
+     - 196.3 ps
+     - 154.2 ps
+     - rq_plane route 2, ``make rq_plane-eco``
    * - ``rq_plane`` ``clk``, clock tree paths of the abstract (earliest to latest rise)
-     - 191.3 to 281.9 ps
-     - 141.0 to 207.1 ps
-     - 112.6 to 164.7 ps
-     - abstract written from rq_plane ECO 1's database
+     - 178.4 to 280.6 ps
+     - 130.9 to 203.9 ps
+     - 103.8 to 160.1 ps
+     - abstract written from rq_plane route 2's database
    * - ``rq_plane`` ``ring_clk``, clock tree paths of the abstract
-     - 77.1 to 93.2 ps
-     - 56.5 to 69.3 ps
-     - 45.2 to 56.3 ps
-     - abstract written from rq_plane ECO 1's database
+     - 77.0 to 91.9 ps
+     - 56.6 to 67.9 ps
+     - 45.5 to 54.9 ps
+     - abstract written from rq_plane route 2's database
    * - Both clocks on floorplan 2
      - not yet measured
      - not yet measured
@@ -316,8 +317,8 @@ arrival at the registers, counted from the block's pin.
 
 On route 2 the top's ``clk`` registers spread over 137.7 ps at SS, and its
 port registers lie up to 52.3 ps from the mean at SS, against 44.45 ps (5% of
-the period). The partition's port registers lie within 38.3 ps at SS after
-its ECO (rq_plane ECO 1).
+the period). The partition's port registers lie within 31.2 ps at SS
+(rq_plane route 2).
 
 Resets
 ------
@@ -469,7 +470,8 @@ Results
 -------
 
 The top's figures are from route 2 on floorplan 1, timed with the partition's
-abstract from rq_plane ECO 1. Timing that passes through the macros, and
+abstract from rq_plane ECO 1 (82.08 um). The partition's are from rq_plane
+route 2 at its freeze outline. Timing that passes through the macros, and
 every power and IR figure, rests on the macros' abstract, typical-only views
 and is an estimate.
 
@@ -480,19 +482,19 @@ and is an estimate.
      - ``rq_plane``
      - ``regent_rq``
    * - Run
-     - rq_plane ECO 1 (sign-off run 3)
+     - rq_plane route 2 (83.16 um)
      - route 2, sign-off run 1 of the top
    * - Sign-off
      - SIGNOFF PASS
      - SIGNOFF FAIL (23 checks pass, and slack, clocks, electrical and IR are open)
    * - Setup at SS, ``func`` (estimate)
-     - +50.1 ps
+     - +46.1 ps
      - -1,048.5 ps
-   * - Hold at FF, ``func`` (estimate)
-     - +7.1 ps
-     - -115.2 ps
+   * - Hold, ``func`` (estimate)
+     - +2.4 ps
+     - -115.2 ps at FF
    * - Port register skew at SS, against 44.45 ps
-     - 38.3 ps
+     - 31.2 ps
      - 52.3 ps
    * - Router violations, DRC
      - 0, passes
@@ -598,10 +600,12 @@ Known limits and open items
 
 * The block is not signed off. The top misses setup, hold, port register
   skew, slew and capacitance, and static IR drop on route 2, as above.
-* Floorplan 2 is not placed, routed or measured. Every planned figure of it
-  above comes from its scripts. The partition at its freeze outline
-  (83.16 um) has no routed database yet, and the hand-off cannot be made for
-  floorplan 2 until both levels are routed again.
+* Floorplan 2 is placed and routed globally (no overflow), but not routed in
+  detail, and its clock tree is not yet designed (floorplan 2 in the run
+  records). Every other planned figure of it above comes from its scripts.
+  The partition at its freeze outline (83.16 um) is routed and signed off
+  (rq_plane route 2), and the hand-off can be made for floorplan 2 once the
+  top is routed on it.
 * The bump points of the IR analysis were written before floorplan 2 and must
   be written again from its floorplan.
 * The partition's rebudget from the worst instance's flat figures has not

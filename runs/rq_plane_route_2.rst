@@ -149,6 +149,8 @@ every check:
      - 3,037.8 um2
      - 3,056.4 um2
 
+The scan shift simulation on the final netlist passed (``make scan-shift
+LEVEL=rq_plane``: 2 chains of 4,078 and 181 flops, 0 failed checks, 193 s).
 The abstract for the top (``make rq_plane-abstract``) was written from this
 database. The partition's constraints are still the first split; the one
 rebudget from flat timing comes once the top is routed on floorplan 2.
