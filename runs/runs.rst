@@ -239,4 +239,13 @@ macros. Overflow is the global router's total over all layers.
      - not routed
      - 7,346 placed
      - regent_rq_floorplan_2.rst
-
+   * - regent_rq clock tree 2
+     - regent_rq
+     - clock tree trials on floorplan 2's placement
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - as floorplan 2
+     - regent_rq_cts_2.rst

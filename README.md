@@ -31,7 +31,7 @@ Figures come from the runs named. Timing and power involve the register-file and
 
 ## Open items
 
-- The top's clock tree is the stock one. It puts the partitions, clock gates and macro clock buffers on one tree and the ungated registers on another, then delays the register tree by 17 buffers (410 ps) to meet the partitions' own insertion of 270 to 296 ps: registers arrive between 553.7 and 784.9 ps at SS, and setup at floorplan 2's global route reads -573.8 ps (runs/regent_rq_floorplan_2.rst). The tree has to be designed: a branch of its own from the west-edge pin to the partitions' clock pins, the gates and macro buffers balanced with the registers, and a lower insertion inside the partition, whose tree has the same split.
+- The top's clock tree is the stock one. It puts the partitions, clock gates and macro clock buffers on one tree and the ungated registers on another, then delays the register tree by 17 buffers (410 ps) to meet the partitions' own insertion of 270 to 296 ps: registers arrive between 553.7 and 784.9 ps at SS, and setup at floorplan 2's global route reads -573.8 ps (runs/regent_rq_floorplan_2.rst). The tree has to be designed: a branch of its own from the west-edge pin to the partitions' clock pins, the gates and macro buffers balanced with the registers, and a lower insertion inside the partition, whose tree has the same split. Trials on floorplan 2's placement (runs/regent_rq_cts_2.rst) fed the partitions through chains of their own and still found the registers at 552 ps, since the tree builder puts the clock gates on an H-tree of their own and delays the ungated registers to the latest gated branch; cloning the gates made it worse. The next tree needs the project's own trunk and taps.
 - Floorplan 2 has not been routed in detail. Its global route has no overflow, but 131 nets are guided over three times their pins' half perimeter, mostly write data into the lower macros of columns 3 and 5, against 36 on the earlier floorplan's clean global route.
 - The partition's detailed route takes 1 hour 25 minutes on eight threads, not under an hour. What is left of its violations sits in the header record queue, whose 64 entry gates stand in two groups; cloning the gates per group of registers routed worse (runs/rq_plane_route_2.rst).
 - The rebudget from flat timing has not been made: it needs the top routed on floorplan 2. The partition is closed to the first split of the budgets.
@@ -48,7 +48,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with its constraint, macro and supply checks, the floorplan check, the scan shift simulation through the placed partition's chains, the four-state simulation of both levels after reset, `signoff run --early` on the placed partition and on the synthesized top, and prints a closing line with the counts of passed and failed steps. It takes about 30 minutes on 15 cores.
+It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with its constraint, macro and supply checks, the floorplan check, the scan shift simulation through the placed partition's chains, the four-state simulation of both levels after reset, `signoff run --early` on the placed partition and on the synthesized top, and prints a closing line with the counts of passed and failed steps. It took 20 minutes on 15 cores on a clean checkout of this pass's floorplan commit, beside other jobs.
 
 Other targets:
 
