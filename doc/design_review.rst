@@ -226,9 +226,10 @@ floorplan was built.
        points, and the gated trees again leave there.
      - Moderate
      - Open. The placed partition shows the gates in two groups about 16 um
-       apart. Cloning each entry's gate for each group of nearby registers
-       would make every gated tree local.
-     - Partition clock tree report; listed as open
+       apart. Cloning each entry's gate for each group of at most 16
+       registers within 30 um was tried and routed worse (more enable wire,
+       more violations), and at the top cloning deepened the gates' own tree.
+     - rq_plane route 2 and regent_rq clock tree 2 in the run records
    * - F5
      - An M7 strap pair with its spacing takes 24.7% of M7, not 22%.
      - Minor
