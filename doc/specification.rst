@@ -550,7 +550,9 @@ Top
 ~~~
 
 The top is 423.792 x 280.8 um (3:2 within 1%), with its long side on the
-south edge.
+south edge. The floorplan check (``make check-floorplan LEVEL=regent_rq``)
+holds the aspect to 1.47 to 1.53, the band to 80 to 86 um and the gap
+between the macro rows to at least 10 um.
 
 * The four partitions sit against the south edge, 4.32 um above it, all in
   R0, at x = 5.184, 98.496, 241.92 and 335.232 um on the 0.432 um grid.

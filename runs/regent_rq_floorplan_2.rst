@@ -23,6 +23,15 @@ row's south edge.
 Placement
 ---------
 
+The floorplan check passes on the placed database (``scripts/check_floorplan.py
+regent_rq``): aspect 1.509, band 83.2 um, row gap 11.52 um, channels
+10.15 um, the published pin order, and every scan flop of the top on a
+chain. Its scan rule now follows each partition's ``clk`` chain through the
+head and tail flops that the stitch puts at the top since placement 8; the
+old rule had failed every top placement since then on those eight flops. The
+new rules fail the earlier floorplan (aspect 1.554, band 71.3 um, gap
+0.72 um) and a copy of this one with ``u_plane1/scan_in[0]`` disconnected.
+
 Placement met timing with ideal clocks: setup +2.1 ps at SS and hold +0.1 ps
 at FF (``flow/regent_rq/report_timing.tcl``). The placer moved 17 clock gates
 to their registers, 45.9 um on average. The band's logic still gathers under

@@ -405,10 +405,10 @@ def check_top(block, settings):
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
 
-    # Outline of about 3:2, long side south
+    # Outline of 3:2 within 2%, long side south
     width = um(block, die.dx())
     height = um(block, die.dy())
-    report(1.4 <= width / height <= 1.6, f"die {width:.1f} x {height:.1f} um, aspect {width / height:.2f}")
+    report(1.47 <= width / height <= 1.53, f"die {width:.1f} x {height:.1f} um, aspect {width / height:.3f}, 1.47 to 1.53")
 
     # Partitions side by side against the south edge, plain channels of at most 12 um, host spine between 1 and 2
     planes = [block.findInst(f"u_plane{index}") for index in range(4)]
@@ -473,7 +473,9 @@ def check_top(block, settings):
         aligned = all(srams[bank].getBBox().xMin() == srams[bank + 8].getBBox().xMin() for bank in range(8))
         report(aligned and columns == sorted(columns), "one column per bank, banks 0 to 7 from west to east")
         band = um(block, min(lower) - max(box.yMax() for box in boxes))
-        report(65.0 <= band <= 80.0, f"band of {band:.1f} um between the partitions and the macro rows")
+        report(80.0 <= band <= 86.0, f"band of {band:.1f} um between the partitions and the macro rows, 80 to 86 um")
+        gap = um(block, min(upper) - max(srams[bank].getBBox().yMax() for bank in range(8)))
+        report(gap >= 10.0, f"gap of {gap:.2f} um between the macro rows, at least 10 um")
         previous = None
         for bank in range(8):
             left = um(block, columns[bank])
@@ -518,23 +520,35 @@ def check_top(block, settings):
         if end.startswith("scan_out"):
             report(bool(order) and not fnmatch.fnmatchcase(last, SYNCHRONIZER_FIRST_STAGE),
                    f"chain {start} ends on {last or 'nothing'}, not a synchronizer's first stage")
-    missing = scan_flops - visited
-    report(not missing, "every scan flop of the top on a chain" + (f", {len(missing)} off, first {sorted(missing)[0]}" if missing else ""))
-    links = [(f"scan_in[{2 + index}]", f"u_plane{index}/scan_in[0]") for index in range(4)]
-    links += [(f"u_plane{index}/scan_out[0]", f"scan_out[{2 + index}]") for index in range(4)]
-    links += [(f"u_plane{index}/scan_out[1]", f"u_plane{index + 1}/scan_in[1]") for index in range(3)]
-    links += [("u_plane3/scan_out[1]", "scan_out[1]")]
+    # Each partition's clk chain has one top flop of clk at each end: a head flop near its scan_in pin
+    # and a tail flop on the way to its scan_out pin. The ring_clk links run straight.
+    links = [(f"scan_in[{2 + index}]", f"u_plane{index}/scan_in[0]", 1) for index in range(4)]
+    links += [(f"u_plane{index}/scan_out[0]", f"scan_out[{2 + index}]", 1) for index in range(4)]
+    links += [(f"u_plane{index}/scan_out[1]", f"u_plane{index + 1}/scan_in[1]", 0) for index in range(3)]
+    links += [("u_plane3/scan_out[1]", "scan_out[1]", 0)]
     broken = []
-    for source, sink in links:
+    for source, sink, flops in links:
         if "/" in source:
             instance, pin = source.split("/")
             net = block.findInst(instance).findITerm(pin).getNet()
         else:
             net = block.findBTerm(source).getNet()
         targets = top_scan_targets(net, {sink}) if net is not None else []
-        if [target for _, target in targets] != [sink]:
-            broken.append(f"{source} reaches {[target for _, target in targets]}, expected {sink}")
+        passed = []
+        while len(passed) < flops and len(targets) == 1 and targets[0][0] == "flop":
+            flop = targets[0][1]
+            clocks = {clock_port(flop.findITerm("CLK"))}
+            if clocks != {"clk"} or flop.getName() in visited:
+                break
+            passed.append(flop.getName())
+            targets = top_scan_targets(flop.findITerm("QN").getNet(), {sink})
+        names = [target if kind != "flop" else target.getName() for kind, target in targets]
+        if len(passed) != flops or names != [sink]:
+            broken.append(f"{source} reaches {passed + names}, expected {flops} top flop(s) of clk and then {sink}")
+        visited.update(passed)
     report(not broken, f"{len(links)} scan links through the partitions" + (f": {broken[:2]}" if broken else ""))
+    missing = scan_flops - visited
+    report(not missing, "every scan flop of the top on a chain" + (f", {len(missing)} off, first {sorted(missing)[0]}" if missing else ""))
 
 
 def main():
