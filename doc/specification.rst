@@ -531,6 +531,26 @@ a separate macro tree that clocks them well ahead of the registers around
 them. The partitions' clock pins are balanced against the insertion delay
 that their Liberty views give as clock tree paths.
 
+The top's tree is still the tree builder's, and it is not good enough. It
+puts the partitions, the clock gates and the macro clock buffers on one
+H-tree and the ungated registers on another, and delays the second to meet
+the first, so the top's registers are clocked 554 to 785 ps after the pin at
+SS on floorplan 2. The tree that replaces it is planned from these figures:
+
+* The partitions' registers are clocked 270 ps (mean at SS) after their
+  clock pin. The die's ``clk`` pin is at y = 102.6 um on the west edge, and
+  the partitions' clock pins at y = 43.3 um, 5.4 to 335.4 um east, so a
+  balanced branch to all four runs about 394 um. With a ``BUFx16f`` every
+  100 um on M7 it takes about 120 ps, which puts the partitions' registers
+  at about 390 ps.
+* The top's registers and clock gates hang on taps over the band and the
+  array, fed by a trunk of the project's own, with the tree builder run on
+  the tap nets only. Each gate sits among its registers, so a gated branch
+  is one gate and one level of buffers, not an H-tree of its own.
+* The taps are balanced to the partitions' 390 ps, which leaves the top's
+  insertion at about 390 ps until the partition's own insertion comes down
+  from 270 ps; its tree has the same split of gates and registers.
+
 Floorplan
 ---------
 
