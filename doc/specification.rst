@@ -540,11 +540,13 @@ SS on floorplan 2. The tree that replaces it is planned from these figures:
 * The partitions' registers are clocked 270 ps (mean at SS) after their
   clock pin. The die's ``clk`` pin is at y = 102.6 um on the west edge, and
   the partitions' clock pins at y = 43.3 um, 5.4 to 335.4 um east, so a
-  balanced branch to all four runs about 394 um. The trial chains of
-  clock tree 2 in the run records (a ``BUFx12f`` every 70 um, wire
-  estimated on M5) took 248 ps over 389 um. The branch must take about half
-  that, with stronger buffers and the wider M7, to put the partitions'
-  registers near 390 ps; this figure is a goal, not yet measured.
+  balanced branch to all four runs about 394 um. In clock tree 2 of the run
+  records such a branch (``BUFx16f``, hops of at most 100 um, wire
+  estimated on M5) brought the four pins within 2.5 ps of one another at
+  312.7 ps, and a chain with 70 um hops reached the farthest pin in 248 ps.
+  The branch must take about half that, with shorter hops and the wider M7,
+  to put the partitions' registers near 390 ps; this figure is a goal, not
+  yet measured.
 * The top's registers and clock gates hang on taps over the band and the
   array, fed by a trunk of the project's own, with the tree builder run on
   the tap nets only. Each gate sits among its registers, so a gated branch

@@ -5,7 +5,7 @@ The stock tree of floorplan 2 delays the ungated registers by 17 buffers to
 meet the partitions' insertion (``regent_rq floorplan 2``). Three trials on
 copies of floorplan 2's placement (build variants ``fp2t``, ``fp2u`` and
 ``fp2v``, four threads, the partition's views from ``rq_plane route 2``)
-asked where the rest of the latency comes from. Each took the partitions'
+asked where the rest of the latency comes from, and a fourth tried a balanced branch to the partitions. Each took the partitions'
 clock pins off the ``clk`` net before the tree and fed them afterwards
 through chains of ``BUFx12f``, one buffer every 70 um from the west-edge pin
 along the band's foot and down to the pin, and then read the latencies with
@@ -32,6 +32,18 @@ in the flow.
        50 um (``fp2v``)
      - 39 (8 and 31)
      - 552.1 ps
+   * - Partitions on one balanced branch (``fp2w``)
+     - 44 (8 and 36)
+     - 552.6 ps, partitions' registers 593.2 ps
+
+A fourth trial (``fp2w``) fed the partitions through one balanced branch
+instead: a ``BUFx16f`` at the pin, a trunk to x = 170 um along the band's
+foot, two arms to x = 52 and 289 um, and a leaf down to each pair of pins,
+with no hop over 100 um (ten buffers). The four clock pins then arrived
+within 2.5 ps of one another, at 312.7 ps at SS, so the partitions'
+registers (280.6 ps inside, from their abstract) came at 593.2 ps against
+the top registers' 552.6 ps. The wires of these trials are estimated on M5,
+as the flow estimates clock wires.
 
 The chains brought the partitions' clock pins in at 52, 123, 201 and 248 ps
 (``u_plane0`` to ``u_plane3``, one to six buffers), so with the partitions'
