@@ -531,29 +531,38 @@ a separate macro tree that clocks them well ahead of the registers around
 them. The partitions' clock pins are balanced against the insertion delay
 that their Liberty views give as clock tree paths.
 
-The top's tree is still the tree builder's, and it is not good enough. It
-puts the partitions, the clock gates and the macro clock buffers on one
-H-tree and the ungated registers on another, and delays the second to meet
-the first, so the top's registers are clocked 554 to 785 ps after the pin at
-SS on floorplan 2. The tree that replaces it is planned from these figures:
+The top's tree builder alone put the partitions, the clock gates and the macro
+clock buffers on one H-tree and the ungated registers on another, and delayed
+the second to meet the first, so the top's registers were clocked 554 to
+785 ps after the pin at SS on floorplan 2. The top therefore builds its upper
+levels itself before the tree builder runs, and the tree builder grows only
+the nets below them:
 
-* The partitions' registers are clocked 270 ps (mean at SS) after their
-  clock pin. The die's ``clk`` pin is at y = 102.6 um on the west edge, and
-  the partitions' clock pins at y = 43.3 um, 5.4 to 335.4 um east, so a
-  balanced branch to all four runs about 394 um. In clock tree 2 of the run
-  records such a branch (``BUFx16f``, hops of at most 100 um, wire
-  estimated on M5) brought the four pins within 2.5 ps of one another at
-  312.7 ps, and a chain with 70 um hops reached the farthest pin in 248 ps.
-  The branch must take about half that, with shorter hops and the wider M7,
-  to put the partitions' registers near 390 ps; this figure is a goal, not
-  yet measured.
-* The top's registers and clock gates hang on taps over the band and the
-  array, fed by a trunk of the project's own, with the tree builder run on
-  the tap nets only. Each gate sits among its registers, so a gated branch
-  is one gate and one level of buffers, not an H-tree of its own.
-* The taps are balanced to the partitions' 390 ps, which leaves the top's
-  insertion at about 390 ps until the partition's own insertion comes down
-  from 270 ps; its tree has the same split of gates and registers.
+* A partition branch runs from a root buffer at the west-edge ``clk`` pin
+  along the band's foot to the middle of the four partitions' clock pins,
+  splits into two arms and drops down each channel to a pin, with hops of at
+  most 130 um, so every pin sees the same stages and nearly the same wire.
+* A second root buffer feeds the top's trunk, a chain to the middle of the
+  band and an H-tree of three levels to eight leaf points, with hops of at
+  most 90 um. Each leaf drives tap buffers, each over at most 160 of its
+  nearest registers and macro clock buffers.
+* A clock gate takes the place of a tap buffer one trunk level higher, or two
+  levels higher if it clocks more than 200 registers, because the tree
+  builder gives a large gated net more levels than a tap's net.
+* After the tree, buffers in front of the early roots bring each tap's and
+  each gated net's mean register arrival to the latest one's, and the side
+  whose registers are early (the partitions' registers come the insertion
+  delay of the partition's view after their pin) gets buffers at its root.
+
+On placement 10 (``regent_rq clock tree 3`` in the run records), with clock
+wires estimated on M5 at SS, the four partition pins arrive within 2.6 ps of
+one another at 269 ps, so the partitions' registers come at 446 to 551 ps by
+the view's 178 to 281 ps, and the top's registers at 512 to 615 ps (mean
+557 ps). The top's insertion delay is set by the partitions: 269 ps of branch
+over 400 um of the die plus the partition's own 281 ps. An insertion delay
+near 350 ps needs the partition's own tree to come down, since it carries
+25 delay buffers of its own to balance its 75 gated nets against its free
+registers. These figures are placement estimates.
 
 Floorplan
 ---------

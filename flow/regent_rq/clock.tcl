@@ -12,3 +12,19 @@ set_wire_rc -clock -layer M5
 # the pin a register sink of the tree. detailed_placement after the tree legalizes the buffers.
 buffer_macro_clocks [ord::get_db_block] {fakeram7_64x256 clk fakeregfile_128x64 {wclk rclk}} \
   BUFx4_ASAP7_75t_L 2.0
+
+# The project's own trunk and partition branch (clock_tree.tcl); the tree builder then builds only
+# the tap nets, the gated nets and the ring clock's net
+source $::env(TOP_DIR)/clock_tree.tcl
+set clock_block [ord::get_db_block]
+set clock_build_nets [clock_trunk::build $clock_block clk rq_plane]
+lappend clock_build_nets [[$clock_block findBTerm ring_clk] getNet]
+set clock_build_names {}
+foreach clock_net $clock_build_nets {
+  lappend clock_build_names [$clock_net getName]
+}
+# The flow's step reads CTS_ARGS after this script, in place of its own flags
+set ::env(CTS_ARGS) [list -sink_clustering_enable -balance_levels -buf_list $::env(CTS_BUF_LIST) \
+  -clk_nets $clock_build_names]
+puts "clock trunk: tree builder runs on [llength $clock_build_names] nets"
+detailed_placement

@@ -31,6 +31,7 @@ export FLOW_SCAN_FREE = 1
 
 # Partition abstract
 PLANE_ABSTRACT ?= $(PROJECT_ROOT)/build/rq_plane/abstract
+export PLANE_ABSTRACT
 PLANE_LEF ?= $(PLANE_ABSTRACT)/rq_plane.lef
 PLANE_LIB_SS ?= $(PLANE_ABSTRACT)/rq_plane_SS.lib
 PLANE_LIB_FF ?= $(PLANE_ABSTRACT)/rq_plane_FF.lib
@@ -90,6 +91,12 @@ export MAX_ROUTING_LAYER = M7
 # leave its channel; at 0.35 the placer spreads it over more of the band.
 export PLACE_DENSITY ?= 0.35
 export GPL_ROUTABILITY_DRIVEN = 0
+# Timing-driven placement is off too. With the routed partition's views it reweighted the nets
+# toward the partitions' ports and spread the write crossbar's selects: 5,875 nets over 120 um and
+# -573 ps at the reorder macros' write data before repair, which repair had brought only to -212 ps
+# after 25 minutes. The same floorplan placed without it had 2,135 such nets, and the placement
+# repair met setup (+0.01 ps) in under two minutes.
+export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = clk:scan_in[0]:scan_out[0] ring_clk:scan_in[1]:scan_out[1]
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
@@ -102,6 +109,16 @@ export PRE_CTS_TCL = $(TOP_DIR)/clock.tcl
 export POST_CTS_TCL = $(TOP_DIR)/cts.tcl
 # Clock nets longer than this (um, pin half perimeter) with at most this many register sinks get a
 # buffer at each sink after the tree, so that their long runs take the clock layers (cts.tcl)
+# The project's own trunk (clock_tree.tcl): trunk and branch buffers, the longest hop of the top's
+# trunk and of the partition branch (um), the most registers on one tap, the gates that take their
+# clock two levels above the taps, and how early a root may stay after balancing (ps)
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export CLOCK_TAP_CELL = BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_HOP = 90
+export CLOCK_BRANCH_HOP = 130
+export CLOCK_TAP_SINKS = 160
+export CLOCK_GATE_HIGH_SINKS = 200
+export CLOCK_BALANCE_TOLERANCE = 12
 export CLOCK_LEAF_LENGTH ?= 100
 export CLOCK_LEAF_SINKS ?= 6
 export HOLD_SLACK_MARGIN = 10

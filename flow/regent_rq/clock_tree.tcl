@@ -1,0 +1,580 @@
+# regent_rq clock trunk
+
+# The tree builder, left to itself, put the partitions, the clock gates and the macro clock buffers
+# on one H-tree and the ungated registers on another, and delayed the second by a chain of buffers
+# to meet the first (floorplan 2: 17 delay buffers, registers at 554 to 785 ps at SS). This script
+# builds the levels above the registers before the tree builder runs, and the tree builder then
+# builds only the tap nets, the gated nets and the ring clock (clock_tree_synthesis -clk_nets).
+#
+# The partition branch runs from a root buffer at the west-edge clk pin along the band's foot to
+# the middle of the four partition clock pins, splits into two arms, and drops down each channel to
+# a pin, so that every pin has the same number of stages and nearly the same wire. The top's trunk
+# runs from a second root buffer to the middle of the band and fans out as an H-tree of three levels
+# to eight leaf points. Each leaf drives tap buffers over groups of at most CLOCK_TAP_SINKS of its
+# nearest registers and macro clock buffers. A clock gate takes the place of a tap buffer, one trunk
+# level higher, or two for a gate of more than CLOCK_GATE_HIGH_SINKS registers, because the tree
+# builder gives a large gated net more levels than a tap's net.
+#
+# After the tree, balance moves each root's mean register arrival to the latest root's with buffers
+# in front of the root, and brings the partitions' registers (pin arrival plus the insertion delay
+# of the partition's Liberty view) to the same time at the root of whichever side is early.
+#
+# Procedures from scan.tcl: net_driver.
+
+namespace eval clock_trunk {
+  variable count 0
+  variable blocks {}
+  variable created_nets {}
+}
+
+proc clock_trunk::env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Outlines of the blocks and macros, in um, that no buffer may stand on
+proc clock_trunk::collect_blocks {block} {
+  variable blocks
+  set dbu [$block getDbUnitsPerMicron]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend blocks [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+
+# The nearest point to (x, y) that lies outside every block by $margin um and inside the core
+proc clock_trunk::free_point {block x y {margin 1.5}} {
+  variable blocks
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set cx0 [expr {[$core xMin] / double($dbu) + 1.0}]
+  set cy0 [expr {[$core yMin] / double($dbu) + 1.0}]
+  set cx1 [expr {[$core xMax] / double($dbu) - 2.0}]
+  set cy1 [expr {[$core yMax] / double($dbu) - 1.0}]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set x [expr {min($cx1, max($cx0, $x))}]
+    set y [expr {min($cy1, max($cy0, $y))}]
+    set moved 0
+    foreach outline $blocks {
+      lassign $outline x0 y0 x1 y1
+      set x0 [expr {$x0 - $margin}]
+      set y0 [expr {$y0 - $margin}]
+      set x1 [expr {$x1 + $margin}]
+      set y1 [expr {$y1 + $margin}]
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set candidates [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+          [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        lassign [lindex [lsort -real -index 0 $candidates] 0] distance x y
+        set moved 1
+      }
+    }
+    if {!$moved} break
+  }
+  return [list $x $y]
+}
+
+# A clock buffer of master $cell at (x, y) (moved off any block), driven by $input_net.
+# Returns its output net, named after the buffer.
+proc clock_trunk::add_buffer {block cell prefix x y input_net} {
+  variable count
+  variable created_nets
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "clock trunk: no master $cell"
+  }
+  lassign [free_point $block $x $y] x y
+  set dbu [$block getDbUnitsPerMicron]
+  set name ${prefix}_$count
+  incr count
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round(($x - [$master getWidth] / 2.0 / $dbu) * $dbu)}] \
+    [expr {round(($y - [$master getHeight] / 2.0 / $dbu) * $dbu)}]
+  $inst setPlacementStatus PLACED
+  $inst setSourceType NETLIST
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  lappend created_nets $net
+  return $net
+}
+
+# A chain of buffers from (x1, y1) to (x2, y2), first along x, then along y, with no hop over $hop
+# um; the last buffer stands at (x2, y2). Returns the last buffer's output net.
+proc clock_trunk::chain {block cell prefix net x1 y1 x2 y2 hop {first y}} {
+  set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  set hops [expr {max(1, int(ceil($length / $hop - 1e-6)))}]
+  for {set h 1} {$h <= $hops} {incr h} {
+    set along [expr {$length * $h / double($hops)}]
+    if {$first eq "x"} {
+      set leg [expr {abs($x2 - $x1)}]
+      if {$along <= $leg} {
+        set bx [expr {$x1 + ($x2 >= $x1 ? 1 : -1) * $along}]
+        set by $y1
+      } else {
+        set bx $x2
+        set by [expr {$y1 + ($y2 >= $y1 ? 1 : -1) * ($along - $leg)}]
+      }
+    } else {
+      set leg [expr {abs($y2 - $y1)}]
+      if {$along <= $leg} {
+        set bx $x1
+        set by [expr {$y1 + ($y2 >= $y1 ? 1 : -1) * $along}]
+      } else {
+        set by $y2
+        set bx [expr {$x1 + ($x2 >= $x1 ? 1 : -1) * ($along - $leg)}]
+      }
+    }
+    set net [add_buffer $block $cell $prefix $bx $by $net]
+  }
+  return $net
+}
+
+# Centre of an iterm, in um
+proc clock_trunk::pin_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set dbu [[[$iterm getInst] getBlock] getDbUnitsPerMicron]
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Build the trunk on the net of port $port. Returns the nets that the tree builder should build:
+# the tap nets and the gated nets.
+proc clock_trunk::build {block port partition_master} {
+  variable blocks
+  variable count
+  set count 0
+  collect_blocks $block
+  set dbu [$block getDbUnitsPerMicron]
+  set trunk_cell [env_or CLOCK_TRUNK_CELL BUFx16f_ASAP7_75t_L]
+  set tap_cell [env_or CLOCK_TAP_CELL BUFx16f_ASAP7_75t_L]
+  set trunk_hop [env_or CLOCK_TRUNK_HOP 90.0]
+  set branch_hop [env_or CLOCK_BRANCH_HOP 130.0]
+  set trunk_delay [env_or CLOCK_TRUNK_DELAY 0]
+  set tap_sinks [env_or CLOCK_TAP_SINKS 160]
+  set gate_high_sinks [env_or CLOCK_GATE_HIGH_SINKS 200]
+
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {[$pin_box xMax] / double($dbu)}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+
+  # Sort the port net's sinks: partition clock pins, clock gates, and the rest (registers and
+  # macro clock buffers)
+  set partitions {}
+  set gates {}
+  set sinks {}
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq $partition_master} {
+      lappend partitions $iterm
+    } elseif {[string match ICG* [$master getName]]} {
+      lappend gates $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  foreach iterm [concat $partitions $gates $sinks] {
+    $iterm disconnect
+  }
+
+  # The band: between the partitions' top edge and the lowest macro row's bottom edge
+  set band_y0 0.0
+  set band_y1 1e9
+  set die [$block getCoreArea]
+  set core_x0 [expr {[$die xMin] / double($dbu)}]
+  set core_x1 [expr {[$die xMax] / double($dbu)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq $partition_master} {
+      set band_y0 [expr {max($band_y0, [$box yMax] / double($dbu))}]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    if {$y0 > $band_y0 + 20.0} {
+      set band_y1 [expr {min($band_y1, $y0)}]
+    }
+  }
+  puts [format "clock trunk: band from y = %.2f to %.2f um, pin at (%.2f, %.2f)" $band_y0 $band_y1 $pin_x $pin_y]
+
+  # Partition branch: root at the pin, a run along the band's foot to its centre, two arms, and a
+  # leaf down to each pair of partition pins. The arms split at the midpoint of the two pins they
+  # serve, so each pin is the same wire length from the arm's end.
+  set branch_y [env_or CLOCK_BRANCH_Y [expr {$band_y0 + 3.0}]]
+  set branch_root [add_buffer $block $trunk_cell clk_branch [expr {$pin_x + 2.0}] [expr {$pin_y - 2.0}] $port_net]
+  set part_xy {}
+  foreach iterm $partitions {
+    lappend part_xy [concat [pin_xy $iterm] [list $iterm]]
+  }
+  set part_xy [lsort -real -index 0 $part_xy]
+  if {[llength $part_xy] != 4} {
+    error "clock trunk: expected four partition clock pins, found [llength $part_xy]"
+  }
+  lassign [lindex $part_xy 0] ax0 ay0
+  lassign [lindex $part_xy 1] ax1 ay1
+  lassign [lindex $part_xy 2] ax2 ay2
+  lassign [lindex $part_xy 3] ax3 ay3
+  set left_x [expr {($ax0 + $ax1) / 2.0}]
+  set right_x [expr {($ax2 + $ax3) / 2.0}]
+  set centre_x [expr {($left_x + $right_x) / 2.0}]
+  set centre [chain $block $trunk_cell clk_branch $branch_root [expr {$pin_x + 2.0}] $branch_y $centre_x $branch_y $branch_hop y]
+  set left [chain $block $trunk_cell clk_branch $centre $centre_x $branch_y $left_x $branch_y $branch_hop x]
+  set right [chain $block $trunk_cell clk_branch $centre $centre_x $branch_y $right_x $branch_y $branch_hop x]
+  foreach entry $part_xy side {left left right right} {
+    lassign $entry px py iterm
+    set arm [expr {$side eq "left" ? $left : $right}]
+    set arm_x [expr {$side eq "left" ? $left_x : $right_x}]
+    # The leaf's last buffer stands 3 um west of the pin, in the channel beside the partition
+    set leaf [chain $block $trunk_cell clk_branch $arm $arm_x $branch_y [expr {$px - 3.0}] $py $branch_hop x]
+    $iterm connect $leaf
+    puts [format "clock trunk: partition pin %s/%s at (%.2f, %.2f) on %s" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $px $py [$leaf getName]]
+  }
+
+  # Top trunk: root, optional delay stages, a chain to the band's centre, and an H-tree of three
+  # levels to eight leaf points
+  set top_root [add_buffer $block $trunk_cell clk_trunk [expr {$pin_x + 2.0}] [expr {$pin_y + 2.0}] $port_net]
+  # The trunk's first buffer keeps a name of its own, at which balance adds delay to every top register
+  [[net_driver $top_root] getInst] rename clk_trunk_root
+  for {set d 0} {$d < $trunk_delay} {incr d} {
+    set top_root [add_buffer $block $trunk_cell clk_trunk [expr {$pin_x + 4.0 + 2.0 * $d}] [expr {$pin_y + 2.0}] $top_root]
+  }
+  set width [expr {$core_x1 - $core_x0}]
+  set height [expr {$band_y1 - $band_y0}]
+  set hx [expr {$core_x0 + $width / 2.0}]
+  set hy [expr {$band_y0 + $height / 2.0}]
+  set h_centre [chain $block $trunk_cell clk_trunk $top_root [expr {$pin_x + 2.0}] [expr {$pin_y + 2.0}] $hx $hy $trunk_hop x]
+
+  # The eight leaf points, and each sink and gate to its nearest leaf
+  set points {}
+  foreach sx {-1 1} {
+    foreach sy {-1 1} {
+      foreach sx2 {-1 1} {
+        lappend points [list [expr {$hx + $sx * $width / 4.0 + $sx2 * $width / 8.0}] \
+          [expr {$hy + $sy * $height / 4.0}]]
+      }
+    }
+  }
+  set leaf_sinks [lrepeat 8 {}]
+  set leaf_gates [lrepeat 8 {}]
+  foreach group [list [list $sinks leaf_sinks] [list $gates leaf_gates]] {
+    lassign $group members var
+    foreach iterm $members {
+      lassign [pin_xy $iterm] x y
+      set best 0
+      set best_distance 1e12
+      for {set i 0} {$i < 8} {incr i} {
+        lassign [lindex $points $i] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $i
+        }
+      }
+      lset $var $best [concat [lindex [set $var] $best] [list $iterm]]
+    }
+  }
+
+  # The H-tree, with a branch only to the leaves that have sinks or gates
+  set build_nets {}
+  set gate_count 0
+  set leaf 0
+  foreach sx {-1 1} {
+    set x1 [expr {$hx + $sx * $width / 4.0}]
+    set level1 ""
+    foreach sy {-1 1} {
+      set y2 [expr {$hy + $sy * $height / 4.0}]
+      set level2 ""
+      foreach sx2 {-1 1} {
+        set x3 [expr {$x1 + $sx2 * $width / 8.0}]
+        set members [lindex $leaf_sinks $leaf]
+        set leaf_gate_pins [lindex $leaf_gates $leaf]
+        incr leaf
+        if {[llength $members] == 0 && [llength $leaf_gate_pins] == 0} {
+          puts [format "clock trunk: leaf at (%.1f, %.1f) has no sinks and is not built" $x3 $y2]
+          continue
+        }
+        if {$level1 eq ""} {
+          set level1 [chain $block $trunk_cell clk_trunk $h_centre $hx $hy $x1 $hy $trunk_hop x]
+        }
+        if {$level2 eq ""} {
+          set level2 [chain $block $trunk_cell clk_trunk $level1 $x1 $hy $x1 $y2 $trunk_hop y]
+        }
+        # The leaf's net drives its tap buffers and the clock gates nearest to it
+        set feed [chain $block $trunk_cell clk_trunk $level2 $x1 $y2 $x3 $y2 $trunk_hop x]
+        foreach group [split_sinks $members $tap_sinks] {
+          lassign [centroid $group] cx cy
+          set tap [add_buffer $block $tap_cell clk_tap $cx $cy $feed]
+          foreach iterm $group {
+            $iterm connect $tap
+          }
+          lappend build_nets $tap
+          puts [format "clock trunk: tap %s at (%.1f, %.1f) with %d sinks, leaf at (%.1f, %.1f)" \
+            [$tap getName] $cx $cy [llength $group] $x3 $y2]
+        }
+        foreach iterm $leaf_gate_pins {
+          # A gate stands in the place of a tap buffer, one level above the registers. The tree
+          # builder gives a large gated net one or two levels more than a tap's net of at most
+          # $tap_sinks registers, so a gate of more than $gate_high_sinks registers takes its clock
+          # two trunk levels higher, and the others one level higher, than the tap buffers.
+          set gated [[[$iterm getInst] findITerm GCLK] getNet]
+          set gated_sinks [llength [sinks_below $gated]]
+          if {$gated_sinks > $gate_high_sinks} {
+            set source $level1
+          } else {
+            set source $level2
+          }
+          $iterm connect $source
+          # Plain names, which clock_tree_synthesis -clk_nets can find
+          $gated rename clk_gated_$gate_count
+          incr gate_count
+          lappend build_nets $gated
+          lassign [pin_xy $iterm] gx gy
+          puts [format "clock trunk: gate %s at (%.1f, %.1f), %d registers, on %s, leaf at (%.1f, %.1f), net %s" \
+            [[$iterm getInst] getName] $gx $gy $gated_sinks [$source getName] $x3 $y2 [$gated getName]]
+        }
+      }
+    }
+  }
+  puts "clock trunk: $count buffers, [llength $partitions] partition pins, [llength $gates] gates, [llength $sinks] other sinks"
+  return $build_nets
+}
+
+# Centroid of a list of iterms, in um
+proc clock_trunk::centroid {iterms} {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    lassign [pin_xy $iterm] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set n [llength $iterms]
+  return [list [expr {$sx / $n}] [expr {$sy / $n}]]
+}
+
+# Split a list of iterms into groups of at most $size by halving along the longer side, so that
+# each tap takes a compact group
+proc clock_trunk::split_sinks {iterms size} {
+  if {[llength $iterms] == 0} {
+    return {}
+  }
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lappend points [concat [pin_xy $iterm] [list $iterm]]
+  }
+  set xs [lsort -real [lmap p $points {lindex $p 0}]]
+  set ys [lsort -real [lmap p $points {lindex $p 1}]]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+  set sorted [lsort -real -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap p [lrange $sorted 0 [expr {$half - 1}]] {lindex $p 2}]
+  set second [lmap p [lrange $sorted $half end] {lindex $p 2}]
+  return [concat [split_sinks $first $size] [split_sinks $second $size]]
+}
+
+# Register and block clock pins below a clock net, through the tree builder's buffers and inverters
+proc clock_trunk::sinks_below {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$master isBlock] && [regexp {^(BUF|INV)} [$master getName]]} {
+      set out [$inst findITerm Y]
+      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+        set sinks [concat $sinks [sinks_below [$out getNet]]]
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Mean and spread of the latest rising arrival at a list of iterms, in ps, from the timer
+proc clock_trunk::arrivals {iterms} {
+  set values {}
+  foreach iterm $iterms {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set value [get_property $pin arrival_max_rise]
+    if {[string is double -strict $value]} {
+      lappend values $value
+    }
+  }
+  if {[llength $values] == 0} {
+    return {}
+  }
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  set values [lsort -real $values]
+  return [list [expr {$sum / [llength $values]}] [lindex $values 0] [lindex $values end] [llength $values]]
+}
+
+# The root nets that the trunk built and the tree builder grew: taps and gated nets
+proc clock_trunk::root_nets {block} {
+  set roots {}
+  foreach net [$block getNets] {
+    if {[regexp {^(clk_tap_[0-9]+_out|clk_gated_[0-9]+)$} [$net getName]]} {
+      lappend roots $net
+    }
+  }
+  return $roots
+}
+
+# The input pin of a root net's driver: a tap buffer's A or a clock gate's CLK
+proc clock_trunk::root_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      foreach name {A CLK} {
+        set input [$inst findITerm $name]
+        if {$input ne "NULL"} {
+          return $input
+        }
+      }
+    }
+  }
+  error "clock trunk: no driver input on [$net getName]"
+}
+
+# After the tree: bring each root's mean register arrival up to the latest root's, by buffers of
+# master $cell in front of the root's driver, until no root is more than $tolerance ps early. The
+# partitions' clock pins are then brought to the same target less the partition's insertion delay
+# ($partition_insertion ps), by buffers at the branch's root. Needs the timer with the constraints
+# read and parasitics estimated. Returns the number of buffers added.
+proc clock_trunk::balance {block cell tolerance partition_insertion} {
+  set roots [root_nets $block]
+  set sinks [dict create]
+  foreach net $roots {
+    dict set sinks [$net getName] [sinks_below $net]
+  }
+  set added 0
+  set dbu [$block getDbUnitsPerMicron]
+  for {set round 0} {$round < 8} {incr round} {
+    set means [dict create]
+    set target 0.0
+    foreach net $roots {
+      set stats [arrivals [dict get $sinks [$net getName]]]
+      if {$stats eq {}} continue
+      dict set means [$net getName] $stats
+      set target [expr {max($target, [lindex $stats 0])}]
+    }
+    if {$round == 0} {
+      set goal $target
+      foreach name [lsort -dictionary [dict keys $means]] {
+        lassign [dict get $means $name] mean low high n
+        puts [format "clock balance: before %-18s %4d sinks, mean %6.1f ps, %6.1f to %6.1f" $name $n $mean $low $high]
+      }
+    }
+    set early {}
+    dict for {name stats} $means {
+      if {$goal - [lindex $stats 0] > $tolerance} {
+        lappend early $name
+      }
+    }
+    if {[llength $early] == 0} break
+    foreach name $early {
+      set input [root_input [$block findNet $name]]
+      set inst [$input getInst]
+      lassign [clock_trunk::pin_xy $input] x y
+      set buffer_name clk_delay_$added
+      insert_buffer -buffer_cell $cell -load_pins [list "[$inst getName]/[[$input getMTerm] getName]"] \
+        -location [list [expr {$x - 1.0}] $y] -buffer_name $buffer_name -net_name ${buffer_name}_out
+      set driver [net_driver [$input getNet]]
+      [$driver getInst] setSourceType NETLIST
+      [$input getNet] setSigType CLOCK
+      incr added
+    }
+    estimate_parasitics -placement
+  }
+  set low 1e9
+  set high 0.0
+  foreach name [lsort -dictionary [dict keys $means]] {
+    lassign [dict get $means $name] mean root_low root_high n
+    set low [expr {min($low, $root_low)}]
+    set high [expr {max($high, $root_high)}]
+    puts [format "clock balance: after  %-18s %4d sinks, mean %6.1f ps, %6.1f to %6.1f" $name $n $mean $root_low $root_high]
+  }
+  puts [format "clock balance: %d delay buffers, goal %.1f ps, registers from %.1f to %.1f ps" $added $goal $low $high]
+
+  # The partitions: their registers come $partition_insertion after their pin
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rq_plane"} {
+      lappend pins [$inst findITerm clk]
+    }
+  }
+  set step 0
+  for {set round 0} {$round < 8} {incr round} {
+    set stats [arrivals $pins]
+    set registers [expr {[lindex $stats 0] + $partition_insertion}]
+    puts [format "clock balance: partition pins at %.1f ps (%.1f to %.1f), their registers at about %.1f ps" \
+      [lindex $stats 0] [lindex $stats 1] [lindex $stats 2] $registers]
+    # One buffer at the root of whichever side is early: the partition branch, or the top's
+    # trunk, which moves every top register alike
+    if {$goal - $registers > $tolerance} {
+      set root clk_branch_0
+    } elseif {$registers - $goal > $tolerance} {
+      set root clk_trunk_root
+    } else {
+      break
+    }
+    set input [[$block findInst $root] findITerm A]
+    lassign [clock_trunk::pin_xy $input] x y
+    set buffer_name clk_delay_$added
+    insert_buffer -buffer_cell $cell -load_pins [list "$root/A"] -location [list [expr {$x + 1.0}] $y] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_out
+    [[net_driver [$input getNet]] getInst] setSourceType NETLIST
+    [$input getNet] setSigType CLOCK
+    incr added
+    estimate_parasitics -placement
+    if {$root eq "clk_trunk_root"} {
+      # The top's registers all moved: measure the goal again on the latest root
+      set goal 0.0
+      foreach net $roots {
+        set root_stats [arrivals [dict get $sinks [$net getName]]]
+        if {$root_stats ne {}} {
+          set goal [expr {max($goal, [lindex $root_stats 0])}]
+        }
+      }
+    }
+  }
+  return [list $added $goal $registers]
+}
+
+# The latest insertion delay of a partition's clock pin, from its Liberty view's max_clock_tree_path
+proc clock_trunk::partition_insertion {lib_file pin_name} {
+  set handle [open $lib_file]
+  set text [read $handle]
+  close $handle
+  if {![regexp -indices "pin\\s*\\(\"?$pin_name\"?\\)" $text where]} {
+    error "clock trunk: no pin $pin_name in $lib_file"
+  }
+  set at [lindex $where 0]
+  if {![regexp -start $at {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
+      $text -> value]} {
+    error "clock trunk: no max_clock_tree_path for $pin_name in $lib_file"
+  }
+  return $value
+}
