@@ -14,7 +14,7 @@ set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 
-# Each rail's bumps lie on a 50 um grid, on every fourth M9 strap of the net. The VSS grid is offset from
+# Each rail's bumps lie on a 50 um grid, centred on an M9 strap of the net. The VSS grid is offset from
 # the VDD grid by half a pitch in y and by the next VSS strap east of half a pitch in x.
 set pitch 50.0
 set pad 16.0
