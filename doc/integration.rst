@@ -269,11 +269,16 @@ Both clocks enter on the west edge. ``clk`` runs at 1.125 GHz (889 ps) and
 tester drives both at 10 ns. The constraints take every input as driven by a
 ``BUFx4_ASAP7_75t_L``, so drive each clock pin at least that strongly.
 
-Each clock tree starts at its pin. The top's tree reaches the top's registers,
-the reorder and descriptor macros (each through a ``BUFx4`` of its own beside
-its clock pin) and the partitions' clock pins. The partitions are balanced as
-sinks with their internal insertion delay, so the partitions' registers see
-the clock together with the top's. The insertion delay is the mean clock
+Each clock tree starts at its pin. In the top, ``clk`` feeds two root
+buffers beside the pin. One drives a branch of its own to the four
+partitions' clock pins, balanced so that every pin sees the same stages. The
+other drives the top's trunk, an H-tree over the band whose leaves feed tap
+buffers over groups of registers and macro clock buffers (each reorder and
+descriptor macro has a ``BUFx4`` of its own beside its clock pin), and the
+clock gates one or two levels above the taps. After the tree, buffers in
+front of the early taps and gates align their registers, and the side that
+is early gets buffers at its root, so the partitions' registers see the
+clock together with the top's. The insertion delay is the mean clock
 arrival at the registers, counted from the block's pin.
 
 .. list-table::

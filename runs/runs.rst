@@ -249,3 +249,13 @@ macros. Overflow is the global router's total over all layers.
      - not routed
      - as floorplan 2
      - regent_rq_cts_2.rst
+   * - regent_rq placement 10
+     - regent_rq
+     - placement, clock tree 3 (own trunk), global route started
+     - +0.0 placed; -12.7 after the tree's repair
+     - not recorded
+     - met after the tree's repair (2,661 hold buffers)
+     - global route not finished
+     - not routed
+     - 8,512 placed
+     - regent_rq_place_10.rst

@@ -162,6 +162,7 @@ proc clock_trunk::build {block port partition_master} {
   set trunk_delay [env_or CLOCK_TRUNK_DELAY 0]
   set tap_sinks [env_or CLOCK_TAP_SINKS 160]
   set gate_high_sinks [env_or CLOCK_GATE_HIGH_SINKS 200]
+  set trunk_levels [env_or CLOCK_TRUNK_LEVELS 3]
 
   set bterm [$block findBTerm $port]
   set port_net [$bterm getNet]
@@ -189,61 +190,67 @@ proc clock_trunk::build {block port partition_master} {
     $iterm disconnect
   }
 
-  # The band: between the partitions' top edge and the lowest macro row's bottom edge
-  set band_y0 0.0
-  set band_y1 1e9
-  set die [$block getCoreArea]
-  set core_x0 [expr {[$die xMin] / double($dbu)}]
-  set core_x1 [expr {[$die xMax] / double($dbu)}]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {[[$inst getMaster] getName] eq $partition_master} {
-      set band_y0 [expr {max($band_y0, [$box yMax] / double($dbu))}]
+  # The region that the H-tree spans: CLOCK_TRUNK_REGION (x0 y0 x1 y1, um) if set, else the band
+  # between the partitions' top edge and the lowest macro row above it, across the core
+  set core [$block getCoreArea]
+  set core_x0 [expr {[$core xMin] / double($dbu)}]
+  set core_x1 [expr {[$core xMax] / double($dbu)}]
+  set region [env_or CLOCK_TRUNK_REGION ""]
+  if {$region ne ""} {
+    lassign $region core_x0 band_y0 core_x1 band_y1
+  } else {
+    set band_y0 0.0
+    set band_y1 1e9
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $partition_master} {
+        set band_y0 [expr {max($band_y0, [[$inst getBBox] yMax] / double($dbu))}]
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set y0 [expr {[[$inst getBBox] yMin] / double($dbu)}]
+      if {$y0 > $band_y0 + 20.0} {
+        set band_y1 [expr {min($band_y1, $y0)}]
+      }
     }
   }
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set y0 [expr {[$box yMin] / double($dbu)}]
-    if {$y0 > $band_y0 + 20.0} {
-      set band_y1 [expr {min($band_y1, $y0)}]
-    }
-  }
-  puts [format "clock trunk: band from y = %.2f to %.2f um, pin at (%.2f, %.2f)" $band_y0 $band_y1 $pin_x $pin_y]
+  puts [format "clock trunk: H-tree over x = %.2f to %.2f um, y = %.2f to %.2f um, pin at (%.2f, %.2f)" \
+    $core_x0 $core_x1 $band_y0 $band_y1 $pin_x $pin_y]
 
-  # Partition branch: root at the pin, a run along the band's foot to its centre, two arms, and a
-  # leaf down to each pair of partition pins. The arms split at the midpoint of the two pins they
-  # serve, so each pin is the same wire length from the arm's end.
-  set branch_y [env_or CLOCK_BRANCH_Y [expr {$band_y0 + 3.0}]]
-  set branch_root [add_buffer $block $trunk_cell clk_branch [expr {$pin_x + 2.0}] [expr {$pin_y - 2.0}] $port_net]
-  set part_xy {}
-  foreach iterm $partitions {
-    lappend part_xy [concat [pin_xy $iterm] [list $iterm]]
-  }
-  set part_xy [lsort -real -index 0 $part_xy]
-  if {[llength $part_xy] != 4} {
-    error "clock trunk: expected four partition clock pins, found [llength $part_xy]"
-  }
-  lassign [lindex $part_xy 0] ax0 ay0
-  lassign [lindex $part_xy 1] ax1 ay1
-  lassign [lindex $part_xy 2] ax2 ay2
-  lassign [lindex $part_xy 3] ax3 ay3
-  set left_x [expr {($ax0 + $ax1) / 2.0}]
-  set right_x [expr {($ax2 + $ax3) / 2.0}]
-  set centre_x [expr {($left_x + $right_x) / 2.0}]
-  set centre [chain $block $trunk_cell clk_branch $branch_root [expr {$pin_x + 2.0}] $branch_y $centre_x $branch_y $branch_hop y]
-  set left [chain $block $trunk_cell clk_branch $centre $centre_x $branch_y $left_x $branch_y $branch_hop x]
-  set right [chain $block $trunk_cell clk_branch $centre $centre_x $branch_y $right_x $branch_y $branch_hop x]
-  foreach entry $part_xy side {left left right right} {
-    lassign $entry px py iterm
-    set arm [expr {$side eq "left" ? $left : $right}]
-    set arm_x [expr {$side eq "left" ? $left_x : $right_x}]
-    # The leaf's last buffer stands 3 um west of the pin, in the channel beside the partition
-    set leaf [chain $block $trunk_cell clk_branch $arm $arm_x $branch_y [expr {$px - 3.0}] $py $branch_hop x]
-    $iterm connect $leaf
-    puts [format "clock trunk: partition pin %s/%s at (%.2f, %.2f) on %s" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] $px $py [$leaf getName]]
+  if {[llength $partitions] > 0} {
+    # Partition branch: root at the pin, a run along the band's foot to its centre, two arms, and a
+    # leaf down to each pair of partition pins. The arms split at the midpoint of the two pins they
+    # serve, so each pin is the same wire length from the arm's end.
+    set branch_y [env_or CLOCK_BRANCH_Y [expr {$band_y0 + 3.0}]]
+    set branch_root [add_buffer $block $trunk_cell clk_branch [expr {$pin_x + 2.0}] [expr {$pin_y - 2.0}] $port_net]
+    set part_xy {}
+    foreach iterm $partitions {
+      lappend part_xy [concat [pin_xy $iterm] [list $iterm]]
+    }
+    set part_xy [lsort -real -index 0 $part_xy]
+    if {[llength $part_xy] != 4} {
+      error "clock trunk: expected four partition clock pins, found [llength $part_xy]"
+    }
+    lassign [lindex $part_xy 0] ax0 ay0
+    lassign [lindex $part_xy 1] ax1 ay1
+    lassign [lindex $part_xy 2] ax2 ay2
+    lassign [lindex $part_xy 3] ax3 ay3
+    set left_x [expr {($ax0 + $ax1) / 2.0}]
+    set right_x [expr {($ax2 + $ax3) / 2.0}]
+    set centre_x [expr {($left_x + $right_x) / 2.0}]
+    set centre [chain $block $trunk_cell clk_branch $branch_root [expr {$pin_x + 2.0}] $branch_y $centre_x $branch_y $branch_hop y]
+    set left [chain $block $trunk_cell clk_branch $centre $centre_x $branch_y $left_x $branch_y $branch_hop x]
+    set right [chain $block $trunk_cell clk_branch $centre $centre_x $branch_y $right_x $branch_y $branch_hop x]
+    foreach entry $part_xy side {left left right right} {
+      lassign $entry px py iterm
+      set arm [expr {$side eq "left" ? $left : $right}]
+      set arm_x [expr {$side eq "left" ? $left_x : $right_x}]
+      # The leaf's last buffer stands 3 um west of the pin, in the channel beside the partition
+      set leaf [chain $block $trunk_cell clk_branch $arm $arm_x $branch_y [expr {$px - 3.0}] $py $branch_hop x]
+      $iterm connect $leaf
+      puts [format "clock trunk: partition pin %s/%s at (%.2f, %.2f) on %s" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $px $py [$leaf getName]]
+    }
   }
 
   # Top trunk: root, optional delay stages, a chain to the band's centre, and an H-tree of three
@@ -309,14 +316,23 @@ proc clock_trunk::build {block port partition_master} {
           puts [format "clock trunk: leaf at (%.1f, %.1f) has no sinks and is not built" $x3 $y2]
           continue
         }
-        if {$level1 eq ""} {
-          set level1 [chain $block $trunk_cell clk_trunk $h_centre $hx $hy $x1 $hy $trunk_hop x]
+        if {$trunk_levels == 3} {
+          if {$level1 eq ""} {
+            set level1 [chain $block $trunk_cell clk_trunk $h_centre $hx $hy $x1 $hy $trunk_hop x]
+          }
+          if {$level2 eq ""} {
+            set level2 [chain $block $trunk_cell clk_trunk $level1 $x1 $hy $x1 $y2 $trunk_hop y]
+          }
+          # The leaf's net drives its tap buffers and the clock gates nearest to it
+          set feed [chain $block $trunk_cell clk_trunk $level2 $x1 $y2 $x3 $y2 $trunk_hop x]
+        } else {
+          # In a small block one level of quadrant buffers feeds the taps and gates
+          set level1 $h_centre
+          if {$level2 eq ""} {
+            set level2 [chain $block $trunk_cell clk_trunk $h_centre $hx $hy $x1 $y2 $trunk_hop x]
+          }
+          set feed $level2
         }
-        if {$level2 eq ""} {
-          set level2 [chain $block $trunk_cell clk_trunk $level1 $x1 $hy $x1 $y2 $trunk_hop y]
-        }
-        # The leaf's net drives its tap buffers and the clock gates nearest to it
-        set feed [chain $block $trunk_cell clk_trunk $level2 $x1 $y2 $x3 $y2 $trunk_hop x]
         foreach group [split_sinks $members $tap_sinks] {
           lassign [centroid $group] cx cy
           set tap [add_buffer $block $tap_cell clk_tap $cx $cy $feed]
@@ -525,8 +541,8 @@ proc clock_trunk::balance {block cell tolerance partition_insertion} {
       lappend pins [$inst findITerm clk]
     }
   }
-  set step 0
-  for {set round 0} {$round < 8} {incr round} {
+  set registers ""
+  for {set round 0} {$round < 8 && [llength $pins] > 0} {incr round} {
     set stats [arrivals $pins]
     set registers [expr {[lindex $stats 0] + $partition_insertion}]
     puts [format "clock balance: partition pins at %.1f ps (%.1f to %.1f), their registers at about %.1f ps" \
