@@ -53,6 +53,11 @@ minutes:
      - -198.5 ps
      - +0.0 ps (+0.010)
 
+The placed database passes the top's placement checks in both modes
+(``make regent_rq-checks``: constraints, macros, legal placement, supplies
+and grid) and the floorplan check (``make check-floorplan LEVEL=regent_rq``:
+aspect, band, row gap, channels, pin order and every scan flop on a chain).
+
 Timing-driven placement is off in the flow from this build on. It costs
 area: the top's own cells take 8,512 um2 after placement (``flow/lib/cell_count.tcl``
 on ``3_place.odb``), against 7,503 um2 in ``fp2``, and the SLVT share of the
