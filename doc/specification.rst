@@ -631,9 +631,17 @@ wide, a VDD and a VSS strap side by side every 5.4 um, which feed the
 partitions' M6 pins. A mesh of 2 um straps on M8 (every 6.0 um for each net)
 and M9 (every 6.25 um for each net) is fed at the bumps described under
 *IR drop*. Each pair of adjacent layers is joined where their straps of one
-net cross, and no strap skips a layer. The macros' M4 supply pins meet M5
-straps of their own, every 5.4 um over each macro and its halo, which join
-M6. The top uses M8 and M9 for power only.
+net cross, and no strap skips a layer. The reorder macros' M4 supply pins
+meet M5 straps of their own, every 5.4 um over each macro and its halo,
+which join M6. The two descriptor macros draw about 9 mW each on 8.36 um of
+width, so their own grid has M5 and M6 straps every 2.7 um, joined to M7.
+Their halos cut the spine's cell rows beside them into segments 9 to
+11.5 um long, which the core's 10.8 um straps reach only at one end, so a
+VDD and VSS pair of M5 straps runs on each side of each descriptor macro
+from the macro down to the partitions' top edge. pdngen cannot limit a
+strap to part of the core, so ``pdn.tcl`` draws these pairs itself and
+pdngen joins them to the rails and to M6. The top uses M8 and M9 for power
+only.
 
 About a quarter of the host pins on M7 lie under an M7 strap pair. The strap
 starts at the core's edge, 1.08 um in, so such a pin's wire turns onto M6

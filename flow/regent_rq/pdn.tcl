@@ -35,14 +35,70 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
+# Add strap pairs beside the descriptor macros
+# The macros' halos cut the spine's rows beside them into segments 9 to 11.5 um long, which the core's
+# M5 straps reach only at their outer ends. A pair about 1 um inside the rows on each side of each
+# macro feeds every segment at both ends. pdngen cannot confine a strap to part of the core, and the
+# band must keep its 10.8 um pitch, so the pairs are drawn here and pdngen ties them to the rails
+# and to M6 as an existing grid.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_halo 2.0
+set row_height 0.27
+set strap_width 0.12
+set strap_step 0.192
+
+# Find the partitions' top edge
+set plane_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rq_plane"} {
+    set plane_top [expr {max($plane_top, [[$inst getBBox] yMax])}]
+  }
+}
+
+# Draw each pair from the first row cut by the macro's halo to the last row cut by the partitions' halo
+set strap_layer [[ord::get_db_tech] findLayer M5]
+foreach net_name {VDD VSS} {
+  set spine_straps($net_name) [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set y1 [expr {[$box yMin] - round(($row_halo + $row_height) * $dbu)}]
+  set y2 [expr {$plane_top + round(($row_halo + $row_height) * $dbu)}]
+  set west [expr {[$box xMin] - round(($row_halo + 1.0 + $strap_step + $strap_width) * $dbu)}]
+  set east [expr {[$box xMax] + round(($row_halo + 1.0) * $dbu)}]
+  foreach x [list $west $east] {
+    foreach net_name {VSS VDD} offset [list 0.0 $strap_step] {
+      set x1 [expr {$x + round($offset * $dbu)}]
+      set x2 [expr {$x1 + round($strap_width * $dbu)}]
+      odb::dbSBox_create $spine_straps($net_name) $strap_layer $x1 $y1 $x2 $y2 STRIPE
+    }
+  }
+  puts [format "pdn: strap pairs beside %s at x %.3f and %.3f um, y %.3f to %.3f um" [$inst getName] \
+    [expr {double($west) / $dbu}] [expr {double($east) / $dbu}] \
+    [expr {double($y1) / $dbu}] [expr {double($y2) / $dbu}]]
+}
+define_pdn_grid -name spine -existing
+
 # Partitions: their M6 supply pins meet the M7 straps that pass over them
 define_pdn_grid -name partitions -macro -cells rq_plane -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# Reorder and descriptor macros: M5 straps of their own every 5.4 um cross their M4 supply pins, so
-# that the 8.36 um descriptor macros get straps whatever the core's pitch
-define_pdn_grid -name macros -macro -cells {fakeram7_64x256 fakeregfile_128x64} -voltage_domains CORE \
-  -halo {2.0 2.0 2.0 2.0}
+# Reorder macros: M5 straps of their own every 5.4 um cross their M4 supply pins
+define_pdn_grid -name macros -macro -cells fakeram7_64x256 -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# Descriptor macros: M5 and M6 straps every 2.7 um of their own, tied to M7. Each macro draws about
+# 9 mW on 8.36 um of width, and the core's M6 would cross its M5 straps at only three rows.
+define_pdn_grid -name descriptors -macro -cells fakeregfile_128x64 -voltage_domains CORE \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid descriptors -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid descriptors -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid descriptors -layers {M4 M5}
+add_pdn_connect -grid descriptors -layers {M5 M6}
+add_pdn_connect -grid descriptors -layers {M6 M7} -cut_pitch {0.08 0.08}
