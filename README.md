@@ -35,7 +35,7 @@ Figures come from the runs named. Timing and power involve the register-file and
 - Floorplan 2 has not been routed in detail. Its global route has no overflow, but 131 nets are guided over three times their pins' half perimeter, mostly write data into the lower macros of columns 3 and 5, against 36 on the earlier floorplan's clean global route.
 - The partition's detailed route takes 1 hour 25 minutes on eight threads, not under an hour. What is left of its violations sits in the header record queue, whose 64 entry gates stand in two groups; cloning the gates per group of registers routed worse (runs/rq_plane_route_2.rst).
 - The rebudget from flat timing has not been made: it needs the top routed on floorplan 2. The partition is closed to the first split of the budgets.
-- The top's static drop on floorplan 2's grid is estimated at 3.64% (VDD) and 3.67% (VSS) on placement 10 by the flow's own `analyze_power_grid`, since `signoff` cannot extract a placed database. The drop sits at the descriptor macros and the spine's rows beside them, where the core's M5 and M6 straps meet every 10.8 um; with M5 and M6 near zero resistance it reads 1.76% and 1.68%. The bump points are renewed for floorplan 2 (`make regent_rq-sources`).
+- The top's static drop on floorplan 2's grid is estimated at 3.64% (VDD) and 3.67% (VSS) on placement 10 by the flow's own `analyze_power_grid`, since `signoff` cannot extract a placed database. The drop sits at the descriptor macros and the spine's rows beside them, where the core's M5 and M6 straps meet every 10.8 um; with M5 and M6 near zero resistance it reads 1.76% and 1.68%. The bump points are renewed for floorplan 2 (`make regent_rq-sources`). The grid now gives the descriptor macros M5 and M6 straps every 2.7 um and runs a strap pair beside each of them down the spine; on a placed copy this reads 1.32% and 1.37% at the macros and 1.10% and 1.23% in the spine, with the top's worst point at 2.34% (VDD) in the row above the upper reorder macros, whose rail meets only two via stacks (runs/regent_rq_ir_spine.rst). That grid is committed but not yet built into a placement or a route.
 - The top's timing ECO (`flow/regent_rq/eco.tcl`) ran as a trial on route 2 and its detailed route was killed when the machine ran out of memory (runs/regent_rq_eco_1.rst); it is not in `make signoff` yet.
 - The hand-off views are tried on route 2 with the 82.08 um partition; floorplan 2 has none until both levels are routed on it.
 - Mutant 17 of the partition's `mutants` draw (the write clock of the sequence FIFO macro inverted) survives because no input reaches the one case that it changes. The inverted clock writes each entry half a cycle early, which shows only when a read takes the address being written in the same cycle. That needs 128 unread entries, but `req_ready` keeps the FIFO at 128 entries or fewer, and the staged register holds one of them whenever two or more are unread, so at most 127 are unread. `make formal` proves by induction that no write meets a read of its address (formal/sequence.sby), and `make formal-cover` reaches a full FIFO at cycle 132.
