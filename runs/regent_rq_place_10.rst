@@ -138,4 +138,41 @@ Trials that are not in the flow
 Global route
 ------------
 
-Not finished when this record was written.
+The global route of placement 10 (``5_1_grt``, the flow's 30 congestion
+iterations, eight threads) had not finished when this record was written:
+it ran at 5 to 15 minutes an iteration and reached iteration 21 after three
+hours. Its congestion reports every fifth iteration show far more overflow
+than the timing-driven placement of ``fp2`` on the same floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - ``fp2`` edges over capacity (overflow)
+     - Placement 10 edges over capacity (overflow)
+   * - 5
+     - 1,642 (2,134)
+     - 6,323 (11,957)
+   * - 10
+     - 135 (316)
+     - 1,643 (3,040)
+   * - 15
+     - 133 (185)
+     - 1,278 (1,999)
+   * - 20
+     - 24 (25)
+     - 1,016 (1,625)
+   * - 30
+     - 2 (2), then none after layer assignment
+     - not reached
+
+At iteration 20 the overflow of placement 10 lies under the lower macro row
+(y = 150 to 171 um, 707) and in the column channels and the row gap
+(y = 171 to 229 um, 844, mostly vertical), in the middle columns between
+x = 150 and 300 um. The nets named there are the read columns' chains
+(``u_banks.chain_low``, ``u_banks.chain_high``), the macros' read data and
+the write data (``bank_wdata``). So the placement without net weights meets
+timing at placement but packs the bank logic under the middle columns, and
+the timing-driven one routes but its timing depends on where its weights put
+the crossbar's selects. Neither is yet a placement that meets both; the
+record of the next placement has to settle it before a detailed route.

@@ -255,7 +255,7 @@ macros. Overflow is the global router's total over all layers.
      - +0.0 placed; -12.7 after the tree's repair
      - not recorded
      - met after the tree's repair (2,661 hold buffers)
-     - global route not finished
+     - 1,625 at iteration 20 of 30 (not finished)
      - not routed
      - 8,512 placed
      - regent_rq_place_10.rst
