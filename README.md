@@ -24,7 +24,7 @@ Figures come from the runs named. Timing and power involve the register-file and
 | Partition utilization | 54% at RTL freeze | 53.8% at the floorplan (83.16 um die, the outline fixed at freeze) | `make check-targets`, runs/rq_plane_route_2.rst |
 | Routing layers | M1 to M6 (partition), M1 to M7 with M8 and M9 for power (top) | `rq_plane` routed on M2 to M6; `regent_rq` routed on M2 to M7 with no violation, power on M8 and M9 | runs/rq_plane_route_1.rst, runs/regent_rq_route_2.rst |
 | Channels between partitions | at most 12 um | 10.37 um | `make check-targets` |
-| Global route of the top (plan finding R8) | no overflow | floorplan 2: 0 after 30 iterations and after layer assignment, with 131 nets guided over three times their pins' half perimeter; route 2 had 108 | runs/regent_rq_floorplan_2.rst, runs/regent_rq_place_9.rst |
+| Global route of the top (plan finding R8) | no overflow | floorplan 2 (`fp2`, timing-driven placement): 0 after 30 iterations and after layer assignment, with 131 nets guided over three times their pins' half perimeter; placement 10 (committed flow, untimed placement): 1,625 at iteration 20, not finished; route 2 had 108 | runs/regent_rq_floorplan_2.rst, runs/regent_rq_place_10.rst, runs/regent_rq_place_9.rst |
 | Static IR drop | at most 3% (1% partition, 2% top) | `rq_plane` 0.865% in `signoff` (route 2), within its 1%; `regent_rq` 3.48% (VDD) and 4.03% (VSS) in signoff run 1 of the top, over its 2%; summed 4.34% (VDD) and 4.85% (VSS) with the partition's route 2 (`check_targets.py ir`); the uniform M8 and M9 mesh with M7 pairs every 5.4 um read 1.62% and 1.78% on copies of route 2; floorplan 2's grid reads 3.64% and 3.67% in the flow's own analysis of placement 10, which read the route 2 copy about 1.1 points above `signoff`; all estimates | runs/rq_plane_route_2.rst, runs/regent_rq_route_2.rst, runs/regent_rq_ir_study_1.rst, runs/regent_rq_ir_floorplan_2.rst |
 | Size | about 92,000 cells | 102,910 at first synthesis with 128 slots (4 x 16,439 + 37,154); 100,473 with 64 slots | runs/regent_rq_place_1.rst |
 | Sign-off | SIGNOFF PASS at both levels | `rq_plane`: SIGNOFF PASS (28 checks passed, route 2 at 83.16 um); `regent_rq`: SIGNOFF FAIL in its first whole run on route 2 (23 checks pass, drc included; slack, electrical, clocks and ir open) | runs/rq_plane_route_2.rst, runs/regent_rq_route_2.rst |
