@@ -171,8 +171,30 @@ At iteration 20 the overflow of placement 10 lies under the lower macro row
 (y = 171 to 229 um, 844, mostly vertical), in the middle columns between
 x = 150 and 300 um. The nets named there are the read columns' chains
 (``u_banks.chain_low``, ``u_banks.chain_high``), the macros' read data and
-the write data (``bank_wdata``). So the placement without net weights meets
-timing at placement but packs the bank logic under the middle columns, and
+the write data (``bank_wdata``). The cells' area by region after the tree shows where the demand comes from
+(standard cells only, um2 per 50 um of width):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - ``fp2``, x = 100 to 300 um
+     - Placement 10, x = 100 to 300 um
+   * - Macro rows, channels, row gap and north margin (y over 171 um)
+     - 68, 76, 78, 95
+     - 243, 183, 220, 213
+   * - Band under the lower row (y = 150 to 171 um)
+     - 308, 323, 325, 304
+     - 305, 372, 382, 416
+
+Placement 10 has two to three times the cell area of ``fp2`` among the
+macros, in the column channels and the row gap that carry the macros' pin
+wires. Its placement repair inserted 8,494 buffers after global placement,
+and the legalizer puts them where their nets run, soft blockages or not;
+``fp2``'s timing-driven global placement had buffered inside the placer,
+which then spread the buffers under its density and blockages. So the
+placement without net weights meets timing at placement but fills the
+macros' channels, and
 the timing-driven one routes but its timing depends on where its weights put
 the crossbar's selects. Neither is yet a placement that meets both; the
 record of the next placement has to settle it before a detailed route.
