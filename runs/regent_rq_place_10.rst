@@ -189,11 +189,14 @@ the write data (``bank_wdata``). The cells' area by region after the tree shows 
 
 Placement 10 has two to three times the cell area of ``fp2`` among the
 macros, in the column channels and the row gap that carry the macros' pin
-wires. Its placement repair inserted 8,494 buffers after global placement,
-and the legalizer puts them where their nets run, soft blockages or not;
-``fp2``'s timing-driven global placement had buffered inside the placer,
-which then spread the buffers under its density and blockages. So the
-placement without net weights meets timing at placement but fills the
+wires. Counted by name among the macros between x = 100 and 300 um, it has
+2,877 repair buffers (``wire*``) and 1,102 logic cells, where ``fp2`` has
+1,267 repair buffers (``wire*`` and the placer's own ``place*``) and 637
+logic cells. Placement 10's repair inserted 8,494 buffers after global
+placement, which the legalizer puts where their nets run, soft blockages or
+not, while ``fp2``'s timing-driven global placement buffered inside the
+placer, which then spread the buffers under its density and blockages. So
+the placement without net weights meets timing at placement but fills the
 macros' channels, and
 the timing-driven one routes but its timing depends on where its weights put
 the crossbar's selects. Neither is yet a placement that meets both; the
