@@ -91,12 +91,14 @@ export MAX_ROUTING_LAYER = M7
 # leave its channel; at 0.35 the placer spreads it over more of the band.
 export PLACE_DENSITY ?= 0.35
 export GPL_ROUTABILITY_DRIVEN = 0
-# Timing-driven placement is off too. With the routed partition's views it reweighted the nets
-# toward the partitions' ports and spread the write crossbar's selects: 5,875 nets over 120 um and
-# -573 ps at the reorder macros' write data before repair, which repair had brought only to -212 ps
-# after 25 minutes. The same floorplan placed without it had 2,135 such nets, and the placement
-# repair met setup (+0.01 ps) in under two minutes.
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven placement caps its net weights at 1.3 (-timing_driven_net_weight_max). With the routed
+# partition's views the default weights left -573 ps before repair on the paths from the write
+# crossbar's owner registers to the reorder macros' write data. Without timing-driven placement the
+# repair buffers after placement filled the macros' channels, and the global route kept 8,518
+# overflow after five iterations. With the cap, placement met setup (+1.3 ps) after its repair, and the
+# same global route kept 993 (1,219 for the earlier timing-driven build of this floorplan).
+export GPL_TIMING_DRIVEN = 1
+export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_weight_max 1.3
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = clk:scan_in[0]:scan_out[0] ring_clk:scan_in[1]:scan_out[1]
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
