@@ -42,8 +42,8 @@ minutes:
      - Setup after repair (SS)
    * - ``fp2`` (timing-driven, partition views from its tree)
      - 2,252
-     - -45.6 ps
-     - +2.1 ps
+     - -156.8 ps
+     - +2.3 ps
    * - First ``base`` (timing-driven, routed partition's views)
      - 5,875
      - -573.0 ps
@@ -58,8 +58,9 @@ The placed database passes the top's placement checks in both modes
 and grid) and the floorplan check (``make check-floorplan LEVEL=regent_rq``:
 aspect, band, row gap, channels, pin order and every scan flop on a chain).
 
-Timing-driven placement is off in the flow from this build on. It costs
-area: the top's own cells take 8,512 um2 after placement (``flow/lib/cell_count.tcl``
+Timing-driven placement was off in the flow for this build; placement 11
+turns it on again with the net weights capped (``regent_rq placement 11``).
+Placing without it costs area: the top's own cells take 8,512 um2 after placement (``flow/lib/cell_count.tcl``
 on ``3_place.odb``), against 7,503 um2 in ``fp2``, and the SLVT share of the
 top's cells is 21.6% against 17.7%. The placement's repair inserted 8,494
 buffers in 3,049 nets for slew and capacitance, where the timing-driven

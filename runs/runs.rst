@@ -259,3 +259,13 @@ macros. Overflow is the global router's total over all layers.
      - not routed
      - 8,512 placed
      - regent_rq_place_10.rst
+   * - regent_rq placement 11
+     - regent_rq
+     - placement (weights capped), clock tree 3; five-iteration global route of the placed design
+     - +1.3 placed; 0.0 after the tree's repair
+     - not recorded
+     - met after the tree's repair (2,908 hold buffers)
+     - 993 after five iterations (placement 10: 8,518; fp2: 1,219)
+     - not routed
+     - 7,111 placed
+     - regent_rq_place_11.rst

@@ -6,7 +6,7 @@ Regent-RQ is the read requester and reorder buffer for one host socket of a memo
 
 The partition `rq_plane` after routing (route 1, at 82.08 um): link pins on the south edge, crossbar and request pins on the north edge, and the three register-file macros on the east edge. `runs/img/regent_rq_route_2.png` shows the routed top (M1 to M7), `runs/img/regent_rq_place_9_congestion.png` the earlier floorplan after its clock tree, with what is left of its global route overflow in red, and `runs/img/regent_rq_floorplan_2_cts.png` floorplan 2 after its tree.
 
-**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage. The partition is built at its freeze outline (83.16 um, 53.8% at the floorplan) and signed off: `signoff run` gives SIGNOFF PASS with 28 checks passed, its detailed route taking 1 hour 25 minutes on eight threads (runs/rq_plane_route_2.rst). The top's committed flow is floorplan 2: macro rows 11.52 um apart so that the upper row's wires reach M5 and M7 over the lower row, a band of 83.16 um, clock gates moved to their registers, the denser power grid of the IR study, placement without timing-driven net weights and the project's own clock trunk (clock tree 3). Placement 10, its build with the signed-off partition's views, meets setup at placement, and after the tree's repair reads -12.7 ps at SS with placement parasitics; the tree puts the partitions' four clock pins within 2.6 ps of one another and the top's registers between 512 and 615 ps, where the stock tree had 554 to 785 ps (runs/regent_rq_place_10.rst). Its global route, though, had 1,625 overflow at iteration 20 of 30 where the timing-driven `fp2` had 25, under the lower macro row and in the middle columns' channels, so a placement that meets both timing and routing is still open; nothing is routed in detail on floorplan 2. The static drop on floorplan 2's grid is estimated at 3.64% (VDD) and 3.67% (VSS) by the flow's own analysis on the placed database, over the top's 2%, at the descriptor macros and the spine beside them (runs/regent_rq_ir_floorplan_2.rst). The top's last routed database, route 2 of the earlier floorplan, failed its first whole `signoff run` on setup (-1,048.5 ps at SS), hold (-115.2 ps at FF), port register skew, slew and IR (runs/regent_rq_route_2.rst). Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage. The partition is built at its freeze outline (83.16 um, 53.8% at the floorplan) and signed off: `signoff run` gives SIGNOFF PASS with 28 checks passed, its detailed route taking 1 hour 25 minutes on eight threads (runs/rq_plane_route_2.rst). The top's committed flow is floorplan 2: macro rows 11.52 um apart so that the upper row's wires reach M5 and M7 over the lower row, a band of 83.16 um, clock gates moved to their registers, the denser power grid of the IR study with straps of its own in the spine, timing-driven placement with its net weights capped at 1.3, and the project's own clock trunk (clock tree 3). Placement 11, its build with the signed-off partition's views, meets setup at placement (+1.3 ps) and after the tree's repair (0.0 ps at SS with placement parasitics), and a five-iteration global route of it keeps 993 overflow, the least of the three placements of floorplan 2 (runs/regent_rq_place_11.rst). The tree puts the partitions' four clock pins within 2.3 ps of one another and the top's registers between 516 and 599 ps, where the stock tree had 554 to 785 ps (runs/regent_rq_place_10.rst). The flow's full global route and the detailed route of floorplan 2 have not been run on it. The static drop on floorplan 2's grid is estimated at 3.64% (VDD) and 3.67% (VSS) by the flow's own analysis on the placed database, over the top's 2%, at the descriptor macros and the spine beside them (runs/regent_rq_ir_floorplan_2.rst). The top's last routed database, route 2 of the earlier floorplan, failed its first whole `signoff run` on setup (-1,048.5 ps at SS), hold (-115.2 ps at FF), port register skew, slew and IR (runs/regent_rq_route_2.rst). Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -14,7 +14,7 @@ Figures come from the runs named. Timing and power involve the register-file and
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | `rq_plane` +46.1 ps (`signoff`, route 2 at 83.16 um); `regent_rq` -1,048.5 ps routed (`signoff --only slack`, 2,633 of 18,521 endpoints, route 2); -12.7 ps after clock tree 3's repair on placement 10 with placement parasitics | runs/rq_plane_route_2.rst, runs/regent_rq_route_2.rst, runs/regent_rq_place_10.rst |
+| Core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | `rq_plane` +46.1 ps (`signoff`, route 2 at 83.16 um); `regent_rq` -1,048.5 ps routed (`signoff --only slack`, 2,633 of 18,521 endpoints, route 2); 0.0 ps after clock tree 3's repair on placement 11 with placement parasitics | runs/rq_plane_route_2.rst, runs/regent_rq_route_2.rst, runs/regent_rq_place_11.rst |
 | Hold at SS and FF | slack at least 0 | `rq_plane` +2.4 ps (`signoff`, route 2); `regent_rq` -48.9 ps at SS and -115.2 ps at FF routed (`signoff --only slack`), on the partitions' link inputs | runs/rq_plane_route_1.rst, runs/regent_rq_route_2.rst |
 | Skew at port registers | within 5% of the period or 30 ps of the mean | `rq_plane` 31.2 ps at SS against 44.4 ps (`signoff`, route 2); `regent_rq` routed: 52.3 ps at SS (62 of 666 port registers of `clk` over), 37.8 ps at TT (`make port-clock`, `signoff --only clocks`) | runs/rq_plane_route_1.rst, runs/regent_rq_route_2.rst |
 | Sustained rate, all planes full, 454 ns round trip | at most 4,250 cycles per 1,000 packets | 4,250 | bench `test=workload`, runs/workload_rate.rst |
@@ -24,14 +24,14 @@ Figures come from the runs named. Timing and power involve the register-file and
 | Partition utilization | 54% at RTL freeze | 53.8% at the floorplan (83.16 um die, the outline fixed at freeze) | `make check-targets`, runs/rq_plane_route_2.rst |
 | Routing layers | M1 to M6 (partition), M1 to M7 with M8 and M9 for power (top) | `rq_plane` routed on M2 to M6; `regent_rq` routed on M2 to M7 with no violation, power on M8 and M9 | runs/rq_plane_route_1.rst, runs/regent_rq_route_2.rst |
 | Channels between partitions | at most 12 um | 10.37 um | `make check-targets` |
-| Global route of the top (plan finding R8) | no overflow | floorplan 2 (`fp2`, timing-driven placement): 0 after 30 iterations and after layer assignment, with 131 nets guided over three times their pins' half perimeter; placement 10 (committed flow, untimed placement): 1,625 at iteration 20, not finished; route 2 had 108 | runs/regent_rq_floorplan_2.rst, runs/regent_rq_place_10.rst, runs/regent_rq_place_9.rst |
+| Global route of the top (plan finding R8) | no overflow | floorplan 2 (`fp2`, timing-driven placement): 0 after 30 iterations and after layer assignment, with 131 nets guided over three times their pins' half perimeter; placement 10 (untimed placement): 1,625 at iteration 20, not finished; placement 11 (committed flow): 993 after a five-iteration route of the placed design, against 1,219 for `fp2` by the same route; route 2 had 108 | runs/regent_rq_floorplan_2.rst, runs/regent_rq_place_10.rst, runs/regent_rq_place_11.rst, runs/regent_rq_place_9.rst |
 | Static IR drop | at most 3% (1% partition, 2% top) | `rq_plane` 0.865% in `signoff` (route 2), within its 1%; `regent_rq` 3.48% (VDD) and 4.03% (VSS) in signoff run 1 of the top, over its 2%; summed 4.34% (VDD) and 4.85% (VSS) with the partition's route 2 (`check_targets.py ir`); the uniform M8 and M9 mesh with M7 pairs every 5.4 um read 1.62% and 1.78% on copies of route 2; floorplan 2's grid reads 3.64% and 3.67% in the flow's own analysis of placement 10, which read the route 2 copy about 1.1 points above `signoff`; all estimates | runs/rq_plane_route_2.rst, runs/regent_rq_route_2.rst, runs/regent_rq_ir_study_1.rst, runs/regent_rq_ir_floorplan_2.rst |
 | Size | about 92,000 cells | 102,910 at first synthesis with 128 slots (4 x 16,439 + 37,154); 100,473 with 64 slots | runs/regent_rq_place_1.rst |
 | Sign-off | SIGNOFF PASS at both levels | `rq_plane`: SIGNOFF PASS (28 checks passed, route 2 at 83.16 um); `regent_rq`: SIGNOFF FAIL in its first whole run on route 2 (23 checks pass, drc included; slack, electrical, clocks and ir open) | runs/rq_plane_route_2.rst, runs/regent_rq_route_2.rst |
 
 ## Open items
 
-- The top's clock tree (clock tree 3) is the project's own trunk and partition branch, with the tree builder run on the taps and gated nets only, and a balance step after it (runs/regent_rq_place_10.rst). On placement 10 it puts the top's registers at 512 to 615 ps at SS (placement parasitics), 103 ps apart against the aim of about 60 ps, with 104 balance buffers and 2,661 hold buffers after the tree against the aim of a few hundred. Its insertion delay of about 557 ps is set by the partitions, whose branch takes 269 ps over about 400 um from the west-edge pin and whose own tree takes up to 281 ps, against the aim of about 350 ps. The same trunk inside the partition did not shorten the partition's tree (roots at 200 to 299 ps against the stock tree's 178 to 281 ps). Clock slew and port register skew have not been measured on it, since the top is not routed.
+- The top's clock tree (clock tree 3) is the project's own trunk and partition branch, with the tree builder run on the taps and gated nets only, and a balance step after it (runs/regent_rq_place_10.rst). On placement 11 it puts the top's registers at 516 to 599 ps at SS (placement parasitics), 84 ps apart against the aim of about 60 ps, with 92 balance buffers and 2,908 hold buffers after the tree against the aim of a few hundred. Its insertion delay of about 550 ps is set by the partitions, whose branch takes 269 ps over about 400 um from the west-edge pin and whose own tree takes up to 281 ps, against the aim of about 350 ps. The same trunk inside the partition did not shorten the partition's tree (roots at 200 to 299 ps against the stock tree's 178 to 281 ps). Clock slew and port register skew have not been measured on it, since the top is not routed.
 - Floorplan 2 has not been routed in detail. Its global route has no overflow, but 131 nets are guided over three times their pins' half perimeter, mostly write data into the lower macros of columns 3 and 5, against 36 on the earlier floorplan's clean global route.
 - The partition's detailed route takes 1 hour 25 minutes on eight threads, not under an hour. What is left of its violations sits in the header record queue, whose 64 entry gates stand in two groups; cloning the gates per group of registers routed worse (runs/rq_plane_route_2.rst).
 - The rebudget from flat timing has not been made: it needs the top routed on floorplan 2. The partition is closed to the first split of the budgets.
