@@ -27,6 +27,10 @@ the cells of the critical paths.
 Results
 -------
 
+The placed database passes the top's placement checks in both modes
+(``make regent_rq-checks``) and the floorplan check (``make check-floorplan
+LEVEL=regent_rq``).
+
 .. list-table::
    :header-rows: 1
 
