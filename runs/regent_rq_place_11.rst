@@ -101,10 +101,38 @@ clock wires estimated on M5):
      - not counted
      - 7,663 um2
 
+Global route
+------------
+
+The flow's global route of placement 11 (``5_1_grt``, 30 congestion
+iterations, eight threads) was started after the tree. Its congestion
+reports at every fifth iteration, beside the same reports of the other two
+builds of floorplan 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - ``fp2``: edges over capacity (overflow)
+     - Placement 10
+     - Placement 11
+   * - 5
+     - 1,642 (2,134)
+     - 6,323 (11,957)
+     - 1,255 (1,443)
+   * - 10
+     - 135 (316)
+     - 1,643 (3,040)
+     - 94 (199)
+
+Its iterations took about two minutes each, against 5 to 15 for
+placement 10.
+
 Not done
 --------
 
-The flow's 30-iteration global route, the detour report, timing with global
-route parasitics and the detailed route of placement 11 have not been run.
+The end of the flow's global route, the detour report, timing with global
+route parasitics and the detailed route of placement 11 have not been run
+to completion for this record.
 The hold buffers after the tree are still in the thousands, and the register
 arrivals are 84 ps apart against about 60 ps.
