@@ -6,7 +6,7 @@ Regent-RQ is the read requester and reorder buffer for one host socket of a memo
 
 The partition `rq_plane` after routing (route 1, at 82.08 um): link pins on the south edge, crossbar and request pins on the north edge, and the three register-file macros on the east edge. `runs/img/regent_rq_route_2.png` shows the routed top (M1 to M7), `runs/img/regent_rq_place_9_congestion.png` the earlier floorplan after its clock tree, with what is left of its global route overflow in red, and `runs/img/regent_rq_floorplan_2_cts.png` floorplan 2 after its tree.
 
-**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage. The partition is built at its freeze outline (83.16 um, 53.8% at the floorplan) and signed off: `signoff run` gives SIGNOFF PASS with 28 checks passed, its detailed route taking 1 hour 25 minutes on eight threads (runs/rq_plane_route_2.rst). The top's committed flow is floorplan 2: macro rows 11.52 um apart so that the upper row's wires reach M5 and M7 over the lower row, a band of 83.16 um, clock gates moved to their registers, the denser power grid of the IR study with straps of its own in the spine, timing-driven placement with its net weights capped at 1.3, and the project's own clock trunk (clock tree 3). Placement 11, its build with the signed-off partition's views, meets setup at placement (+1.3 ps) and after the tree's repair (0.0 ps at SS with placement parasitics), and a five-iteration global route of it keeps 993 overflow, the least of the three placements of floorplan 2 (runs/regent_rq_place_11.rst). The tree puts the partitions' four clock pins within 2.3 ps of one another and the top's registers between 516 and 599 ps, where the stock tree had 554 to 785 ps (runs/regent_rq_place_10.rst). The flow's full global route and the detailed route of floorplan 2 have not been run on it. The static drop on floorplan 2's grid is estimated at 3.64% (VDD) and 3.67% (VSS) by the flow's own analysis on the placed database, over the top's 2%, at the descriptor macros and the spine beside them (runs/regent_rq_ir_floorplan_2.rst). The top's last routed database, route 2 of the earlier floorplan, failed its first whole `signoff run` on setup (-1,048.5 ps at SS), hold (-115.2 ps at FF), port register skew, slew and IR (runs/regent_rq_route_2.rst). Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage. The partition is built at its freeze outline (83.16 um, 53.8% at the floorplan) and signed off: `signoff run` gives SIGNOFF PASS with 28 checks passed, its detailed route taking 1 hour 25 minutes on eight threads (runs/rq_plane_route_2.rst). The top's committed flow is floorplan 2: macro rows 11.52 um apart so that the upper row's wires reach M5 and M7 over the lower row, a band of 83.16 um, clock gates moved to their registers, the denser power grid of the IR study with straps of its own in the spine, timing-driven placement with its net weights capped at 1.3, and the project's own clock trunk (clock tree 3). Placement 11, its build with the signed-off partition's views, meets setup at placement (+1.3 ps) and after the tree's repair (0.0 ps at SS with placement parasitics), and a five-iteration global route of it keeps 993 overflow, the least of the three placements of floorplan 2 (runs/regent_rq_place_11.rst). The tree puts the partitions' four clock pins within 2.3 ps of one another and the top's registers between 516 and 599 ps, where the stock tree had 554 to 785 ps (runs/regent_rq_place_10.rst). The flow's 30-iteration global route of it had 199 overflow at iteration 10, against 316 for `fp2`, and had not finished at this commit; nothing of floorplan 2 is routed in detail. The static drop on floorplan 2's grid is estimated at 3.64% (VDD) and 3.67% (VSS) by the flow's own analysis on the placed database, over the top's 2%, at the descriptor macros and the spine beside them (runs/regent_rq_ir_floorplan_2.rst). The top's last routed database, route 2 of the earlier floorplan, failed its first whole `signoff run` on setup (-1,048.5 ps at SS), hold (-115.2 ps at FF), port register skew, slew and IR (runs/regent_rq_route_2.rst). Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
