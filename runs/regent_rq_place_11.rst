@@ -124,6 +124,18 @@ builds of floorplan 2:
      - 135 (316)
      - 1,643 (3,040)
      - 94 (199)
+   * - 15
+     - 133 (185)
+     - 1,278 (1,999)
+     - 79 (119)
+   * - 20
+     - 24 (25)
+     - 1,016 (1,625)
+     - 46 (64)
+   * - 25
+     - 24 (26)
+     - not reached
+     - 33 (43)
 
 Its iterations took about two minutes each, against 5 to 15 for
 placement 10.
