@@ -528,8 +528,10 @@ same tree as the flops. In the top each reorder and descriptor macro clock
 pin gets a ``BUFx4`` of its own before the tree is built, which makes the pin
 a register sink of the tree. Left to itself, the tree builder puts macros on
 a separate macro tree that clocks them well ahead of the registers around
-them. The partitions' clock pins are balanced against the insertion delay
-that their Liberty views give as clock tree paths.
+them. The partitions' clock pins are balanced against the mean clock
+arrival at the partition's registers after its pin, which the partition's
+abstract writes beside its Liberty views, since the partition's port budgets
+count from that mean as the top's count from its own.
 
 The top's tree builder alone put the partitions, the clock gates and the macro
 clock buffers on one H-tree and the ungated registers on another, and delayed
@@ -551,8 +553,10 @@ the nets below them:
   builder gives a large gated net more levels than a tap's net.
 * After the tree, buffers in front of the early roots bring each tap's and
   each gated net's mean register arrival to the latest one's, and the side
-  whose registers are early (the partitions' registers come the insertion
-  delay of the partition's view after their pin) gets buffers at its root.
+  whose registers are early (the partitions' registers arrive, on the mean,
+  the mean insertion delay that the partition's abstract gives after their
+  pin) gets buffers at its root. Clock tree 3 as first built took the latest
+  arrival, the view's 281 ps clock tree path, in place of the mean (270 ps).
 
 On placement 10 (``regent_rq clock tree 3`` in the run records), with clock
 wires estimated on M5 at SS, the four partition pins arrive within 2.6 ps of
@@ -616,7 +620,9 @@ between the macro rows to at least 10 um.
   edge.
 
 The heights add up as 4.32 + 83.16 + 83.16 + 46.8 + 11.52 + 46.8 = 275.76 um,
-which leaves 5.04 um of north margin. Routing uses M1 to M7.
+which leaves 5.04 um of north margin. Over each upper macro the margin has
+no cell rows, since its rails would be fed only from the channels beside the
+macro. Routing uses M1 to M7.
 
 Power grids
 -----------

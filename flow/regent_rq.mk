@@ -2,7 +2,7 @@
 
 TOP_FLOW := $(PROJECT_ROOT)/flow/regent_rq
 TOP_BUILD := $(BUILD)/regent_rq
-PLANE_ABSTRACT_FILES := $(addprefix $(BUILD)/rq_plane/abstract/,rq_plane.lef rq_plane_SS.lib rq_plane_FF.lib)
+PLANE_ABSTRACT_FILES := $(addprefix $(BUILD)/rq_plane/abstract/,rq_plane.lef rq_plane_SS.lib rq_plane_FF.lib rq_plane_SS.clock)
 
 # Environment of the top's own scripts
 TOP_ENV = TOP_DIR=$(TOP_FLOW) FLOW_LIB=$(PROJECT_ROOT)/flow/lib PLANE_ABSTRACT=$(BUILD)/rq_plane/abstract
@@ -56,13 +56,17 @@ regent_rq-cells:
 	done
 
 # Placed timing at the slow and fast corners
+# TOP_TIMING_STAGE names the database; at 5_1_grt the global route's guides give the parasitics
+TOP_TIMING_STAGE ?= 3_place
+TOP_TIMING_GUIDES = $(if $(filter 5_1_grt,$(TOP_TIMING_STAGE)),$(call results,regent_rq)/route.guide)
 .PHONY: regent_rq-timing
 regent_rq-timing:
 	for corner in SS FF; do \
-	  $(TOP_ENV) TIMING_DATABASE=$(call results,regent_rq)/3_place.odb TIMING_CORNER=$$corner TIMING_PATHS=10 \
-	  TIMING_SDC=$(PROJECT_ROOT)/constraints/regent_rq.func.sdc \
-	  openroad -exit -no_init -threads $(NUM_CORES) -log $(TOP_BUILD)/timing_3_place_$$corner.log \
+	  $(TOP_ENV) TIMING_DATABASE=$(call results,regent_rq)/$(TOP_TIMING_STAGE).odb TIMING_CORNER=$$corner TIMING_PATHS=10 \
+	  TIMING_SDC=$(PROJECT_ROOT)/constraints/regent_rq.func.sdc TIMING_GUIDES=$(TOP_TIMING_GUIDES) \
+	  openroad -exit -no_init -threads $(NUM_CORES) -log $(TOP_BUILD)/timing_$(TOP_TIMING_STAGE)_$$corner.log \
 	    $(TOP_FLOW)/report_timing.tcl || exit 1; \
+	  grep "^timing" $(TOP_BUILD)/timing_$(TOP_TIMING_STAGE)_$$corner.log; \
 	done
 
 # Global route of the placed design, with overflow by layer and by region
@@ -87,6 +91,30 @@ regent_rq-congestion:
 regent_rq-sources:
 	$(TOP_ENV) SOURCES_DATABASE=$(call results,regent_rq)/2_floorplan.odb SOURCES_FILE=$(PROJECT_ROOT)/signoff/regent_rq.sources.toml \
 	openroad -exit -no_init -log $(TOP_BUILD)/power_sources.log $(TOP_FLOW)/bump_sources.tcl
+
+# Static IR estimate of a placed database by the flow's own analyze_power_grid, one session a net.
+# IR_STAGE or IR_DATABASE names the database, and the stage's SDC beside it gives the constraints.
+IR_STAGE ?= 3_place
+IR_DATABASE ?= $(call results,regent_rq)/$(IR_STAGE).odb
+IR_SDC ?= $(basename $(IR_DATABASE)).sdc
+IR_SOURCES ?= $(PROJECT_ROOT)/signoff/regent_rq.sources.toml
+IR_ABSTRACT ?= $(BUILD)/rq_plane/abstract
+IR_DIR ?= $(TOP_BUILD)/ir_estimate
+.PHONY: regent_rq-ir-estimate
+regent_rq-ir-estimate:
+	@mkdir -p $(IR_DIR)
+	@for net in VDD VSS; do \
+	  log=$(IR_DIR)/ir_$$net.log; \
+	  echo "ir_estimate: $$net on $(IR_DATABASE), log $$log"; \
+	  $(TOP_ENV) PLANE_ABSTRACT=$(IR_ABSTRACT) IR_DATABASE=$(IR_DATABASE) IR_SDC=$(IR_SDC) IR_NET=$$net \
+	  IR_SOURCES=$(IR_SOURCES) IR_DIR=$(IR_DIR) \
+	  openroad -exit -no_init -threads 2 -log $$log $(TOP_FLOW)/ir_estimate.tcl >/dev/null || \
+	  { grep -E "^(FAIL|\[ERROR|Error)" $$log; echo "ir $$net: FAIL, see $$log"; exit 1; }; \
+	  grep "^ir $$net[: ]" $$log | grep -v "^ir $$net power"; \
+	  if [ $$(grep -c "^ir $$net: worst" $$log) -ne 1 ] || [ $$(grep -c "^ir $$net region" $$log) -ne 4 ]; then \
+	    echo "ir $$net: FAIL, summary or region lines missing in $$log"; exit 1; \
+	  fi; \
+	done
 
 # Layout pictures of the placed and the routed top
 .PHONY: regent_rq-image regent_rq-route-image

@@ -45,7 +45,8 @@ handoff-abstract: handoff-inputs
 	    openroad -exit -no_init -threads $(NUM_CORES) -log $$log $(PROJECT_ROOT)/flow/lib/abstract.tcl >/dev/null && \
 	    sed "1s/^library (rq_plane_/library (rq_plane_$${mode}_/" $(HANDOFF)/rq_plane/rq_plane_$$corner.lib \
 	      >$(HANDOFF)/rq_plane/rq_plane_$${mode}_$$corner.lib && \
-	    rm $(HANDOFF)/rq_plane/rq_plane_$$corner.lib || \
+	    rm $(HANDOFF)/rq_plane/rq_plane_$$corner.lib && \
+	    mv $(HANDOFF)/rq_plane/rq_plane_$$corner.clock $(HANDOFF)/rq_plane/rq_plane_$${mode}_$$corner.clock || \
 	    { echo "handoff: FAIL no $$mode $$corner Liberty view of rq_plane (see $$log)"; exit 1; }; \
 	    echo "handoff: wrote rq_plane_$${mode}_$$corner.lib"; \
 	  done; \

@@ -41,6 +41,18 @@ if {$::clock_tree_built} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# Write the mean clock arrival at the registers of each clock, counted from the
+# clock's port, beside the Liberty view. The partition's port budgets count from
+# that mean, so the top aligns it with its own registers' mean (clock_tree.tcl).
+set handle [open $directory/${design}_$corner.clock w]
+puts $handle "# Mean clock arrival (ps) at the registers of each clock of $design, corner $corner, from $database; written by flow/lib/abstract.tcl"
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  puts $handle [format "%s %.2f" $name [mean_clock_arrival $name]]
+}
+close $handle
+puts "wrote $directory/${design}_$corner.clock"
+
 # Write the Liberty view, and the LEF from the first corner's session
 set library [string tolower ${design}_$corner]
 write_timing_model -library_name $library -cell_name $design $directory/${design}_$corner.lib

@@ -414,7 +414,8 @@ proc clock_trunk::sinks_below {net} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {![$master isBlock] && [regexp {^(BUF|INV)} [$master getName]]} {
+    # Follow buffers and inverters down, and skip the tree builder's dummy loads, whose output is free
+    if {![$master isBlock] && [regexp {^(BUF|INV|CKINV)} [$master getName]]} {
       set out [$inst findITerm Y]
       if {$out ne "NULL" && [$out getNet] ne "NULL"} {
         set sinks [concat $sinks [sinks_below [$out getNet]]]
@@ -474,11 +475,64 @@ proc clock_trunk::root_input {net} {
   error "clock trunk: no driver input on [$net getName]"
 }
 
+# Mean arrival over every register below the roots, weighted by their counts
+proc clock_trunk::register_mean {roots sinks} {
+  set sum 0.0
+  set count 0
+  foreach net $roots {
+    set stats [arrivals [dict get $sinks [$net getName]]]
+    if {$stats eq {}} continue
+    lassign $stats mean low high n
+    set sum [expr {$sum + $mean * $n}]
+    incr count $n
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# Put a delay buffer of master $cell in front of the load pin $input (an odb iterm), $offset um
+# beside it
+proc clock_trunk::delay_buffer {input cell name offset} {
+  set inst [$input getInst]
+  lassign [clock_trunk::pin_xy $input] x y
+  insert_buffer -buffer_cell $cell -load_pins [list "[$inst getName]/[[$input getMTerm] getName]"] \
+    -location [list [expr {$x + $offset}] $y] -buffer_name $name -net_name ${name}_out
+  estimate_parasitics -placement
+  return [[[net_driver [$input getNet]] getInst] getName]
+}
+
+# Keep a delay buffer only if it left its side closer to the goal than it was. A BUFx4 step is
+# about twice the tolerance, so one that overshoots would otherwise be answered by a buffer on the
+# other side, and both sides would drift later.
+# Take out delay buffers by name. remove_buffers strips every buffer when it matches nothing, so each
+# name must name an instance.
+proc clock_trunk::remove_delay_buffers {block names} {
+  foreach name $names {
+    if {$name eq "" || [$block findInst $name] eq "NULL"} {
+      error "clock trunk: no delay buffer $name to remove"
+    }
+  }
+  remove_buffers {*}$names
+  estimate_parasitics -placement
+}
+
+proc clock_trunk::keep_buffer {name input before after} {
+  if {abs($after) < abs($before)} {
+    set driver [net_driver [$input getNet]]
+    [$driver getInst] setSourceType NETLIST
+    [$input getNet] setSigType CLOCK
+    return 1
+  }
+  clock_trunk::remove_delay_buffers [ord::get_db_block] [list $name]
+  return 0
+}
+
 # After the tree: bring each root's mean register arrival up to the latest root's, by buffers of
 # master $cell in front of the root's driver, until no root is more than $tolerance ps early. The
-# partitions' clock pins are then brought to the same target less the partition's insertion delay
-# ($partition_insertion ps), by buffers at the branch's root. Needs the timer with the constraints
-# read and parasitics estimated. Returns the number of buffers added.
+# partitions' clock pins are then brought to the mean arrival of the top's registers less the mean
+# arrival at the partition's registers after its clock pin ($partition_insertion ps), by buffers at
+# the branch's root or the trunk's. Needs the timer with the constraints read and parasitics
+# estimated. Returns the buffers added, the goal of the roots, the top's register mean and the
+# partitions' estimated register mean.
 proc clock_trunk::balance {block cell tolerance partition_insertion} {
   set roots [root_nets $block]
   set sinks [dict create]
@@ -486,55 +540,79 @@ proc clock_trunk::balance {block cell tolerance partition_insertion} {
     dict set sinks [$net getName] [sinks_below $net]
   }
   set added 0
-  set dbu [$block getDbUnitsPerMicron]
-  for {set round 0} {$round < 8} {incr round} {
-    set means [dict create]
-    set target 0.0
-    foreach net $roots {
-      set stats [arrivals [dict get $sinks [$net getName]]]
-      if {$stats eq {}} continue
-      dict set means [$net getName] $stats
-      set target [expr {max($target, [lindex $stats 0])}]
-    }
-    if {$round == 0} {
-      set goal $target
-      foreach name [lsort -dictionary [dict keys $means]] {
-        lassign [dict get $means $name] mean low high n
-        puts [format "clock balance: before %-18s %4d sinks, mean %6.1f ps, %6.1f to %6.1f" $name $n $mean $low $high]
-      }
-    }
-    set early {}
-    dict for {name stats} $means {
-      if {$goal - [lindex $stats 0] > $tolerance} {
-        lappend early $name
-      }
-    }
-    if {[llength $early] == 0} break
-    foreach name $early {
-      set input [root_input [$block findNet $name]]
-      set inst [$input getInst]
-      lassign [clock_trunk::pin_xy $input] x y
-      set buffer_name clk_delay_$added
-      insert_buffer -buffer_cell $cell -load_pins [list "[$inst getName]/[[$input getMTerm] getName]"] \
-        -location [list [expr {$x - 1.0}] $y] -buffer_name $buffer_name -net_name ${buffer_name}_out
-      set driver [net_driver [$input getNet]]
-      [$driver getInst] setSourceType NETLIST
-      [$input getNet] setSigType CLOCK
-      incr added
-    }
-    estimate_parasitics -placement
+  set serial 0
+
+  # Measure every root and take the latest as the goal
+  set means [dict create]
+  set goal 0.0
+  foreach net $roots {
+    set stats [arrivals [dict get $sinks [$net getName]]]
+    if {$stats eq {}} continue
+    dict set means [$net getName] $stats
+    set goal [expr {max($goal, [lindex $stats 0])}]
   }
+  foreach name [lsort -dictionary [dict keys $means]] {
+    lassign [dict get $means $name] mean low high n
+    puts [format "clock balance: before %-18s %4d sinks, mean %6.1f ps, %6.1f to %6.1f" $name $n $mean $low $high]
+  }
+
+  # Delay the early roots, one buffer each a round. A buffer that leaves its root further from the
+  # goal than before is taken out again, and that root is left as it is.
+  set settled {}
+  for {set round 0} {$round < 8} {incr round} {
+    set trial [dict create]
+    dict for {name stats} $means {
+      set error [expr {[lindex $stats 0] - $goal}]
+      if {$error < -$tolerance && [lsearch -exact $settled $name] < 0} {
+        set input [root_input [$block findNet $name]]
+        set buffer_name clk_delay_[incr serial]
+        lassign [clock_trunk::pin_xy $input] x y
+        insert_buffer -buffer_cell $cell \
+          -load_pins [list "[[$input getInst] getName]/[[$input getMTerm] getName]"] \
+          -location [list [expr {$x - 1.0}] $y] -buffer_name $buffer_name -net_name ${buffer_name}_out
+        set buffer_name [[[net_driver [$input getNet]] getInst] getName]
+        dict set trial $name [list $buffer_name $input $error]
+        incr added
+      }
+    }
+    if {[dict size $trial] == 0} break
+    estimate_parasitics -placement
+    set undo {}
+    dict for {name entry} $trial {
+      lassign $entry buffer_name input error
+      set stats [arrivals [dict get $sinks $name]]
+      set after [expr {[lindex $stats 0] - $goal}]
+      if {abs($after) < abs($error)} {
+        [[net_driver [$input getNet]] getInst] setSourceType NETLIST
+        [$input getNet] setSigType CLOCK
+        dict set means $name $stats
+      } else {
+        lappend undo $buffer_name
+        lappend settled $name
+        incr added -1
+      }
+    }
+    if {[llength $undo] > 0} {
+      clock_trunk::remove_delay_buffers $block $undo
+    }
+  }
+
   set low 1e9
   set high 0.0
-  foreach name [lsort -dictionary [dict keys $means]] {
-    lassign [dict get $means $name] mean root_low root_high n
+  foreach net $roots {
+    set name [$net getName]
+    set stats [arrivals [dict get $sinks $name]]
+    if {$stats eq {}} continue
+    lassign $stats mean root_low root_high n
     set low [expr {min($low, $root_low)}]
     set high [expr {max($high, $root_high)}]
     puts [format "clock balance: after  %-18s %4d sinks, mean %6.1f ps, %6.1f to %6.1f" $name $n $mean $root_low $root_high]
   }
-  puts [format "clock balance: %d delay buffers, goal %.1f ps, registers from %.1f to %.1f ps" $added $goal $low $high]
+  set top_mean [clock_trunk::register_mean $roots $sinks]
+  puts [format "clock balance: %d delay buffers, goal %.1f ps, registers from %.1f to %.1f ps, mean %.1f ps" \
+    $added $goal $low $high $top_mean]
 
-  # The partitions: their registers come $partition_insertion after their pin
+  # The partitions: their registers come $partition_insertion after their pin, on the mean
   set pins {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "rq_plane"} {
@@ -545,52 +623,49 @@ proc clock_trunk::balance {block cell tolerance partition_insertion} {
   for {set round 0} {$round < 8 && [llength $pins] > 0} {incr round} {
     set stats [arrivals $pins]
     set registers [expr {[lindex $stats 0] + $partition_insertion}]
-    puts [format "clock balance: partition pins at %.1f ps (%.1f to %.1f), their registers at about %.1f ps" \
-      [lindex $stats 0] [lindex $stats 1] [lindex $stats 2] $registers]
+    set error [expr {$registers - $top_mean}]
+    puts [format "clock balance: partition pins at %.1f ps (%.1f to %.1f), their registers at about %.1f ps, top's registers at %.1f ps" \
+      [lindex $stats 0] [lindex $stats 1] [lindex $stats 2] $registers $top_mean]
     # One buffer at the root of whichever side is early: the partition branch, or the top's
     # trunk, which moves every top register alike
-    if {$goal - $registers > $tolerance} {
+    if {$error < -$tolerance} {
       set root clk_branch_0
-    } elseif {$registers - $goal > $tolerance} {
+    } elseif {$error > $tolerance} {
       set root clk_trunk_root
     } else {
       break
     }
     set input [[$block findInst $root] findITerm A]
-    lassign [clock_trunk::pin_xy $input] x y
-    set buffer_name clk_delay_$added
-    insert_buffer -buffer_cell $cell -load_pins [list "$root/A"] -location [list [expr {$x + 1.0}] $y] \
-      -buffer_name $buffer_name -net_name ${buffer_name}_out
-    [[net_driver [$input getNet]] getInst] setSourceType NETLIST
-    [$input getNet] setSigType CLOCK
-    incr added
-    estimate_parasitics -placement
-    if {$root eq "clk_trunk_root"} {
-      # The top's registers all moved: measure the goal again on the latest root
-      set goal 0.0
-      foreach net $roots {
-        set root_stats [arrivals [dict get $sinks [$net getName]]]
-        if {$root_stats ne {}} {
-          set goal [expr {max($goal, [lindex $root_stats 0])}]
-        }
-      }
+    set buffer_name clk_delay_[incr serial]
+    set buffer_name [clock_trunk::delay_buffer $input $cell $buffer_name 1.0]
+    set new_mean [clock_trunk::register_mean $roots $sinks]
+    set after [expr {[lindex [arrivals $pins] 0] + $partition_insertion - $new_mean}]
+    if {![clock_trunk::keep_buffer $buffer_name $input $error $after]} {
+      puts [format "clock balance: a buffer at %s would leave the partitions %.1f ps off, against %.1f ps; not kept" \
+        $root $after $error]
+      break
     }
+    set top_mean $new_mean
+    incr added
   }
-  return [list $added $goal $registers]
+  return [list $added $goal $top_mean $registers]
 }
 
-# The latest insertion delay of a partition's clock pin, from its Liberty view's max_clock_tree_path
-proc clock_trunk::partition_insertion {lib_file pin_name} {
-  set handle [open $lib_file]
-  set text [read $handle]
+# The mean clock arrival at a partition's registers after its clock pin, from the file that the
+# partition's abstract writes beside its Liberty view (flow/lib/abstract.tcl). The partition's port
+# budgets count from that mean, as the top's do from its own registers' mean.
+proc clock_trunk::partition_insertion {clock_file clock_name} {
+  if {![file exists $clock_file]} {
+    error "clock trunk: no $clock_file; write the partition's abstract again"
+  }
+  set handle [open $clock_file]
+  set lines [split [read $handle] "\n"]
   close $handle
-  if {![regexp -indices "pin\\s*\\(\"?$pin_name\"?\\)" $text where]} {
-    error "clock trunk: no pin $pin_name in $lib_file"
+  foreach line $lines {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {[llength $line] == 2 && [lindex $line 0] eq $clock_name && [string is double -strict [lindex $line 1]]} {
+      return [lindex $line 1]
+    }
   }
-  set at [lindex $where 0]
-  if {![regexp -start $at {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
-      $text -> value]} {
-    error "clock trunk: no max_clock_tree_path for $pin_name in $lib_file"
-  }
-  return $value
+  error "clock trunk: no mean arrival of $clock_name in $clock_file"
 }

@@ -14,15 +14,15 @@ read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
 # Balance the tree's roots and the partition branch (clock_tree.tcl): each tap and gated net's mean
-# register arrival to the latest one's, and the partitions' registers, which come the partition's
-# insertion delay after its clock pin, to the same time. Clock wires are estimated on M5 here, as
+# register arrival to the latest one's, and the partitions' registers, whose mean arrival comes the
+# partition's mean insertion delay after its clock pin (from its abstract), to the same time. Clock wires are estimated on M5 here, as
 # the tree builder estimated them.
 source $::env(TOP_DIR)/clock_tree.tcl
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 clock_trunk::balance [ord::get_db_block] BUFx4_ASAP7_75t_L $::env(CLOCK_BALANCE_TOLERANCE) \
-  [clock_trunk::partition_insertion [file join $::env(PLANE_ABSTRACT) rq_plane_SS.lib] clk]
+  [clock_trunk::partition_insertion [file join $::env(PLANE_ABSTRACT) rq_plane_SS.clock] clk]
 detailed_placement
 estimate_parasitics -placement
 

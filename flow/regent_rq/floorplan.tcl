@@ -121,6 +121,53 @@ foreach inst $srams {
   }
 }
 
+# Remove the rows of the north margin over each upper macro. Those rows lie between the macro's
+# halo and the core's edge, and on a placed copy of placement 10 with the spine's straps the flow's
+# own drop analysis put the top's worst point there (2.34% on VDD, in the row at y = 277.8 um, whose
+# rail met only two via stacks). A hard blockage there is not enough, since the tap cells still land
+# in those rows and then fail the placement check.
+proc cut_rows_over {block x1 y1 x2 y2} {
+  set dbu [$block getDbUnitsPerMicron]
+  set box_x1 [expr {round($x1 * $dbu)}]
+  set box_x2 [expr {round($x2 * $dbu)}]
+  set cut 0
+  foreach row [$block getRows] {
+    set bbox [$row getBBox]
+    if {[$bbox yMin] < round($y1 * $dbu) || [$bbox yMax] > round($y2 * $dbu) ||
+        [$bbox xMax] <= $box_x1 || [$bbox xMin] >= $box_x2} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set spacing [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set name [$row getName]
+    set orient [$row getOrient]
+    set sites [$row getSiteCount]
+    set west_sites [expr {max(0, ($box_x1 - $origin_x) / $spacing)}]
+    set east_first [expr {min($sites, ($box_x2 - $origin_x + $spacing - 1) / $spacing)}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $spacing
+    }
+    if {$east_first < $sites} {
+      odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $east_first * $spacing}] $origin_y \
+        $orient HORIZONTAL [expr {$sites - $east_first}] $spacing
+    }
+    incr cut
+  }
+  return $cut
+}
+
+foreach inst $srams {
+  if {[regexp {g_macro\\?\[([89]|1[0-5])\\?\]} [$inst getName]]} {
+    set box [$inst getBBox]
+    set cut [cut_rows_over $block [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] $die_height]
+    puts [format "floorplan: %d rows cut over %s" $cut [$inst getName]]
+  }
+}
+
 # Leave the gap between the macro rows to the upper macros' wires
 add_blockage $block "row gap" $array_x [expr {$lower_y + $sram_height}] [expr {$array_x + 8 * $column_pitch}] $upper_y 1
 

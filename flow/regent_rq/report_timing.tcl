@@ -14,11 +14,32 @@ foreach input [list $database {*}$::env(TIMING_SDC)] {
 source $::env(TOP_DIR)/libraries.tcl
 read_top_libraries $corner
 read_db $database
+# Once the tree is built, the constraints count port budgets from the tree's mean arrival and the
+# clocks are propagated
+set ::clock_tree_built [has_clock_tree]
 foreach sdc $::env(TIMING_SDC) {
   read_sdc $sdc
 }
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+# Parasitics from placement, or from the global route's guides (TIMING_GUIDES) as the flow's
+# global route stage estimates them, with clock wires on M5 as the tree was built
+set_wire_rc -clock -layer M5
+if {[info exists ::env(TIMING_GUIDES)] && $::env(TIMING_GUIDES) ne ""} {
+  if {![file exists $::env(TIMING_GUIDES)]} {
+    puts "FAIL: no $::env(TIMING_GUIDES)"
+    exit 1
+  }
+  read_guides $::env(TIMING_GUIDES)
+  estimate_parasitics -global_routing
+  set parasitics "global route"
+} else {
+  estimate_parasitics -placement
+  set parasitics placement
+}
+puts "timing: clock tree [expr {$::clock_tree_built ? {built} : {ideal}}], parasitics from $parasitics"
 
 # Print the figures, then the worst paths
 set setup_wns [sta::worst_slack_cmd max]
