@@ -646,8 +646,12 @@ Their halos cut the spine's cell rows beside them into segments 9 to
 VDD and VSS pair of M5 straps runs on each side of each descriptor macro
 from the macro down to the partitions' top edge. pdngen cannot limit a
 strap to part of the core, so ``pdn.tcl`` draws these pairs itself and
-pdngen joins them to the rails and to M6. The top uses M8 and M9 for power
-only.
+pdngen joins them to the rails and to M6. The partitions' halo also cuts the
+core's M6 pair at y = 88 um over each partition, which left the first rows
+above a partition fed through 9 um of M5 from the next M6 pair, so
+``pdn.tcl`` draws an M6 pair just above each partition's halo, as wide and as
+far apart as the core's, from one side of the halo to the other. It takes
+12 of the band's M6 tracks. The top uses M8 and M9 for power only.
 
 About a quarter of the host pins on M7 lie under an M7 strap pair. The strap
 starts at the core's edge, 1.08 um in, so such a pin's wire turns onto M6

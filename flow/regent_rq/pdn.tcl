@@ -81,6 +81,33 @@ foreach inst [$block getInsts] {
     [expr {double($west) / $dbu}] [expr {double($east) / $dbu}] \
     [expr {double($y1) / $dbu}] [expr {double($y2) / $dbu}]]
 }
+
+# Add a strap pair over each partition's north edge
+# The partitions' halo cuts the core's M6 pair at y = 88 um, so the first rows above a partition
+# reached M6 only through 9 um of M5 from above. An M6 pair just above the halo, as wide and as far
+# apart as the core's, meets every core M5 and M7 strap over the partition. It stops at the halo's
+# east and west edges, where the core's own pair carries on across the spine and the channels.
+set plane_halo 1.0
+set band_strap_width 0.288
+set band_strap_step 0.384
+set band_strap_lift 0.1
+set band_layer [[ord::get_db_tech] findLayer M6]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rq_plane"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] - round($plane_halo * $dbu)}]
+  set x2 [expr {[$box xMax] + round($plane_halo * $dbu)}]
+  set y [expr {[$box yMax] + round(($plane_halo + $band_strap_lift) * $dbu)}]
+  foreach net_name {VSS VDD} offset [list 0.0 $band_strap_step] {
+    set y1 [expr {$y + round($offset * $dbu)}]
+    set y2 [expr {$y1 + round($band_strap_width * $dbu)}]
+    odb::dbSBox_create $spine_straps($net_name) $band_layer $x1 $y1 $x2 $y2 STRIPE
+  }
+  puts [format "pdn: strap pair over %s at y %.3f um, x %.3f to %.3f um" [$inst getName] \
+    [expr {double($y) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($x2) / $dbu}]]
+}
 define_pdn_grid -name spine -existing
 
 # Partitions: their M6 supply pins meet the M7 straps that pass over them
