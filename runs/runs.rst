@@ -269,3 +269,33 @@ macros. Overflow is the global router's total over all layers.
      - not routed
      - 7,111 placed
      - regent_rq_place_11.rst
+   * - rq_plane route 3
+     - rq_plane
+     - GDS, rebuilt from an empty build folder; ``signoff`` 1.6d
+     - +46.1 (``signoff``)
+     - 0
+     - +2.4 (``signoff``)
+     - 0
+     - passed (``signoff``, 36 of 81 windows)
+     - 3,056
+     - rq_plane_route_3.rst
+   * - regent_rq early 1
+     - regent_rq
+     - placement, clock tree 3 (old and new balance), global route, on the partition's tree-stage views
+     - -11.2 placed; -34.2 after the tree's repair (flow's figure)
+     - -11.2 placed
+     - met after the tree's repair (3,359 and 2,449 hold buffers)
+     - 360 after 30 iterations and layer assignment (306 on M4)
+     - not routed
+     - not counted
+     - regent_rq_early_1.rst
+   * - regent_rq placement 12
+     - regent_rq
+     - placement, clock tree 3 with the new balance step, on rq_plane route 3's views
+     - -6.2 placed; -106.3 after the tree's repair
+     - -6.5 placed; -10,243 after the tree's repair
+     - met after the tree's repair (877 hold buffers)
+     - see the record
+     - not routed
+     - not counted
+     - regent_rq_place_12.rst
