@@ -595,7 +595,10 @@ between the macro rows to at least 10 um.
   R0, at x = 5.184, 98.496, 241.92 and 335.232 um on the 0.432 um grid.
   The channels between ``u_plane0`` and ``u_plane1`` and between
   ``u_plane2`` and ``u_plane3`` are 10.152 um wide (the limit is 12 um),
-  and the east margin is 5.4 um.
+  and the east margin is 5.4 um. The buffer on each link port stands in
+  the strip under its partition, at its die pin's x: after global placement
+  ``link_buffers.tcl`` moves it there, since the placer left some at the
+  spine's foot and their wires overflowed the strip.
 * The host spine, 60.264 um wide, lies between ``u_plane1`` and ``u_plane2``.
   The host port registers and the output FIFO stand at its foot, and the
   descriptor store, the splitter and the sprayer at its head.

@@ -35,10 +35,20 @@ identical partition:
      - 1,113
      - 4,720
 
-The global placer's result depends on its thread count, and the flow takes
-the count from the command line. A placement of the same floorplan on four
-threads (variant ``p4``) was started to separate the thread count from the
-views.
+Placements of the same floorplan and views on four threads (variant ``p4``)
+and eight (``p8``) gave exactly the same 1,201 slew violations and 1,681
+buffers, so the thread count is not the cause. The global placer put 218 of
+the 648 buffers on the link input ports outside their partition's span, at
+the spine's foot, where ``early`` put none:
+
+.. code-block:: text
+
+   base/3_3_place_gp: link input loads: 648, outside their partition's x range: 218
+   early/3_3_place_gp: link input loads: 648, outside their partition's x range: 0
+
+The two builds differ in the partition's views (routed against tree-stage)
+and in the M6 pair over the partitions, which ``early`` lacks; which of the
+two moves the placer was not settled.
 
 Clock tree
 ----------
@@ -95,12 +105,77 @@ the bank drain registers.
 Global route
 ------------
 
-The flow's global route of placement 12 was started, and beside it the same
-route with M4's layer adjustment at 0.05 in place of 0.15 (variant ``m4``),
-since M4 held 306 of the early build's 360 overflow after layer assignment.
+The flow's global route of placement 12 overflowed along the strip under the
+partitions, where the link wires now run from the die pins to buffers at the
+spine's foot and back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Placement 12: edges over capacity (overflow)
+     - ``early``
+   * - 5
+     - 14,569 (37,489)
+     - 2,386 (2,680)
+   * - 10
+     - 12,687 (29,617)
+     - 147 (313)
+
+At the tenth iteration 7,493 of the edges lay at x = 250 to 300 um and
+y = 0 to 40 um, under and over ``u_plane2``. The same route with M4's layer
+adjustment at 0.05 (variant ``m4``) read 12,571 (28,416). Both were stopped
+at the tenth iteration.
+
+Link buffers
+------------
+
+``flow/regent_rq/link_buffers.tcl`` now runs after global placement (through
+``post_global_place.tcl``, ahead of the scan stitch) and puts the buffer of
+every plane link port in the strip under its partition, at the die pin's x.
+The same floorplan and views placed again with it (variant ``lb``, six
+threads) keep every link input buffer within its partition's span:
+
+.. code-block:: text
+
+   link buffers: 1204 placed under their partitions, 937 of them from outside the strip
+   lb 3_place: link input loads: 648, outside their partition's x range: 0
+
+Placement still met setup within the bar (-7.3 ps at ``scan_out[0]``), and
+the placement's own repair still added 1,681 slew and 4,695 long-wire
+buffers, so those come from elsewhere. The five-iteration global route of
+the placed design (``flow/regent_rq/groute.tcl``, the flow's layer
+adjustments, as in *regent_rq placement 11*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Overflow after five iterations and layer assignment
+     - Placement 12
+     - ``lb``
+     - Placement 11
+     - ``fp2``
+   * - Die
+     - 37,291
+     - 714
+     - 993
+     - 1,219
+   * - Over ``u_plane2``
+     - 31,488
+     - 146
+     - not recorded
+     - not recorded
+   * - Band
+     - 102
+     - 113
+     - 86
+     - 121
 
 Not done
 --------
+
+The flow's 30-iteration global route of ``lb``, its tree and its detailed
+route have not been run for this record.
 
 The setup misses after the tree and the thread count's effect on placement
 were not worked on in this record.

@@ -99,7 +99,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # same global route kept 993 (1,219 for the earlier timing-driven build of this floorplan).
 export GPL_TIMING_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_weight_max 1.3
-export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
 export SCAN_CHAINS = clk:scan_in[0]:scan_out[0] ring_clk:scan_in[1]:scan_out[1]
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
 export HOLD_BUF_CELL = BUFx2_ASAP7_75t_L
