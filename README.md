@@ -6,7 +6,7 @@ Regent-RQ is the read requester and reorder buffer for one host socket of a memo
 
 The partition `rq_plane` after routing (route 1, at 82.08 um): link pins on the south edge, crossbar and request pins on the north edge, and the three register-file macros on the east edge. `runs/img/regent_rq_route_2.png` shows the routed top (M1 to M7), `runs/img/regent_rq_place_9_congestion.png` the earlier floorplan after its clock tree, with what is left of its global route overflow in red, and `runs/img/regent_rq_floorplan_2_cts.png` floorplan 2 after its tree.
 
-**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage. The partition is built at its freeze outline (83.16 um, 53.8% at the floorplan) and signed off: rebuilt from an empty build folder (route 3), it gives the same figures as route 2 and `signoff run` (version 1.6d) gives SIGNOFF PASS with 29 checks passed; its detailed route took 1 hour 13 minutes on eight threads (runs/rq_plane_route_3.rst). The top's committed flow is floorplan 2 with clock tree 3, the rows over the upper reorder macros cut, an M6 strap pair over each partition's north edge, and the tree's balance step aligning the partitions' mean register arrival, which their abstract now writes, with the top's. On its build with the routed partition's views (placement 12) the tree leaves 877 hold buffers, the top's registers at 497 to 649 ps (mean 528.4 ps) and the partitions' about 9 ps earlier, but setup after the tree's repair is -106.3 ps at SS, on a clock gate's enable from a partition output, with 691 endpoints failing (runs/regent_rq_place_12.rst). The build on the partition's tree-stage views (`early`) kept 360 overflow after layer assignment of its global route, 306 of it on M4 at the middle columns' channel mouths, so neither build was routed in detail (runs/regent_rq_early_1.rst). The flow's own drop analysis estimates the top at 2.06% (VDD) and 2.07% (VSS) on the early placement with the new straps (runs/regent_rq_ir_band.rst). The top's last routed database, route 2 of the earlier floorplan, failed its first whole `signoff run` on setup (-1,048.5 ps at SS), hold (-115.2 ps at FF), port register skew, slew and IR (runs/regent_rq_route_2.rst). Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage. The partition is built at its freeze outline (83.16 um, 53.8% at the floorplan) and signed off: rebuilt from an empty build folder (route 3), it gives the same figures as route 2 and `signoff run` (version 1.6d) gives SIGNOFF PASS with 29 checks passed; its detailed route took 1 hour 13 minutes on eight threads (runs/rq_plane_route_3.rst). The top's committed flow is floorplan 2 with clock tree 3, the rows over the upper reorder macros cut, an M6 strap pair over each partition's north edge, and the tree's balance step aligning the partitions' mean register arrival, which their abstract now writes, with the top's. On its build with the routed partition's views (placement 12) the tree leaves 877 hold buffers, the top's registers at 497 to 649 ps (mean 528.4 ps) and the partitions' about 9 ps earlier, but setup after the tree's repair is -106.3 ps at SS, on a clock gate's enable from a partition output, with 691 endpoints failing, and its global route overflowed the strip under the partitions, where the placer had left 218 link port buffers at the spine's foot. The flow now moves those buffers under their partitions after global placement; placed again so, the five-iteration global route of the placed design keeps 714 overflow, the least of any placement so far (runs/regent_rq_place_12.rst). The build on the partition's tree-stage views (`early`) kept 360 overflow after layer assignment of its global route, 306 of it on M4 at the middle columns' channel mouths, so neither build was routed in detail (runs/regent_rq_early_1.rst). The flow's own drop analysis estimates the top at 2.06% (VDD) and 2.07% (VSS) on the early placement with the new straps (runs/regent_rq_ir_band.rst). The top's last routed database, route 2 of the earlier floorplan, failed its first whole `signoff run` on setup (-1,048.5 ps at SS), hold (-115.2 ps at FF), port register skew, slew and IR (runs/regent_rq_route_2.rst). Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -32,7 +32,7 @@ Figures come from the runs named. Timing and power involve the register-file and
 ## Open items
 
 - The top's clock tree (clock tree 3) is the project's own trunk and partition branch, with the tree builder run on the taps and gated nets only, and a balance step after it (runs/regent_rq_place_10.rst). On placement 12 it leaves 877 hold buffers after the tree, puts the top's registers at 497 to 649 ps at SS (placement parasitics, mean 528.4 ps) and the partitions' registers, by the mean that their abstract gives, 9.2 ps earlier (runs/regent_rq_place_12.rst). The registers' spread lies inside the gated nets that the tree builder grows, whose registers spread over up to 190 um (runs/regent_rq_early_1.rst), against the aim of about 60 ps. The clock gates stand one or two levels above the taps, so a gate's clock comes about 260 ps before its registers' and its enable loses that time: the enable of the crossbar's plane 3 register gate, from `u_plane3/wr_valid`, misses setup by 106.3 ps after the tree's repair. The insertion delay of about 530 ps is set by the partitions, whose branch takes 269 ps over about 400 um from the west-edge pin and whose own tree takes 250 ps on the mean, against the aim of about 350 ps. Clock slew and port register skew have not been measured on it, since the top is not routed.
-- Floorplan 2 has not been routed in detail. `fp2` routed globally with no overflow but 131 nets over three times their pins' half perimeter; the committed flow's early build kept 360 overflow after layer assignment, 306 of it on M4 at the mouths of the middle columns' channels (x = 170 to 230 um), and the flow's stage then stopped on EST-0005 before writing its database (runs/regent_rq_early_1.rst). Placement 12, placed on six threads, put 1,681 slew and 4,720 long-wire buffers against 40 and 1,183 for placement 11 on four, so the top's placement does not repeat across thread counts.
+- Floorplan 2 has not been routed in detail. `fp2` routed globally with no overflow but 131 nets over three times their pins' half perimeter; the committed flow's early build kept 360 overflow after layer assignment, 306 of it on M4 at the mouths of the middle columns' channels (x = 170 to 230 um), and the flow's stage then stopped on EST-0005 before writing its database (runs/regent_rq_early_1.rst). Placement 12 put 1,681 slew and 4,720 long-wire buffers against 40 and 1,183 for placement 11 (the same on four, six and eight threads, so not the thread count), and its global route overflowed under the partitions (12,687 edges at iteration 10) until the link port buffers were placed under their partitions (714 after a five-iteration route, runs/regent_rq_place_12.rst); the flow's full global route of that placement has not been run.
 - The partition's detailed route takes 1 hour 13 minutes on eight threads (route 3), not under an hour. What is left of its violations sits in the header record queue, whose 64 entry gates stand in two groups; cloning the gates per group of registers routed worse (runs/rq_plane_route_2.rst, runs/rq_plane_route_3.rst).
 - The rebudget from flat timing has not been made: it needs the top routed on floorplan 2. The partition is closed to the first split of the budgets.
 - The top's static drop is estimated by the flow's own `analyze_power_grid` (`make regent_rq-ir-estimate`), since `signoff` cannot extract a placed database. On the early build's placement with the committed grid it reads 2.06% (VDD) and 2.07% (VSS), over the top's 2%, at the band over the spine (x = 214 to 221 um, y = 103 to 104 um), where the grid is the core's regular pattern; that spot was not analysed. The earlier worst points, the descriptor macros and the spine (3.64% and 3.67% on placement 10), the row over the upper reorder macros (2.34%) and the first rows over the partitions (2.52% and 2.60%), are fixed in the grid and the floorplan (runs/regent_rq_ir_spine.rst, runs/regent_rq_ir_band.rst). That analysis read route 2's copy about 1.1 points above `signoff`. The new straps have not been checked against the deck or routed.
