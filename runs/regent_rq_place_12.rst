@@ -171,11 +171,22 @@ adjustments, as in *regent_rq placement 11*):
      - 86
      - 121
 
+The tree on ``lb`` (four threads, the flow's ``do-4_1_cts``):
+
+.. code-block:: text
+
+   clock balance: 61 delay buffers, goal 530.6 ps, registers from 500.6 to 603.4 ps, mean 529.9 ps
+   clock balance: partition pins at 268.8 ps (267.7 to 270.0), their registers at about 519.2 ps, top's registers at 529.9 ps
+   [INFO RSZ-0032] Inserted 1416 hold buffers.
+
+Setup after the tree's repair is -107.7 ps in the flow's own table, on the
+same clock gate enable as placement 12.
+
 Not done
 --------
 
-The flow's 30-iteration global route of ``lb``, its tree and its detailed
-route have not been run for this record.
+The flow's 30-iteration global route of ``lb`` and its detailed route have
+not been run for this record.
 
 The setup misses after the tree and the thread count's effect on placement
 were not worked on in this record.
