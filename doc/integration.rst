@@ -274,9 +274,10 @@ buffers beside the pin. One drives a branch of its own to the four
 partitions' clock pins, balanced so that every pin sees the same stages. The
 other drives the top's trunk, an H-tree over the band whose leaves feed tap
 buffers over groups of registers and macro clock buffers (each reorder and
-descriptor macro has a ``BUFx4`` of its own beside its clock pin), and the
-clock gates one or two levels above the taps. After the tree, buffers in
-front of the early taps and gates align their registers, and the side that
+descriptor macro has a ``BUFx4`` of its own beside its clock pin), and taps
+over copies of the clock gates, each beside the at most 24 registers that it
+drives. After the tree, buffers in
+front of the early taps align their registers, and the side that
 is early gets buffers at its root, so the partitions' registers see the
 clock together with the top's. The insertion delay is the mean clock
 arrival at the registers, counted from the block's pin.

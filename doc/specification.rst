@@ -548,11 +548,22 @@ the nets below them:
   band and an H-tree of three levels to eight leaf points, with hops of at
   most 90 um. Each leaf drives tap buffers, each over at most 160 of its
   nearest registers and macro clock buffers.
-* A clock gate takes the place of a tap buffer one trunk level higher, or two
-  levels higher if it clocks more than 200 registers, because the tree
-  builder gives a large gated net more levels than a tap's net.
-* After the tree, buffers in front of the early roots bring each tap's and
-  each gated net's mean register arrival to the latest one's, and the side
+* Each clock gate is cloned beside its registers: its loads go to their
+  nearest leaves, and each leaf's share is split into groups of at most 24,
+  each on a copy of the gate (``ICGx4``, LVT like the clock buffers) at the group's centre that drives
+  the group's clock pins directly. The copies' clock pins go to taps of their
+  own, which the tree builder builds as it builds the register taps. A gate
+  that stood above a gated net of the tree builder's, one or two trunk levels
+  up, took its clock about 260 ps before its registers, and the paths to its
+  enable lost that time (placement 12); a gate with its own subtree below it
+  at a tap's level still took its clock 170 ps early.
+* ``CLOCK_SKEW`` can give registers taps of their own and a later clock. It
+  is empty: 60 ps and 25 ps on the host response registers (``host_rsp_data``,
+  ``head_flags``), whose enable comes from ``host_rsp_ready`` with 445 ps of
+  the period spent outside and fans out to 530 registers, added about 3,100
+  and 2,500 hold buffers after the tree.
+* After the tree, buffers in front of the early roots bring each tap's mean
+  register arrival, less its ``CLOCK_SKEW`` offset, to the latest one's, and the side
   whose registers are early (the partitions' registers arrive, on the mean,
   the mean insertion delay that the partition's abstract gives after their
   pin) gets buffers at its root. Clock tree 3 as first built took the latest

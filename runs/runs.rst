@@ -299,3 +299,23 @@ macros. Overflow is the global router's total over all layers.
      - not routed
      - not counted
      - regent_rq_place_12.rst
+   * - regent_rq global route 4
+     - regent_rq
+     - placement 13 (link port buffers under the partitions) with clock tree 3, the flow's 30-iteration global route
+     - -107.7 after the tree's repair; -862.0 at global route (flow's report, a detoured clock trunk net)
+     - -15,601 after the tree's repair (endpoints)
+     - -591.6 at global route (flow's report)
+     - 0 after layer assignment; 239 nets over three times their pins' half perimeter
+     - not routed
+     - not counted
+     - regent_rq_groute_4.rst
+   * - regent_rq clock tree 4
+     - regent_rq
+     - placement 13, clock tree 4 (gate copies beside their registers) and five other tree variants
+     - -43.3 after the tree's repair (flow's figure)
+     - -7,627 after the tree's repair (endpoints)
+     - met after the tree's repair (1,715 hold buffers)
+     - global route running at the time of the record
+     - not routed
+     - not counted
+     - regent_rq_cts_4.rst

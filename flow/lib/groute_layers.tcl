@@ -13,6 +13,14 @@ if {[info exists ::env(GROUTE_LAYER_ADJUSTMENTS)] && [string trim $::env(GROUTE_
   }
 }
 
+# GROUTE_CLOCK_LAYERS (a layer range, such as M5-M7) keeps clock nets to those layers, in place of
+# the platform's MIN_CLK_ROUTING_LAYER to the top routing layer
+if {[info exists ::env(GROUTE_CLOCK_LAYERS)] && [string trim $::env(GROUTE_CLOCK_LAYERS)] ne ""} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock [string trim $::env(GROUTE_CLOCK_LAYERS)]
+  puts "groute layers: clock nets on [string trim $::env(GROUTE_CLOCK_LAYERS)]"
+}
+
 # Let the flow's incremental routes after the main one pass with the overflow that it leaves, so
 # that the stage still writes its database: the stock script adds -allow_congestion only to the main
 # route, and its power recovery's -end_incremental stopped the stage with GRT-0116

@@ -11,9 +11,10 @@
 # a pin, so that every pin has the same number of stages and nearly the same wire. The top's trunk
 # runs from a second root buffer to the middle of the band and fans out as an H-tree of three levels
 # to eight leaf points. Each leaf drives tap buffers over groups of at most CLOCK_TAP_SINKS of its
-# nearest registers and macro clock buffers. A clock gate takes the place of a tap buffer, one trunk
-# level higher, or two for a gate of more than CLOCK_GATE_HIGH_SINKS registers, because the tree
-# builder gives a large gated net more levels than a tap's net.
+# nearest registers and macro clock buffers. A clock gate is cloned for each leaf and each group of
+# at most CLOCK_GATE_SINKS of its loads there; each copy stands beside its group and drives it
+# directly, and the copies' clock pins hang on taps of their own, so that a gate's clock comes one
+# gate delay before its registers'.
 #
 # After the tree, balance moves each root's mean register arrival to the latest root's with buffers
 # in front of the root, and brings the partitions' registers (pin arrival plus the insertion delay
@@ -147,8 +148,62 @@ proc clock_trunk::pin_xy {iterm} {
   return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
+# The later clock arrival (ps) that CLOCK_SKEW gives instance $name: the variable lists pairs of
+# an instance name pattern and an offset, and the first pattern that matches counts
+proc clock_trunk::skew_offset {name} {
+  set pairs [env_or CLOCK_SKEW ""]
+  if {[llength $pairs] % 2 != 0} {
+    error "clock trunk: CLOCK_SKEW needs pairs of a pattern and an offset: $pairs"
+  }
+  foreach {pattern offset} $pairs {
+    if {[string match $pattern $name]} {
+      return $offset
+    }
+  }
+  return 0
+}
+
+# The offset of a root: that of its sinks, which must all share it
+proc clock_trunk::root_offset {sinks} {
+  set offsets [lsort -unique [lmap iterm $sinks {skew_offset [[$iterm getInst] getName]}]]
+  if {[llength $offsets] > 1} {
+    error "clock trunk: a root's registers have different clock offsets: $offsets"
+  }
+  return [expr {[llength $offsets] ? [lindex $offsets 0] : 0}]
+}
+
+# The index of the point in $points nearest to (x, y), by Manhattan distance
+proc clock_trunk::nearest_leaf {points x y} {
+  set best 0
+  set best_distance 1e12
+  set i 0
+  foreach point $points {
+    lassign $point lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $i
+    }
+    incr i
+  }
+  return $best
+}
+
+# A copy of clock gate $gate named $name, with the same enable and test enable; its clock and
+# output are left free
+proc clock_trunk::clone_gate {block gate name} {
+  set inst [odb::dbInst_create $block [$gate getMaster] $name]
+  $inst setSourceType NETLIST
+  foreach iterm [$gate getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin in {CLK GCLK} || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    [$inst findITerm $pin] connect [$iterm getNet]
+  }
+  return $inst
+}
+
 # Build the trunk on the net of port $port. Returns the nets that the tree builder should build:
-# the tap nets and the gated nets.
+# the tap nets, those of the gate copies' taps included.
 proc clock_trunk::build {block port partition_master} {
   variable blocks
   variable count
@@ -161,7 +216,12 @@ proc clock_trunk::build {block port partition_master} {
   set branch_hop [env_or CLOCK_BRANCH_HOP 130.0]
   set trunk_delay [env_or CLOCK_TRUNK_DELAY 0]
   set tap_sinks [env_or CLOCK_TAP_SINKS 160]
-  set gate_high_sinks [env_or CLOCK_GATE_HIGH_SINKS 200]
+  set gate_sinks [env_or CLOCK_GATE_SINKS 24]
+  set gate_cell [env_or CLOCK_GATE_CELL ICGx4_ASAP7_75t_L]
+  set gate_master [[ord::get_db] findMaster $gate_cell]
+  if {$gate_master eq "NULL"} {
+    error "clock trunk: no master $gate_cell"
+  }
   set trunk_levels [env_or CLOCK_TRUNK_LEVELS 3]
 
   set bterm [$block findBTerm $port]
@@ -277,25 +337,35 @@ proc clock_trunk::build {block port partition_master} {
       }
     }
   }
+  # Each sink goes to its nearest leaf. A clock gate's loads (its registers and macro clock buffers)
+  # go to their own nearest leaves too, and the gate is cloned for each leaf and each group of at
+  # most $gate_sinks loads there, so that every gate stands beside the registers that it drives. A
+  # gate high in the tree, above a deep gated net, took its clock about 260 ps before its registers'
+  # (placement 12), and the paths to its enable lost that time (runs/regent_rq_cts_4.rst).
   set leaf_sinks [lrepeat 8 {}]
+  foreach iterm $sinks {
+    set best [nearest_leaf $points {*}[pin_xy $iterm]]
+    lset leaf_sinks $best [concat [lindex $leaf_sinks $best] [list $iterm]]
+  }
   set leaf_gates [lrepeat 8 {}]
-  foreach group [list [list $sinks leaf_sinks] [list $gates leaf_gates]] {
-    lassign $group members var
-    foreach iterm $members {
-      lassign [pin_xy $iterm] x y
-      set best 0
-      set best_distance 1e12
-      for {set i 0} {$i < 8} {incr i} {
-        lassign [lindex $points $i] lx ly
-        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-        if {$distance < $best_distance} {
-          set best_distance $distance
-          set best $i
-        }
+  set gate_nets {}
+  foreach iterm $gates {
+    set gate [$iterm getInst]
+    set gated [[$gate findITerm GCLK] getNet]
+    lappend gate_nets $gated
+    set by_leaf [lrepeat 8 {}]
+    foreach load [$gated getITerms] {
+      if {![$load isInputSignal]} continue
+      set best [nearest_leaf $points {*}[pin_xy $load]]
+      lset by_leaf $best [concat [lindex $by_leaf $best] [list $load]]
+    }
+    for {set i 0} {$i < 8} {incr i} {
+      if {[llength [lindex $by_leaf $i]] > 0} {
+        lset leaf_gates $i [concat [lindex $leaf_gates $i] [list [list $gate [lindex $by_leaf $i]]]]
       }
-      lset $var $best [concat [lindex [set $var] $best] [list $iterm]]
     }
   }
+  set gate_used [dict create]
 
   # The H-tree, with a branch only to the leaves that have sinks or gates
   set build_nets {}
@@ -333,7 +403,17 @@ proc clock_trunk::build {block port partition_master} {
           }
           set feed $level2
         }
-        foreach group [split_sinks $members $tap_sinks] {
+        # Registers that take a later clock (CLOCK_SKEW) get taps of their own
+        set plain {}
+        set skewed {}
+        foreach iterm $members {
+          if {[skew_offset [[$iterm getInst] getName]] != 0} {
+            lappend skewed $iterm
+          } else {
+            lappend plain $iterm
+          }
+        }
+        foreach group [concat [split_sinks $plain $tap_sinks] [split_sinks $skewed $tap_sinks]] {
           lassign [centroid $group] cx cy
           set tap [add_buffer $block $tap_cell clk_tap $cx $cy $feed]
           foreach iterm $group {
@@ -343,31 +423,69 @@ proc clock_trunk::build {block port partition_master} {
           puts [format "clock trunk: tap %s at (%.1f, %.1f) with %d sinks, leaf at (%.1f, %.1f)" \
             [$tap getName] $cx $cy [llength $group] $x3 $y2]
         }
-        foreach iterm $leaf_gate_pins {
-          # A gate stands in the place of a tap buffer, one level above the registers. The tree
-          # builder gives a large gated net one or two levels more than a tap's net of at most
-          # $tap_sinks registers, so a gate of more than $gate_high_sinks registers takes its clock
-          # two trunk levels higher, and the others one level higher, than the tap buffers.
-          set gated [[[$iterm getInst] findITerm GCLK] getNet]
-          set gated_sinks [llength [sinks_below $gated]]
-          if {$gated_sinks > $gate_high_sinks} {
-            set source $level1
-          } else {
-            set source $level2
+        # Each gate's loads at this leaf in groups of at most $gate_sinks, each group on a copy of
+        # the gate beside it that drives the group's clock pins directly; the gates' clock pins go
+        # to taps of their own, which the tree builder builds as it builds the register taps
+        set gate_clocks {}
+        foreach entry $leaf_gate_pins {
+          lassign $entry gate loads
+          foreach group [split_sinks $loads $gate_sinks] {
+            # The gate itself serves its first group, and a clone of it each further group
+            if {[dict exists $gate_used [$gate getName]]} {
+              dict incr gate_used [$gate getName]
+              set serial [dict get $gate_used [$gate getName]]
+              set inst [clone_gate $block $gate [$gate getName]_clone_$serial]
+            } else {
+              dict set gate_used [$gate getName] 0
+              set inst $gate
+            }
+            if {[[$inst getMaster] getName] ne $gate_cell} {
+              $inst swapMaster $gate_master
+            }
+            lassign [centroid $group] cx cy
+            lassign [free_point $block $cx $cy] cx cy
+            $inst setLocation [expr {round(($cx - [$gate_master getWidth] / 2.0 / $dbu) * $dbu)}] \
+              [expr {round(($cy - [$gate_master getHeight] / 2.0 / $dbu) * $dbu)}]
+            $inst setPlacementStatus PLACED
+            set gated [odb::dbNet_create $block clk_gclk_$gate_count]
+            $gated setSigType CLOCK
+            incr gate_count
+            set out [$inst findITerm GCLK]
+            if {[$out getNet] ne "NULL"} {
+              $out disconnect
+            }
+            $out connect $gated
+            foreach load $group {
+              $load disconnect
+              $load connect $gated
+            }
+            lappend gate_clocks [$inst findITerm CLK]
           }
-          $iterm connect $source
-          # Plain names, which clock_tree_synthesis -clk_nets can find
-          $gated rename clk_gated_$gate_count
-          incr gate_count
-          lappend build_nets $gated
-          lassign [pin_xy $iterm] gx gy
-          puts [format "clock trunk: gate %s at (%.1f, %.1f), %d registers, on %s, leaf at (%.1f, %.1f), net %s" \
-            [[$iterm getInst] getName] $gx $gy $gated_sinks [$source getName] $x3 $y2 [$gated getName]]
+        }
+        foreach group [split_sinks $gate_clocks $tap_sinks] {
+          lassign [centroid $group] cx cy
+          set tap [add_buffer $block $tap_cell clk_tap $cx $cy $feed]
+          foreach iterm $group {
+            $iterm connect $tap
+          }
+          lappend build_nets $tap
+          puts [format "clock trunk: gate tap %s at (%.1f, %.1f) with %d gates, leaf at (%.1f, %.1f)" \
+            [$tap getName] $cx $cy [llength $group] $x3 $y2]
         }
       }
     }
   }
-  puts "clock trunk: $count buffers, [llength $partitions] partition pins, [llength $gates] gates, [llength $sinks] other sinks"
+  # The gates' original output nets are empty now
+  foreach net $gate_nets {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  set clones 0
+  dict for {name serial} $gate_used {
+    incr clones $serial
+  }
+  puts "clock trunk: $count buffers, [llength $partitions] partition pins, [llength $gates] gates and $clones clones, [llength $sinks] other sinks"
   return $build_nets
 }
 
@@ -408,6 +526,7 @@ proc clock_trunk::split_sinks {iterms size} {
 }
 
 # Register and block clock pins below a clock net, through the tree builder's buffers and inverters
+# and the clock gates
 proc clock_trunk::sinks_below {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -415,8 +534,8 @@ proc clock_trunk::sinks_below {net} {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     # Follow buffers and inverters down, and skip the tree builder's dummy loads, whose output is free
-    if {![$master isBlock] && [regexp {^(BUF|INV|CKINV)} [$master getName]]} {
-      set out [$inst findITerm Y]
+    if {![$master isBlock] && [regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]} {
+      set out [$inst findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]]
       if {$out ne "NULL" && [$out getNet] ne "NULL"} {
         set sinks [concat $sinks [sinks_below [$out getNet]]]
       }
@@ -542,18 +661,28 @@ proc clock_trunk::balance {block cell tolerance partition_insertion} {
   set added 0
   set serial 0
 
-  # Measure every root and take the latest as the goal
+  # Measure every root and take the latest as the goal. A root whose registers take a later clock
+  # (CLOCK_SKEW) is measured less its offset, and is left out of the top's register mean.
   set means [dict create]
+  set offsets [dict create]
+  set plain_roots {}
   set goal 0.0
   foreach net $roots {
+    set offset [root_offset [dict get $sinks [$net getName]]]
+    dict set offsets [$net getName] $offset
+    if {$offset == 0} {
+      lappend plain_roots $net
+    }
     set stats [arrivals [dict get $sinks [$net getName]]]
     if {$stats eq {}} continue
+    lset stats 0 [expr {[lindex $stats 0] - $offset}]
     dict set means [$net getName] $stats
     set goal [expr {max($goal, [lindex $stats 0])}]
   }
   foreach name [lsort -dictionary [dict keys $means]] {
     lassign [dict get $means $name] mean low high n
-    puts [format "clock balance: before %-18s %4d sinks, mean %6.1f ps, %6.1f to %6.1f" $name $n $mean $low $high]
+    puts [format "clock balance: before %-18s %4d sinks, mean %6.1f ps less offset %.1f, %6.1f to %6.1f" \
+      $name $n $mean [dict get $offsets $name] $low $high]
   }
 
   # Delay the early roots, one buffer each a round. A buffer that leaves its root further from the
@@ -581,6 +710,7 @@ proc clock_trunk::balance {block cell tolerance partition_insertion} {
     dict for {name entry} $trial {
       lassign $entry buffer_name input error
       set stats [arrivals [dict get $sinks $name]]
+      lset stats 0 [expr {[lindex $stats 0] - [dict get $offsets $name]}]
       set after [expr {[lindex $stats 0] - $goal}]
       if {abs($after) < abs($error)} {
         [[net_driver [$input getNet]] getInst] setSourceType NETLIST
@@ -608,7 +738,7 @@ proc clock_trunk::balance {block cell tolerance partition_insertion} {
     set high [expr {max($high, $root_high)}]
     puts [format "clock balance: after  %-18s %4d sinks, mean %6.1f ps, %6.1f to %6.1f" $name $n $mean $root_low $root_high]
   }
-  set top_mean [clock_trunk::register_mean $roots $sinks]
+  set top_mean [clock_trunk::register_mean $plain_roots $sinks]
   puts [format "clock balance: %d delay buffers, goal %.1f ps, registers from %.1f to %.1f ps, mean %.1f ps" \
     $added $goal $low $high $top_mean]
 
@@ -638,7 +768,7 @@ proc clock_trunk::balance {block cell tolerance partition_insertion} {
     set input [[$block findInst $root] findITerm A]
     set buffer_name clk_delay_[incr serial]
     set buffer_name [clock_trunk::delay_buffer $input $cell $buffer_name 1.0]
-    set new_mean [clock_trunk::register_mean $roots $sinks]
+    set new_mean [clock_trunk::register_mean $plain_roots $sinks]
     set after [expr {[lindex [arrivals $pins] 0] + $partition_insertion - $new_mean}]
     if {![clock_trunk::keep_buffer $buffer_name $input $error $after]} {
       puts [format "clock balance: a buffer at %s would leave the partitions %.1f ps off, against %.1f ps; not kept" \

@@ -112,14 +112,22 @@ export POST_CTS_TCL = $(TOP_DIR)/cts.tcl
 # Clock nets longer than this (um, pin half perimeter) with at most this many register sinks get a
 # buffer at each sink after the tree, so that their long runs take the clock layers (cts.tcl)
 # The project's own trunk (clock_tree.tcl): trunk and branch buffers, the longest hop of the top's
-# trunk and of the partition branch (um), the most registers on one tap, the gates that take their
-# clock two levels above the taps, and how early a root may stay after balancing (ps)
+# trunk and of the partition branch (um), the most registers on one tap, the most loads on one copy
+# of a clock gate and its cell, and how early a root may stay after balancing (ps)
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export CLOCK_TAP_CELL = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_HOP = 90
 export CLOCK_BRANCH_HOP = 130
 export CLOCK_TAP_SINKS = 160
-export CLOCK_GATE_HIGH_SINKS = 200
+export CLOCK_GATE_SINKS = 24
+# The gate copies are LVT, as the clock buffers and registers are: with the RTL's RVT gate (ICGx4_ASAP7_75t_R)
+# the balance needed 41 delay buffers against 29 and setup after the tree's repair was -49.8 ps against
+# -39.1 ps on the link-buffer placement (runs/regent_rq_cts_4.rst).
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+# Useful skew (clock_tree.tcl): pairs of an instance name pattern and how much later than the top's
+# register mean those registers take their clock (ps). Empty: 60 ps and 25 ps on the host response
+# registers, against host_rsp_ready's misses, added 3,100 and 2,500 hold buffers (runs/regent_rq_cts_4.rst).
+export CLOCK_SKEW =
 export CLOCK_BALANCE_TOLERANCE = 12
 export CLOCK_LEAF_LENGTH ?= 100
 export CLOCK_LEAF_SINKS ?= 6
@@ -127,8 +135,8 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Global route
-# The channel mouths under the lower macro row keep about a hundred gcell edges over capacity after
-# 30 congestion iterations, so the remainder is left to the detailed router and listed as open.
+# Placement 13's 30 congestion iterations ended with no overflow after layer assignment
+# (runs/regent_rq_groute_4.rst), but with 239 nets routed over three times their pins' span.
 # The repair at global route is skipped: it buffered 1,000 nets in five minutes at this size, and
 # timing is repaired after the tree and again on the routed database.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
@@ -137,6 +145,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # M7 over the macros; with M4 at 0.25 the layer assignment left M4 over capacity on 290 edges
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/groute_layers.tcl
 export GROUTE_LAYER_ADJUSTMENTS ?= M2 0.45 M3 0.35 M4 0.15 M5-M7 0.10
+# Clock nets on M5 to M7, as the tree step estimates them: with the platform's M4 to M7, the global
+# route of placement 13 sent a trunk net of the top's H-tree round 514.7 um for 122.7 um of pins
+# (a 1.5 ns slew and 504 ps of wire in the flow's report), and M4 carries the macros' pins.
+export GROUTE_CLOCK_LAYERS ?= M5-M7
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl

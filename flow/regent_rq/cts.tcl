@@ -24,6 +24,12 @@ estimate_parasitics -placement
 clock_trunk::balance [ord::get_db_block] BUFx4_ASAP7_75t_L $::env(CLOCK_BALANCE_TOLERANCE) \
   [clock_trunk::partition_insertion [file join $::env(PLANE_ABSTRACT) rq_plane_SS.clock] clk]
 detailed_placement
+
+# Read the constraints once more, so that the port budgets' reference register (the register nearest
+# the mean arrival, from signoff's sdc.tcl) is chosen on the balanced tree: the one chosen before the
+# balance may have moved by tens of ps against the mean
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # The worst setup paths of each group before the repair, for the run's record

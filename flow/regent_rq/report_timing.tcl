@@ -24,17 +24,19 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-# Parasitics from placement, or from the global route's guides (TIMING_GUIDES) as the flow's
-# global route stage estimates them, with clock wires on M5 as the tree was built
+# Parasitics from placement, with clock wires on M5 as the tree was built. With TIMING_GUIDES (the
+# global route's guides) the target stops, as below.
 set_wire_rc -clock -layer M5
 if {[info exists ::env(TIMING_GUIDES)] && $::env(TIMING_GUIDES) ne ""} {
   if {![file exists $::env(TIMING_GUIDES)]} {
     puts "FAIL: no $::env(TIMING_GUIDES)"
     exit 1
   }
-  read_guides $::env(TIMING_GUIDES)
-  estimate_parasitics -global_routing
-  set parasitics "global route"
+  # Guides read back into a new session gave the clock nets almost no wire on placement 13's global
+  # route (clk_trunk_10 drove 2.3 fF against 20.0 fF in the flow's own report of the same database),
+  # so the figures would be wrong: the target stops instead (runs/regent_rq_groute_4.rst)
+  puts "FAIL: guides read back give the clock nets no routes; read the flow's report of the global route stage"
+  exit 1
 } else {
   estimate_parasitics -placement
   set parasitics placement
