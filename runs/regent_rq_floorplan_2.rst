@@ -91,6 +91,16 @@ pattern route had sent straight across partitions, which have no horizontal
 capacity at the top; the rest, and all of what stood at iteration 25, sat at
 the lower row's south edge in columns 2 to 5.
 
+.. note::
+
+   Added with *regent_rq global route 4*: the router warns that guides read
+   back give no parasitics (``[WARNING GRT-0008] The read_guides command does
+   not allow parasitics estimation from the guides file.``), and a net checked
+   so on placement 13 had 0.000 fF of wire. The timing figures "with global-route
+   parasitics" in this record were made that way and rest on wires without
+   resistance or capacitance: they are void. The detour figures, which measure
+   the guides' lengths, stand.
+
 The detour report (``make regent_rq-detour``, from the guides) finds 131
 nets over three times their pins' half perimeter, against 36 on the earlier
 floorplan's clean global route and 392 on route 2's wires. The worst are the

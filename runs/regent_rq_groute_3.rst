@@ -145,6 +145,16 @@ in ``flow/regent_rq/config.mk``). In its guides, 1 of the 42 clock nets over
 60 um lies mostly on M1 to M3 (``net43726``, 135 of 261 um), where route 2
 had nearly all of its long leaves there.
 
+.. note::
+
+   Added with *regent_rq global route 4*: the router warns that guides read
+   back give no parasitics (``[WARNING GRT-0008] The read_guides command does
+   not allow parasitics estimation from the guides file.``), and a net checked
+   so on placement 13 had 0.000 fF of wire. The timing figures "with global-route
+   parasitics" in this record were made that way and rest on wires without
+   resistance or capacitance: they are void. The detour figures, which measure
+   the guides' lengths, stand.
+
 Setup reads worse at the global route than on placement 9's guides, with the
 global router's parasitics at SS and FF (a scratch script that loads the
 database, reads the functional constraints and estimates from the guides):

@@ -41,6 +41,12 @@ crossing them horizontally, where no horizontal layer is free) and at
 x = 240 to 320 um, y = 20 to 60 and 160 to 180 um. The stage took 2 h 18 min,
 most of it in the congestion iterations, which run on about one core.
 
+.. image:: img/regent_rq_place_13.png
+
+Placement 13 after its tree and global route (``5_1_grt.odb`` drawn from its
+DEF by ``flow/lib/layout_image.py``): logic cells blue, flops orange,
+buffers green, macros purple.
+
 Detours
 -------
 
@@ -94,10 +100,15 @@ the tree step estimates them, and off M4, which carries the macros' pins.
 The project's timing target at this stage
 (``make regent_rq-timing TOP_TIMING_STAGE=5_1_grt``: guides read back into a
 new session) read setup +51.3 ps at SS and hold -57.3 ps (SS) and -50.5 ps
-(FF). Its clock nets carry almost no wire there (``clk_trunk_10`` drives
-2.3 fF, against 20.0 fF in the flow's report of the same database), so the
-guides read back do not give the clock nets their routes, and its figures at
-this stage are not used. Not yet resolved.
+(FF). Those figures are void: the router warns that guides read back give no
+parasitics (``[WARNING GRT-0008] The read_guides command does not allow
+parasitics estimation from the guides file.``), and ``report_net`` then gives
+0.000 fF of wire on ``clk_trunk_10_out``, ``clk_trunk_39_out`` and
+``u_banks.g_macro[13].u_sram.rdata[198]`` alike. The target now stops with
+FAIL when given guides, and the figures that earlier records took the same
+way (*regent_rq global route 3*, *regent_rq floorplan 2*) carry a note that
+they are void. The flow's own report of the stage, made in the session that
+routed, is the figure to read.
 
 Not done
 --------

@@ -32,10 +32,10 @@ if {[info exists ::env(TIMING_GUIDES)] && $::env(TIMING_GUIDES) ne ""} {
     puts "FAIL: no $::env(TIMING_GUIDES)"
     exit 1
   }
-  # Guides read back into a new session gave the clock nets almost no wire on placement 13's global
-  # route (clk_trunk_10 drove 2.3 fF against 20.0 fF in the flow's own report of the same database),
-  # so the figures would be wrong: the target stops instead (runs/regent_rq_groute_4.rst)
-  puts "FAIL: guides read back give the clock nets no routes; read the flow's report of the global route stage"
+  # Guides read back give no parasitics ([WARNING GRT-0008]; report_net showed 0.000 fF of wire on
+  # placement 13's global route), so the figures would be wrong: the target stops instead
+  # (runs/regent_rq_groute_4.rst)
+  puts "FAIL: guides read back give no parasitics (GRT-0008); read the flow's report of the global route stage"
   exit 1
 } else {
   estimate_parasitics -placement

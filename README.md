@@ -32,7 +32,7 @@ Figures come from the runs named. Timing and power involve the register-file and
 ## Open items
 
 - The top's clock tree (clock tree 4) is the project's own trunk and partition branch; the tree builder grows only the taps, and each clock gate is copied beside every group of at most 24 of its registers, which the copy drives directly, so that a gate's clock comes one gate delay before its registers' instead of about 260 ps (runs/regent_rq_cts_4.rst). On placement 13 it leaves the top's registers at about 489 to 578 ps at SS (placement parasitics, mean 528.0 ps; aim: about 60 ps apart), 1,715 hold buffers (aim: hundreds; 559 of them on the output FIFO's scan shift paths, whose chain order crosses gate copies) and setup at -43.3 ps after the tree's repair, mostly on the enables that `host_rsp_ready` drives into 530 response registers within the 399 ps left by its port budget. A later clock on those registers (useful skew of 25 or 60 ps) cleared them but added 2,500 to 3,100 hold buffers, and is not used. The insertion delay of about 530 ps is set by the partitions, whose branch takes 265 ps over about 400 um from the west-edge pin and whose own tree takes 250 ps on the mean, against the aim of about 350 ps. The balance works at SS only. Clock slew and port register skew have not been measured on it, since the top is not routed.
-- Floorplan 2 has not been routed in detail. The flow's global route of placement 13 (clock tree 3, 2 h 18 min) left no overflow after layer assignment but 239 nets over three times their pins' half perimeter; 95 of the 143 located lie at x = 280 to 340 um, y = 140 to 180 um, where the read chains of the eastern columns run toward the drain registers (centred at x = 249 um) past column 5's macro pins, in a band whose cells fill only 20 to 43% of it. One of them, a trunk net of the clock tree routed over 514.7 um for 122.7 um of pins, put the flow's worst setup at -862 ps and hold at -592 ps at that stage; the flow now keeps clock nets on M5 to M7 (runs/regent_rq_groute_4.rst). The project's timing target does not read global-route parasitics correctly (guides read back into a new session give the clock nets no wire) and now stops at that stage. Placement 12 put 1,681 slew and 4,720 long-wire buffers against 40 and 1,183 for placement 11 (the same on four, six and eight threads), not analysed (runs/regent_rq_place_12.rst).
+- Floorplan 2 has not been routed in detail. The flow's global route of placement 13 (clock tree 3, 2 h 18 min) left no overflow after layer assignment but 239 nets over three times their pins' half perimeter; 95 of the 143 located lie at x = 280 to 340 um, y = 140 to 180 um, where the read chains of the eastern columns run toward the drain registers (centred at x = 249 um) past column 5's macro pins, in a band whose cells fill only 20 to 43% of it. One of them, a trunk net of the clock tree routed over 514.7 um for 122.7 um of pins, put the flow's worst setup at -862 ps and hold at -592 ps at that stage; the flow now keeps clock nets on M5 to M7 (runs/regent_rq_groute_4.rst). The project's timing target read figures at that stage from guides read back into a new session, which give no parasitics (the router's warning GRT-0008): those figures, here and in two earlier records, are void, and the target now stops with FAIL at that stage. Placement 12 put 1,681 slew and 4,720 long-wire buffers against 40 and 1,183 for placement 11 (the same on four, six and eight threads), not analysed (runs/regent_rq_place_12.rst).
 - The partition's detailed route takes 1 hour 13 minutes on eight threads (route 3), not under an hour. What is left of its violations sits in the header record queue, whose 64 entry gates stand in two groups; cloning the gates per group of registers routed worse (runs/rq_plane_route_2.rst, runs/rq_plane_route_3.rst).
 - The rebudget from flat timing has not been made: it needs the top routed on floorplan 2. The partition is closed to the first split of the budgets.
 - The top's static drop is estimated by the flow's own `analyze_power_grid` (`make regent_rq-ir-estimate`), since `signoff` cannot extract a placed database. On the early build's placement with the committed grid it reads 2.06% (VDD) and 2.07% (VSS), over the top's 2%, at the band over the spine (x = 214 to 221 um, y = 103 to 104 um), where the grid is the core's regular pattern; that spot was not analysed. The earlier worst points, the descriptor macros and the spine (3.64% and 3.67% on placement 10), the row over the upper reorder macros (2.34%) and the first rows over the partitions (2.52% and 2.60%), are fixed in the grid and the floorplan (runs/regent_rq_ir_spine.rst, runs/regent_rq_ir_band.rst). That analysis read route 2's copy about 1.1 points above `signoff`. The new straps have not been checked against the deck or routed.
