@@ -145,8 +145,7 @@ Setup after the tree is within the floorplan's bar of -45 ps, against
 1,416 to 1,715, 559 of them on the entry registers' scan shift paths. The
 registers still spread over 89 ps (aim: about 60), the insertion delay is
 about 528 ps (aim: about 350), and the worst misses are the
-``host_rsp_ready`` enables. Its global route is *regent_rq global route 5*
-(pending at the time of this record).
+``host_rsp_ready`` enables. Its global routes are in *regent_rq global route 5*.
 
 Not done
 --------

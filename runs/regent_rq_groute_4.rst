@@ -93,9 +93,8 @@ both corners loaded, global-route parasitics):
 The worst setup path has two detours in it: ``clk_trunk_39_out``, a net of
 the top's H-tree, is routed over 514.7 um for 122.7 um of pins and reaches
 ``clk_trunk_40`` with a 1,514 ps slew after 504 ps of wire, and the read
-data of macro 13 (``rdata[198]``) takes 764 ps of wire to its column. The
-clock nets now go on M5 to M7 (``GROUTE_CLOCK_LAYERS``), the layers on which
-the tree step estimates them, and off M4, which carries the macros' pins.
+data of macro 13 (``rdata[198]``) takes 764 ps of wire to its column.
+With clock tree 4 no clock net detoured (*regent_rq global route 5*).
 
 The project's timing target at this stage
 (``make regent_rq-timing TOP_TIMING_STAGE=5_1_grt``: guides read back into a

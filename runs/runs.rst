@@ -315,7 +315,17 @@ macros. Overflow is the global router's total over all layers.
      - -43.3 after the tree's repair (flow's figure)
      - -7,627 after the tree's repair (endpoints)
      - met after the tree's repair (1,715 hold buffers)
-     - global route running at the time of the record
+     - see regent_rq global route 5
      - not routed
      - not counted
      - regent_rq_cts_4.rst
+   * - regent_rq global route 5
+     - regent_rq
+     - placement 13 with clock tree 4, the flow's 30-iteration global route (``gc5``: clock nets on M4 to M7; ``gc6``: on M5 to M7)
+     - -857.4 at global route (flow's report, ``gc5``)
+     - -326,585 at global route (flow's report, ``gc5``)
+     - -117.9 at global route (ring_clk, flow's report, ``gc5``)
+     - ``gc5``: 0 after layer assignment, 184 nets over three times their pins' half perimeter; ``gc6``: 440 after layer assignment (416 on M6), stage stopped
+     - not routed
+     - not counted
+     - regent_rq_groute_5.rst

@@ -145,10 +145,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # M7 over the macros; with M4 at 0.25 the layer assignment left M4 over capacity on 290 edges
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/groute_layers.tcl
 export GROUTE_LAYER_ADJUSTMENTS ?= M2 0.45 M3 0.35 M4 0.15 M5-M7 0.10
-# Clock nets on M5 to M7, as the tree step estimates them: with the platform's M4 to M7, the global
-# route of placement 13 sent a trunk net of the top's H-tree round 514.7 um for 122.7 um of pins
-# (a 1.5 ns slew and 504 ps of wire in the flow's report), and M4 carries the macros' pins.
-export GROUTE_CLOCK_LAYERS ?= M5-M7
+# Clock nets keep the platform's M4 to M7 (GROUTE_CLOCK_LAYERS empty). With M5 to M7 the layer
+# assignment of placement 13 with clock tree 4 left 440 edges over capacity, 416 of them on M6, the
+# only horizontal layer left to the clock, and the stage stopped (variant gc6); with M4 to M7 it left
+# none, and no clock net detoured (gc5, runs/regent_rq_groute_5.rst).
+export GROUTE_CLOCK_LAYERS ?=
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl
