@@ -568,6 +568,16 @@ the nets below them:
   the mean insertion delay that the partition's abstract gives after their
   pin) gets buffers at its root. Clock tree 3 as first built took the latest
   arrival, the view's 281 ps clock tree path, in place of the mean (270 ps).
+* The ring clock is built the same way: the partitions' ``ring_clk`` pins on
+  a branch of their own from a root buffer at the west-edge ``ring_clk`` pin,
+  3 um above ``clk``'s along the band's foot, and the top's ring registers
+  behind a root buffer of their own, whose net the tree builder grows. After
+  the tree, delay buffers at the early side's root bring the partitions'
+  ring registers (pin arrival plus the mean ``ring_clk`` insertion that the
+  abstract writes) and the top's ring registers to the same mean. Left to
+  the tree builder, the four pins had shared one net across the band and
+  taken the clock 118 ps late against the top's ring registers at FF
+  (clock tree 5 in the run records).
 
 On placement 10 (``regent_rq clock tree 3`` in the run records), with clock
 wires estimated on M5 at SS, the four partition pins arrive within 2.6 ps of

@@ -14,11 +14,13 @@ buffer_macro_clocks [ord::get_db_block] {fakeram7_64x256 clk fakeregfile_128x64 
   BUFx4_ASAP7_75t_L 2.0
 
 # The project's own trunk and partition branch (clock_tree.tcl); the tree builder then builds only
-# the tap nets, the gated nets and the ring clock's net
+# the tap nets, the gated nets and the net of the top's ring registers
 source $::env(TOP_DIR)/clock_tree.tcl
 set clock_block [ord::get_db_block]
 set clock_build_nets [clock_trunk::build $clock_block clk rq_plane]
-lappend clock_build_nets [[$clock_block findBTerm ring_clk] getNet]
+# The ring clock's partition branch runs 3 um above clk's along the band's foot
+set ring_branch_y [expr {[[[$clock_block findInst u_plane0] getBBox] yMax] / double([$clock_block getDbUnitsPerMicron]) + 6.0}]
+lappend clock_build_nets [clock_trunk::build_ring $clock_block ring_clk rq_plane $ring_branch_y]
 set clock_build_names {}
 foreach clock_net $clock_build_nets {
   lappend clock_build_names [$clock_net getName]

@@ -16,6 +16,9 @@
 # directly, and the copies' clock pins hang on taps of their own, so that a gate's clock comes one
 # gate delay before its registers'.
 #
+# The ring clock gets a partition branch of its own, built as clk's is, and the top's ring registers
+# a root buffer of their own (build_ring); balance_ring aligns the two sides after the tree.
+#
 # After the tree, balance moves each root's mean register arrival to the latest root's with buffers
 # in front of the root, and brings the partitions' registers (pin arrival plus the insertion delay
 # of the partition's Liberty view) to the same time at the root of whichever side is early.
@@ -134,6 +137,122 @@ proc clock_trunk::chain {block cell prefix net x1 y1 x2 y2 hop {first y}} {
     set net [add_buffer $block $cell $prefix $bx $by $net]
   }
   return $net
+}
+
+# Partition branch: a root buffer at the clock pin, a run along the band's foot at $branch_y to the
+# centre of the four partition clock pins, two arms, and a leaf down to each pair of pins. The arms
+# split at the midpoint of the two pins they serve, so each pin is the same wire length from the arm's
+# end. The root buffer is named ${prefix}_root.
+proc clock_trunk::partition_branch {block port_net partitions prefix pin_x pin_y branch_y cell hop} {
+  set branch_root [add_buffer $block $cell $prefix [expr {$pin_x + 2.0}] [expr {$pin_y - 2.0}] $port_net]
+  [[net_driver $branch_root] getInst] rename ${prefix}_root
+  set part_xy {}
+  foreach iterm $partitions {
+    lappend part_xy [concat [pin_xy $iterm] [list $iterm]]
+  }
+  set part_xy [lsort -real -index 0 $part_xy]
+  if {[llength $part_xy] != 4} {
+    error "clock trunk: expected four partition clock pins, found [llength $part_xy]"
+  }
+  lassign [lindex $part_xy 0] ax0 ay0
+  lassign [lindex $part_xy 1] ax1 ay1
+  lassign [lindex $part_xy 2] ax2 ay2
+  lassign [lindex $part_xy 3] ax3 ay3
+  set left_x [expr {($ax0 + $ax1) / 2.0}]
+  set right_x [expr {($ax2 + $ax3) / 2.0}]
+  set centre_x [expr {($left_x + $right_x) / 2.0}]
+  set centre [chain $block $cell $prefix $branch_root [expr {$pin_x + 2.0}] $branch_y $centre_x $branch_y $hop y]
+  set left [chain $block $cell $prefix $centre $centre_x $branch_y $left_x $branch_y $hop x]
+  set right [chain $block $cell $prefix $centre $centre_x $branch_y $right_x $branch_y $hop x]
+  foreach entry $part_xy side {left left right right} {
+    lassign $entry px py iterm
+    set arm [expr {$side eq "left" ? $left : $right}]
+    set arm_x [expr {$side eq "left" ? $left_x : $right_x}]
+    # The leaf's last buffer stands 3 um west of the pin, in the channel beside the partition
+    set leaf [chain $block $cell $prefix $arm $arm_x $branch_y [expr {$px - 3.0}] $py $hop x]
+    $iterm connect $leaf
+    puts [format "clock trunk: partition pin %s/%s at (%.2f, %.2f) on %s" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $px $py [$leaf getName]]
+  }
+}
+
+# The ring clock: the partitions' ring_clk pins on a branch of their own, built as clk's is, and the
+# top's ring registers behind a root buffer of their own (ring_top_root), whose net the tree builder
+# grows. Without the branch the tree builder drove the four partition pins from one net across the
+# band (68 fF, a 544 ps slew at global route), and delayed the top's ring registers by ten buffers to
+# meet them; the partitions then took the clock 118 ps late against the top's ring registers at FF
+# (runs/regent_rq_groute_5.rst). Returns the net of the top's ring registers.
+proc clock_trunk::build_ring {block port partition_master branch_y} {
+  set dbu [$block getDbUnitsPerMicron]
+  set cell [env_or CLOCK_TRUNK_CELL BUFx16f_ASAP7_75t_L]
+  set hop [env_or CLOCK_BRANCH_HOP 130.0]
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {[$pin_box xMax] / double($dbu)}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set partitions {}
+  set sinks {}
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
+      lappend partitions $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  foreach iterm [concat $partitions $sinks] {
+    $iterm disconnect
+  }
+  partition_branch $block $port_net $partitions ring_branch $pin_x $pin_y $branch_y $cell $hop
+  set top_net [add_buffer $block $cell ring_top [expr {$pin_x + 2.0}] [expr {$pin_y + 2.0}] $port_net]
+  [[net_driver $top_net] getInst] rename ring_top_root
+  foreach iterm $sinks {
+    $iterm connect $top_net
+  }
+  puts "clock trunk: ring clock: [llength $partitions] partition pins on ring_branch, [llength $sinks] top sinks on [$top_net getName]"
+  return $top_net
+}
+
+# After the tree: bring the partitions' ring registers (ring_clk pin arrival plus $insertion ps) and
+# the top's ring registers to the same mean time, by delay buffers at ring_branch_root or
+# ring_top_root, whichever side is early, until they are within $tolerance ps. Needs the timer with
+# the constraints read and parasitics estimated.
+proc clock_trunk::balance_ring {block cell tolerance insertion} {
+  set top_sinks [sinks_below [[[$block findInst ring_top_root] findITerm Y] getNet]]
+  set pins {}
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm ring_clk]
+    if {[[$inst getMaster] isBlock] && $iterm ne "NULL"} {
+      lappend pins $iterm
+    }
+  }
+  set added 0
+  for {set round 0} {$round < 40} {incr round} {
+    set top [lindex [arrivals $top_sinks] 0]
+    set stats [arrivals $pins]
+    set registers [expr {[lindex $stats 0] + $insertion}]
+    set error [expr {$registers - $top}]
+    puts [format "ring balance: partition pins at %.1f ps (%.1f to %.1f), their registers at about %.1f ps, top's %d ring registers at %.1f ps" \
+      [lindex $stats 0] [lindex $stats 1] [lindex $stats 2] $registers [llength $top_sinks] $top]
+    if {$error < -$tolerance} {
+      set root ring_branch_root
+    } elseif {$error > $tolerance} {
+      set root ring_top_root
+    } else {
+      break
+    }
+    set input [[$block findInst $root] findITerm A]
+    set name [clock_trunk::delay_buffer $input $cell ring_delay_$round 1.0]
+    set after [expr {[lindex [arrivals $pins] 0] + $insertion - [lindex [arrivals $top_sinks] 0]}]
+    if {![clock_trunk::keep_buffer $name $input $error $after]} {
+      puts [format "ring balance: a buffer at %s would leave the sides %.1f ps apart, against %.1f ps; not kept" $root $after $error]
+      break
+    }
+    incr added
+  }
+  puts "ring balance: $added delay buffers"
+  return $added
 }
 
 # Centre of an iterm, in um
@@ -278,39 +397,8 @@ proc clock_trunk::build {block port partition_master} {
     $core_x0 $core_x1 $band_y0 $band_y1 $pin_x $pin_y]
 
   if {[llength $partitions] > 0} {
-    # Partition branch: root at the pin, a run along the band's foot to its centre, two arms, and a
-    # leaf down to each pair of partition pins. The arms split at the midpoint of the two pins they
-    # serve, so each pin is the same wire length from the arm's end.
     set branch_y [env_or CLOCK_BRANCH_Y [expr {$band_y0 + 3.0}]]
-    set branch_root [add_buffer $block $trunk_cell clk_branch [expr {$pin_x + 2.0}] [expr {$pin_y - 2.0}] $port_net]
-    set part_xy {}
-    foreach iterm $partitions {
-      lappend part_xy [concat [pin_xy $iterm] [list $iterm]]
-    }
-    set part_xy [lsort -real -index 0 $part_xy]
-    if {[llength $part_xy] != 4} {
-      error "clock trunk: expected four partition clock pins, found [llength $part_xy]"
-    }
-    lassign [lindex $part_xy 0] ax0 ay0
-    lassign [lindex $part_xy 1] ax1 ay1
-    lassign [lindex $part_xy 2] ax2 ay2
-    lassign [lindex $part_xy 3] ax3 ay3
-    set left_x [expr {($ax0 + $ax1) / 2.0}]
-    set right_x [expr {($ax2 + $ax3) / 2.0}]
-    set centre_x [expr {($left_x + $right_x) / 2.0}]
-    set centre [chain $block $trunk_cell clk_branch $branch_root [expr {$pin_x + 2.0}] $branch_y $centre_x $branch_y $branch_hop y]
-    set left [chain $block $trunk_cell clk_branch $centre $centre_x $branch_y $left_x $branch_y $branch_hop x]
-    set right [chain $block $trunk_cell clk_branch $centre $centre_x $branch_y $right_x $branch_y $branch_hop x]
-    foreach entry $part_xy side {left left right right} {
-      lassign $entry px py iterm
-      set arm [expr {$side eq "left" ? $left : $right}]
-      set arm_x [expr {$side eq "left" ? $left_x : $right_x}]
-      # The leaf's last buffer stands 3 um west of the pin, in the channel beside the partition
-      set leaf [chain $block $trunk_cell clk_branch $arm $arm_x $branch_y [expr {$px - 3.0}] $py $branch_hop x]
-      $iterm connect $leaf
-      puts [format "clock trunk: partition pin %s/%s at (%.2f, %.2f) on %s" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] $px $py [$leaf getName]]
-    }
+    partition_branch $block $port_net $partitions clk_branch $pin_x $pin_y $branch_y $trunk_cell $branch_hop
   }
 
   # Top trunk: root, optional delay stages, a chain to the band's centre, and an H-tree of three
@@ -429,7 +517,7 @@ proc clock_trunk::build {block port partition_master} {
         set gate_clocks {}
         foreach entry $leaf_gate_pins {
           lassign $entry gate loads
-          foreach group [split_sinks $loads $gate_sinks] {
+          foreach group [split_along_chain $loads $gate_sinks] {
             # The gate itself serves its first group, and a clone of it each further group
             if {[dict exists $gate_used [$gate getName]]} {
               dict incr gate_used [$gate getName]
@@ -504,6 +592,74 @@ proc clock_trunk::centroid {iterms} {
 
 # Split a list of iterms into groups of at most $size by halving along the longer side, so that
 # each tap takes a compact group
+# Split a gate's loads into groups of at most $size that follow the scan chain: consecutive chain
+# registers share a copy of the gate, so that a shift hop crosses between copies once a group. The
+# chain runs through each gate's registers in serpentine order, so a run of the chain is also a
+# compact group. With split_sinks' halving by place, the output FIFO's chains crossed between copies
+# every few registers, and placement 14's tree needed 1,052 hold buffers on the FIFO entries' scan
+# inputs (runs/regent_rq_cts_5.rst). Loads off the chain come last, halved by place.
+proc clock_trunk::split_along_chain {iterms size} {
+  set members [dict create]
+  foreach iterm $iterms {
+    dict set members [[$iterm getInst] getName] $iterm
+  }
+  # Each member's predecessor on the chain: the register behind its SI pin, through buffers
+  set predecessor [dict create]
+  set successor [dict create]
+  dict for {name iterm} $members {
+    set si [[$iterm getInst] findITerm SI]
+    if {$si eq "NULL" || [$si getNet] eq "NULL"} continue
+    set driver [net_driver [$si getNet]]
+    set hops 0
+    while {$driver ne "" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]] && $hops < 50} {
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        set driver ""
+        break
+      }
+      set driver [net_driver [$input getNet]]
+      incr hops
+    }
+    if {$driver eq ""} continue
+    set previous [[$driver getInst] getName]
+    if {[dict exists $members $previous] && ![dict exists $successor $previous]} {
+      dict set predecessor $name $previous
+      dict set successor $previous $name
+    }
+  }
+  # Walk the runs from their first members, in the loads' order, and cut each run into as few groups
+  # of near-equal size as $size allows; a run never shares a group with another, which may lie
+  # elsewhere
+  set groups {}
+  set seen [dict create]
+  foreach iterm $iterms {
+    set name [[$iterm getInst] getName]
+    if {[dict exists $predecessor $name] || [dict exists $seen $name]} continue
+    if {![dict exists $successor $name]} continue
+    set run {}
+    while {1} {
+      dict set seen $name 1
+      lappend run [dict get $members $name]
+      if {![dict exists $successor $name]} break
+      set name [dict get $successor $name]
+      if {[dict exists $seen $name]} break
+    }
+    set count [expr {([llength $run] + $size - 1) / $size}]
+    for {set g 0} {$g < $count} {incr g} {
+      set first [expr {$g * [llength $run] / $count}]
+      set last [expr {($g + 1) * [llength $run] / $count - 1}]
+      lappend groups [lrange $run $first $last]
+    }
+  }
+  set rest {}
+  foreach iterm $iterms {
+    if {![dict exists $seen [[$iterm getInst] getName]]} {
+      lappend rest $iterm
+    }
+  }
+  return [concat $groups [split_sinks $rest $size]]
+}
+
 proc clock_trunk::split_sinks {iterms size} {
   if {[llength $iterms] == 0} {
     return {}
@@ -759,7 +915,7 @@ proc clock_trunk::balance {block cell tolerance partition_insertion} {
     # One buffer at the root of whichever side is early: the partition branch, or the top's
     # trunk, which moves every top register alike
     if {$error < -$tolerance} {
-      set root clk_branch_0
+      set root clk_branch_root
     } elseif {$error > $tolerance} {
       set root clk_trunk_root
     } else {

@@ -23,6 +23,9 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 clock_trunk::balance [ord::get_db_block] BUFx4_ASAP7_75t_L $::env(CLOCK_BALANCE_TOLERANCE) \
   [clock_trunk::partition_insertion [file join $::env(PLANE_ABSTRACT) rq_plane_SS.clock] clk]
+# The same for the ring clock: the partitions' ring registers against the top's
+clock_trunk::balance_ring [ord::get_db_block] BUFx4_ASAP7_75t_L $::env(CLOCK_BALANCE_TOLERANCE) \
+  [clock_trunk::partition_insertion [file join $::env(PLANE_ABSTRACT) rq_plane_SS.clock] ring_clk]
 detailed_placement
 
 # Read the constraints once more, so that the port budgets' reference register (the register nearest
