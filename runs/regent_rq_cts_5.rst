@@ -58,9 +58,9 @@ repair unchanged (-43.3 ps, 581 endpoints, ``clk`` paths only), hold buffers
 that source in all); clock tree 5 has none from that source, and 25 on the
 ``ring_in_data`` input port's own paths. The ring clock's pins now sit
 within 2.3 ps of each other (288.4 to 290.7 ps) and the two sides within
-9.2 ps at SS. The balance works at SS only, as ``clk``'s does; FF and the
-global-route figures of this tree are in *regent_rq global route 6* once
-run.
+9.2 ps at SS. The balance works at SS only, as ``clk``'s does. At global
+route (*regent_rq global route 6*) the ring clock's worst hold at FF is
+-36.4 ps, against -117.9 ps with clock tree 4.
 
 Gate copies along the scan chain
 --------------------------------

@@ -329,3 +329,33 @@ macros. Overflow is the global router's total over all layers.
      - not routed
      - not counted
      - regent_rq_groute_5.rst
+   * - regent_rq placement 14
+     - regent_rq
+     - trials of cells held during global placement (``s1`` to ``s7``), placement; global route to its fifth to tenth iteration without the tree
+     - ``s1`` -111.9, ``s3`` -69.8, ``s5`` +0.017, ``s6`` +0.721, ``s7`` -40.3 after placement repair (flow's line)
+     - not taken
+     - met at placement
+     - at iteration 5: ``s1`` 5,319, ``s5`` 25,322, ``s6`` 14,444, ``s7`` 1,839, against 1,744 for placement 13
+     - not routed
+     - not counted
+     - regent_rq_place_14.rst
+   * - regent_rq clock tree 5
+     - regent_rq
+     - tree with the ring clock's partition branch (``r1``, placement 13) and gate copies along the scan chain (``s7c``)
+     - ``r1`` -43.3, ``s7c`` -16.7 after the tree's repair (flow's line)
+     - ``r1`` -7,626.9 (endpoints)
+     - met after the tree's repair (``r1`` 1,561 hold buffers against 1,715 for clock tree 4)
+     - see regent_rq global route 6
+     - not routed
+     - not counted
+     - regent_rq_cts_5.rst
+   * - regent_rq global route 6
+     - regent_rq
+     - the flow's 30-iteration global route of placement 13 with clock tree 5 (``r1``), and of placement 13 and ``s7`` without a tree
+     - -1,098.3 at global route (flow's report, ``r1``)
+     - -218,699 at global route (flow's report, ``r1``)
+     - -86.8 (clk) and -36.4 (ring_clk) at global route (flow's report, ``r1``)
+     - ``r1``: 0 after layer assignment, 205 nets over three times their pins' half perimeter; ``s7p``: 8 after layer assignment, stage stopped
+     - not routed
+     - not counted
+     - regent_rq_groute_6.rst

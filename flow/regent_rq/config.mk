@@ -99,6 +99,19 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # same global route kept 993 (1,219 for the earlier timing-driven build of this floorplan).
 export GPL_TIMING_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_weight_max 1.3
+# seed_place.tcl can hold the output FIFO's and drain's registers, the write arbitration's registers and
+# the write multiplexer gates in place during global placement. Every trial of placement 14 that held
+# them in blocks congested the global route more than placement 13's free placement
+# (runs/regent_rq_place_14.rst), so all are off: OUTPUT_SLICE_WIDTH, CONTROL_CLUSTER_WIDTH and
+# COLUMN_MUX_ROWS empty.
+export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/seed_place.tcl
+export OUTPUT_SLICE_WIDTH ?=
+export OUTPUT_SLICE_ROWS ?= 12
+export OUTPUT_SLICE_LAYOUT ?= slices
+export OUTPUT_HELD_STAGES ?=
+export OUTPUT_SLICE_HEIGHT ?=
+export CONTROL_CLUSTER_WIDTH ?=
+export COLUMN_MUX_ROWS ?=
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
 export SCAN_CHAINS = clk:scan_in[0]:scan_out[0] ring_clk:scan_in[1]:scan_out[1]
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
