@@ -48,7 +48,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with its constraint, macro and supply checks, the floorplan check, the scan shift simulation through the placed partition's chains, the four-state simulation of both levels after reset, `signoff run --early` on the placed partition and on the synthesized top, and prints a closing line with the counts of passed and failed steps. It took 19.5 minutes on 15 cores on a clean checkout of commit 6c580c2 (9 passed, 0 failed), beside two global route runs.
+It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with its constraint, macro and supply checks, the floorplan check, the scan shift simulation through the placed partition's chains, the four-state simulation of both levels after reset, `signoff run --early` on the placed partition and on the synthesized top, and prints a closing line with the counts of passed and failed steps. It took 25.5 minutes on 15 cores on a clean checkout of commit f34e54c (9 passed, 0 failed), beside a placement run, and about 17 minutes alone on commit ceb975e.
 
 Other targets:
 
