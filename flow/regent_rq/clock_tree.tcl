@@ -251,7 +251,11 @@ proc clock_trunk::balance_ring {block cell tolerance insertion} {
     }
     incr added
   }
-  puts "ring balance: $added delay buffers"
+  set measure [list apply {{pins insertion top_sinks} {
+    expr {[lindex [clock_trunk::arrivals $pins] 0] + $insertion - [lindex [clock_trunk::arrivals $top_sinks] 0]}
+  }} $pins $insertion $top_sinks]
+  lassign [clock_trunk::trim $block ring_branch_root $measure] master error
+  puts [format "ring balance: %d delay buffers; ring_branch_root as %s leaves the sides %.1f ps apart" $added $master $error]
   return $added
 }
 
@@ -906,10 +910,11 @@ proc clock_trunk::balance {block cell tolerance partition_insertion} {
     }
   }
   set registers ""
+  set partition_offset [env_or CLOCK_PARTITION_OFFSET 0.0]
   for {set round 0} {$round < 8 && [llength $pins] > 0} {incr round} {
     set stats [arrivals $pins]
     set registers [expr {[lindex $stats 0] + $partition_insertion}]
-    set error [expr {$registers - $top_mean}]
+    set error [expr {$registers - $top_mean - $partition_offset}]
     puts [format "clock balance: partition pins at %.1f ps (%.1f to %.1f), their registers at about %.1f ps, top's registers at %.1f ps" \
       [lindex $stats 0] [lindex $stats 1] [lindex $stats 2] $registers $top_mean]
     # One buffer at the root of whichever side is early: the partition branch, or the top's
@@ -925,7 +930,7 @@ proc clock_trunk::balance {block cell tolerance partition_insertion} {
     set buffer_name clk_delay_[incr serial]
     set buffer_name [clock_trunk::delay_buffer $input $cell $buffer_name 1.0]
     set new_mean [clock_trunk::register_mean $plain_roots $sinks]
-    set after [expr {[lindex [arrivals $pins] 0] + $partition_insertion - $new_mean}]
+    set after [expr {[lindex [arrivals $pins] 0] + $partition_insertion - $new_mean - $partition_offset}]
     if {![clock_trunk::keep_buffer $buffer_name $input $error $after]} {
       puts [format "clock balance: a buffer at %s would leave the partitions %.1f ps off, against %.1f ps; not kept" \
         $root $after $error]
@@ -934,7 +939,69 @@ proc clock_trunk::balance {block cell tolerance partition_insertion} {
     set top_mean $new_mean
     incr added
   }
+  # A BUFx4 step is about 26 ps, twice the tolerance: trim what is left by the size of the branch's
+  # root buffer, which moves the partitions alone
+  if {[llength $pins] > 0} {
+    set measure [list apply {{pins insertion roots sinks offset} {
+      expr {[lindex [clock_trunk::arrivals $pins] 0] + $insertion - [clock_trunk::register_mean $roots $sinks] - $offset}
+    }} $pins $partition_insertion $plain_roots $sinks $partition_offset]
+    lassign [clock_trunk::trim $block clk_branch_root $measure] master error
+    set registers [expr {$top_mean + $partition_offset + $error}]
+    puts [format "clock balance: clk_branch_root as %s leaves the partitions' registers %.1f ps off their goal, %.1f ps after the top's" \
+      $master $error $partition_offset]
+  }
   return [list $added $goal $top_mean $registers]
+}
+
+# Masters that trim a root buffer's delay: sizes of the trunk's buffer, which keep its input pin
+set ::clock_trunk::trim_masters {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Try each trim master on the instance $name and keep the one whose error, the value of the command
+# $measure in ps, is nearest zero. The slew at the buffer's loads may not rise above 60 ps or above
+# what it was with the first master, whichever is higher. Returns the master kept and its error.
+proc clock_trunk::trim {block name measure} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "clock trunk: no instance $name to trim"
+  }
+  set db [ord::get_db]
+  set original [[$inst getMaster] getName]
+  set load_net [[$inst findITerm Y] getNet]
+  set slew_of {{net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set value [get_property $pin slew_max]
+      if {[string is double -strict $value]} {
+        set worst [expr {max($worst, $value)}]
+      }
+    }
+    return $worst
+  }}
+  set slew_limit [expr {max(60.0, [apply $slew_of $load_net])}]
+  set best $original
+  set best_error [{*}$measure]
+  foreach master_name $::clock_trunk::trim_masters {
+    if {$master_name eq $original} continue
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "clock trunk: no master $master_name"
+    }
+    $inst swapMaster $master
+    estimate_parasitics -placement
+    set error [{*}$measure]
+    set slew [apply $slew_of $load_net]
+    puts [format "clock trim: %s as %s, %.1f ps off, slew %.1f ps at its loads" $name $master_name $error $slew]
+    if {$slew <= $slew_limit && abs($error) < abs($best_error)} {
+      set best $master_name
+      set best_error $error
+    }
+  }
+  $inst swapMaster [$db findMaster $best]
+  estimate_parasitics -placement
+  return [list $best [{*}$measure]]
 }
 
 # The mean clock arrival at a partition's registers after its clock pin, from the file that the

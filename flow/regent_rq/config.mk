@@ -142,6 +142,9 @@ export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 # registers, against host_rsp_ready's misses, added 3,100 and 2,500 hold buffers (runs/regent_rq_cts_4.rst).
 export CLOCK_SKEW =
 export CLOCK_BALANCE_TOLERANCE = 12
+# How much later than the top's register mean the partitions' registers take their clock (ps), after
+# the balance and its trim of the branch's root buffer; negative is earlier
+export CLOCK_PARTITION_OFFSET ?= 0
 export CLOCK_LEAF_LENGTH ?= 100
 export CLOCK_LEAF_SINKS ?= 6
 export HOLD_SLACK_MARGIN = 10
