@@ -359,3 +359,23 @@ macros. Overflow is the global router's total over all layers.
      - not routed
      - not counted
      - regent_rq_groute_6.rst
+   * - regent_rq clock tree 6
+     - regent_rq
+     - the committed tree on placement 13 (``c7``): gate copies along the scan chain and the branch roots trimmed by size; global route with the stock repair
+     - -42.2 after the tree's repair (flow's line); -477.4 at global route after ``repair_design`` (flow's line)
+     - -6,353.2 (endpoints) after the tree's repair
+     - met after the tree's repair (1,826 hold buffers)
+     - 0 after layer assignment
+     - not routed
+     - not counted
+     - regent_rq_cts_6.rst
+   * - regent_rq route 3
+     - regent_rq
+     - detailed route of ``r1`` (placement 13, clock tree 5), trial, 2 h 19 min on 12 threads
+     - -894.4 (``signoff``, func/SS)
+     - -457,000 (``signoff``, 4,172 endpoints)
+     - -82.9 at FF (``signoff``)
+     - routed; 202 nets over three times their pins' half perimeter
+     - 0 (router)
+     - 62,258 design area (final report)
+     - regent_rq_route_3.rst

@@ -26,11 +26,12 @@ step() {
 # start both levels from empty result folders
 make --no-print-directory rq_plane-clean regent_rq-clean >/dev/null
 
-# partition to GDS, its views, then the top to GDS
+# partition to GDS, its ECO and views, then the top to GDS and its ECO
 step rq_plane_flow make --no-print-directory NUM_CORES="$cores" rq_plane-finish
 step rq_plane_eco make --no-print-directory NUM_CORES="$cores" rq_plane-eco
 step rq_plane_abstract make --no-print-directory NUM_CORES="$cores" rq_plane-abstract
 step regent_rq_flow make --no-print-directory NUM_CORES="$cores" regent_rq-finish
+step regent_rq_eco make --no-print-directory NUM_CORES="$cores" regent_rq-eco
 
 # the sign-off command, partition first, since the top's levels check reads its run
 step signoff_rq_plane signoff run signoff/rq_plane.toml -j "$cores" --out build/signoff/rq_plane

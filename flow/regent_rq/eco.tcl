@@ -92,11 +92,22 @@ proc snapshot {} {
 # Repair on the routed database: fillers out, the global router tracking the edits
 remove_fillers
 lassign [snapshot] insts_before nets_before
+# The resizer builds the trees of the nets that it buffers from their global routes unless the
+# parasitics were estimated from placement; a routed database holds no global routes for most nets,
+# and repair_design stopped on route 3 (RSZ-0074). Estimate from placement, which sets that source,
+# then read the extracted parasitics over the estimate again.
+estimate_parasitics -placement
+read_parasitics
 global_route -start_incremental -allow_congestion
 # Resize only for setup: the repair's buffering builds its trees from the global routes, which a
 # routed database does not hold in full (RSZ-0074 on route 2)
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -verbose
+# Slew and capacitance limits by buffering and sizing; the routed nets keep their extracted
+# parasitics and the new ones are estimated. A failure is reported and the repair goes on without it.
+if {[catch {repair_design -verbose} message]} {
+  puts "eco: repair_design failed ($message); slew and capacitance left to the sizing"
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Only new and resized cells move while the placement is legalized

@@ -6,7 +6,7 @@ Regent-RQ is the read requester and reorder buffer for one host socket of a memo
 
 The partition `rq_plane` after routing (route 1, at 82.08 um): link pins on the south edge, crossbar and request pins on the north edge, and the three register-file macros on the east edge. `runs/img/regent_rq_route_2.png` shows the routed top (M1 to M7), `runs/img/regent_rq_place_9_congestion.png` the earlier floorplan after its clock tree, with what is left of its global route overflow in red, and `runs/img/regent_rq_floorplan_2_cts.png` floorplan 2 after its tree.
 
-**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage. The partition is built at its freeze outline (83.16 um, 53.8% at the floorplan) and signed off: rebuilt from an empty build folder (route 3), it gives the same figures as route 2 and `signoff run` (version 1.6d) gives SIGNOFF PASS with 29 checks passed; its detailed route took 1 hour 13 minutes on eight threads (runs/rq_plane_route_3.rst). The top's committed flow is floorplan 2 with the rows over the upper reorder macros cut, an M6 strap pair over each partition's north edge, the link port buffers placed under their partitions after global placement, and clock tree 5: the project's own trunk and partition branch, with a copy of each clock gate beside every group of at most 24 of its registers along the scan chain, a partition branch of its own for the ring clock, and balance steps that align the partitions' mean register arrival of each clock, which their abstract writes, with the top's. On placement 13 (the committed placement with the routed partition's views), run before the gate copies followed the scan chain, the tree leaves setup at -43.3 ps after its repair, within the floorplan's bar of -45 ps, with 1,561 hold buffers and the top's registers 89 ps apart; the split along the chain took another placement's hold buffers from 4,270 to 3,663 (runs/regent_rq_cts_4.rst, runs/regent_rq_cts_5.rst). The flow's 30-iteration global route of placement 13 ends with no overflow after layer assignment with clock trees 3, 4 and 5, but routes 239, 184 and 205 nets over three times their pins' span, most of them where the eastern columns' read chains and plane buses meet column 5's macro pins, with a worst setup at that stage of -857 ps (clock tree 4) and -1,098 ps (clock tree 5) on plane bus wires into columns 6 and 5 (runs/regent_rq_groute_4.rst to runs/regent_rq_groute_6.rst). Holding the output FIFO's drain and head registers over the spine during global placement cut the global route's wire by 22% but left 8 edges over capacity at the mouths of columns 2 to 4; holding the FIFO in dense slices or the write gates under their columns congested the route several times more (runs/regent_rq_place_14.rst). Floorplan 2 is not routed in detail yet. The flow's own drop analysis estimates the top at 2.06% (VDD) and 2.07% (VSS) on the early placement with the new straps (runs/regent_rq_ir_band.rst). The top's last routed database, route 2 of the earlier floorplan, failed its first whole `signoff run` on setup (-1,048.5 ps at SS), hold (-115.2 ps at FF), port register skew, slew and IR (runs/regent_rq_route_2.rst). Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage. The partition is built at its freeze outline (83.16 um, 53.8% at the floorplan) and signed off: rebuilt from an empty build folder (route 3), it gives the same figures as route 2 and `signoff run` (version 1.6d) gives SIGNOFF PASS with 29 checks passed; its detailed route took 1 hour 13 minutes on eight threads (runs/rq_plane_route_3.rst). The top's committed flow is floorplan 2 with the rows over the upper reorder macros cut, an M6 strap pair over each partition's north edge, the link port buffers placed under their partitions after global placement, and clock tree 5: the project's own trunk and partition branch, with a copy of each clock gate beside every group of at most 24 of its registers along the scan chain, a partition branch of its own for the ring clock, and balance steps that align the partitions' mean register arrival of each clock, which their abstract writes, with the top's. On placement 13 (the committed placement with the routed partition's views), run before the gate copies followed the scan chain, the tree leaves setup at -43.3 ps after its repair, within the floorplan's bar of -45 ps, with 1,561 hold buffers and the top's registers 89 ps apart; the split along the chain took another placement's hold buffers from 4,270 to 3,663 (runs/regent_rq_cts_4.rst, runs/regent_rq_cts_5.rst). The flow's 30-iteration global route of placement 13 ends with no overflow after layer assignment with clock trees 3, 4 and 5, but routes 239, 184 and 205 nets over three times their pins' span, most of them where the eastern columns' read chains and plane buses meet column 5's macro pins, with a worst setup at that stage of -857 ps (clock tree 4) and -1,098 ps (clock tree 5) on plane bus wires into columns 6 and 5 (runs/regent_rq_groute_4.rst to runs/regent_rq_groute_6.rst). Holding the output FIFO's drain and head registers over the spine during global placement cut the global route's wire by 22% but left 8 edges over capacity at the mouths of columns 2 to 4; holding the FIFO in dense slices or the write gates under their columns congested the route several times more (runs/regent_rq_place_14.rst). Route 3, a trial detailed route of placement 13 with clock tree 5 run regardless of that bar, is the first of floorplan 2: clean after nine iterations in 2 hours 19 minutes on 12 threads, and in `signoff --only slack,clocks,electrical` it misses setup by 894.4 ps at SS (4,172 endpoints), hold by 82.9 ps at FF, port register skew (69.9 ps) and clock slew (811 pins over 60 ps at TT, on the clock gate copies' nets), with 7,230 pins over the slew limit on the detoured nets, which the flow's skipped repair at global route leaves as placement buffered them (runs/regent_rq_route_3.rst). The committed tree is now clock tree 6, clock tree 5 with the partition branch roots trimmed by size; on placement 13 the stock repair at global route took that stage's setup from -1,098.3 to -477.4 ps (runs/regent_rq_cts_6.rst). The flow's own drop analysis estimates the top at 2.06% (VDD) and 2.07% (VSS) on the early placement with the new straps (runs/regent_rq_ir_band.rst). The top's last routed database, route 2 of the earlier floorplan, failed its first whole `signoff run` on setup (-1,048.5 ps at SS), hold (-115.2 ps at FF), port register skew, slew and IR (runs/regent_rq_route_2.rst). Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -14,9 +14,9 @@ Figures come from the runs named. Timing and power involve the register-file and
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | `rq_plane` +46.1 ps (`signoff`, route 2 at 83.16 um); `regent_rq` -1,048.5 ps routed (`signoff --only slack`, 2,633 of 18,521 endpoints, route 2); 0.0 ps after clock tree 3's repair on placement 11, -106.3 ps on placement 12 (691 endpoints), and -43.3 ps after clock tree 4's repair on placement 13 (581 endpoints), with placement parasitics | runs/rq_plane_route_2.rst, runs/regent_rq_route_2.rst, runs/regent_rq_place_11.rst, runs/regent_rq_cts_4.rst |
-| Hold at SS and FF | slack at least 0 | `rq_plane` +2.4 ps (`signoff`, route 2); `regent_rq` -48.9 ps at SS and -115.2 ps at FF routed (`signoff --only slack`), on the partitions' link inputs | runs/rq_plane_route_1.rst, runs/regent_rq_route_2.rst |
-| Skew at port registers | within 5% of the period or 30 ps of the mean | `rq_plane` 31.2 ps at SS against 44.4 ps (`signoff`, route 2); `regent_rq` routed: 52.3 ps at SS (62 of 666 port registers of `clk` over), 37.8 ps at TT (`make port-clock`, `signoff --only clocks`) | runs/rq_plane_route_1.rst, runs/regent_rq_route_2.rst |
+| Core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | `rq_plane` +46.1 ps (`signoff`, route 2 at 83.16 um); `regent_rq` -894.4 ps routed on floorplan 2 (`signoff --only slack`, 4,172 of 18,787 endpoints, route 3, a trial) and -1,048.5 ps on the earlier floorplan (route 2); 0.0 ps after clock tree 3's repair on placement 11, -106.3 ps on placement 12 (691 endpoints), and -43.3 ps after clock tree 4's repair on placement 13 (581 endpoints), with placement parasitics | runs/rq_plane_route_2.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst, runs/regent_rq_place_11.rst, runs/regent_rq_cts_4.rst |
+| Hold at SS and FF | slack at least 0 | `rq_plane` +2.4 ps (`signoff`, route 2); `regent_rq` -66.3 ps at SS and -82.9 ps at FF on route 3 (`signoff --only slack`), on the partitions' event outputs into the plane registers; -48.9 ps and -115.2 ps on route 2, on the link inputs | runs/rq_plane_route_1.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst |
+| Skew at port registers | within 5% of the period or 30 ps of the mean | `rq_plane` 31.2 ps at SS against 44.4 ps (`signoff`, route 2); `regent_rq` on route 3: 69.9 ps at SS (19 of 665 over, `signoff --only clocks`); on route 2: 52.3 ps at SS (62 of 666 port registers of `clk` over), 37.8 ps at TT (`make port-clock`, `signoff --only clocks`) | runs/rq_plane_route_1.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst |
 | Sustained rate, all planes full, 454 ns round trip | at most 4,250 cycles per 1,000 packets | 4,250 | bench `test=workload`, runs/workload_rate.rst |
 | Latency, last flit to first host word | at most 13 cycles | 12 | bench `test=latency` |
 | Coverage | 90% of lines and branches at both levels | lines 100% at both levels, branches 99.0% (`rq_plane`) and 99.5% (`regent_rq`) | CI |
@@ -24,19 +24,19 @@ Figures come from the runs named. Timing and power involve the register-file and
 | Partition utilization | 54% at RTL freeze | 53.8% at the floorplan (83.16 um die, the outline fixed at freeze) | `make check-targets`, runs/rq_plane_route_2.rst |
 | Routing layers | M1 to M6 (partition), M1 to M7 with M8 and M9 for power (top) | `rq_plane` routed on M2 to M6; `regent_rq` routed on M2 to M7 with no violation, power on M8 and M9 | runs/rq_plane_route_1.rst, runs/regent_rq_route_2.rst |
 | Channels between partitions | at most 12 um | 10.37 um | `make check-targets` |
-| Global route of the top (plan finding R8) | no overflow | floorplan 2 (`fp2`, timing-driven placement): 0 after 30 iterations and after layer assignment, with 131 nets guided over three times their pins' half perimeter; placement 10 (untimed placement): 1,625 at iteration 20, not finished; placement 11: 993 after a five-iteration route of the placed design, against 1,219 for `fp2` by the same route; the early build of the committed flow: 360 after 30 iterations and layer assignment (306 on M4, at the middle columns' channel mouths); placement 13: 0 after 30 iterations and layer assignment, with 239 nets (clock tree 3), 184 nets (clock tree 4) and 205 nets (clock tree 5) over three times their pins' half perimeter; placement 14's `s7` without a tree: 8 after layer assignment; route 2 had 108 | runs/regent_rq_floorplan_2.rst, runs/regent_rq_place_10.rst, runs/regent_rq_place_11.rst, runs/regent_rq_early_1.rst, runs/regent_rq_place_9.rst, runs/regent_rq_groute_4.rst, runs/regent_rq_groute_5.rst, runs/regent_rq_groute_6.rst, runs/regent_rq_place_14.rst |
+| Global route of the top (plan finding R8) | no overflow | floorplan 2 (`fp2`, timing-driven placement): 0 after 30 iterations and after layer assignment, with 131 nets guided over three times their pins' half perimeter; placement 10 (untimed placement): 1,625 at iteration 20, not finished; placement 11: 993 after a five-iteration route of the placed design, against 1,219 for `fp2` by the same route; the early build of the committed flow: 360 after 30 iterations and layer assignment (306 on M4, at the middle columns' channel mouths); placement 13: 0 after 30 iterations and layer assignment, with 239 nets (clock tree 3), 184 nets (clock tree 4) and 205 nets (clock tree 5) over three times their pins' half perimeter; placement 14's `s7` without a tree: 8 after layer assignment; clock tree 6 on placement 13: 0 after layer assignment; route 2 had 108 | runs/regent_rq_floorplan_2.rst, runs/regent_rq_place_10.rst, runs/regent_rq_place_11.rst, runs/regent_rq_early_1.rst, runs/regent_rq_place_9.rst, runs/regent_rq_groute_4.rst, runs/regent_rq_groute_5.rst, runs/regent_rq_groute_6.rst, runs/regent_rq_place_14.rst |
 | Static IR drop | at most 3% (1% partition, 2% top) | `rq_plane` 0.865% in `signoff` (route 2), within its 1%; `regent_rq` 3.48% (VDD) and 4.03% (VSS) in signoff run 1 of the top, over its 2%; summed 4.34% (VDD) and 4.85% (VSS) with the partition's route 2 (`check_targets.py ir`); the uniform M8 and M9 mesh with M7 pairs every 5.4 um read 1.62% and 1.78% on copies of route 2; floorplan 2's grid reads 3.64% and 3.67% in the flow's own analysis of placement 10, which read the route 2 copy about 1.1 points above `signoff`; the committed grid, with the spine's straps, the north margin's rows cut and the pair over the partitions, reads 2.06% and 2.07% on the early build's placement (`make regent_rq-ir-estimate`); all estimates | runs/rq_plane_route_2.rst, runs/regent_rq_route_2.rst, runs/regent_rq_ir_study_1.rst, runs/regent_rq_ir_floorplan_2.rst, runs/regent_rq_ir_band.rst |
 | Size | about 92,000 cells | 102,910 at first synthesis with 128 slots (4 x 16,439 + 37,154); 100,473 with 64 slots | runs/regent_rq_place_1.rst |
-| Sign-off | SIGNOFF PASS at both levels | `rq_plane`: SIGNOFF PASS (29 checks passed under `signoff` 1.6d, route 3 at 83.16 um, the same figures as route 2); `regent_rq`: SIGNOFF FAIL in its first whole run on route 2 (23 checks pass, drc included; slack, electrical, clocks and ir open) | runs/rq_plane_route_2.rst, runs/regent_rq_route_2.rst |
+| Sign-off | SIGNOFF PASS at both levels | `rq_plane`: SIGNOFF PASS (29 checks passed under `signoff` 1.6d, route 3 at 83.16 um, the same figures as route 2); `regent_rq`: SIGNOFF FAIL on route 3 in `--only slack,clocks,electrical` (all three fail), and in its first whole run on route 2 (23 checks pass, drc included; slack, electrical, clocks and ir open) | runs/rq_plane_route_2.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst |
 
 ## Open items
 
-- The top's clock tree (clock tree 5) is the project's own trunk and partition branch; the tree builder grows only the taps, and each clock gate is copied beside every group of at most 24 of its registers, which the copy drives directly, so that a gate's clock comes one gate delay before its registers' instead of about 260 ps (runs/regent_rq_cts_4.rst). The groups follow the scan chain, so that a shift path crosses between copies once a group, and the ring clock has a partition branch of its own and a balance step like `clk`'s (runs/regent_rq_cts_5.rst). On placement 13 (run before the chain split) it leaves the top's registers at about 462 to 551 ps at SS (placement parasitics, mean 501.5 ps; aim: about 60 ps apart), 1,561 hold buffers (aim: hundreds) and setup at -43.3 ps after the tree's repair, mostly on the enables that `host_rsp_ready` drives into 530 response registers within the 399 ps left by its port budget. The partition balance steps by one `BUFx4`, about 26 ps, which leaves the partitions up to 13 ps off the top's registers and moves hundreds of hold buffers on the link input ports; a finer step was not tried. A later clock on the response registers (useful skew of 25 or 60 ps) cleared their setup misses but added 2,500 to 3,100 hold buffers, and is not used. The insertion delay of about 500 ps is set by the partitions, whose branch takes 265 ps over about 400 um from the west-edge pin and whose own tree takes 250 ps on the mean, against the aim of about 350 ps. The balance works at SS only. Clock slew and port register skew have not been measured on it, since the top is not routed.
-- Floorplan 2 has not been routed in detail. The flow's global route of placement 13 left no overflow after layer assignment with clock trees 3, 4 and 5, but 239, 184 and 205 nets over three times their pins' half perimeter, most of them at x = 280 to 360 um, y = 140 to 180 um, where the read chains and plane buses of the eastern columns meet column 5's macro pins and the drain register, in a band whose cells fill only 20 to 43% of it; the worst setup at that stage is a plane bus wire into column 5 or 6 (-857 ps with clock tree 4, -1,098.3 ps with clock tree 5; runs/regent_rq_groute_4.rst to runs/regent_rq_groute_6.rst). Placement 14 held cells in place during global placement (flow/regent_rq/seed_place.tcl, runs/regent_rq_place_14.rst): the FIFO in dense bit slices over the spine, or the write gates in strips under their columns, overflowed the route several times more; a placement region was refused by the global placer, which counted 20,761 um2 of fixed area in any region; holding only the FIFO's drain and head registers in two layers over the spine (variant `s7`) cut the wire by 22% and the nets across x = 290 um from 4,051 to 2,548, but left 8 edges over capacity at the mouths of columns 2 to 4, where the bank logic then stood densest. The options are off in the committed flow. Clock nets held to M5 to M7 left 440 edges over capacity on M6, so they stay on M4 to M7. The project's timing target read figures at that stage from guides read back into a new session, which give no parasitics (the router's warning GRT-0008): those figures, in two earlier records, are void, and the target stops with FAIL at that stage. Placement 12 put 1,681 slew and 4,720 long-wire buffers against 40 and 1,183 for placement 11 (the same on four, six and eight threads), not analysed (runs/regent_rq_place_12.rst).
+- The top's clock tree (clock tree 6: clock tree 5 with the partition branch roots trimmed by size, runs/regent_rq_cts_6.rst) is the project's own trunk and partition branch; the tree builder grows only the taps, and each clock gate is copied beside every group of at most 24 of its registers, which the copy drives directly, so that a gate's clock comes one gate delay before its registers' instead of about 260 ps (runs/regent_rq_cts_4.rst). The groups follow the scan chain, so that a shift path crosses between copies once a group, and the ring clock has a partition branch of its own and a balance step like `clk`'s (runs/regent_rq_cts_5.rst). On placement 13 (run before the chain split) it leaves the top's registers at about 462 to 551 ps at SS (placement parasitics, mean 501.5 ps; aim: about 60 ps apart), 1,561 hold buffers (aim: hundreds) and setup at -43.3 ps after the tree's repair, mostly on the enables that `host_rsp_ready` drives into 530 response registers within the 399 ps left by its port budget. The partition balance steps by one `BUFx4`, about 26 ps, which leaves the partitions up to 13 ps off the top's registers and moves hundreds of hold buffers on the link input ports; a finer step was not tried. A later clock on the response registers (useful skew of 25 or 60 ps) cleared their setup misses but added 2,500 to 3,100 hold buffers, and is not used. The insertion delay of about 500 ps is set by the partitions, whose branch takes 265 ps over about 400 um from the west-edge pin and whose own tree takes 250 ps on the mean, against the aim of about 350 ps. The balance works at SS only. On placement 13 clock tree 6 leaves the partitions 1.5 ps off the top's registers (-12.6 ps with clock tree 5), with 1,826 hold buffers, 182 of them on the link inputs that needed none with the partitions 12.6 ps early; `CLOCK_PARTITION_OFFSET` sets that offset and stays 0 until a run decides it. Routed on clock tree 5 (route 3), the gate copies' nets, each an `ICGx4` driving up to 24 registers directly, carry nearly all of the 811 clock pins over 60 ps at TT (worst 235 ps), and port register skew reads 69.9 ps at SS; fewer registers a copy or a larger gate was not tried.
+- Floorplan 2's detour bar is missed by every attempt, and route 3 was routed in detail regardless (runs/regent_rq_route_3.rst): its 202 nets over three times their span are the global route's, and its worst setup paths run through them. The flow's global route of placement 13 left no overflow after layer assignment with clock trees 3, 4 and 5, but 239, 184 and 205 nets over three times their pins' half perimeter, most of them at x = 280 to 360 um, y = 140 to 180 um, where the read chains and plane buses of the eastern columns meet column 5's macro pins and the drain register, in a band whose cells fill only 20 to 43% of it; the worst setup at that stage is a plane bus wire into column 5 or 6 (-857 ps with clock tree 4, -1,098.3 ps with clock tree 5; runs/regent_rq_groute_4.rst to runs/regent_rq_groute_6.rst). Placement 14 held cells in place during global placement (flow/regent_rq/seed_place.tcl, runs/regent_rq_place_14.rst): the FIFO in dense bit slices over the spine, or the write gates in strips under their columns, overflowed the route several times more; a placement region was refused by the global placer, which counted 20,761 um2 of fixed area in any region; holding only the FIFO's drain and head registers in two layers over the spine (variant `s7`) cut the wire by 22% and the nets across x = 290 um from 4,051 to 2,548, but left 8 edges over capacity at the mouths of columns 2 to 4, where the bank logic then stood densest. The options are off in the committed flow. Clock nets held to M5 to M7 left 440 edges over capacity on M6, so they stay on M4 to M7. The project's timing target read figures at that stage from guides read back into a new session, which give no parasitics (the router's warning GRT-0008): those figures, in two earlier records, are void, and the target stops with FAIL at that stage. Placement 12 put 1,681 slew and 4,720 long-wire buffers against 40 and 1,183 for placement 11 (the same on four, six and eight threads), not analysed (runs/regent_rq_place_12.rst).
 - The partition's detailed route takes 1 hour 13 minutes on eight threads (route 3), not under an hour. What is left of its violations sits in the header record queue, whose 64 entry gates stand in two groups; cloning the gates per group of registers routed worse (runs/rq_plane_route_2.rst, runs/rq_plane_route_3.rst).
-- The rebudget from flat timing has not been made: it needs the top routed on floorplan 2. The partition is closed to the first split of the budgets.
+- The rebudget from flat timing has not been made: it needs the top routed on floorplan 2 with its tree and ECO; route 3 is a trial on clock tree 5 with its ECO still running, and `make flat-timing` has not been run on it. The partition is closed to the first split of the budgets.
 - The top's static drop is estimated by the flow's own `analyze_power_grid` (`make regent_rq-ir-estimate`), since `signoff` cannot extract a placed database. On the early build's placement with the committed grid it reads 2.06% (VDD) and 2.07% (VSS), over the top's 2%, at the band over the spine (x = 214 to 221 um, y = 103 to 104 um), where the grid is the core's regular pattern; that spot was not analysed. The earlier worst points, the descriptor macros and the spine (3.64% and 3.67% on placement 10), the row over the upper reorder macros (2.34%) and the first rows over the partitions (2.52% and 2.60%), are fixed in the grid and the floorplan (runs/regent_rq_ir_spine.rst, runs/regent_rq_ir_band.rst). That analysis read route 2's copy about 1.1 points above `signoff`. The new straps have not been checked against the deck or routed.
-- The top's timing ECO (`flow/regent_rq/eco.tcl`) ran as a trial on route 2 and its detailed route was killed when the machine ran out of memory (runs/regent_rq_eco_1.rst); it is not in `make signoff` yet.
+- The top's timing ECO (`flow/regent_rq/eco.tcl`, `make regent_rq-eco`) ran as a trial on route 2 and its detailed route was killed when the machine ran out of memory (runs/regent_rq_eco_1.rst). It now also runs `repair_design` between its setup and hold repairs, from parasitics estimated at placement with the SPEF read over them, since on a routed database the resizer otherwise builds its trees from global routes that the database lacks and stopped (RSZ-0074); in a test session on route 3 that took the pins over their slew or capacitance limit from 7,282 to 876 and setup from -894.4 to -717.1 ps (runs/regent_rq_route_3.rst). `make signoff` runs the ECO after the top's flow. Neither change has run to its end; the ECO's run on route 3 was still going when this was written.
 - The hand-off views are tried on route 2 with the 82.08 um partition; floorplan 2 has none until both levels are routed on it.
 - Mutant 17 of the partition's `mutants` draw (the write clock of the sequence FIFO macro inverted) survives because no input reaches the one case that it changes. The inverted clock writes each entry half a cycle early, which shows only when a read takes the address being written in the same cycle. That needs 128 unread entries, but `req_ready` keeps the FIFO at 128 entries or fewer, and the staged register holds one of them whenever two or more are unread, so at most 127 are unread. `make formal` proves by induction that no write meets a read of its address (formal/sequence.sby), and `make formal-cover` reaches a full FIFO at cycle 132.
 - Mutant 108 of the top's draw (bit 7 of `window_count` stuck at 0 at the input of `window_count + 8'd1` in `rq_window`) survives for the same reason. The bit is set only while all 128 slots are counted in the window, and the sprayer allocates a slot only while one is free, so the count is never incremented from 128. `make formal` proves this by induction (formal/window.sby), and fails to prove it without the sprayer's rule.
