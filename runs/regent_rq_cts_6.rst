@@ -73,9 +73,21 @@ inputs against none: with the partitions' registers 12.6 ps before the
 top's, as in ``r1``, those inputs needed no hold buffer, and at 1.5 ps after
 they need 182. The split along the chain took the FIFO's buffers down on
 this placement too, but its 170 more copies needed 16 more delay buffers
-and spread the registers by 102 ps against 89 ps. A run with
-``CLOCK_PARTITION_OFFSET = -12`` was started and stopped to keep the
-machine's memory for route 3; it has not been run.
+and spread the registers by 102 ps against 89 ps. A second run (``c8``) set
+``CLOCK_PARTITION_OFFSET = -12`` to test that reading. The trim reached
+-6.5 ps (``BUFx12f``, 5.5 ps short of its goal), and the hold buffers rose
+to 1,949, 284 of them on ``link_rx_flit`` against 182, with setup after the
+tree's repair at -64.5 ps (777 endpoints, worst ``u_sprayer.req_addr[232]``):
+
+.. code-block:: text
+
+   clock balance: clk_branch_root as BUFx12f_ASAP7_75t_L leaves the partitions' registers 5.5 ps off their goal, -12.0 ps after the top's
+       final |      13 |    1075 |       87 |     28 |    99 |    +0.0% |  -64.524 |    -2483.5 |   -14256.1 |    777 | u_sprayer.req_addr\[232\]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 1949 hold buffers.
+
+Earlier partitions did not spare the link inputs' hold buffers, so ``r1``'s
+count is not explained by its partition offset; why it had none there was
+not found. The offset stays 0.
 
 Global route
 ------------
