@@ -275,7 +275,7 @@ partitions' clock pins, balanced so that every pin sees the same stages. The
 other drives the top's trunk, an H-tree over the band whose leaves feed tap
 buffers over groups of registers and macro clock buffers (each reorder and
 descriptor macro has a ``BUFx4`` of its own beside its clock pin), and taps
-over copies of the clock gates, each beside the at most 24 registers that it
+over copies of the clock gates, each beside the at most 12 registers that it
 drives. After the tree, buffers in
 front of the early taps align their registers, and the side that
 is early gets buffers at its root, so the partitions' registers see the

@@ -549,7 +549,7 @@ the nets below them:
   most 90 um. Each leaf drives tap buffers, each over at most 160 of its
   nearest registers and macro clock buffers.
 * Each clock gate is cloned beside its registers: its loads go to their
-  nearest leaves, and each leaf's share is split into groups of at most 24,
+  nearest leaves, and each leaf's share is split into groups of at most 12 along the scan chain,
   each on a copy of the gate (``ICGx4``, LVT like the clock buffers) at the group's centre that drives
   the group's clock pins directly. The copies' clock pins go to taps of their
   own, which the tree builder builds as it builds the register taps. A gate

@@ -89,6 +89,59 @@ Earlier partitions did not spare the link inputs' hold buffers, so ``r1``'s
 count is not explained by its partition offset; why it had none there was
 not found. The offset stays 0.
 
+Clock slew of the gate copies
+-----------------------------
+
+Route 3 (clock tree 5) showed nearly all of its clock pins over 60 ps on the
+nets of the gate copies (*regent_rq route 3*). A diagnostic session
+(placement parasitics with clock wires on M5, as the tree step estimates
+them, at SS) counted the clock pins over 60 ps on each tree's
+``4_1_cts.odb``; ``flow/lib/clock_pin_slew.tcl``, written from it, gives
+the same count on ``c9`` (266 of 7,137). The estimate already shows the problem that the
+routed database showed (2,814 pins against 3,649 routed on ``r1``); the tree
+step does not check it. A third run (``c9``) set ``CLOCK_GATE_SINKS = 12``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``r1`` (24 a copy, by place)
+     - ``c7`` (24 a copy, along the chain)
+     - ``c9`` (12 a copy, along the chain)
+   * - Gate copies
+     - 266
+     - 436
+     - 610
+   * - Clock pins over 60 ps at SS (estimate), on gate copies' nets
+     - 2,814 (2,687)
+     - 2,204 (2,061)
+     - 266 (61)
+   * - Worst clock pin slew (estimate)
+     - 151.6 ps
+     - 144.7 ps
+     - 144.9 ps
+   * - Top's registers
+     - 462.4 to 551.0 ps
+     - 473.3 to 575.6 ps
+     - 472.3 to 567.3 ps, mean 507.1 ps
+   * - Partitions against the top's registers
+     - -12.6 ps
+     - +1.5 ps
+     - +11.0 ps (the trim's best, ``BUFx12f``)
+   * - Setup after the tree's repair
+     - -43.3 ps (581)
+     - -42.2 ps (532)
+     - -50.8 ps (619)
+   * - Hold buffers (on ``link_rx_flit``)
+     - 1,561 (0)
+     - 1,826 (182)
+     - 2,328 (395)
+
+The flow now copies each gate for every 12 registers: the clock slew limit
+is signoff's, while the hold buffers and the setup after the tree are
+repaired later. The worst pin left, 144.9 ps on a plane register's copy of
+ten registers, was not analysed.
+
 Global route
 ------------
 

@@ -132,7 +132,10 @@ export CLOCK_TAP_CELL = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_HOP = 90
 export CLOCK_BRANCH_HOP = 130
 export CLOCK_TAP_SINKS = 160
-export CLOCK_GATE_SINKS = 24
+# 12 loads a copy: with 24, each ICGx4 copy drove its registers over wires that put 3,472 clock pins over
+# 60 ps of slew at SS on route 3 (811 pins at TT in signoff); with 12 the tree's estimate counts 266
+# clock pins over 60 ps against 2,204, for 1,826 to 2,328 hold buffers (runs/regent_rq_cts_6.rst)
+export CLOCK_GATE_SINKS = 12
 # The gate copies are LVT, as the clock buffers and registers are: with the RTL's RVT gate (ICGx4_ASAP7_75t_R)
 # the balance needed 41 delay buffers against 29 and setup after the tree's repair was -49.8 ps against
 # -39.1 ps on the link-buffer placement (runs/regent_rq_cts_4.rst).
