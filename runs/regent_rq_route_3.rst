@@ -131,3 +131,28 @@ incremental global route and ran ``repair_design`` alone:
 or capacitance limit before and 876 after. The ECO now takes those two
 steps before its incremental global route, and was run again on route 3;
 its result is not in this record.
+
+Layout checks
+-------------
+
+``signoff run`` with ``--only ir,routing,antenna,placement`` on the same
+copy, two jobs, beside the ECO:
+
+.. code-block:: text
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 67 s
+   PASS  routing      6 of 6 items passed, 2034 s
+   PASS  ir           2 of 2 items passed, 2470 s
+           drop/VDD: 1.5496 % (at most 2), 10.8 mV at macro_clkbuf_1446637 (22.599, 275.67)
+           drop/VSS: 1.5604 % (at most 2), 10.9 mV at u_plane3 (376.812, 43.713)
+   figures: die_area_um2=1.19e+05 core_area_um2=1.1748e+05 cell_area_um2=8722.5 wire_length_um=2.883e+06
+
+The committed grid (the uniform M8 and M9 mesh, M7 pairs every 5.4 um,
+the spine's straps and the M6 pair over each partition) holds the top's
+static drop to 1.55% and 1.56%, within its 2%, where route 2 of the earlier
+floorplan read 3.48% and 4.03%. Summed by hand with the partition's route 2
+figures (0.865% and 0.826%) that is 2.41% and 2.39%, within 3%; ``make
+check-targets`` was not run on this route. The drop rests on the
+specification's SRAM power: an estimate.
+

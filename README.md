@@ -25,7 +25,7 @@ Figures come from the runs named. Timing and power involve the register-file and
 | Routing layers | M1 to M6 (partition), M1 to M7 with M8 and M9 for power (top) | `rq_plane` routed on M2 to M6; `regent_rq` routed on M2 to M7 with no violation, power on M8 and M9 | runs/rq_plane_route_1.rst, runs/regent_rq_route_2.rst |
 | Channels between partitions | at most 12 um | 10.37 um | `make check-targets` |
 | Global route of the top (plan finding R8) | no overflow | floorplan 2 (`fp2`, timing-driven placement): 0 after 30 iterations and after layer assignment, with 131 nets guided over three times their pins' half perimeter; placement 10 (untimed placement): 1,625 at iteration 20, not finished; placement 11: 993 after a five-iteration route of the placed design, against 1,219 for `fp2` by the same route; the early build of the committed flow: 360 after 30 iterations and layer assignment (306 on M4, at the middle columns' channel mouths); placement 13: 0 after 30 iterations and layer assignment, with 239 nets (clock tree 3), 184 nets (clock tree 4) and 205 nets (clock tree 5) over three times their pins' half perimeter; placement 14's `s7` without a tree: 8 after layer assignment; clock tree 6 on placement 13: 0 after layer assignment; route 2 had 108 | runs/regent_rq_floorplan_2.rst, runs/regent_rq_place_10.rst, runs/regent_rq_place_11.rst, runs/regent_rq_early_1.rst, runs/regent_rq_place_9.rst, runs/regent_rq_groute_4.rst, runs/regent_rq_groute_5.rst, runs/regent_rq_groute_6.rst, runs/regent_rq_place_14.rst |
-| Static IR drop | at most 3% (1% partition, 2% top) | `rq_plane` 0.865% in `signoff` (route 2), within its 1%; `regent_rq` 3.48% (VDD) and 4.03% (VSS) in signoff run 1 of the top, over its 2%; summed 4.34% (VDD) and 4.85% (VSS) with the partition's route 2 (`check_targets.py ir`); the uniform M8 and M9 mesh with M7 pairs every 5.4 um read 1.62% and 1.78% on copies of route 2; floorplan 2's grid reads 3.64% and 3.67% in the flow's own analysis of placement 10, which read the route 2 copy about 1.1 points above `signoff`; the committed grid, with the spine's straps, the north margin's rows cut and the pair over the partitions, reads 2.06% and 2.07% on the early build's placement (`make regent_rq-ir-estimate`); all estimates | runs/rq_plane_route_2.rst, runs/regent_rq_route_2.rst, runs/regent_rq_ir_study_1.rst, runs/regent_rq_ir_floorplan_2.rst, runs/regent_rq_ir_band.rst |
+| Static IR drop | at most 3% (1% partition, 2% top) | `regent_rq` on route 3, the first of floorplan 2: 1.55% (VDD) and 1.56% (VSS) in `signoff --only ir`, within 2%, and with the partition's 2.41% and 2.39% summed by hand; `rq_plane` 0.865% in `signoff` (route 2), within its 1%; `regent_rq` 3.48% (VDD) and 4.03% (VSS) in signoff run 1 of the top, over its 2%; summed 4.34% (VDD) and 4.85% (VSS) with the partition's route 2 (`check_targets.py ir`); the uniform M8 and M9 mesh with M7 pairs every 5.4 um read 1.62% and 1.78% on copies of route 2; floorplan 2's grid reads 3.64% and 3.67% in the flow's own analysis of placement 10, which read the route 2 copy about 1.1 points above `signoff`; the committed grid, with the spine's straps, the north margin's rows cut and the pair over the partitions, reads 2.06% and 2.07% on the early build's placement (`make regent_rq-ir-estimate`); all estimates | runs/regent_rq_route_3.rst, runs/rq_plane_route_2.rst, runs/regent_rq_route_2.rst, runs/regent_rq_ir_study_1.rst, runs/regent_rq_ir_floorplan_2.rst, runs/regent_rq_ir_band.rst |
 | Size | about 92,000 cells | 102,910 at first synthesis with 128 slots (4 x 16,439 + 37,154); 100,473 with 64 slots | runs/regent_rq_place_1.rst |
 | Sign-off | SIGNOFF PASS at both levels | `rq_plane`: SIGNOFF PASS (29 checks passed under `signoff` 1.6d, route 3 at 83.16 um, the same figures as route 2); `regent_rq`: SIGNOFF FAIL on route 3 in `--only slack,clocks,electrical` (all three fail), and in its first whole run on route 2 (23 checks pass, drc included; slack, electrical, clocks and ir open) | runs/rq_plane_route_2.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst |
 
@@ -35,7 +35,7 @@ Figures come from the runs named. Timing and power involve the register-file and
 - Floorplan 2's detour bar is missed by every attempt, and route 3 was routed in detail regardless (runs/regent_rq_route_3.rst): its 202 nets over three times their span are the global route's, and its worst setup paths run through them. The flow's global route of placement 13 left no overflow after layer assignment with clock trees 3, 4 and 5, but 239, 184 and 205 nets over three times their pins' half perimeter, most of them at x = 280 to 360 um, y = 140 to 180 um, where the read chains and plane buses of the eastern columns meet column 5's macro pins and the drain register, in a band whose cells fill only 20 to 43% of it; the worst setup at that stage is a plane bus wire into column 5 or 6 (-857 ps with clock tree 4, -1,098.3 ps with clock tree 5; runs/regent_rq_groute_4.rst to runs/regent_rq_groute_6.rst). Placement 14 held cells in place during global placement (flow/regent_rq/seed_place.tcl, runs/regent_rq_place_14.rst): the FIFO in dense bit slices over the spine, or the write gates in strips under their columns, overflowed the route several times more; a placement region was refused by the global placer, which counted 20,761 um2 of fixed area in any region; holding only the FIFO's drain and head registers in two layers over the spine (variant `s7`) cut the wire by 22% and the nets across x = 290 um from 4,051 to 2,548, but left 8 edges over capacity at the mouths of columns 2 to 4, where the bank logic then stood densest. The options are off in the committed flow. Clock nets held to M5 to M7 left 440 edges over capacity on M6, so they stay on M4 to M7. The project's timing target read figures at that stage from guides read back into a new session, which give no parasitics (the router's warning GRT-0008): those figures, in two earlier records, are void, and the target stops with FAIL at that stage. Placement 12 put 1,681 slew and 4,720 long-wire buffers against 40 and 1,183 for placement 11 (the same on four, six and eight threads), not analysed (runs/regent_rq_place_12.rst).
 - The partition's detailed route takes 1 hour 13 minutes on eight threads (route 3), not under an hour. What is left of its violations sits in the header record queue, whose 64 entry gates stand in two groups; cloning the gates per group of registers routed worse (runs/rq_plane_route_2.rst, runs/rq_plane_route_3.rst).
 - The rebudget from flat timing has not been made: it needs the top routed on floorplan 2 with its tree and ECO; route 3 is a trial on clock tree 5 with its ECO still running, and `make flat-timing` has not been run on it. The partition is closed to the first split of the budgets.
-- The top's static drop is estimated by the flow's own `analyze_power_grid` (`make regent_rq-ir-estimate`), since `signoff` cannot extract a placed database. On the early build's placement with the committed grid it reads 2.06% (VDD) and 2.07% (VSS), over the top's 2%, at the band over the spine (x = 214 to 221 um, y = 103 to 104 um), where the grid is the core's regular pattern; that spot was not analysed. The earlier worst points, the descriptor macros and the spine (3.64% and 3.67% on placement 10), the row over the upper reorder macros (2.34%) and the first rows over the partitions (2.52% and 2.60%), are fixed in the grid and the floorplan (runs/regent_rq_ir_spine.rst, runs/regent_rq_ir_band.rst). That analysis read route 2's copy about 1.1 points above `signoff`. The new straps have not been checked against the deck or routed.
+- On route 3, `signoff`'s ir check reads the top's static drop at 1.55% (VDD) and 1.56% (VSS), within its 2% (runs/regent_rq_route_3.rst); `make check-targets` has not summed it with the partition's. Before that route, the top's static drop was estimated by the flow's own `analyze_power_grid` (`make regent_rq-ir-estimate`), since `signoff` cannot extract a placed database. On the early build's placement with the committed grid it reads 2.06% (VDD) and 2.07% (VSS), over the top's 2%, at the band over the spine (x = 214 to 221 um, y = 103 to 104 um), where the grid is the core's regular pattern; that spot was not analysed. The earlier worst points, the descriptor macros and the spine (3.64% and 3.67% on placement 10), the row over the upper reorder macros (2.34%) and the first rows over the partitions (2.52% and 2.60%), are fixed in the grid and the floorplan (runs/regent_rq_ir_spine.rst, runs/regent_rq_ir_band.rst). That analysis read route 2's copy about 1.1 points above `signoff`. The new straps are routed on route 3, whose `routing` check passes; `drc` was not run on it.
 - The top's timing ECO (`flow/regent_rq/eco.tcl`, `make regent_rq-eco`) ran as a trial on route 2 and its detailed route was killed when the machine ran out of memory (runs/regent_rq_eco_1.rst). It now also runs `repair_design` between its setup and hold repairs, from parasitics estimated at placement with the SPEF read over them, since on a routed database the resizer otherwise builds its trees from global routes that the database lacks and stopped (RSZ-0074); in a test session on route 3 that took the pins over their slew or capacitance limit from 7,282 to 876 and setup from -894.4 to -717.1 ps (runs/regent_rq_route_3.rst). `make signoff` runs the ECO after the top's flow. Neither change has run to its end; the ECO's run on route 3 was still going when this was written.
 - The hand-off views are tried on route 2 with the 82.08 um partition; floorplan 2 has none until both levels are routed on it.
 - Mutant 17 of the partition's `mutants` draw (the write clock of the sequence FIFO macro inverted) survives because no input reaches the one case that it changes. The inverted clock writes each entry half a cycle early, which shows only when a read takes the address being written in the same cycle. That needs 128 unread entries, but `req_ready` keeps the FIFO at 128 entries or fewer, and the staged register holds one of them whenever two or more are unread, so at most 127 are unread. `make formal` proves by induction that no write meets a read of its address (formal/sequence.sby), and `make formal-cover` reaches a full FIFO at cycle 132.
