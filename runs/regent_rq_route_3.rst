@@ -128,8 +128,14 @@ incremental global route and ran ``repair_design`` alone:
    test: setup WNS -717.1416793738672
 
 ``report_check_types`` in that session counted 7,282 pins over their slew
-or capacitance limit before and 876 after. The ECO now takes those two
-steps before its incremental global route, and was run again on route 3;
+or capacitance limit before and 876 after. The ECO then took those two
+steps before its incremental global route and was run again on route 3,
+but its ``repair_design`` still stopped on RSZ-0074: there it came after the
+setup repair, which had already run with the incremental route started. That
+run went on with sizing for setup and 1,026 hold buffers (994 endpoints),
+counted 3,256 instances new or resized and 5,731 nets without wires before
+its detailed route, and was stopped. The ECO now runs ``repair_design``
+first, as the test session did, and was started a third time on route 3;
 its result is not in this record.
 
 Layout checks

@@ -101,13 +101,14 @@ read_parasitics
 global_route -start_incremental -allow_congestion
 # Resize only for setup: the repair's buffering builds its trees from the global routes, which a
 # routed database does not hold in full (RSZ-0074 on route 2)
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
-  -skip_buffer_removal -verbose
-# Slew and capacitance limits by buffering and sizing; the routed nets keep their extracted
-# parasitics and the new ones are estimated. A failure is reported and the repair goes on without it.
+# Slew and capacitance limits by buffering and sizing, first: the routed nets keep their extracted
+# parasitics and the new ones are estimated. Run after the setup repair it stopped on RSZ-0074 again
+# on route 3. A failure is reported and the repair goes on without it.
 if {[catch {repair_design -verbose} message]} {
   puts "eco: repair_design failed ($message); slew and capacitance left to the sizing"
 }
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Only new and resized cells move while the placement is legalized

@@ -36,7 +36,7 @@ Figures come from the runs named. Timing and power involve the register-file and
 - The partition's detailed route takes 1 hour 13 minutes on eight threads (route 3), not under an hour. What is left of its violations sits in the header record queue, whose 64 entry gates stand in two groups; cloning the gates per group of registers routed worse (runs/rq_plane_route_2.rst, runs/rq_plane_route_3.rst).
 - The rebudget from flat timing has not been made: it needs the top routed on floorplan 2 with its tree and ECO; route 3 is a trial on clock tree 5 with its ECO still running, and `make flat-timing` has not been run on it. The partition is closed to the first split of the budgets.
 - On route 3, `signoff`'s ir check reads the top's static drop at 1.55% (VDD) and 1.56% (VSS), within its 2% (runs/regent_rq_route_3.rst); `make check-targets` has not summed it with the partition's. Before that route, the top's static drop was estimated by the flow's own `analyze_power_grid` (`make regent_rq-ir-estimate`), since `signoff` cannot extract a placed database. On the early build's placement with the committed grid it reads 2.06% (VDD) and 2.07% (VSS), over the top's 2%, at the band over the spine (x = 214 to 221 um, y = 103 to 104 um), where the grid is the core's regular pattern; that spot was not analysed. The earlier worst points, the descriptor macros and the spine (3.64% and 3.67% on placement 10), the row over the upper reorder macros (2.34%) and the first rows over the partitions (2.52% and 2.60%), are fixed in the grid and the floorplan (runs/regent_rq_ir_spine.rst, runs/regent_rq_ir_band.rst). That analysis read route 2's copy about 1.1 points above `signoff`. The new straps are routed on route 3, whose `routing` check passes; `drc` was not run on it.
-- The top's timing ECO (`flow/regent_rq/eco.tcl`, `make regent_rq-eco`) ran as a trial on route 2 and its detailed route was killed when the machine ran out of memory (runs/regent_rq_eco_1.rst). It now also runs `repair_design` between its setup and hold repairs, from parasitics estimated at placement with the SPEF read over them, since on a routed database the resizer otherwise builds its trees from global routes that the database lacks and stopped (RSZ-0074); in a test session on route 3 that took the pins over their slew or capacitance limit from 7,282 to 876 and setup from -894.4 to -717.1 ps (runs/regent_rq_route_3.rst). `make signoff` runs the ECO after the top's flow. Neither change has run to its end; the ECO's run on route 3 was still going when this was written.
+- The top's timing ECO (`flow/regent_rq/eco.tcl`, `make regent_rq-eco`) ran as a trial on route 2 and its detailed route was killed when the machine ran out of memory (runs/regent_rq_eco_1.rst). It now also runs `repair_design` between its setup and hold repairs, from parasitics estimated at placement with the SPEF read over them, since on a routed database the resizer otherwise builds its trees from global routes that the database lacks and stopped (RSZ-0074); in a test session on route 3 that took the pins over their slew or capacitance limit from 7,282 to 876 and setup from -894.4 to -717.1 ps (runs/regent_rq_route_3.rst). Run after the ECO's setup repair it still stopped there, so it now runs first. `make signoff` runs the ECO after the top's flow. Neither change has run to its end; the ECO's third run on route 3 was still going when this was written.
 - The hand-off views are tried on route 2 with the 82.08 um partition; floorplan 2 has none until both levels are routed on it.
 - Mutant 17 of the partition's `mutants` draw (the write clock of the sequence FIFO macro inverted) survives because no input reaches the one case that it changes. The inverted clock writes each entry half a cycle early, which shows only when a read takes the address being written in the same cycle. That needs 128 unread entries, but `req_ready` keeps the FIFO at 128 entries or fewer, and the staged register holds one of them whenever two or more are unread, so at most 127 are unread. `make formal` proves by induction that no write meets a read of its address (formal/sequence.sby), and `make formal-cover` reaches a full FIFO at cycle 132.
 - Mutant 108 of the top's draw (bit 7 of `window_count` stuck at 0 at the input of `window_count + 8'd1` in `rq_window`) survives for the same reason. The bit is set only while all 128 slots are counted in the window, and the sprayer allocates a slot only while one is free, so the count is never incremented from 128. `make formal` proves this by induction (formal/window.sby), and fails to prove it without the sprayer's rule.
