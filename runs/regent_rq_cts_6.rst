@@ -152,5 +152,24 @@ of wire); ``repair_design`` then found 773 slew and 9 capacitance
 violations on the global route's parasitics and inserted 1,305 buffers in
 773 nets (24 minutes), after which the stage's worst setup read -477.4 ps
 (2,651 endpoints) against -1,098.3 ps for ``r1`` without repair. The repair
-of timing that follows stood at -315.1 ps on ``scan_out[0]`` after its first
-390 moves and was still running when this record was written.
+of setup that follows (10% of the violating endpoints) took about one and a
+half hours and ended at -315.1 ps on ``scan_out[0]``, whose port path it
+could not repair, with the total from -142.9 to -112.8 ns (2,442 endpoints
+left, 500 buffers inserted and 392 removed). The repair of hold then found
+4,124 endpoints below their margin at -355.3 ps and was stopped after 130
+moves, to give the machine to the next tree's global route; the stage wrote
+no database.
+
+.. code-block:: text
+
+       final |     392 |    3425 |      500 |      8 |    80 |    +0.1% | -315.073 |  -112838.0 |  -217466.9 |   2442 | scan_out[0]
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 4124 endpoints with hold violations.
+
+The flow therefore keeps the stock repair at global route off and runs only
+its slew and capacitance repair there (``flow/regent_rq/post_groute.tcl``,
+``POST_GLOBAL_ROUTE_TCL``): ``repair_design`` on the global route's
+parasitics, legalization and the changed nets routed again. A session on
+``r1``'s global route with ``repair_design`` stubbed out ran the script
+through (4,493 pins over their limits, setup -1,098.3 ps); it has not yet
+run in the flow. ``c9``'s global route, with it, was started.

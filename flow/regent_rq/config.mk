@@ -163,6 +163,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # M2 and M3 are held back for the cells' pins, so that the wires down the macro channels take M5 and
 # M7 over the macros; with M4 at 0.25 the layer assignment left M4 over capacity on 290 edges
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/groute_layers.tcl
+# Slew and capacitance repair on the global route's parasitics, with the changed nets routed again: on
+# placement 13 the stock repair_design at global route buffered 773 nets (1,305 buffers, 24 minutes)
+# and took that stage's setup from -1,098.3 to -477.4 ps (runs/regent_rq_cts_6.rst)
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_groute.tcl
 export GROUTE_LAYER_ADJUSTMENTS ?= M2 0.45 M3 0.35 M4 0.15 M5-M7 0.10
 # Clock nets keep the platform's M4 to M7 (GROUTE_CLOCK_LAYERS empty). With M5 to M7 the layer
 # assignment of placement 13 with clock tree 4 left 440 edges over capacity, 416 of them on M6, the
