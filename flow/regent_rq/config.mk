@@ -156,8 +156,9 @@ export SETUP_SLACK_MARGIN = 0
 # Global route
 # Placement 13's 30 congestion iterations ended with no overflow after layer assignment
 # (runs/regent_rq_groute_4.rst), but with 239 nets routed over three times their pins' span.
-# The repair at global route is skipped: it buffered 1,000 nets in five minutes at this size, and
-# timing is repaired after the tree and again on the routed database.
+# The stock repair at global route is skipped: its timing repair ran for hours at this size (placement
+# 9, and clock tree 6's c7, runs/regent_rq_cts_6.rst). Timing is repaired after the tree and again on
+# the routed database; slew and capacitance by POST_GLOBAL_ROUTE_TCL below.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 # M2 and M3 are held back for the cells' pins, so that the wires down the macro channels take M5 and

@@ -6,7 +6,7 @@ Regent-RQ is the read requester and reorder buffer for one host socket of a memo
 
 The partition `rq_plane` after routing (route 1, at 82.08 um): link pins on the south edge, crossbar and request pins on the north edge, and the three register-file macros on the east edge. `runs/img/regent_rq_route_2.png` shows the routed top (M1 to M7), `runs/img/regent_rq_place_9_congestion.png` the earlier floorplan after its clock tree, with what is left of its global route overflow in red, and `runs/img/regent_rq_floorplan_2_cts.png` floorplan 2 after its tree.
 
-**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage. The partition is built at its freeze outline (83.16 um, 53.8% at the floorplan) and signed off: rebuilt from an empty build folder (route 3), it gives the same figures as route 2 and `signoff run` (version 1.6d) gives SIGNOFF PASS with 29 checks passed; its detailed route took 1 hour 13 minutes on eight threads (runs/rq_plane_route_3.rst). The top's committed flow is floorplan 2 with the rows over the upper reorder macros cut, an M6 strap pair over each partition's north edge, the link port buffers placed under their partitions after global placement, and clock tree 6: the project's own trunk and partition branch, with a copy of each clock gate beside every group of at most 12 of its registers along the scan chain, a partition branch of its own for the ring clock, and balance steps that align the partitions' mean register arrival of each clock, which their abstract writes, with the top's. On placement 13 (the committed placement with the routed partition's views), run before the gate copies followed the scan chain, the tree leaves setup at -43.3 ps after its repair, within the floorplan's bar of -45 ps, with 1,561 hold buffers and the top's registers 89 ps apart; the split along the chain took another placement's hold buffers from 4,270 to 3,663 (runs/regent_rq_cts_4.rst, runs/regent_rq_cts_5.rst). The flow's 30-iteration global route of placement 13 ends with no overflow after layer assignment with clock trees 3, 4 and 5, but routes 239, 184 and 205 nets over three times their pins' span, most of them where the eastern columns' read chains and plane buses meet column 5's macro pins, with a worst setup at that stage of -857 ps (clock tree 4) and -1,098 ps (clock tree 5) on plane bus wires into columns 6 and 5 (runs/regent_rq_groute_4.rst to runs/regent_rq_groute_6.rst). Holding the output FIFO's drain and head registers over the spine during global placement cut the global route's wire by 22% but left 8 edges over capacity at the mouths of columns 2 to 4; holding the FIFO in dense slices or the write gates under their columns congested the route several times more (runs/regent_rq_place_14.rst). Route 3, a trial detailed route of placement 13 with clock tree 5 run regardless of that bar, is the first of floorplan 2: clean after nine iterations in 2 hours 19 minutes on 12 threads, and in `signoff --only slack,clocks,electrical` it misses setup by 894.4 ps at SS (4,172 endpoints), hold by 82.9 ps at FF, port register skew (69.9 ps) and clock slew (811 pins over 60 ps at TT, on the clock gate copies' nets), with 7,230 pins over the slew limit on the detoured nets, which the flow's skipped repair at global route leaves as placement buffered them (runs/regent_rq_route_3.rst). The committed tree is now clock tree 6, clock tree 5 with the partition branch roots trimmed by size; on placement 13 the stock repair at global route took that stage's setup from -1,098.3 to -477.4 ps (runs/regent_rq_cts_6.rst). The flow's own drop analysis estimates the top at 2.06% (VDD) and 2.07% (VSS) on the early placement with the new straps (runs/regent_rq_ir_band.rst). The top's last routed database, route 2 of the earlier floorplan, failed its first whole `signoff run` on setup (-1,048.5 ps at SS), hold (-115.2 ps at FF), port register skew, slew and IR (runs/regent_rq_route_2.rst). Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage. The partition is built at its freeze outline (83.16 um, 53.8% at the floorplan) and signed off: rebuilt from an empty build folder (route 3), it gives the same figures as route 2 and `signoff run` (version 1.6d) gives SIGNOFF PASS with 29 checks passed; its detailed route took 1 hour 13 minutes on eight threads (runs/rq_plane_route_3.rst). The top's committed flow is floorplan 2 with the rows over the upper reorder macros cut, an M6 strap pair over each partition's north edge, the link port buffers placed under their partitions after global placement, and clock tree 6: the project's own trunk and partition branch, with a copy of each clock gate beside every group of at most 12 of its registers along the scan chain, a partition branch of its own for the ring clock, and balance steps that align the partitions' mean register arrival of each clock, which their abstract writes, with the top's. On placement 13 (the committed placement with the routed partition's views), run before the gate copies followed the scan chain, the tree leaves setup at -43.3 ps after its repair, within the floorplan's bar of -45 ps, with 1,561 hold buffers and the top's registers 89 ps apart; the split along the chain took another placement's hold buffers from 4,270 to 3,663 (runs/regent_rq_cts_4.rst, runs/regent_rq_cts_5.rst). The flow's 30-iteration global route of placement 13 ends with no overflow after layer assignment with clock trees 3, 4 and 5, but routes 239, 184 and 205 nets over three times their pins' span, most of them where the eastern columns' read chains and plane buses meet column 5's macro pins, with a worst setup at that stage of -857 ps (clock tree 4) and -1,098 ps (clock tree 5) on plane bus wires into columns 6 and 5 (runs/regent_rq_groute_4.rst to runs/regent_rq_groute_6.rst). Holding the output FIFO's drain and head registers over the spine during global placement cut the global route's wire by 22% but left 8 edges over capacity at the mouths of columns 2 to 4; holding the FIFO in dense slices or the write gates under their columns congested the route several times more (runs/regent_rq_place_14.rst). Route 3, a trial detailed route of placement 13 with clock tree 5 run regardless of that bar, is the first of floorplan 2: clean after nine iterations in 2 hours 19 minutes on 12 threads, and in `signoff --only slack,clocks,electrical` it misses setup by 894.4 ps at SS (4,172 endpoints), hold by 82.9 ps at FF, port register skew (69.9 ps) and clock slew (811 pins over 60 ps at TT, on the clock gate copies' nets), with 7,230 pins over the slew limit on the detoured nets, which the flow's skipped repair at global route left as placement buffered them (runs/regent_rq_route_3.rst); the flow now repairs slew and capacitance on the global route's parasitics (`flow/regent_rq/post_groute.tcl`), not yet run in the flow. The committed tree is now clock tree 6, clock tree 5 with the partition branch roots trimmed by size; on placement 13 the stock repair at global route took that stage's setup from -1,098.3 to -477.4 ps (runs/regent_rq_cts_6.rst). The flow's own drop analysis estimates the top at 2.06% (VDD) and 2.07% (VSS) on the early placement with the new straps (runs/regent_rq_ir_band.rst). The top's last routed database, route 2 of the earlier floorplan, failed its first whole `signoff run` on setup (-1,048.5 ps at SS), hold (-115.2 ps at FF), port register skew, slew and IR (runs/regent_rq_route_2.rst). Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
