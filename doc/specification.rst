@@ -396,7 +396,10 @@ Header record queue depth
 Band and column channels
    The top's wires are counted at five cuts, and each cut's demand is held to
    about 75% of its capacity after the global router's layer adjustments
-   (M2 0.45, M3 0.35, M4 0.15, M5 to M7 0.10). Capacity counts the tracks of
+   (M2 0.45, M3 0.35, M4 0.15, M5 to M7 0.10, as the table was counted; the
+   flow now leaves M4 0.10 and M5 to M7 0.05 free, which adds about 6% to
+   those layers' capacity, so the table's use figures are upper bounds; see
+   *regent_rq global route 7*). Capacity counts the tracks of
    each layer across the cut less the power straps on that layer and their
    spacing: M5 2% in the band and 5% over the macros, M6 6%, and M7 25%. The
    table gives the figures for the floorplan below, whose band is 83.16 um

@@ -135,8 +135,51 @@ setup repair, which had already run with the incremental route started. That
 run went on with sizing for setup and 1,026 hold buffers (994 endpoints),
 counted 3,256 instances new or resized and 5,731 nets without wires before
 its detailed route, and was stopped. The ECO now runs ``repair_design``
-first, as the test session did, and was started a third time on route 3;
-its result is not in this record.
+first, as the test session did, and was started a third time on route 3
+(variant ``d1e``, eight threads):
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 841 buffers in 1230 nets.
+       final |       0 |    3104 |        0 |      0 |     0 |    +0.1% | -448.723 |   -43270.6 |   -45204.6 |    838 | u_banks.drain_data\[286\]$_SDFF_PP0_/D
+   [INFO RSZ-0051] Resized 3104 instances: 1012 up, 0 up match, 0 down, 2092 VT
+   [INFO RSZ-0032] Inserted 1343 hold buffers.
+   eco: 4463 instances new, resized or moved; wires taken off 7086 nets
+   eco: 9278 nets without wires before the detailed route
+   [INFO DRT-0199]   Number of violations = 96298.     (iteration 0, 1 h 17 min)
+       Completing 100% with 5942 violations.         (iteration 1, 1 h 20 min)
+
+``repair_design`` ran this time. The sizing for setup ended at -448.7 ps
+(838 endpoints), on the macros' read data into the drain register, the
+detoured nets of the eastern columns, which sizing alone cannot shorten.
+The 9,278 nets without wires are the 7,086 nets whose wires the ECO took
+off, the 841 and 1,343 nets of the new buffers, and 8 more, so the count
+of unwired nets has no other cause. The detailed route that follows is not
+incremental in its cost: its iteration 0 went over the whole die in
+1 h 17 min (39.6 min for the first route's iteration 0 on 12 threads), left
+96,298 violations against the first route's 39,574, and held up to 38.8 GB,
+so the ECO can't run beside another large run. Its log is written in
+blocks, so that it showed the track assignment for over an hour while a
+debugger found the threads in the detailed router. The run was in its later
+iterations when this record was written; its result is not in this record.
+
+DRC and LVS
+-----------
+
+``signoff run`` with ``--only drc,lvs`` on the same copy of the
+configuration:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 1072 s
+   PASS  drc          3 of 3 items passed, 2697 s
+           note: the deck ran on 250 of the die's 1247 windows; --seed draws others
+           note: 371723 markers lie in 16 rules that stock blocks break too, and are not judged
+
+Both pass on route 3, with the notes that signoff gives: the macros are
+black boxes taken as their LEF pins, the partitions are traced to their pins
+and not checked inside, the kit has no LVS deck (metal and vias traced to
+the cells' pins), and the DRC deck ran on a sample of 250 windows.
 
 Layout checks
 -------------

@@ -379,3 +379,13 @@ macros. Overflow is the global router's total over all layers.
      - 0 (router)
      - 62,258 design area (final report)
      - regent_rq_route_3.rst
+   * - regent_rq global route 7
+     - regent_rq
+     - global route of clock tree 6 with 12 registers a gate copy (``c9``): stopped on EST-0005; with M4 0.10 and M5 to M7 0.05 (``g3``) routed, 160 nets over three times their span
+     - -710.7 at global route, no repair (``g3``, flow's report)
+     - not read
+     - not read
+     - 185 after layer assignment (``c9``); 0 (``g3``)
+     - not routed
+     - 62,422 design area (``g3``, flow's report)
+     - regent_rq_groute_7.rst

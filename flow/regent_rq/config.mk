@@ -168,7 +168,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/groute_layers.tcl
 # placement 13 the stock repair_design at global route buffered 773 nets (1,305 buffers, 24 minutes)
 # and took that stage's setup from -1,098.3 to -477.4 ps (runs/regent_rq_cts_6.rst)
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_groute.tcl
-export GROUTE_LAYER_ADJUSTMENTS ?= M2 0.45 M3 0.35 M4 0.15 M5-M7 0.10
+# With M4 0.15 and M5 to M7 0.10, clock tree 6 with 12 registers a gate copy (c9) left 185 edges over
+# capacity after layer assignment at the lower macro row's pin corners (151 on M4) and the stage stopped
+# on EST-0005; with M4 0.10 and M5 to M7 0.05 the same tree routed with none, 3,084,715 um of wire
+# against 3,189,639 um and 160 nets over three times their span against 205 (variant g3,
+# runs/regent_rq_groute_7.rst)
+export GROUTE_LAYER_ADJUSTMENTS ?= M2 0.45 M3 0.35 M4 0.10 M5-M7 0.05
 # Clock nets keep the platform's M4 to M7 (GROUTE_CLOCK_LAYERS empty). With M5 to M7 the layer
 # assignment of placement 13 with clock tree 4 left 440 edges over capacity, 416 of them on M6, the
 # only horizontal layer left to the clock, and the stage stopped (variant gc6); with M4 to M7 it left

@@ -6,7 +6,7 @@ Regent-RQ is the read requester and reorder buffer for one host socket of a memo
 
 The partition `rq_plane` after routing (route 1, at 82.08 um): link pins on the south edge, crossbar and request pins on the north edge, and the three register-file macros on the east edge. `runs/img/regent_rq_route_2.png` shows the routed top (M1 to M7), `runs/img/regent_rq_place_9_congestion.png` the earlier floorplan after its clock tree, with what is left of its global route overflow in red, and `runs/img/regent_rq_floorplan_2_cts.png` floorplan 2 after its tree.
 
-**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage. The partition is built at its freeze outline (83.16 um, 53.8% at the floorplan) and signed off: rebuilt from an empty build folder (route 3), it gives the same figures as route 2 and `signoff run` (version 1.6d) gives SIGNOFF PASS with 29 checks passed; its detailed route took 1 hour 13 minutes on eight threads (runs/rq_plane_route_3.rst). The top's committed flow is floorplan 2 with the rows over the upper reorder macros cut, an M6 strap pair over each partition's north edge, the link port buffers placed under their partitions after global placement, and clock tree 6: the project's own trunk and partition branch, with a copy of each clock gate beside every group of at most 12 of its registers along the scan chain, a partition branch of its own for the ring clock, and balance steps that align the partitions' mean register arrival of each clock, which their abstract writes, with the top's. On placement 13 (the committed placement with the routed partition's views), run before the gate copies followed the scan chain, the tree leaves setup at -43.3 ps after its repair, within the floorplan's bar of -45 ps, with 1,561 hold buffers and the top's registers 89 ps apart; the split along the chain took another placement's hold buffers from 4,270 to 3,663 (runs/regent_rq_cts_4.rst, runs/regent_rq_cts_5.rst). The flow's 30-iteration global route of placement 13 ends with no overflow after layer assignment with clock trees 3, 4 and 5, but routes 239, 184 and 205 nets over three times their pins' span, most of them where the eastern columns' read chains and plane buses meet column 5's macro pins, with a worst setup at that stage of -857 ps (clock tree 4) and -1,098 ps (clock tree 5) on plane bus wires into columns 6 and 5 (runs/regent_rq_groute_4.rst to runs/regent_rq_groute_6.rst). Holding the output FIFO's drain and head registers over the spine during global placement cut the global route's wire by 22% but left 8 edges over capacity at the mouths of columns 2 to 4; holding the FIFO in dense slices or the write gates under their columns congested the route several times more (runs/regent_rq_place_14.rst). Route 3, a trial detailed route of placement 13 with clock tree 5 run regardless of that bar, is the first of floorplan 2: clean after nine iterations in 2 hours 19 minutes on 12 threads, and in `signoff --only slack,clocks,electrical` it misses setup by 894.4 ps at SS (4,172 endpoints), hold by 82.9 ps at FF, port register skew (69.9 ps) and clock slew (811 pins over 60 ps at TT, on the clock gate copies' nets), with 7,230 pins over the slew limit on the detoured nets, which the flow's skipped repair at global route left as placement buffered them (runs/regent_rq_route_3.rst); the flow now repairs slew and capacitance on the global route's parasitics (`flow/regent_rq/post_groute.tcl`), not yet run in the flow. The committed tree is now clock tree 6, clock tree 5 with the partition branch roots trimmed by size; on placement 13 the stock repair at global route took that stage's setup from -1,098.3 to -477.4 ps (runs/regent_rq_cts_6.rst). The flow's own drop analysis estimates the top at 2.06% (VDD) and 2.07% (VSS) on the early placement with the new straps (runs/regent_rq_ir_band.rst). The top's last routed database, route 2 of the earlier floorplan, failed its first whole `signoff run` on setup (-1,048.5 ps at SS), hold (-115.2 ps at FF), port register skew, slew and IR (runs/regent_rq_route_2.rst). Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage. The partition is built at its freeze outline (83.16 um, 53.8% at the floorplan) and signed off: rebuilt from an empty build folder (route 3), it gives the same figures as route 2 and `signoff run` (version 1.6d) gives SIGNOFF PASS with 29 checks passed; its detailed route took 1 hour 13 minutes on eight threads (runs/rq_plane_route_3.rst). The top's committed flow is floorplan 2 with the rows over the upper reorder macros cut, an M6 strap pair over each partition's north edge, the link port buffers placed under their partitions after global placement, and clock tree 6: the project's own trunk and partition branch, with a copy of each clock gate beside every group of at most 12 of its registers along the scan chain, a partition branch of its own for the ring clock, and balance steps that align the partitions' mean register arrival of each clock, which their abstract writes, with the top's. On placement 13 (the committed placement with the routed partition's views), run before the gate copies followed the scan chain, the tree leaves setup at -43.3 ps after its repair, within the floorplan's bar of -45 ps, with 1,561 hold buffers and the top's registers 89 ps apart; the split along the chain took another placement's hold buffers from 4,270 to 3,663 (runs/regent_rq_cts_4.rst, runs/regent_rq_cts_5.rst). The flow's 30-iteration global route of placement 13 ends with no overflow after layer assignment with clock trees 3, 4 and 5, but routes 239, 184 and 205 nets over three times their pins' span, most of them where the eastern columns' read chains and plane buses meet column 5's macro pins, with a worst setup at that stage of -857 ps (clock tree 4) and -1,098 ps (clock tree 5) on plane bus wires into columns 6 and 5 (runs/regent_rq_groute_4.rst to runs/regent_rq_groute_6.rst). Holding the output FIFO's drain and head registers over the spine during global placement cut the global route's wire by 22% but left 8 edges over capacity at the mouths of columns 2 to 4; holding the FIFO in dense slices or the write gates under their columns congested the route several times more (runs/regent_rq_place_14.rst). Route 3, a trial detailed route of placement 13 with clock tree 5 run regardless of that bar, is the first of floorplan 2: clean after nine iterations in 2 hours 19 minutes on 12 threads, and in `signoff --only slack,clocks,electrical` it misses setup by 894.4 ps at SS (4,172 endpoints), hold by 82.9 ps at FF, port register skew (69.9 ps) and clock slew (811 pins over 60 ps at TT, on the clock gate copies' nets), with 7,230 pins over the slew limit on the detoured nets, which the flow's skipped repair at global route left as placement buffered them (runs/regent_rq_route_3.rst); the flow now repairs slew and capacitance on the global route's parasitics (`flow/regent_rq/post_groute.tcl`), not yet run to its end in the flow. `signoff --only drc,lvs` passes on route 3 (a sampled DRC deck; LVS traced to the cells' pins). The timing ECO's third run on route 3 sized setup to -448.7 ps and added 1,343 hold buffers; its detailed route went over the whole die again (iteration 0 in 1 hour 17 minutes, 38.8 GB on eight threads) and had not finished, so no signoff figure of it is recorded (runs/regent_rq_route_3.rst). The committed tree is now clock tree 6, clock tree 5 with the partition branch roots trimmed by size; on placement 13 the stock repair at global route took that stage's setup from -1,098.3 to -477.4 ps (runs/regent_rq_cts_6.rst). The flow's own drop analysis estimates the top at 2.06% (VDD) and 2.07% (VSS) on the early placement with the new straps (runs/regent_rq_ir_band.rst). The top's last routed database, route 2 of the earlier floorplan, failed its first whole `signoff run` on setup (-1,048.5 ps at SS), hold (-115.2 ps at FF), port register skew, slew and IR (runs/regent_rq_route_2.rst). Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -31,7 +31,7 @@ Figures come from the runs named. Timing and power involve the register-file and
 
 ## Open items
 
-- The top's clock tree (clock tree 6: clock tree 5 with the partition branch roots trimmed by size, runs/regent_rq_cts_6.rst) is the project's own trunk and partition branch; the tree builder grows only the taps, and each clock gate is copied beside every group of at most 12 of its registers (24 up to clock tree 5), which the copy drives directly, so that a gate's clock comes one gate delay before its registers' instead of about 260 ps (runs/regent_rq_cts_4.rst). The groups follow the scan chain, so that a shift path crosses between copies once a group, and the ring clock has a partition branch of its own and a balance step like `clk`'s (runs/regent_rq_cts_5.rst). On placement 13 (run before the chain split) it leaves the top's registers at about 462 to 551 ps at SS (placement parasitics, mean 501.5 ps; aim: about 60 ps apart), 1,561 hold buffers (aim: hundreds) and setup at -43.3 ps after the tree's repair, mostly on the enables that `host_rsp_ready` drives into 530 response registers within the 399 ps left by its port budget. The partition balance steps by one `BUFx4`, about 26 ps, which leaves the partitions up to 13 ps off the top's registers and moves hundreds of hold buffers on the link input ports; a finer step was not tried. A later clock on the response registers (useful skew of 25 or 60 ps) cleared their setup misses but added 2,500 to 3,100 hold buffers, and is not used. The insertion delay of about 500 ps is set by the partitions, whose branch takes 265 ps over about 400 um from the west-edge pin and whose own tree takes 250 ps on the mean, against the aim of about 350 ps. The balance works at SS only. On placement 13 clock tree 6 leaves the partitions 1.5 ps off the top's registers (-12.6 ps with clock tree 5), with 1,826 hold buffers, 182 of them on the link inputs that needed none with the partitions 12.6 ps early; `CLOCK_PARTITION_OFFSET` sets that offset; a run with the partitions about 6.5 ps early put 284 hold buffers on the link inputs, so it stays 0, and why clock tree 5 had none there was not found. Routed on clock tree 5 (route 3), the gate copies' nets, each an `ICGx4` driving up to 24 registers directly, carry nearly all of the 811 clock pins over 60 ps at TT (worst 235 ps), and port register skew reads 69.9 ps at SS; with 12 registers a copy the tree's own estimate at SS counts 266 clock pins over 60 ps against 2,204 with 24, for 2,328 hold buffers against 1,826 and setup after the repair at -50.8 ps against -42.2 ps (runs/regent_rq_cts_6.rst); the flow now copies each gate for every 12 registers, not yet routed.
+- The top's clock tree (clock tree 6: clock tree 5 with the partition branch roots trimmed by size, runs/regent_rq_cts_6.rst) is the project's own trunk and partition branch; the tree builder grows only the taps, and each clock gate is copied beside every group of at most 12 of its registers (24 up to clock tree 5), which the copy drives directly, so that a gate's clock comes one gate delay before its registers' instead of about 260 ps (runs/regent_rq_cts_4.rst). The groups follow the scan chain, so that a shift path crosses between copies once a group, and the ring clock has a partition branch of its own and a balance step like `clk`'s (runs/regent_rq_cts_5.rst). On placement 13 (run before the chain split) it leaves the top's registers at about 462 to 551 ps at SS (placement parasitics, mean 501.5 ps; aim: about 60 ps apart), 1,561 hold buffers (aim: hundreds) and setup at -43.3 ps after the tree's repair, mostly on the enables that `host_rsp_ready` drives into 530 response registers within the 399 ps left by its port budget. The partition balance steps by one `BUFx4`, about 26 ps, which leaves the partitions up to 13 ps off the top's registers and moves hundreds of hold buffers on the link input ports; a finer step was not tried. A later clock on the response registers (useful skew of 25 or 60 ps) cleared their setup misses but added 2,500 to 3,100 hold buffers, and is not used. The insertion delay of about 500 ps is set by the partitions, whose branch takes 265 ps over about 400 um from the west-edge pin and whose own tree takes 250 ps on the mean, against the aim of about 350 ps. The balance works at SS only. On placement 13 clock tree 6 leaves the partitions 1.5 ps off the top's registers (-12.6 ps with clock tree 5), with 1,826 hold buffers, 182 of them on the link inputs that needed none with the partitions 12.6 ps early; `CLOCK_PARTITION_OFFSET` sets that offset; a run with the partitions about 6.5 ps early put 284 hold buffers on the link inputs, so it stays 0, and why clock tree 5 had none there was not found. Routed on clock tree 5 (route 3), the gate copies' nets, each an `ICGx4` driving up to 24 registers directly, carry nearly all of the 811 clock pins over 60 ps at TT (worst 235 ps), and port register skew reads 69.9 ps at SS; with 12 registers a copy the tree's own estimate at SS counts 266 clock pins over 60 ps against 2,204 with 24, for 2,328 hold buffers against 1,826 and setup after the repair at -50.8 ps against -42.2 ps (runs/regent_rq_cts_6.rst); the flow now copies each gate for every 12 registers. With the earlier layer adjustments that tree's global route left 185 edges over capacity at the lower macro row's pin corners and the stage stopped; with M4 0.10 and M5 to M7 0.05 (now the flow's) it routed with none and 160 nets over three times their span, the fewest of floorplan 2 (run g3, runs/regent_rq_groute_7.rst). A stronger copy, `ICGx8DC` for 24 registers, left setup after the tree at -84.5 ps with 3,592 hold buffers, and is not used.
 - Floorplan 2's detour bar is missed by every attempt, and route 3 was routed in detail regardless (runs/regent_rq_route_3.rst): its 202 nets over three times their span are the global route's, and its worst setup paths run through them. The flow's global route of placement 13 left no overflow after layer assignment with clock trees 3, 4 and 5, but 239, 184 and 205 nets over three times their pins' half perimeter, most of them at x = 280 to 360 um, y = 140 to 180 um, where the read chains and plane buses of the eastern columns meet column 5's macro pins and the drain register, in a band whose cells fill only 20 to 43% of it; the worst setup at that stage is a plane bus wire into column 5 or 6 (-857 ps with clock tree 4, -1,098.3 ps with clock tree 5; runs/regent_rq_groute_4.rst to runs/regent_rq_groute_6.rst). Placement 14 held cells in place during global placement (flow/regent_rq/seed_place.tcl, runs/regent_rq_place_14.rst): the FIFO in dense bit slices over the spine, or the write gates in strips under their columns, overflowed the route several times more; a placement region was refused by the global placer, which counted 20,761 um2 of fixed area in any region; holding only the FIFO's drain and head registers in two layers over the spine (variant `s7`) cut the wire by 22% and the nets across x = 290 um from 4,051 to 2,548, but left 8 edges over capacity at the mouths of columns 2 to 4, where the bank logic then stood densest. The options are off in the committed flow. Clock nets held to M5 to M7 left 440 edges over capacity on M6, so they stay on M4 to M7. The project's timing target read figures at that stage from guides read back into a new session, which give no parasitics (the router's warning GRT-0008): those figures, in two earlier records, are void, and the target stops with FAIL at that stage. Placement 12 put 1,681 slew and 4,720 long-wire buffers against 40 and 1,183 for placement 11 (the same on four, six and eight threads), not analysed (runs/regent_rq_place_12.rst).
 - The partition's detailed route takes 1 hour 13 minutes on eight threads (route 3), not under an hour. What is left of its violations sits in the header record queue, whose 64 entry gates stand in two groups; cloning the gates per group of registers routed worse (runs/rq_plane_route_2.rst, runs/rq_plane_route_3.rst).
 - The rebudget from flat timing has not been made: it needs the top routed on floorplan 2 with its tree and ECO; route 3 is a trial on clock tree 5 with its ECO still running, and `make flat-timing` has not been run on it. The partition is closed to the first split of the budgets.
