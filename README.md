@@ -60,7 +60,7 @@ Other targets:
 | `make regent_rq-ir-estimate` | The top's static drop on a placed database by the flow's own `analyze_power_grid`, one session a net, with the signoff configuration's macro power and bump points (an estimate) |
 | `make regent_rq-place` | The same for the top, with the partition's abstract |
 | `make check-floorplan LEVEL=rq_plane` | Floorplan, pin, macro, layer and scan targets of a placed level |
-| `make signoff` | Rebuilds both levels to GDS from empty result folders, runs `signoff` at both levels and every script below, and writes the hand-off views (hours) |
+| `make signoff` | Builds both levels to GDS stage by stage, ECOs included, keeping every stage whose inputs are unchanged, runs `signoff` at both levels and every script below, and writes the hand-off views (hours; see Full rebuild) |
 | `make check-targets` | SLVT share, partition utilization, channels between partitions, south pin order, IR drop summed over both levels, clock arrival at port registers |
 | `make flat-timing` | Setup and hold across both levels, flat, in `func` and `shift` at SS and FF, with each port's worst instance |
 | `make scan-shift LEVEL=...` | Shifts patterns through every scan chain of a level's gate-level netlist (the top's through the partitions) |
@@ -71,6 +71,14 @@ Other targets:
 | `python3 model/make_cases.py` | Regenerates the bench's cases in `tests/cases/` from the reference model |
 
 Builds go to `build/`, which may be a link to a cache folder.
+
+### Full rebuild
+
+`make signoff` builds each level one stage at a time (synthesis, floorplan, placement, clock tree, global route, detailed route, finish, ECO, and the partition's abstract) on `SIGNOFF_CORES` threads (8 by default). The results repeat only at a fixed thread count, so keep it. `scripts/stages.py` records each finished stage under `build/LEVEL/stages/` with a hash of what it reads: the tool versions and the flow's own scripts, the level's RTL, constraints and pin order, the settings of the level's `config.mk` that the stage reads first, the hook scripts that those settings name with every project script that they source, and the record of the stage before it. At the top, synthesis also reads the partition's abstract. A setting that the stage table in `scripts/stages.py` does not name counts as a synthesis input.
+
+A stopped run resumes where its inputs last changed: run `make signoff` again. It keeps every stage whose record matches, gives the kept results new dates in build order so that make takes them as current, and removes the results of the first changed stage and of every stage after it. A changed ECO script takes its level back to the finish stage, since the ECO edits the finish stage's results in place. The `signoff` runs are kept the same way, with their verdicts, when nothing that they read has changed. Dates alone never decide, so a fresh checkout over a kept build folder resumes too.
+
+Once the partition's abstract is written, its `signoff` run, its scan shift and the four-state simulation run beside the top's build on `SIGNOFF_SIDE_CORES` threads (6). Each step's verdict and duration go to `build/signoff_logs/durations.tsv`, and the last lines count the steps that passed and failed.
 
 ## Tools
 
