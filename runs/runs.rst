@@ -389,3 +389,13 @@ macros. Overflow is the global router's total over all layers.
      - not routed
      - 62,422 design area (``g3``, flow's report)
      - regent_rq_groute_7.rst
+   * - rq_plane route 4
+     - rq_plane
+     - GDS, rebuilt from an empty build folder on a faster machine; detailed route 39 min 44 s; ``signoff`` 1.6d
+     - +46.1 (``signoff``)
+     - 0
+     - +2.4 (``signoff``)
+     - 0
+     - passed (``signoff``)
+     - 3,056
+     - rq_plane_route_4.rst
