@@ -38,8 +38,10 @@ stage() {
     echo "kept  ${level}_$name"
     return 0
   fi
+  local started
+  started=$(python3 scripts/stages.py "$level" hash "$name") || return 1
   step "${level}_$name" make --no-print-directory NUM_CORES="$cores" "$target" &&
-    python3 scripts/stages.py "$level" record "$name" >>"$log/stages_$level.log"
+    python3 scripts/stages.py "$level" record "$name" --hash "$started" >>"$log/stages_$level.log"
 }
 
 # the signoff command at one level, or the verdict of its last run when nothing it reads has changed
@@ -57,10 +59,12 @@ signoff_level() {
     failed=$((failed + 1))
     return 1
   fi
+  local started
+  started=$(python3 scripts/stages.py "$level" hash signoff) || return 1
   step "signoff_$level" signoff run "signoff/$level.toml" -j "$jobs" --out "build/signoff/$level"
   local status=$?
   grep -h "^SIGNOFF" "$log/signoff_$level.log" | tail -1
-  python3 scripts/stages.py "$level" record signoff >>"$log/stages_$level.log"
+  python3 scripts/stages.py "$level" record signoff --hash "$started" >>"$log/stages_$level.log"
   return $status
 }
 

@@ -278,28 +278,32 @@ def resume(level, dry_run):
             os.remove(stale)
 
 
-def record(level, stage):
+def record(level, stage, started):
+    """Record a finished stage with the hash of its inputs as they were when it started."""
     if stage not in stage_names(level):
         sys.exit(f"stages: FAIL {level} has no stage {stage}")
     hashes = stage_hashes(level)
-    names = stage_names(level)
-    for earlier in names[:names.index(stage)]:
-        if recorded(level, earlier) != hashes[earlier]:
-            sys.exit(f"stages: FAIL {level} {stage} follows {earlier}, whose record does not match its inputs")
+    if started and started != hashes[stage]:
+        print(f"stages: {level} {stage} inputs changed while it ran; recorded as it started")
     os.makedirs(stamp_dir(level), exist_ok=True)
     with open(os.path.join(stamp_dir(level), stage), "w") as handle:
-        handle.write(hashes[stage] + "\n")
+        handle.write((started or hashes[stage]) + "\n")
     print(f"stages: {level} {stage} recorded")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=sorted(EXTRA_STAGES))
-    parser.add_argument("action", choices=["resume", "record", "status", "list"])
+    parser.add_argument("action", choices=["resume", "record", "status", "list", "hash"])
     parser.add_argument("stage", nargs="?")
+    parser.add_argument("--hash", dest="started", help="the stage's hash when it started (record)")
     args = parser.parse_args()
     if args.action == "list":
         print(" ".join(stage_names(args.level)))
+    elif args.action == "hash":
+        if args.stage not in stage_names(args.level):
+            parser.error(f"hash needs one of: {' '.join(stage_names(args.level))}")
+        print(stage_hashes(args.level)[args.stage])
     elif args.action == "resume":
         resume(args.level, dry_run=False)
     elif args.action == "status":
@@ -307,7 +311,7 @@ def main():
     else:
         if not args.stage:
             parser.error("record needs a stage")
-        record(args.level, args.stage)
+        record(args.level, args.stage, args.started)
 
 
 if __name__ == "__main__":

@@ -48,7 +48,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with its constraint, macro and supply checks, the floorplan check, the scan shift simulation through the placed partition's chains, the four-state simulation of both levels after reset, `signoff run --early` on the placed partition and on the synthesized top, and prints a closing line with the counts of passed and failed steps. It took 25.5 minutes on 15 cores on a clean checkout of commit f34e54c (9 passed, 0 failed), beside a placement run, and about 17 minutes alone on commit ceb975e.
+It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with its constraint, macro and supply checks, the floorplan check, the scan shift simulation through the placed partition's chains, the four-state simulation of both levels after reset, `signoff run --early` on the placed partition and on the synthesized top, and prints a closing line with the counts of passed and failed steps. On a clean checkout of commit 1d2f1f0 it took 9 minutes 51 seconds (9 passed, 0 failed) on the 15-core machine that built route 4 of the partition, beside the top's global route; on the earlier, slower machine it took about 17 minutes alone (commit ceb975e).
 
 Other targets:
 
@@ -74,7 +74,7 @@ Builds go to `build/`, which may be a link to a cache folder.
 
 ### Full rebuild
 
-`make signoff` builds each level one stage at a time (synthesis, floorplan, placement, clock tree, global route, detailed route, finish, ECO, and the partition's abstract) on `SIGNOFF_CORES` threads (8 by default). The results repeat only at a fixed thread count, so keep it. `scripts/stages.py` records each finished stage under `build/LEVEL/stages/` with a hash of what it reads: the tool versions and the flow's own scripts, the level's RTL, constraints and pin order, the settings of the level's `config.mk` that the stage reads first, the hook scripts that those settings name with every project script that they source, and the record of the stage before it. At the top, synthesis also reads the partition's abstract. A setting that the stage table in `scripts/stages.py` does not name counts as a synthesis input.
+`make signoff` builds each level one stage at a time (synthesis, floorplan, placement, clock tree, global route, detailed route, finish, ECO, and the partition's abstract) on `SIGNOFF_CORES` threads (8 by default). The results repeat only at a fixed thread count, so keep it. `scripts/stages.py` records each finished stage under `build/LEVEL/stages/` with a hash of what it reads: the tool versions and the flow's own scripts, the level's RTL, constraints and pin order, the settings of the level's `config.mk` that the stage reads first, the hook scripts that those settings name with every project script that they source, and the record of the stage before it. At the top, synthesis also reads the partition's abstract. The hash is taken when the stage starts, so a file edited while the stage runs makes it run again next time. A setting that the stage table in `scripts/stages.py` does not name counts as a synthesis input.
 
 A stopped run resumes where its inputs last changed: run `make signoff` again. It keeps every stage whose record matches, gives the kept results new dates in build order so that make takes them as current, and removes the results of the first changed stage and of every stage after it. A changed ECO script takes its level back to the finish stage, since the ECO edits the finish stage's results in place. The `signoff` runs are kept the same way, with their verdicts, when nothing that they read has changed. Dates alone never decide, so a fresh checkout over a kept build folder resumes too.
 
