@@ -399,3 +399,13 @@ macros. Overflow is the global router's total over all layers.
      - passed (``signoff``)
      - 3,056
      - rq_plane_route_4.rst
+   * - regent_rq global route 8
+     - regent_rq
+     - the committed global route with ``post_groute.tcl``, run to its end (``make signoff``); ``s8``: drain and head held over the spine, stopped on EST-0005
+     - -710.7 before and -479.3 after the slew repair (flow's line)
+     - not read
+     - -220.7 at the stage's end, behind a detoured clock trunk net
+     - 0 after layer assignment; 74 nets over three times their span; ``s8``: 168
+     - not routed
+     - not counted
+     - regent_rq_groute_8.rst
