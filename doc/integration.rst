@@ -9,13 +9,15 @@ scan and configuration ring on its west edge. The ports, formats, registers
 and reset rules are given in the page *Regent-RQ interface*, and the reasons
 behind the floorplan in the page *Regent-RQ specification*.
 
-The block is not signed off. The partition passes sign-off, but the top
-misses setup, hold, port register skew and static IR drop on its last route.
-That route, route 2 of the top, was made on the earlier floorplan (floorplan
-1). The top's floorplan has since changed to floorplan 2, which is built
-around the partition's freeze outline and has a new power grid, and
-floorplan 2 has not been routed. Every figure below names the run that
-produced it. Figures of floorplan 2 come from its scripts and are marked as
+The block is not signed off. The partition passes sign-off. The top's
+floorplan 2, which is built around the partition's freeze outline and has a
+new power grid, has been routed in detail twice (routes 3 and 4 in the run
+records), and both routes miss setup, hold, port register skew, clock slew,
+and the slew and capacitance limits. The hand-off views, the flat timing and
+the port figures below are still those of route 2 of the earlier floorplan
+(floorplan 1), and they will be written again once the top is closed on
+floorplan 2. Every figure below names the run that produced it. Figures of
+floorplan 2 that come from its scripts rather than a run are marked as
 planned.
 
 Outline and placement
@@ -30,7 +32,7 @@ on M7, M8 and M9, so no layer is left for your wires to cross it.
    :header-rows: 1
 
    * - Figure
-     - Floorplan 2 (planned, not routed)
+     - Floorplan 2 (routes 3 and 4)
      - Floorplan 1 (route 2)
    * - Die
      - 423.792 x 280.8 um
@@ -605,15 +607,18 @@ Known limits and open items
 ---------------------------
 
 * The block is not signed off. The top misses setup, hold, port register
-  skew, slew and capacitance, and static IR drop on route 2, as above.
-* Floorplan 2 is placed and routed globally (no overflow), but not routed in
-  detail, and its clock tree is not yet designed (floorplan 2 in the run
-  records). Every other planned figure of it above comes from its scripts.
-  The partition at its freeze outline (83.16 um) is routed and signed off
-  (rq_plane route 2), and the hand-off can be made for floorplan 2 once the
-  top is routed on it.
-* The bump points of the IR analysis were written before floorplan 2 and must
-  be written again from its floorplan.
+  skew, slew and capacitance, and static IR drop on route 2, as above, and
+  on floorplan 2 it misses setup, hold, port register skew, clock slew, and
+  slew and capacitance on routes 3 and 4, while its drop is within its share
+  on route 3.
+* On floorplan 2 the global route leaves reorder macro read data and a clock
+  trunk net sent round at over three times their span at column 5's channel
+  mouth (global route 8 in the run records). The partition at its freeze
+  outline (83.16 um) is routed and signed off (rq_plane route 4), and the
+  hand-off can be made for floorplan 2 once the top is closed on it.
+* The bump points of the IR analysis are written from floorplan 2's
+  floorplan (``make regent_rq-sources``); the drop figures above that name
+  route 2 were read with the earlier points.
 * The partition's rebudget from the worst instance's flat figures has not
   been made, so the partition is closed to the first split.
 * No abstract of the top (LEF or Liberty) is delivered. Take the outline and

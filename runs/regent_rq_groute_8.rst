@@ -84,8 +84,43 @@ clock nets, ``write_global_route_segments``, then
 after the read routes every net again, and the incremental route
 (``-start_incremental``, ``-end_incremental``) routes only nets that the
 session changed, so neither keeps the clock's routes while the rest is
-routed round them. The fix is not found yet; the detailed route follows the
-guides, so route 4 carries this detour.
+routed round them. The detailed route follows the guides, so route 4
+carries this detour. ``c11`` below keeps the trunk out of that corner
+instead.
+
+``c11``: the H-tree held below the congested rows
+-------------------------------------------------
+
+The trunk's H-tree spans the band from the partitions' top edge to the lower
+macro row, so its upper leaf row ran at y = 150 um, into the rows where the
+route's overflow lies (the iterations' reports put most of it at y = 160 to
+180 um and some at 140 to 150 um). ``c11`` sets ``CLOCK_TRUNK_REGION`` to
+x = 1.08 to 422.712 um and y = 87.48 to 150.0 um, which puts the leaf rows
+at y = 103 and 135 um, and runs the tree and the global route again on the
+committed placement (four threads, beside route 4's detailed route).
+
+.. code-block:: text
+
+   clock balance: 51 delay buffers, goal 517.0 ps, registers from 476.0 to 597.0 ps, mean 514.2 ps
+       final |      38 |    1586 |      204 |     62 |   224 |    +0.1% |  -46.142 |   -34740.0 |   -10532.1 |    660 | u_output.host_rsp_data\[428\]$_DFFE_PP_/D
+   [INFO RSZ-0032] Inserted 2392 hold buffers.
+   Total         11439019       4982739           43.56%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 3088762 um
+   post_groute: 4550 pins over their slew or capacitance limit on the global route
+   [INFO RSZ-0038] Inserted 1124 buffers in 658 nets.
+   post_groute: 39 pins over their slew or capacitance limit after the repair
+   post_groute: worst setup -260.3 ps, worst hold -67.8 ps at both corners
+   detour: 40252 nets measured (0 from wires, 40252 from guides), 0 without either, 61 over 3.0 times, 0 exempt
+
+No trunk or branch net is guided over 2.4 times its span (worst
+``clk_trunk_13_out``, 2.34; ``clk_trunk_46_out``, the hop that had detoured,
+2.03), the stage's worst setup improves from -479.3 to -260.3 ps and its
+worst hold from -220.7 to -67.8 ps, and 61 nets detour over three times
+their span against 74 (39 macro read data, 17 buffer nets, none a clock
+net). Setup after the tree's repair is -46.1 ps on 660 endpoints against
+-50.8 ps on 619, and the hold buffers 2,392 against 2,328. The registers'
+spread at SS with placement parasitics widens from 95 to 121 ps (476 to
+597 ps). The flow now sets this region; it has not been routed in detail.
 
 ``s8``: the drain and head registers held over the spine
 --------------------------------------------------------
@@ -124,26 +159,33 @@ Results
 
    * - Figure
      - Committed flow
+     - ``c11``
      - ``s8``
    * - Overflow after layer assignment
+     - 0
      - 0
      - 168 (150 on M4)
    * - Wire
      - 3,084,715 um
+     - 3,088,762 um
      - 2,374,342 um
    * - Nets over three times their span
      - 74 after the repair (160 before it, ``g3``), one a clock trunk net
+     - 61 after the repair, none a clock net
      - not measured (stage stopped)
    * - Setup at the stage's end
      - -479.3 ps after the slew repair (-710.7 ps before it)
+     - -260.3 ps after the slew repair
      - none (stage stopped)
    * - Hold at the stage's end
      - -220.7 ps, behind the detoured clock trunk net
+     - -67.8 ps
      - none
 
 Not done
 --------
 
-The committed route goes on to its detailed route (route 4) with the
-detoured trunk net. The detour bar stays missed (pending). No run routed the
+The committed route went on to its detailed route (*regent_rq route 4*)
+with the detoured trunk net, before ``c11`` had finished. ``c11``'s tree is
+committed after its global route only; its detailed route is the next run. The detour bar stays missed (pending). No run routed the
 read chains lower in the band, away from the column mouths.

@@ -409,3 +409,13 @@ macros. Overflow is the global router's total over all layers.
      - not routed
      - not counted
      - regent_rq_groute_8.rst
+   * - regent_rq route 4
+     - regent_rq
+     - detailed route of the committed flow by ``make signoff`` (clock tree 6, 12 registers a copy, global route 8), 1 h 41 min on eight threads
+     - -509.2 (``signoff``, func/SS)
+     - -312,300 (``signoff``, 3,114 endpoints)
+     - -240.0 at FF (``signoff``)
+     - routed; 82 nets over three times their pins' half perimeter
+     - 0 (router)
+     - 62,722 design area (final report)
+     - regent_rq_route_4.rst

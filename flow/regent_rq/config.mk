@@ -130,6 +130,13 @@ export POST_CTS_TCL = $(TOP_DIR)/cts.tcl
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export CLOCK_TAP_CELL = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_HOP = 90
+# The H-tree spans the band from the partitions' top edge up to y = 150 um, so that its leaf rows stand at
+# y = 103 and 135 um. Spread up to the lower macro row, its upper leaf row ran at y = 150 um through the
+# congested corner under column 5, where the global route sent the trunk net clk_trunk_45_out 347.7 um
+# for a 105.4 um span and left 1,004 registers up to 180 ps late (hold -220.7 ps, setup -479.3 ps at the
+# stage); held below 150 um, no trunk net went over 2.4 times its span and the stage read -67.8 ps and
+# -260.3 ps (c11, runs/regent_rq_groute_8.rst)
+export CLOCK_TRUNK_REGION = 1.08 87.48 422.712 150.0
 export CLOCK_BRANCH_HOP = 130
 export CLOCK_TAP_SINKS = 160
 # 12 loads a copy: with 24, each ICGx4 copy drove its registers over wires that put 3,472 clock pins over

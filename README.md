@@ -2,11 +2,11 @@
 
 Regent-RQ is the read requester and reorder buffer for one host socket of a memory-fabric NIC. It takes host reads of up to 4 KB on a 128-bit request port, cuts them into 256-byte packets, sprays the packets over four fabric planes by deficit round robin, gathers the response flits into a 128-slot reorder buffer and returns the data in request order on a 512-bit response port. It is built in ASAP7 at 1.125 GHz as a top level, `regent_rq`, that holds four instances of one hardened partition, `rq_plane`, with 30 SRAM macros in all.
 
-![rq_plane routed](runs/img/rq_plane_route.png)
+![regent_rq routed](runs/img/regent_rq_route_4.png)
 
-The partition `rq_plane` after routing (route 1, at 82.08 um): link pins on the south edge, crossbar and request pins on the north edge, and the three register-file macros on the east edge. `runs/img/regent_rq_route_2.png` shows the routed top (M1 to M7), `runs/img/regent_rq_place_9_congestion.png` the earlier floorplan after its clock tree, with what is left of its global route overflow in red, and `runs/img/regent_rq_floorplan_2_cts.png` floorplan 2 after its tree.
+The top `regent_rq` after its detailed route (route 4, M1 to M7): the four partitions along the south edge with the host spine between the second and third, the band of top-level logic above them, and the two rows of eight reorder macros. `runs/img/rq_plane_route.png` shows the routed partition.
 
-**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage. The partition is built at its freeze outline (83.16 um, 53.8% at the floorplan) and signed off: rebuilt from an empty build folder (route 3), it gives the same figures as route 2 and `signoff run` (version 1.6d) gives SIGNOFF PASS with 29 checks passed; its detailed route took 1 hour 13 minutes on eight threads (runs/rq_plane_route_3.rst). The top's committed flow is floorplan 2 with the rows over the upper reorder macros cut, an M6 strap pair over each partition's north edge, the link port buffers placed under their partitions after global placement, and clock tree 6: the project's own trunk and partition branch, with a copy of each clock gate beside every group of at most 12 of its registers along the scan chain, a partition branch of its own for the ring clock, and balance steps that align the partitions' mean register arrival of each clock, which their abstract writes, with the top's. On placement 13 (the committed placement with the routed partition's views), run before the gate copies followed the scan chain, the tree leaves setup at -43.3 ps after its repair, within the floorplan's bar of -45 ps, with 1,561 hold buffers and the top's registers 89 ps apart; the split along the chain took another placement's hold buffers from 4,270 to 3,663 (runs/regent_rq_cts_4.rst, runs/regent_rq_cts_5.rst). The flow's 30-iteration global route of placement 13 ends with no overflow after layer assignment with clock trees 3, 4 and 5, but routes 239, 184 and 205 nets over three times their pins' span, most of them where the eastern columns' read chains and plane buses meet column 5's macro pins, with a worst setup at that stage of -857 ps (clock tree 4) and -1,098 ps (clock tree 5) on plane bus wires into columns 6 and 5 (runs/regent_rq_groute_4.rst to runs/regent_rq_groute_6.rst). Holding the output FIFO's drain and head registers over the spine during global placement cut the global route's wire by 22% but left 8 edges over capacity at the mouths of columns 2 to 4; holding the FIFO in dense slices or the write gates under their columns congested the route several times more (runs/regent_rq_place_14.rst). Route 3, a trial detailed route of placement 13 with clock tree 5 run regardless of that bar, is the first of floorplan 2: clean after nine iterations in 2 hours 19 minutes on 12 threads, and in `signoff --only slack,clocks,electrical` it misses setup by 894.4 ps at SS (4,172 endpoints), hold by 82.9 ps at FF, port register skew (69.9 ps) and clock slew (811 pins over 60 ps at TT, on the clock gate copies' nets), with 7,230 pins over the slew limit on the detoured nets, which the flow's skipped repair at global route left as placement buffered them (runs/regent_rq_route_3.rst); the flow now repairs slew and capacitance on the global route's parasitics (`flow/regent_rq/post_groute.tcl`), not yet run to its end in the flow. `signoff --only drc,lvs` passes on route 3 (a sampled DRC deck; LVS traced to the cells' pins). The timing ECO's third run on route 3 sized setup to -448.7 ps and added 1,343 hold buffers; its detailed route went over the whole die again (iteration 0 in 1 hour 17 minutes, 38.8 GB on eight threads) and had not finished, so no signoff figure of it is recorded (runs/regent_rq_route_3.rst). The committed tree is now clock tree 6, clock tree 5 with the partition branch roots trimmed by size; on placement 13 the stock repair at global route took that stage's setup from -1,098.3 to -477.4 ps (runs/regent_rq_cts_6.rst). The flow's own drop analysis estimates the top at 2.06% (VDD) and 2.07% (VSS) on the early placement with the new straps (runs/regent_rq_ir_band.rst). The top's last routed database, route 2 of the earlier floorplan, failed its first whole `signoff run` on setup (-1,048.5 ps at SS), hold (-115.2 ps at FF), port register skew, slew and IR (runs/regent_rq_route_2.rst). Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage, and CI passes. The partition `rq_plane` is signed off at its freeze outline (83.16 um): `make signoff` rebuilt it from an empty build folder as route 4, with the same router iterations and figures as routes 2 and 3, a detailed route of 40 minutes on eight threads, and SIGNOFF PASS with 29 checks (runs/rq_plane_route_4.rst). The top `regent_rq` is not signed off. Its committed flow (floorplan 2, clock tree 6 with a copy of each clock gate for every 12 registers, and the global route with its slew repair) was routed in detail for the first time as route 4, cleanly in 1 hour 41 minutes (runs/regent_rq_route_4.rst). Against route 3 (runs/regent_rq_route_3.rst) setup at SS improves from -894.4 to -509.2 ps (3,114 endpoints), pins over the slew limit from 7,230 to 2,130 and clock pins over 60 ps at TT from 811 to 28, but hold reads -240.0 ps at FF and port register skew 200.0 ps, because the global route sent one net of the clock trunk 347.7 um round for a span of 105.4 um and so left 1,004 registers about 180 ps late (runs/regent_rq_groute_8.rst). Half of the setup misses are the write paths from the plane 2 and 3 registers, which the placer leaves at the die's east end, into the western macros; the worst are the macros' read data into the drain register. The flow now holds the clock H-tree below y = 150 um, out of the congested rows under the lower macro row: at global route that kept every trunk net under 2.4 times its span and read -260.3 ps setup and -67.8 ps hold, against -479.3 and -220.7 ps (run `c11`); it has not been routed in detail. The floorplan's bar of no net over three times its span stays missed (61 nets with `c11`, most of them macro 5's read data). `signoff --only drc,lvs` passed on route 3 and its drop was 1.55% against the top's 2%; neither was run on route 4. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -14,9 +14,9 @@ Figures come from the runs named. Timing and power involve the register-file and
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | `rq_plane` +46.1 ps (`signoff`, route 2 at 83.16 um); `regent_rq` -894.4 ps routed on floorplan 2 (`signoff --only slack`, 4,172 of 18,787 endpoints, route 3, a trial) and -1,048.5 ps on the earlier floorplan (route 2); 0.0 ps after clock tree 3's repair on placement 11, -106.3 ps on placement 12 (691 endpoints), and -43.3 ps after clock tree 4's repair on placement 13 (581 endpoints), with placement parasitics | runs/rq_plane_route_2.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst, runs/regent_rq_place_11.rst, runs/regent_rq_cts_4.rst |
-| Hold at SS and FF | slack at least 0 | `rq_plane` +2.4 ps (`signoff`, route 2); `regent_rq` -66.3 ps at SS and -82.9 ps at FF on route 3 (`signoff --only slack`), on the partitions' event outputs into the plane registers; -48.9 ps and -115.2 ps on route 2, on the link inputs | runs/rq_plane_route_1.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst |
-| Skew at port registers | within 5% of the period or 30 ps of the mean | `rq_plane` 31.2 ps at SS against 44.4 ps (`signoff`, route 2); `regent_rq` on route 3: 69.9 ps at SS (19 of 665 over, `signoff --only clocks`); on route 2: 52.3 ps at SS (62 of 666 port registers of `clk` over), 37.8 ps at TT (`make port-clock`, `signoff --only clocks`) | runs/rq_plane_route_1.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst |
+| Core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | `rq_plane` +46.1 ps (`signoff`, routes 2 to 4 at 83.16 um); `regent_rq` -509.2 ps routed on floorplan 2 with the committed flow (`signoff --only slack`, 3,114 of 19,131 endpoints, route 4), -894.4 ps routed on floorplan 2 (`signoff --only slack`, 4,172 of 18,787 endpoints, route 3, a trial) and -1,048.5 ps on the earlier floorplan (route 2); 0.0 ps after clock tree 3's repair on placement 11, -106.3 ps on placement 12 (691 endpoints), and -43.3 ps after clock tree 4's repair on placement 13 (581 endpoints), with placement parasitics | runs/rq_plane_route_2.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst, runs/regent_rq_place_11.rst, runs/regent_rq_cts_4.rst |
+| Hold at SS and FF | slack at least 0 | `rq_plane` +2.4 ps (`signoff`, route 2); `regent_rq` -256.4 ps at SS and -240.0 ps at FF on route 4 (`signoff --only slack`), behind a detoured clock trunk net; -66.3 ps at SS and -82.9 ps at FF on route 3, on the partitions' event outputs into the plane registers; -48.9 ps and -115.2 ps on route 2, on the link inputs | runs/rq_plane_route_1.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst |
+| Skew at port registers | within 5% of the period or 30 ps of the mean | `rq_plane` 31.2 ps at SS against 44.4 ps (`signoff`, route 2); `regent_rq` on route 4: 200.0 ps at SS (495 of 665 over, `signoff --only clocks`, behind the detoured trunk net); on route 3: 69.9 ps at SS (19 of 665 over, `signoff --only clocks`); on route 2: 52.3 ps at SS (62 of 666 port registers of `clk` over), 37.8 ps at TT (`make port-clock`, `signoff --only clocks`) | runs/rq_plane_route_1.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst |
 | Sustained rate, all planes full, 454 ns round trip | at most 4,250 cycles per 1,000 packets | 4,250 | bench `test=workload`, runs/workload_rate.rst |
 | Latency, last flit to first host word | at most 13 cycles | 12 | bench `test=latency` |
 | Coverage | 90% of lines and branches at both levels | lines 100% at both levels, branches 99.0% (`rq_plane`) and 99.5% (`regent_rq`) | CI |
@@ -27,13 +27,13 @@ Figures come from the runs named. Timing and power involve the register-file and
 | Global route of the top (plan finding R8) | no overflow | floorplan 2 (`fp2`, timing-driven placement): 0 after 30 iterations and after layer assignment, with 131 nets guided over three times their pins' half perimeter; placement 10 (untimed placement): 1,625 at iteration 20, not finished; placement 11: 993 after a five-iteration route of the placed design, against 1,219 for `fp2` by the same route; the early build of the committed flow: 360 after 30 iterations and layer assignment (306 on M4, at the middle columns' channel mouths); placement 13: 0 after 30 iterations and layer assignment, with 239 nets (clock tree 3), 184 nets (clock tree 4) and 205 nets (clock tree 5) over three times their pins' half perimeter; placement 14's `s7` without a tree: 8 after layer assignment; clock tree 6 on placement 13: 0 after layer assignment; route 2 had 108 | runs/regent_rq_floorplan_2.rst, runs/regent_rq_place_10.rst, runs/regent_rq_place_11.rst, runs/regent_rq_early_1.rst, runs/regent_rq_place_9.rst, runs/regent_rq_groute_4.rst, runs/regent_rq_groute_5.rst, runs/regent_rq_groute_6.rst, runs/regent_rq_place_14.rst |
 | Static IR drop | at most 3% (1% partition, 2% top) | `regent_rq` on route 3, the first of floorplan 2: 1.55% (VDD) and 1.56% (VSS) in `signoff --only ir`, within 2%, and with the partition's 2.41% and 2.39% summed by hand; `rq_plane` 0.865% in `signoff` (route 2), within its 1%; `regent_rq` 3.48% (VDD) and 4.03% (VSS) in signoff run 1 of the top, over its 2%; summed 4.34% (VDD) and 4.85% (VSS) with the partition's route 2 (`check_targets.py ir`); the uniform M8 and M9 mesh with M7 pairs every 5.4 um read 1.62% and 1.78% on copies of route 2; floorplan 2's grid reads 3.64% and 3.67% in the flow's own analysis of placement 10, which read the route 2 copy about 1.1 points above `signoff`; the committed grid, with the spine's straps, the north margin's rows cut and the pair over the partitions, reads 2.06% and 2.07% on the early build's placement (`make regent_rq-ir-estimate`); all estimates | runs/regent_rq_route_3.rst, runs/rq_plane_route_2.rst, runs/regent_rq_route_2.rst, runs/regent_rq_ir_study_1.rst, runs/regent_rq_ir_floorplan_2.rst, runs/regent_rq_ir_band.rst |
 | Size | about 92,000 cells | 102,910 at first synthesis with 128 slots (4 x 16,439 + 37,154); 100,473 with 64 slots | runs/regent_rq_place_1.rst |
-| Sign-off | SIGNOFF PASS at both levels | `rq_plane`: SIGNOFF PASS (29 checks passed under `signoff` 1.6d, route 3 at 83.16 um, the same figures as route 2); `regent_rq`: SIGNOFF FAIL on route 3 in `--only slack,clocks,electrical` (all three fail), and in its first whole run on route 2 (23 checks pass, drc included; slack, electrical, clocks and ir open) | runs/rq_plane_route_2.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst |
+| Sign-off | SIGNOFF PASS at both levels | `rq_plane`: SIGNOFF PASS (29 checks passed under `signoff` 1.6d, route 4 at 83.16 um, rebuilt by `make signoff`, the same figures as routes 2 and 3); `regent_rq`: SIGNOFF FAIL on route 4 in `--only slack,clocks,electrical` (all three fail), on route 3 in `--only slack,clocks,electrical` (all three fail), and in its first whole run on route 2 (23 checks pass, drc included; slack, electrical, clocks and ir open) | runs/rq_plane_route_2.rst, runs/regent_rq_route_4.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst |
 
 ## Open items
 
 - The top's clock tree (clock tree 6: clock tree 5 with the partition branch roots trimmed by size, runs/regent_rq_cts_6.rst) is the project's own trunk and partition branch; the tree builder grows only the taps, and each clock gate is copied beside every group of at most 12 of its registers (24 up to clock tree 5), which the copy drives directly, so that a gate's clock comes one gate delay before its registers' instead of about 260 ps (runs/regent_rq_cts_4.rst). The groups follow the scan chain, so that a shift path crosses between copies once a group, and the ring clock has a partition branch of its own and a balance step like `clk`'s (runs/regent_rq_cts_5.rst). On placement 13 (run before the chain split) it leaves the top's registers at about 462 to 551 ps at SS (placement parasitics, mean 501.5 ps; aim: about 60 ps apart), 1,561 hold buffers (aim: hundreds) and setup at -43.3 ps after the tree's repair, mostly on the enables that `host_rsp_ready` drives into 530 response registers within the 399 ps left by its port budget. The partition balance steps by one `BUFx4`, about 26 ps, which leaves the partitions up to 13 ps off the top's registers and moves hundreds of hold buffers on the link input ports; a finer step was not tried. A later clock on the response registers (useful skew of 25 or 60 ps) cleared their setup misses but added 2,500 to 3,100 hold buffers, and is not used. The insertion delay of about 500 ps is set by the partitions, whose branch takes 265 ps over about 400 um from the west-edge pin and whose own tree takes 250 ps on the mean, against the aim of about 350 ps. The balance works at SS only. On placement 13 clock tree 6 leaves the partitions 1.5 ps off the top's registers (-12.6 ps with clock tree 5), with 1,826 hold buffers, 182 of them on the link inputs that needed none with the partitions 12.6 ps early; `CLOCK_PARTITION_OFFSET` sets that offset; a run with the partitions about 6.5 ps early put 284 hold buffers on the link inputs, so it stays 0, and why clock tree 5 had none there was not found. Routed on clock tree 5 (route 3), the gate copies' nets, each an `ICGx4` driving up to 24 registers directly, carry nearly all of the 811 clock pins over 60 ps at TT (worst 235 ps), and port register skew reads 69.9 ps at SS; with 12 registers a copy the tree's own estimate at SS counts 266 clock pins over 60 ps against 2,204 with 24, for 2,328 hold buffers against 1,826 and setup after the repair at -50.8 ps against -42.2 ps (runs/regent_rq_cts_6.rst); the flow now copies each gate for every 12 registers. With the earlier layer adjustments that tree's global route left 185 edges over capacity at the lower macro row's pin corners and the stage stopped; with M4 0.10 and M5 to M7 0.05 (now the flow's) it routed with none and 160 nets over three times their span, the fewest of floorplan 2 (run g3, runs/regent_rq_groute_7.rst). A stronger copy, `ICGx8DC` for 24 registers, left setup after the tree at -84.5 ps with 3,592 hold buffers, and is not used.
 - Floorplan 2's detour bar is missed by every attempt, and route 3 was routed in detail regardless (runs/regent_rq_route_3.rst): its 202 nets over three times their span are the global route's, and its worst setup paths run through them. The flow's global route of placement 13 left no overflow after layer assignment with clock trees 3, 4 and 5, but 239, 184 and 205 nets over three times their pins' half perimeter, most of them at x = 280 to 360 um, y = 140 to 180 um, where the read chains and plane buses of the eastern columns meet column 5's macro pins and the drain register, in a band whose cells fill only 20 to 43% of it; the worst setup at that stage is a plane bus wire into column 5 or 6 (-857 ps with clock tree 4, -1,098.3 ps with clock tree 5; runs/regent_rq_groute_4.rst to runs/regent_rq_groute_6.rst). Placement 14 held cells in place during global placement (flow/regent_rq/seed_place.tcl, runs/regent_rq_place_14.rst): the FIFO in dense bit slices over the spine, or the write gates in strips under their columns, overflowed the route several times more; a placement region was refused by the global placer, which counted 20,761 um2 of fixed area in any region; holding only the FIFO's drain and head registers in two layers over the spine (variant `s7`) cut the wire by 22% and the nets across x = 290 um from 4,051 to 2,548, but left 8 edges over capacity at the mouths of columns 2 to 4, where the bank logic then stood densest. The options are off in the committed flow. Clock nets held to M5 to M7 left 440 edges over capacity on M6, so they stay on M4 to M7. The project's timing target read figures at that stage from guides read back into a new session, which give no parasitics (the router's warning GRT-0008): those figures, in two earlier records, are void, and the target stops with FAIL at that stage. Placement 12 put 1,681 slew and 4,720 long-wire buffers against 40 and 1,183 for placement 11 (the same on four, six and eight threads), not analysed (runs/regent_rq_place_12.rst).
-- The partition's detailed route takes 1 hour 13 minutes on eight threads (route 3), not under an hour. What is left of its violations sits in the header record queue, whose 64 entry gates stand in two groups; cloning the gates per group of registers routed worse (runs/rq_plane_route_2.rst, runs/rq_plane_route_3.rst).
+- The partition's detailed route took 1 hour 13 minutes on eight threads on the earlier machine (route 3) and 40 minutes on this one (route 4), with the same iterations; its first three iterations work on far more than the violations' surroundings, so its time follows the block's whole wiring rather than a few hard spots (runs/rq_plane_route_4.rst).
 - The rebudget from flat timing has not been made: it needs the top routed on floorplan 2 with its tree and ECO; route 3 is a trial on clock tree 5 with its ECO still running, and `make flat-timing` has not been run on it. The partition is closed to the first split of the budgets.
 - On route 3, `signoff`'s ir check reads the top's static drop at 1.55% (VDD) and 1.56% (VSS), within its 2% (runs/regent_rq_route_3.rst); `make check-targets` has not summed it with the partition's. Before that route, the top's static drop was estimated by the flow's own `analyze_power_grid` (`make regent_rq-ir-estimate`), since `signoff` cannot extract a placed database. On the early build's placement with the committed grid it reads 2.06% (VDD) and 2.07% (VSS), over the top's 2%, at the band over the spine (x = 214 to 221 um, y = 103 to 104 um), where the grid is the core's regular pattern; that spot was not analysed. The earlier worst points, the descriptor macros and the spine (3.64% and 3.67% on placement 10), the row over the upper reorder macros (2.34%) and the first rows over the partitions (2.52% and 2.60%), are fixed in the grid and the floorplan (runs/regent_rq_ir_spine.rst, runs/regent_rq_ir_band.rst). That analysis read route 2's copy about 1.1 points above `signoff`. The new straps are routed on route 3, whose `routing` check passes; `drc` was not run on it.
 - The top's timing ECO (`flow/regent_rq/eco.tcl`, `make regent_rq-eco`) ran as a trial on route 2 and its detailed route was killed when the machine ran out of memory (runs/regent_rq_eco_1.rst). It now also runs `repair_design` between its setup and hold repairs, from parasitics estimated at placement with the SPEF read over them, since on a routed database the resizer otherwise builds its trees from global routes that the database lacks and stopped (RSZ-0074); in a test session on route 3 that took the pins over their slew or capacitance limit from 7,282 to 876 and setup from -894.4 to -717.1 ps (runs/regent_rq_route_3.rst). Run after the ECO's setup repair it still stopped there, so it now runs first. `make signoff` runs the ECO after the top's flow. Neither change has run to its end; the ECO's third run on route 3 was still going when this was written.
@@ -77,6 +77,8 @@ Builds go to `build/`, which may be a link to a cache folder.
 `make signoff` builds each level one stage at a time (synthesis, floorplan, placement, clock tree, global route, detailed route, finish, ECO, and the partition's abstract) on `SIGNOFF_CORES` threads (8 by default). The results repeat only at a fixed thread count, so keep it. `scripts/stages.py` records each finished stage under `build/LEVEL/stages/` with a hash of what it reads: the tool versions and the flow's own scripts, the level's RTL, constraints and pin order, the settings of the level's `config.mk` that the stage reads first, the hook scripts that those settings name with every project script that they source, and the record of the stage before it. At the top, synthesis also reads the partition's abstract. The hash is taken when the stage starts, so a file edited while the stage runs makes it run again next time. A setting that the stage table in `scripts/stages.py` does not name counts as a synthesis input.
 
 A stopped run resumes where its inputs last changed: run `make signoff` again. It keeps every stage whose record matches, gives the kept results new dates in build order so that make takes them as current, and removes the results of the first changed stage and of every stage after it. A changed ECO script takes its level back to the finish stage, since the ECO edits the finish stage's results in place. The `signoff` runs are kept the same way, with their verdicts, when nothing that they read has changed. Dates alone never decide, so a fresh checkout over a kept build folder resumes too.
+
+On the 15-core machine of the partition's route 4 and the top's route 4, the steps took: the partition's flow to GDS 54 minutes, its ECO and abstract 5, its `signoff` run 8 (six jobs); the top's synthesis 1, floorplan 1, placement 16, clock tree 10, global route with its slew repair 59, detailed route 101 and finish 9. The top's ECO (its detailed route alone about as long as a first route) and the top's `signoff` run were not reached in that session, so a full run takes more than one session and resumes at the top's ECO.
 
 Once the partition's abstract is written, its `signoff` run, its scan shift and the four-state simulation run beside the top's build on `SIGNOFF_SIDE_CORES` threads (6). Each step's verdict and duration go to `build/signoff_logs/durations.tsv`, and the last lines count the steps that passed and failed.
 
