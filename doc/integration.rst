@@ -11,9 +11,9 @@ behind the floorplan in the page *Regent-RQ specification*.
 
 The block is not signed off. The partition passes sign-off. The top's
 floorplan 2, which is built around the partition's freeze outline and has a
-new power grid, has been routed in detail twice (routes 3 and 4 in the run
-records), and both routes miss setup, hold, port register skew, clock slew,
-and the slew and capacitance limits. The hand-off views, the flat timing and
+new power grid, has been routed in detail three times (routes 3 to 5 in the
+run records), and each route misses setup, hold, port register skew, clock
+slew, and the slew and capacitance limits. The hand-off views, the flat timing and
 the port figures below are still those of route 2 of the earlier floorplan
 (floorplan 1), and they will be written again once the top is closed on
 floorplan 2. Every figure below names the run that produced it. Figures of
@@ -32,7 +32,7 @@ on M7, M8 and M9, so no layer is left for your wires to cross it.
    :header-rows: 1
 
    * - Figure
-     - Floorplan 2 (routes 3 and 4)
+     - Floorplan 2 (routes 3 to 5)
      - Floorplan 1 (route 2)
    * - Die
      - 423.792 x 280.8 um
@@ -609,11 +609,13 @@ Known limits and open items
 * The block is not signed off. The top misses setup, hold, port register
   skew, slew and capacitance, and static IR drop on route 2, as above, and
   on floorplan 2 it misses setup, hold, port register skew, clock slew, and
-  slew and capacitance on routes 3 and 4, while its drop is within its share
-  on route 3.
-* On floorplan 2 the global route leaves reorder macro read data and a clock
-  trunk net sent round at over three times their span at column 5's channel
-  mouth (global route 8 in the run records). The partition at its freeze
+  slew and capacitance on routes 3 to 5 (route 5: setup -345.4 ps at SS, hold
+  -73.2 ps at FF, port register skew 59.7 ps), while its drop is within its
+  share on route 3.
+* On floorplan 2 the routes leave reorder macro read data sent round at over
+  three times their span at column 5's channel mouth (74 nets on route 5; on
+  route 4 a clock trunk net as well, which the flow now keeps out of those
+  rows). The partition at its freeze
   outline (83.16 um) is routed and signed off (rq_plane route 4), and the
   hand-off can be made for floorplan 2 once the top is closed on it.
 * The bump points of the IR analysis are written from floorplan 2's

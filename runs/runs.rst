@@ -419,3 +419,13 @@ macros. Overflow is the global router's total over all layers.
      - 0 (router)
      - 62,722 design area (final report)
      - regent_rq_route_4.rst
+   * - regent_rq route 5
+     - regent_rq
+     - detailed route of the committed flow with the H-tree held below y = 150 um (``c11``) by ``make signoff``, 1 h 48 min on eight threads
+     - -345.4 (``signoff``, func/SS)
+     - -350,000 (``signoff``, 3,950 endpoints)
+     - -73.2 at FF (``signoff``)
+     - routed; 74 nets over three times their pins' half perimeter
+     - 0 (router)
+     - 62,749 design area (final report)
+     - regent_rq_route_5.rst

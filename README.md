@@ -2,11 +2,11 @@
 
 Regent-RQ is the read requester and reorder buffer for one host socket of a memory-fabric NIC. It takes host reads of up to 4 KB on a 128-bit request port, cuts them into 256-byte packets, sprays the packets over four fabric planes by deficit round robin, gathers the response flits into a 128-slot reorder buffer and returns the data in request order on a 512-bit response port. It is built in ASAP7 at 1.125 GHz as a top level, `regent_rq`, that holds four instances of one hardened partition, `rq_plane`, with 30 SRAM macros in all.
 
-![regent_rq routed](runs/img/regent_rq_route_4.png)
+![regent_rq routed](runs/img/regent_rq_route_5.png)
 
-The top `regent_rq` after its detailed route (route 4, M1 to M7): the four partitions along the south edge with the host spine between the second and third, the band of top-level logic above them, and the two rows of eight reorder macros. `runs/img/rq_plane_route.png` shows the routed partition.
+The top `regent_rq` after its detailed route (route 5, M1 to M7): the four partitions along the south edge with the host spine between the second and third, the band of top-level logic above them, and the two rows of eight reorder macros. `runs/img/rq_plane_route.png` shows the routed partition.
 
-**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage, and CI passes. The partition `rq_plane` is signed off at its freeze outline (83.16 um): `make signoff` rebuilt it from an empty build folder as route 4, with the same router iterations and figures as routes 2 and 3, a detailed route of 40 minutes on eight threads, and SIGNOFF PASS with 29 checks (runs/rq_plane_route_4.rst). The top `regent_rq` is not signed off. Its committed flow (floorplan 2, clock tree 6 with a copy of each clock gate for every 12 registers, and the global route with its slew repair) was routed in detail for the first time as route 4, cleanly in 1 hour 41 minutes (runs/regent_rq_route_4.rst). Against route 3 (runs/regent_rq_route_3.rst) setup at SS improves from -894.4 to -509.2 ps (3,114 endpoints), pins over the slew limit from 7,230 to 2,130 and clock pins over 60 ps at TT from 811 to 28, but hold reads -240.0 ps at FF and port register skew 200.0 ps, because the global route sent one net of the clock trunk 347.7 um round for a span of 105.4 um and so left 1,004 registers about 180 ps late (runs/regent_rq_groute_8.rst). Half of the setup misses are the write paths from the plane 2 and 3 registers, which the placer leaves at the die's east end, into the western macros; the worst are the macros' read data into the drain register. The flow now holds the clock H-tree below y = 150 um, out of the congested rows under the lower macro row: at global route that kept every trunk net under 2.4 times its span and read -260.3 ps setup and -67.8 ps hold, against -479.3 and -220.7 ps (run `c11`); it has not been routed in detail. The floorplan's bar of no net over three times its span stays missed (61 nets with `c11`, most of them macro 5's read data). `signoff --only drc,lvs` passed on route 3 and its drop was 1.55% against the top's 2%; neither was run on route 4. Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage, and CI passes. The partition `rq_plane` is signed off at its freeze outline (83.16 um): `make signoff` rebuilt it from an empty build folder as route 4, with the same router iterations and figures as routes 2 and 3, a detailed route of 40 minutes on eight threads, and SIGNOFF PASS with 29 checks (runs/rq_plane_route_4.rst). The top `regent_rq` is not signed off. Its committed flow (floorplan 2, clock tree 6 with a copy of each clock gate for every 12 registers and its H-tree held below y = 150 um, and the global route with its slew repair) was routed in detail as route 5, cleanly in 1 hour 48 minutes (runs/regent_rq_route_5.rst). Against route 4 (runs/regent_rq_route_4.rst), whose global route had sent a clock trunk net round, hold at FF improves from -240.0 to -73.2 ps, port register skew at SS from 200.0 to 59.7 ps (limit 44.45 ps) and setup at SS from -509.2 to -345.4 ps (3,950 endpoints); 2,264 pins stay over the slew limit and 22 clock pins over 60 ps at TT. Most setup misses are on the write side: the crossbar owner registers into the macros' write data (about 1,580 endpoints), the plane 2 and 3 registers, which the placer leaves at the die's east end, into the western macros, and the read stage into the drain register. The ECO that `make signoff` runs after the route took setup over both corners from -345.4 to -239.5 ps by sizing alone, before its hold repair; its end is not recorded. Holding the plane registers' word nearer the array's middle met setup after the tree and cut the global route's wire by a fifth, but every trial left overflow at column 3's channel mouth (runs/regent_rq_place_15.rst), so the flow leaves them free. The floorplan's bar of no net over three times its span stays missed (74 nets on route 5, 37 of them macro read data). `signoff --only drc,lvs` passed on route 3 and its drop was 1.55% against the top's 2%; neither was run on routes 4 or 5. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -14,9 +14,9 @@ Figures come from the runs named. Timing and power involve the register-file and
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | `rq_plane` +46.1 ps (`signoff`, routes 2 to 4 at 83.16 um); `regent_rq` -509.2 ps routed on floorplan 2 with the committed flow (`signoff --only slack`, 3,114 of 19,131 endpoints, route 4), -894.4 ps routed on floorplan 2 (`signoff --only slack`, 4,172 of 18,787 endpoints, route 3, a trial) and -1,048.5 ps on the earlier floorplan (route 2); 0.0 ps after clock tree 3's repair on placement 11, -106.3 ps on placement 12 (691 endpoints), and -43.3 ps after clock tree 4's repair on placement 13 (581 endpoints), with placement parasitics | runs/rq_plane_route_2.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst, runs/regent_rq_place_11.rst, runs/regent_rq_cts_4.rst |
-| Hold at SS and FF | slack at least 0 | `rq_plane` +2.4 ps (`signoff`, route 2); `regent_rq` -256.4 ps at SS and -240.0 ps at FF on route 4 (`signoff --only slack`), behind a detoured clock trunk net; -66.3 ps at SS and -82.9 ps at FF on route 3, on the partitions' event outputs into the plane registers; -48.9 ps and -115.2 ps on route 2, on the link inputs | runs/rq_plane_route_1.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst |
-| Skew at port registers | within 5% of the period or 30 ps of the mean | `rq_plane` 31.2 ps at SS against 44.4 ps (`signoff`, route 2); `regent_rq` on route 4: 200.0 ps at SS (495 of 665 over, `signoff --only clocks`, behind the detoured trunk net); on route 3: 69.9 ps at SS (19 of 665 over, `signoff --only clocks`); on route 2: 52.3 ps at SS (62 of 666 port registers of `clk` over), 37.8 ps at TT (`make port-clock`, `signoff --only clocks`) | runs/rq_plane_route_1.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst |
+| Core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | `rq_plane` +46.1 ps (`signoff`, routes 2 to 4 at 83.16 um); `regent_rq` -345.4 ps routed on floorplan 2 with the committed flow (`signoff --only slack`, 3,950 of 19,127 endpoints, route 5), -509.2 ps on route 4 (3,114 of 19,131 endpoints), before the tree was held low, -894.4 ps routed on floorplan 2 (`signoff --only slack`, 4,172 of 18,787 endpoints, route 3, a trial) and -1,048.5 ps on the earlier floorplan (route 2); 0.0 ps after clock tree 3's repair on placement 11, -106.3 ps on placement 12 (691 endpoints), and -43.3 ps after clock tree 4's repair on placement 13 (581 endpoints), with placement parasitics | runs/rq_plane_route_2.rst, runs/regent_rq_route_5.rst, runs/regent_rq_route_4.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst, runs/regent_rq_place_11.rst, runs/regent_rq_cts_4.rst |
+| Hold at SS and FF | slack at least 0 | `rq_plane` +2.4 ps (`signoff`, route 2); `regent_rq` -76.4 ps at SS and -73.2 ps at FF on route 5 (`signoff --only slack`, 1,008 endpoints at FF, the worst a scan shift path between FIFO registers); -256.4 ps at SS and -240.0 ps at FF on route 4, behind a detoured clock trunk net; -66.3 ps at SS and -82.9 ps at FF on route 3, on the partitions' event outputs into the plane registers; -48.9 ps and -115.2 ps on route 2, on the link inputs | runs/rq_plane_route_1.rst, runs/regent_rq_route_5.rst, runs/regent_rq_route_4.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst |
+| Skew at port registers | within 5% of the period or 30 ps of the mean | `rq_plane` 31.2 ps at SS against 44.4 ps (`signoff`, route 2); `regent_rq` on route 5: 59.7 ps at SS (53 of 665 over, `signoff --only clocks`); on route 4: 200.0 ps at SS (495 of 665 over, behind the detoured trunk net); on route 3: 69.9 ps at SS (19 of 665 over, `signoff --only clocks`); on route 2: 52.3 ps at SS (62 of 666 port registers of `clk` over), 37.8 ps at TT (`make port-clock`, `signoff --only clocks`) | runs/rq_plane_route_1.rst, runs/regent_rq_route_5.rst, runs/regent_rq_route_4.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst |
 | Sustained rate, all planes full, 454 ns round trip | at most 4,250 cycles per 1,000 packets | 4,250 | bench `test=workload`, runs/workload_rate.rst |
 | Latency, last flit to first host word | at most 13 cycles | 12 | bench `test=latency` |
 | Coverage | 90% of lines and branches at both levels | lines 100% at both levels, branches 99.0% (`rq_plane`) and 99.5% (`regent_rq`) | CI |
@@ -27,7 +27,7 @@ Figures come from the runs named. Timing and power involve the register-file and
 | Global route of the top (plan finding R8) | no overflow | floorplan 2 (`fp2`, timing-driven placement): 0 after 30 iterations and after layer assignment, with 131 nets guided over three times their pins' half perimeter; placement 10 (untimed placement): 1,625 at iteration 20, not finished; placement 11: 993 after a five-iteration route of the placed design, against 1,219 for `fp2` by the same route; the early build of the committed flow: 360 after 30 iterations and layer assignment (306 on M4, at the middle columns' channel mouths); placement 13: 0 after 30 iterations and layer assignment, with 239 nets (clock tree 3), 184 nets (clock tree 4) and 205 nets (clock tree 5) over three times their pins' half perimeter; placement 14's `s7` without a tree: 8 after layer assignment; clock tree 6 on placement 13: 0 after layer assignment; route 2 had 108 | runs/regent_rq_floorplan_2.rst, runs/regent_rq_place_10.rst, runs/regent_rq_place_11.rst, runs/regent_rq_early_1.rst, runs/regent_rq_place_9.rst, runs/regent_rq_groute_4.rst, runs/regent_rq_groute_5.rst, runs/regent_rq_groute_6.rst, runs/regent_rq_place_14.rst |
 | Static IR drop | at most 3% (1% partition, 2% top) | `regent_rq` on route 3, the first of floorplan 2: 1.55% (VDD) and 1.56% (VSS) in `signoff --only ir`, within 2%, and with the partition's 2.41% and 2.39% summed by hand; `rq_plane` 0.865% in `signoff` (route 2), within its 1%; `regent_rq` 3.48% (VDD) and 4.03% (VSS) in signoff run 1 of the top, over its 2%; summed 4.34% (VDD) and 4.85% (VSS) with the partition's route 2 (`check_targets.py ir`); the uniform M8 and M9 mesh with M7 pairs every 5.4 um read 1.62% and 1.78% on copies of route 2; floorplan 2's grid reads 3.64% and 3.67% in the flow's own analysis of placement 10, which read the route 2 copy about 1.1 points above `signoff`; the committed grid, with the spine's straps, the north margin's rows cut and the pair over the partitions, reads 2.06% and 2.07% on the early build's placement (`make regent_rq-ir-estimate`); all estimates | runs/regent_rq_route_3.rst, runs/rq_plane_route_2.rst, runs/regent_rq_route_2.rst, runs/regent_rq_ir_study_1.rst, runs/regent_rq_ir_floorplan_2.rst, runs/regent_rq_ir_band.rst |
 | Size | about 92,000 cells | 102,910 at first synthesis with 128 slots (4 x 16,439 + 37,154); 100,473 with 64 slots | runs/regent_rq_place_1.rst |
-| Sign-off | SIGNOFF PASS at both levels | `rq_plane`: SIGNOFF PASS (29 checks passed under `signoff` 1.6d, route 4 at 83.16 um, rebuilt by `make signoff`, the same figures as routes 2 and 3); `regent_rq`: SIGNOFF FAIL on route 4 in `--only slack,clocks,electrical` (all three fail), on route 3 in `--only slack,clocks,electrical` (all three fail), and in its first whole run on route 2 (23 checks pass, drc included; slack, electrical, clocks and ir open) | runs/rq_plane_route_2.rst, runs/regent_rq_route_4.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst |
+| Sign-off | SIGNOFF PASS at both levels | `rq_plane`: SIGNOFF PASS (29 checks passed under `signoff` 1.6d, route 4 at 83.16 um, rebuilt by `make signoff`, the same figures as routes 2 and 3); `regent_rq`: SIGNOFF FAIL on route 5 and on route 4 in `--only slack,clocks,electrical` (all three fail), on route 3 in `--only slack,clocks,electrical` (all three fail), and in its first whole run on route 2 (23 checks pass, drc included; slack, electrical, clocks and ir open) | runs/rq_plane_route_2.rst, runs/regent_rq_route_5.rst, runs/regent_rq_route_4.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst |
 
 ## Open items
 
