@@ -1,5 +1,5 @@
 regent_rq route 5: the committed flow with the clock H-tree held low
-===================================================================
+====================================================================
 
 Route 5 is the committed top flow after the clock H-tree was held below
 y = 150 um (``CLOCK_TRUNK_REGION``, ``c11`` in *regent_rq global route 8*),

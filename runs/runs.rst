@@ -419,6 +419,16 @@ macros. Overflow is the global router's total over all layers.
      - 0 (router)
      - 62,722 design area (final report)
      - regent_rq_route_4.rst
+   * - regent_rq placement 15
+     - regent_rq
+     - placement, tree and global route with the plane registers' word held nearer the array's middle (``pr1`` to ``pr5``)
+     - -89.7 to +0.09 after the tree's repair (flow's line, placement parasitics); pr5 -631.7 at global route
+     - not read
+     - pr5 -365.2 at global route
+     - 34 to 171 after layer assignment, at column 3's channel mouth (``c11``: 0)
+     - not routed
+     - not counted
+     - regent_rq_place_15.rst
    * - regent_rq route 5
      - regent_rq
      - detailed route of the committed flow with the H-tree held below y = 150 um (``c11``) by ``make signoff``, 1 h 48 min on eight threads

@@ -112,6 +112,13 @@ export OUTPUT_HELD_STAGES ?=
 export OUTPUT_SLICE_HEIGHT ?=
 export CONTROL_CLUSTER_WIDTH ?=
 export COLUMN_MUX_ROWS ?=
+# The plane registers' word registers (held_data and held_slot), held in a block for each plane whose
+# centres PLANE_REGISTER_X gives; empty leaves them free. Held nearer the array's middle they met setup
+# after the tree and cut the global route's wire by a fifth, but every trial left overflow at column 3's
+# channel mouth (runs/regent_rq_place_15.rst), so they stay free.
+export PLANE_REGISTER_X ?=
+export PLANE_REGISTER_Y ?=
+export PLANE_REGISTER_WIDTH ?=
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
 export SCAN_CHAINS = clk:scan_in[0]:scan_out[0] ring_clk:scan_in[1]:scan_out[1]
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl

@@ -24,3 +24,23 @@ close $handle
 puts "post_groute: $after pins over their slew or capacitance limit after the repair"
 puts [format "post_groute: worst setup %.1f ps, worst hold %.1f ps at both corners" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# The failing setup endpoints on the global route's parasitics, one path each with its launching
+# register, for grouping by the stage's record (the parasitics exist only in this session)
+set handle [open $::env(REPORTS_DIR)/5_1_grt_setup_endpoints.txt w]
+set failing 0
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set names [lmap pin [[$path_end path] pins] {get_full_name $pin}]
+  # the launching register's output: the pin after the last clock pin, counted from the endpoint
+  set start [lindex $names end]
+  for {set i 1} {$i < [llength $names]} {incr i} {
+    if {[regexp {/(CLK|clk)$} [lindex $names $i]]} {
+      set start [lindex $names [expr {$i - 1}]]
+      break
+    }
+  }
+  puts $handle [format "%.1f %s %s" [expr {[$path_end slack] * 1e12}] $start [lindex $names 0]]
+  incr failing
+}
+close $handle
+puts "post_groute: $failing setup endpoints missing, listed in 5_1_grt_setup_endpoints.txt"

@@ -19,6 +19,12 @@
 #
 # The write multiplexers (COLUMN_MUX_ROWS, rows): each macro's write data gates in a strip under its
 # column.
+#
+# The plane registers' word (PLANE_REGISTER_X, um, one centre for each of the four planes): each plane's
+# held_data and held_slot registers, which drive its bus to all 16 macros, in a block PLANE_REGISTER_WIDTH
+# um wide on every other row from PLANE_REGISTER_Y um up (one bottom for all planes, or one each). Left free, the global placer puts them beside
+# their partition's pins, since a register inside its bus's span changes the bus's half perimeter in no
+# way, so that the bus of an outer plane runs the die's whole width from one end.
 
 proc seed_output_registers {} {
   if {![info exists ::env(OUTPUT_SLICE_WIDTH)] || $::env(OUTPUT_SLICE_WIDTH) eq ""} {
@@ -351,6 +357,110 @@ proc seed_column_muxes {} {
   puts "seed: $held write gates held under their columns"
 }
 
+# The plane registers' word: see the head of this file. Each plane's registers stand in the order of
+# their names, row by row from the west, on every other row.
+proc seed_plane_registers {} {
+  if {![info exists ::env(PLANE_REGISTER_X)] || $::env(PLANE_REGISTER_X) eq ""} {
+    return
+  }
+  if {[llength $::env(PLANE_REGISTER_X)] != 4} {
+    error "seed: PLANE_REGISTER_X needs four centres, got '$::env(PLANE_REGISTER_X)'"
+  }
+  if {![info exists ::env(PLANE_REGISTER_WIDTH)] || ![string is double -strict $::env(PLANE_REGISTER_WIDTH)]} {
+    error "seed: PLANE_REGISTER_X is set but PLANE_REGISTER_WIDTH is not a number"
+  }
+  set bottoms [expr {[info exists ::env(PLANE_REGISTER_Y)] ? $::env(PLANE_REGISTER_Y) : ""}]
+  if {[llength $bottoms] == 1} {
+    set bottoms [lrepeat 4 $bottoms]
+  }
+  if {[llength $bottoms] != 4} {
+    error "seed: PLANE_REGISTER_Y needs one bottom or four, got '$bottoms'"
+  }
+  foreach bottom $bottoms {
+    if {![string is double -strict $bottom]} {
+      error "seed: PLANE_REGISTER_Y '$bottom' is not a number"
+    }
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_at [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_at [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    regsub -all {\\} [$inst getName] {} plain
+    if {[regexp {^u_crossbar\.g_plane\[(\d)\]\.u_register\.(held_data|held_slot)\[} $plain -> plane]} {
+      dict lappend members $plane $inst
+    }
+  }
+  set width [expr {round($::env(PLANE_REGISTER_WIDTH) * $dbu) / $site_width * $site_width}]
+  set held 0
+  set taken {}
+  foreach plane {0 1 2 3} centre $::env(PLANE_REGISTER_X) bottom $bottoms {
+    # the lowest row at or above the plane's bottom
+    set y0 ""
+    foreach y [lsort -integer [dict keys $row_at]] {
+      if {$y >= round($bottom * $dbu)} {
+        set y0 $y
+        break
+      }
+    }
+    if {$y0 eq ""} {
+      error "seed: no row at or above y = $bottom um"
+    }
+    if {![dict exists $members $plane] || [llength [dict get $members $plane]] != 263} {
+      set found [expr {[dict exists $members $plane] ? [llength [dict get $members $plane]] : 0}]
+      error "seed: plane $plane has $found held_data and held_slot registers, expected 263"
+    }
+    set insts [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} \
+      [dict get $members $plane]]
+    set step 0
+    foreach inst $insts {
+      set step [expr {max($step, [[$inst getMaster] getWidth] + $site_width)}]
+    }
+    set per_row [expr {$width / $step}]
+    set x1 [expr {(round($centre * $dbu) - $width / 2) / $site_width * $site_width}]
+    set index 0
+    set top $y0
+    foreach inst $insts {
+      set x [expr {$x1 + ($index % $per_row) * $step}]
+      set y [expr {$y0 + 2 * ($index / $per_row) * $row_height}]
+      set orient ""
+      if {[dict exists $row_at $y]} {
+        foreach span [dict get $row_at $y] {
+          lassign $span row_x1 row_x2 row_orient
+          if {$x >= $row_x1 && $x + [[$inst getMaster] getWidth] <= $row_x2} {
+            set orient $row_orient
+          }
+        }
+      }
+      if {$orient eq ""} {
+        error [format "seed: no row under (%.3f, %.3f) um" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      }
+      if {[dict exists $taken $x,$y]} {
+        error [format "seed: plane %d's block overlaps plane %d's at (%.3f, %.3f) um" $plane \
+          [dict get $taken $x,$y] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      }
+      dict set taken $x,$y $plane
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend ::seeded_output_registers $inst
+      incr index
+      incr held
+      set top [expr {$y + $row_height}]
+    }
+    puts [format "seed: plane %d: %d word registers at x %.3f to %.3f um, y %.3f to %.3f um" $plane $index \
+      [expr {$x1 / double($dbu)}] [expr {($x1 + $per_row * $step) / double($dbu)}] \
+      [expr {$y0 / double($dbu)}] [expr {$top / double($dbu)}]]
+  }
+  puts "seed: $held plane word registers held"
+}
+
 # Free the held registers after global placement
 proc release_output_registers {} {
   set released 0
@@ -366,3 +476,4 @@ proc release_output_registers {} {
 
 seed_output_registers
 seed_column_muxes
+seed_plane_registers
