@@ -144,11 +144,35 @@ plane for one macro and drives that macro's 256 write gates, and each plane
 register drives its bus to all 16 macros from its partition's end of the
 die. Where the write gates stand on route 5 was not measured.
 
+Layout checks
+-------------
+
+``signoff run --only drc,lvs,ir,routing,antenna,placement`` on the same copy,
+four jobs, beside the ECO:
+
+.. code-block:: text
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 41 s
+   PASS  lvs          7 of 7 items passed, 452 s
+   PASS  ir           2 of 2 items passed, 1068 s
+   PASS  routing      6 of 6 items passed, 1121 s
+   PASS  drc          3 of 3 items passed, 2954 s
+           note: the deck ran on 250 of the die's 1247 windows; --seed draws others
+           note: 375646 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The static drop reads 1.55% (VDD) and 1.56% (VSS) against the top's 2%
+(10.8 and 10.9 mV), as on route 3, from the SRAM power of the
+specification: estimates. LVS traces the metal and vias to the cells' pins,
+takes the macros as their LEF pins and the partitions to their pins, as the
+notes of the check say. The DRC deck ran on a sample of 250 windows, as
+its note says.
+
 ECO
 ---
 
 ``make signoff`` went on to the ECO (``make regent_rq-eco``) on the routed
-database. Its first lines:
+database:
 
 .. code-block:: text
 
@@ -158,9 +182,54 @@ database. Its first lines:
        final |       0 |    2976 |        0 |      0 |     0 |    +0.0% | -239.516 |   -20154.9 |   -37375.0 |   1320 | u_crossbar.g_plane\[3\].u_register.u_gate.u_icg_clone_18/ENA
    [INFO RSZ-0051] Resized 2976 instances: 826 up, 1 up match, 0 down, 2149 VT
    [INFO RSZ-0046] Found 1331 endpoints with hold violations.
+   [ERROR DPL-0036] Detailed placement failed.
+   eco: detailed placement with unchanged cells locked failed (DPL-0036), placing again with every cell free
+   eco: 4626 instances new, resized or moved; wires taken off 6935 nets
+   eco: 9015 nets without wires before the detailed route
+   Out of memory: Killed process 20038 (openroad.bin) total-vm:26367968kB, anon-rss:25598192kB
 
 Its slew repair buffered 506 nets, and its setup repair, by sizing and
 threshold swaps only (the ECO does not buffer for setup), took the worst
 setup over both corners from -345.4 to -239.5 ps and the failing endpoints
 from 3,516 to 1,320, on the extracted parasitics of the unchanged nets. Its
-hold repair and the routing of the changed nets follow.
+hold repair then worked on 1,331 endpoints. Its detailed route of the 9,015
+nets without wires was killed by the kernel at 25.6 GB, 73 minutes in, when
+the machine ran out of memory: ``signoff``'s layout checks below had been
+started beside it with four jobs. The ECO wrote nothing, so the views that
+``make signoff`` went on to check are route 5's.
+
+The rest of ``make signoff``
+----------------------------
+
+With the ECO failed, the top's ``signoff run`` was not started; the steps
+after it ran on route 5's views:
+
+.. code-block:: text
+
+   FAIL  flat func/SS setup: WNS -345.4 ps, TNS -347259.5 ps
+   FAIL  flat func/SS hold: WNS -76.4 ps, TNS -12628.9 ps
+   PASS  flat func/FF setup: WNS 24.1 ps, TNS 0.0 ps
+   FAIL  flat func/FF hold: WNS -73.2 ps, TNS -35396.8 ps
+   PASS  flat shift/SS setup: WNS 495.4 ps, TNS 0.0 ps
+   FAIL  flat shift/SS hold: WNS -76.4 ps, TNS -12083.3 ps
+   PASS  flat shift/FF setup: WNS 678.3 ps, TNS 0.0 ps
+   FAIL  flat shift/FF hold: WNS -73.2 ps, TNS -35483.3 ps
+   port_clock: regent_rq SS clk insertion delay 587.8 ps (mean of 6452 registers), skew 222.6 ps
+   FAIL  port register clock regent_rq SS clk: worst 59.7 ps off the mean 587.8 ps (u_request.tag[3]$_DFFE_PP_/CLK at 528.1 ps), 53 of 665 over, at most 44.4 ps
+   FAIL  port register clock regent_rq TT clk: worst 46.9 ps off the mean 461.0 ps (u_request.tag[3]$_DFFE_PP_/CLK at 414.1 ps), 11 of 665 over, at most 44.4 ps
+   PASS  port register clock regent_rq FF clk: worst 39.5 ps off the mean 388.2 ps (u_request.tag[5]$_DFFE_PP_/CLK at 348.7 ps), 0 of 665 over, at most 44.4 ps
+   PASS  SLVT share of the whole design (top and 4 partitions) 9.0% of 137409 cells (LVT 124742, RVT 288, SLVT 12379), at most 35%
+   FAIL  missing input /work/main/build/signoff/regent_rq/report.json
+   check-targets: failed: ir port-clock
+   signoff: 9 passed, 3 failed
+
+Flat timing across both levels (``make flat-timing``) agrees with
+``signoff``'s top-level figures: setup misses only in ``func`` at SS, and
+hold misses by 73 to 76 ps in both modes at both corners. The target
+checks pass SLVT share, utilization, orientation, channels and pin order;
+the summed IR check fails on its missing input (the top's ``signoff``
+report, not written), and the port clock check fails at SS and TT. The
+insertion delay of ``clk`` at SS is 587.8 ps on the mean of the top's
+registers. The scan shift simulation of the top's chains and ``make
+handoff`` passed on route 5's views. The partition's ``signoff run``, beside
+the top's build, gave SIGNOFF PASS (29 checks, 8 minutes).

@@ -6,7 +6,7 @@ Regent-RQ is the read requester and reorder buffer for one host socket of a memo
 
 The top `regent_rq` after its detailed route (route 5, M1 to M7): the four partitions along the south edge with the host spine between the second and third, the band of top-level logic above them, and the two rows of eight reorder macros. `runs/img/rq_plane_route.png` shows the routed partition.
 
-**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage, and CI passes. The partition `rq_plane` is signed off at its freeze outline (83.16 um): `make signoff` rebuilt it from an empty build folder as route 4, with the same router iterations and figures as routes 2 and 3, a detailed route of 40 minutes on eight threads, and SIGNOFF PASS with 29 checks (runs/rq_plane_route_4.rst). The top `regent_rq` is not signed off. Its committed flow (floorplan 2, clock tree 6 with a copy of each clock gate for every 12 registers and its H-tree held below y = 150 um, and the global route with its slew repair) was routed in detail as route 5, cleanly in 1 hour 48 minutes (runs/regent_rq_route_5.rst). Against route 4 (runs/regent_rq_route_4.rst), whose global route had sent a clock trunk net round, hold at FF improves from -240.0 to -73.2 ps, port register skew at SS from 200.0 to 59.7 ps (limit 44.45 ps) and setup at SS from -509.2 to -345.4 ps (3,950 endpoints); 2,264 pins stay over the slew limit and 22 clock pins over 60 ps at TT. Most setup misses are on the write side: the crossbar owner registers into the macros' write data (about 1,580 endpoints), the plane 2 and 3 registers, which the placer leaves at the die's east end, into the western macros, and the read stage into the drain register. The ECO that `make signoff` runs after the route took setup over both corners from -345.4 to -239.5 ps by sizing alone, before its hold repair; its end is not recorded. Holding the plane registers' word nearer the array's middle met setup after the tree and cut the global route's wire by a fifth, but every trial left overflow at column 3's channel mouth, and the one whose stage went on read -631.7 ps at global route on the owner registers' and the read stage's paths (runs/regent_rq_place_15.rst), so the flow leaves them free. The floorplan's bar of no net over three times its span stays missed (74 nets on route 5, 37 of them macro read data). `signoff --only drc,lvs` passed on route 3 and its drop was 1.55% against the top's 2%; neither was run on routes 4 or 5. Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage, and CI passes. The partition `rq_plane` is signed off at its freeze outline (83.16 um): `make signoff` rebuilt it from an empty build folder as route 4, with the same router iterations and figures as routes 2 and 3, a detailed route of 40 minutes on eight threads, and SIGNOFF PASS with 29 checks (runs/rq_plane_route_4.rst). The top `regent_rq` is not signed off. Its committed flow (floorplan 2, clock tree 6 with a copy of each clock gate for every 12 registers and its H-tree held below y = 150 um, and the global route with its slew repair) was routed in detail as route 5, cleanly in 1 hour 48 minutes (runs/regent_rq_route_5.rst). Against route 4 (runs/regent_rq_route_4.rst), whose global route had sent a clock trunk net round, hold at FF improves from -240.0 to -73.2 ps, port register skew at SS from 200.0 to 59.7 ps (limit 44.45 ps) and setup at SS from -509.2 to -345.4 ps (3,950 endpoints); 2,264 pins stay over the slew limit and 22 clock pins over 60 ps at TT. Most setup misses are on the write side: the crossbar owner registers into the macros' write data (about 1,580 endpoints), the plane 2 and 3 registers, which the placer leaves at the die's east end, into the western macros, and the read stage into the drain register. The ECO that `make signoff` runs after the route took setup over both corners from -345.4 to -239.5 ps by sizing and threshold swaps after its slew repair, but its detailed route was killed when the machine ran out of memory, with signoff's layout checks started beside it, so it wrote nothing. Flat timing across both levels on route 5 (`make flat-timing`) misses setup only in `func` at SS (-345.4 ps) and hold by 73 to 76 ps in both modes at both corners. Holding the plane registers' word nearer the array's middle met setup after the tree and cut the global route's wire by a fifth, but every trial left overflow at column 3's channel mouth, and the one whose stage went on read -631.7 ps at global route on the owner registers' and the read stage's paths (runs/regent_rq_place_15.rst), so the flow leaves them free. The floorplan's bar of no net over three times its span stays missed (74 nets on route 5, 37 of them macro read data). `signoff --only drc,lvs,ir,routing,placement` passed on route 5 (DRC on a sample of 250 windows), with a drop of 1.55% (VDD) and 1.56% (VSS) against the top's 2%. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -25,7 +25,7 @@ Figures come from the runs named. Timing and power involve the register-file and
 | Routing layers | M1 to M6 (partition), M1 to M7 with M8 and M9 for power (top) | `rq_plane` routed on M2 to M6; `regent_rq` routed on M2 to M7 with no violation, power on M8 and M9 | runs/rq_plane_route_1.rst, runs/regent_rq_route_2.rst |
 | Channels between partitions | at most 12 um | 10.37 um | `make check-targets` |
 | Global route of the top (plan finding R8) | no overflow | floorplan 2 (`fp2`, timing-driven placement): 0 after 30 iterations and after layer assignment, with 131 nets guided over three times their pins' half perimeter; placement 10 (untimed placement): 1,625 at iteration 20, not finished; placement 11: 993 after a five-iteration route of the placed design, against 1,219 for `fp2` by the same route; the early build of the committed flow: 360 after 30 iterations and layer assignment (306 on M4, at the middle columns' channel mouths); placement 13: 0 after 30 iterations and layer assignment, with 239 nets (clock tree 3), 184 nets (clock tree 4) and 205 nets (clock tree 5) over three times their pins' half perimeter; placement 14's `s7` without a tree: 8 after layer assignment; clock tree 6 on placement 13: 0 after layer assignment (global route 8 and `c11`, routed as routes 4 and 5); placement 15, the plane registers' word held nearer the array's middle: 34 to 171 after layer assignment, at column 3's channel mouth; route 2 had 108 | runs/regent_rq_floorplan_2.rst, runs/regent_rq_place_10.rst, runs/regent_rq_place_11.rst, runs/regent_rq_early_1.rst, runs/regent_rq_place_9.rst, runs/regent_rq_groute_4.rst, runs/regent_rq_groute_5.rst, runs/regent_rq_groute_6.rst, runs/regent_rq_place_14.rst, runs/regent_rq_groute_8.rst, runs/regent_rq_place_15.rst |
-| Static IR drop | at most 3% (1% partition, 2% top) | `regent_rq` on route 3, the first of floorplan 2: 1.55% (VDD) and 1.56% (VSS) in `signoff --only ir`, within 2%, and with the partition's 2.41% and 2.39% summed by hand; `rq_plane` 0.865% in `signoff` (route 2), within its 1%; `regent_rq` 3.48% (VDD) and 4.03% (VSS) in signoff run 1 of the top, over its 2%; summed 4.34% (VDD) and 4.85% (VSS) with the partition's route 2 (`check_targets.py ir`); the uniform M8 and M9 mesh with M7 pairs every 5.4 um read 1.62% and 1.78% on copies of route 2; floorplan 2's grid reads 3.64% and 3.67% in the flow's own analysis of placement 10, which read the route 2 copy about 1.1 points above `signoff`; the committed grid, with the spine's straps, the north margin's rows cut and the pair over the partitions, reads 2.06% and 2.07% on the early build's placement (`make regent_rq-ir-estimate`); all estimates | runs/regent_rq_route_3.rst, runs/rq_plane_route_2.rst, runs/regent_rq_route_2.rst, runs/regent_rq_ir_study_1.rst, runs/regent_rq_ir_floorplan_2.rst, runs/regent_rq_ir_band.rst |
+| Static IR drop | at most 3% (1% partition, 2% top) | `regent_rq` on route 5, the committed flow: 1.55% (VDD) and 1.56% (VSS) in `signoff --only ir`, within 2%, as on route 3, the first of floorplan 2, and with the partition's 2.41% and 2.39% summed by hand; `rq_plane` 0.865% in `signoff` (route 2), within its 1%; `regent_rq` 3.48% (VDD) and 4.03% (VSS) in signoff run 1 of the top, over its 2%; summed 4.34% (VDD) and 4.85% (VSS) with the partition's route 2 (`check_targets.py ir`); the uniform M8 and M9 mesh with M7 pairs every 5.4 um read 1.62% and 1.78% on copies of route 2; floorplan 2's grid reads 3.64% and 3.67% in the flow's own analysis of placement 10, which read the route 2 copy about 1.1 points above `signoff`; the committed grid, with the spine's straps, the north margin's rows cut and the pair over the partitions, reads 2.06% and 2.07% on the early build's placement (`make regent_rq-ir-estimate`); all estimates | runs/regent_rq_route_5.rst, runs/regent_rq_route_3.rst, runs/rq_plane_route_2.rst, runs/regent_rq_route_2.rst, runs/regent_rq_ir_study_1.rst, runs/regent_rq_ir_floorplan_2.rst, runs/regent_rq_ir_band.rst |
 | Size | about 92,000 cells | 102,910 at first synthesis with 128 slots (4 x 16,439 + 37,154); 100,473 with 64 slots | runs/regent_rq_place_1.rst |
 | Sign-off | SIGNOFF PASS at both levels | `rq_plane`: SIGNOFF PASS (29 checks passed under `signoff` 1.6d, route 4 at 83.16 um, rebuilt by `make signoff`, the same figures as routes 2 and 3); `regent_rq`: SIGNOFF FAIL on route 5 and on route 4 in `--only slack,clocks,electrical` (all three fail), on route 3 in `--only slack,clocks,electrical` (all three fail), and in its first whole run on route 2 (23 checks pass, drc included; slack, electrical, clocks and ir open) | runs/rq_plane_route_2.rst, runs/regent_rq_route_5.rst, runs/regent_rq_route_4.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst |
 
@@ -36,7 +36,7 @@ Figures come from the runs named. Timing and power involve the register-file and
 - The partition's detailed route took 1 hour 13 minutes on eight threads on the earlier machine (route 3) and 40 minutes on this one (route 4), with the same iterations; its first three iterations work on far more than the violations' surroundings, so its time follows the block's whole wiring rather than a few hard spots (runs/rq_plane_route_4.rst).
 - The rebudget from flat timing has not been made: it needs the top routed on floorplan 2 with its tree and ECO; route 3 is a trial on clock tree 5 with its ECO still running, and `make flat-timing` has not been run on it. The partition is closed to the first split of the budgets.
 - On route 3, `signoff`'s ir check reads the top's static drop at 1.55% (VDD) and 1.56% (VSS), within its 2% (runs/regent_rq_route_3.rst); `make check-targets` has not summed it with the partition's. Before that route, the top's static drop was estimated by the flow's own `analyze_power_grid` (`make regent_rq-ir-estimate`), since `signoff` cannot extract a placed database. On the early build's placement with the committed grid it reads 2.06% (VDD) and 2.07% (VSS), over the top's 2%, at the band over the spine (x = 214 to 221 um, y = 103 to 104 um), where the grid is the core's regular pattern; that spot was not analysed. The earlier worst points, the descriptor macros and the spine (3.64% and 3.67% on placement 10), the row over the upper reorder macros (2.34%) and the first rows over the partitions (2.52% and 2.60%), are fixed in the grid and the floorplan (runs/regent_rq_ir_spine.rst, runs/regent_rq_ir_band.rst). That analysis read route 2's copy about 1.1 points above `signoff`. The new straps are routed on route 3, whose `routing` check passes; `drc` was not run on it.
-- The top's timing ECO (`flow/regent_rq/eco.tcl`, `make regent_rq-eco`) ran as a trial on route 2 and its detailed route was killed when the machine ran out of memory (runs/regent_rq_eco_1.rst). It now also runs `repair_design` between its setup and hold repairs, from parasitics estimated at placement with the SPEF read over them, since on a routed database the resizer otherwise builds its trees from global routes that the database lacks and stopped (RSZ-0074); in a test session on route 3 that took the pins over their slew or capacitance limit from 7,282 to 876 and setup from -894.4 to -717.1 ps (runs/regent_rq_route_3.rst). Run after the ECO's setup repair it still stopped there, so it now runs first. `make signoff` runs the ECO after the top's flow. On route 5 its slew repair buffered 506 nets and its setup repair, by sizing and threshold swaps only, took setup over both corners from -345.4 to -239.5 ps (3,516 to 1,320 endpoints); its hold repair was still running when this was written, so no ECO has yet run to its end on the top (runs/regent_rq_route_5.rst).
+- The top's timing ECO (`flow/regent_rq/eco.tcl`, `make regent_rq-eco`) ran as a trial on route 2 and its detailed route was killed when the machine ran out of memory (runs/regent_rq_eco_1.rst). It now also runs `repair_design` between its setup and hold repairs, from parasitics estimated at placement with the SPEF read over them, since on a routed database the resizer otherwise builds its trees from global routes that the database lacks and stopped (RSZ-0074); in a test session on route 3 that took the pins over their slew or capacitance limit from 7,282 to 876 and setup from -894.4 to -717.1 ps (runs/regent_rq_route_3.rst). Run after the ECO's setup repair it still stopped there, so it now runs first. `make signoff` runs the ECO after the top's flow. On route 5 its slew repair buffered 506 nets and its setup repair, by sizing and threshold swaps only, took setup over both corners from -345.4 to -239.5 ps (3,516 to 1,320 endpoints); its detailed route of 9,015 nets was killed at 25.6 GB when the machine ran out of memory beside signoff's layout checks, so no ECO has yet run to its end on the top (runs/regent_rq_route_5.rst). Run alone, it needs its own memory budget of about 26 GB or more.
 - Three global routes that ended with overflow stopped their stage right after the flow's antenna repair (EST-0005 from `estimate_parasitics -global_routing`), so they wrote no database and gave no timing; a fourth, run with `SKIP_ANTENNA_REPAIR=1`, went on past that point (runs/regent_rq_place_15.rst). The cause inside the repair was not traced. The committed flow's global route ends without overflow and is not affected.
 - The hand-off views are tried on route 2 with the 82.08 um partition; floorplan 2 has none until both levels are routed on it.
 - Mutant 17 of the partition's `mutants` draw (the write clock of the sequence FIFO macro inverted) survives because no input reaches the one case that it changes. The inverted clock writes each entry half a cycle early, which shows only when a read takes the address being written in the same cycle. That needs 128 unread entries, but `req_ready` keeps the FIFO at 128 entries or fewer, and the staged register holds one of them whenever two or more are unread, so at most 127 are unread. `make formal` proves by induction that no write meets a read of its address (formal/sequence.sby), and `make formal-cover` reaches a full FIFO at cycle 132.
