@@ -79,7 +79,7 @@ Builds go to `build/`, which may be a link to a cache folder.
 
 A stopped run resumes where its inputs last changed: run `make signoff` again. It keeps every stage whose record matches, gives the kept results new dates in build order so that make takes them as current, and removes the results of the first changed stage and of every stage after it. A changed ECO script takes its level back to the finish stage, since the ECO edits the finish stage's results in place. The `signoff` runs are kept the same way, with their verdicts, when nothing that they read has changed. Dates alone never decide, so a fresh checkout over a kept build folder resumes too.
 
-On the 15-core machine of the partition's route 4 and the top's route 4, the steps took: the partition's flow to GDS 54 minutes, its ECO and abstract 5, its `signoff` run 8 (six jobs); the top's synthesis 1, floorplan 1, placement 16, clock tree 10, global route with its slew repair 59, detailed route 101 and finish 9. The top's ECO (its detailed route alone about as long as a first route) and the top's `signoff` run were not reached in that session, so a full run takes more than one session and resumes at the top's ECO.
+On the 15-core machine of the partition's route 4 and the top's route 4, the steps took: the partition's flow to GDS 54 minutes, its ECO and abstract 5, its `signoff` run 8 (six jobs); the top's synthesis 1, floorplan 1, placement 16, clock tree 10, global route with its slew repair 59, detailed route 101 and finish 9. For route 5 the top's clock tree took 11, the global route 72, the detailed route 108 and finish 8; its ECO ran 73 minutes to the start of its detailed route, where it was killed for want of memory beside other work, and after it `make check-targets` took 5, `make flat-timing` 7, the top's scan shift simulation 18 and `make handoff` 5. The top's `signoff` run has not been reached, so a full run takes more than one session and resumes at the top's ECO; the ECO needs the machine's memory to itself.
 
 Once the partition's abstract is written, its `signoff` run, its scan shift and the four-state simulation run beside the top's build on `SIGNOFF_SIDE_CORES` threads (6). Each step's verdict and duration go to `build/signoff_logs/durations.tsv`, and the last lines count the steps that passed and failed.
 
