@@ -24,7 +24,7 @@ variant of its own and ran the flow's placement, tree (with the committed
 ``CLOCK_TRUNK_REGION``) and global route on four threads, beside the
 committed flow's detailed route (*regent_rq route 5*). ``c11`` (*regent_rq
 global route 8*), whose figures the committed build repeated to the last
-digit in this session, is the reference. Setup is the flow's own figure at
+digit in route 5, is the reference. Setup is the flow's own figure at
 SS with placement parasitics after each step's repair; congestion is the
 total overflow in the global router's reports after iterations 5 to 30 and
 after layer assignment. All figures rest on abstract views: estimates.
