@@ -166,8 +166,9 @@ repair and the new list of failing endpoints (``post_groute.tcl``):
 No plane register's write path misses any more, against 848 endpoints on
 route 5's wires, but the owner registers' paths into the write data and the
 read stage's into the drain are worse than ``c11``'s at the same stage
-(-260.3 ps setup and -67.8 ps hold there), on wires that the overflow sent
-round. The hold figure was not analysed.
+(-260.3 ps setup and -67.8 ps hold there), on a global route that still
+had overflow; no detour report was made for it. The hold figure was not
+analysed.
 
 ``pr3`` was stopped by hand at its 17th iteration, when the detailed route
 beside it had reached 40 of the machine's 47 GB; its overflow was falling
