@@ -68,10 +68,13 @@ module rq_sprayer (
   localparam int FULL_COST = 17;
 
   logic [1:0]       turn;
-  logic [3:0][8:0]  deficit;
-  logic [3:0][8:0]  deficit_next;
+  logic [3:0][12:0] deficit;
+  logic [3:0][12:0] deficit_next;
   logic             spent;
   logic [3:0][7:0]  weight_seen;
+  logic [7:0]       weight_least;
+  logic [4:0]       scale;
+  logic [3:0][12:0] quantum;
   logic [3:0]       ready_seen;
   logic [3:0]       was_valid;
   logic [3:0]       busy;
@@ -102,6 +105,49 @@ module rq_sprayer (
     assign weight_nonzero[p] = weight_seen[p] != 8'd0;
   end
 
+  // Scale every quantum by one factor
+  // The smallest weight in use is raised to at least a full packet, so that
+  // every visit of a plane can pay for one. A smaller quantum would move the
+  // turn one plane per cycle without a send. One factor keeps the ratios.
+  always_comb begin
+    weight_least = 8'hFF;
+    for (int p = 0; p < 4; p++) begin
+      if (plane_enable[p] && weight_nonzero[p] && weight_seen[p] < weight_least) begin
+        weight_least = weight_seen[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scale   <= 5'd1;
+      quantum <= '0;
+    end else begin
+      case (weight_least)
+        8'd1:    scale <= 5'd17;
+        8'd2:    scale <= 5'd9;
+        8'd3:    scale <= 5'd6;
+        8'd4:    scale <= 5'd5;
+        8'd5:    scale <= 5'd4;
+        8'd6,
+        8'd7,
+        8'd8:    scale <= 5'd3;
+        8'd9,
+        8'd10,
+        8'd11,
+        8'd12,
+        8'd13,
+        8'd14,
+        8'd15,
+        8'd16:   scale <= 5'd2;
+        default: scale <= 5'd1;
+      endcase
+      for (int p = 0; p < 4; p++) begin
+        quantum[p] <= 13'(weight_seen[p]) * 13'(scale);
+      end
+    end
+  end
+
   // The sprayer sees each partition's req_ready one cycle late, to keep the
   // wire from the partition off the decision path. A request is loaded only
   // after its register has been empty for two cycles: the partition lowers
@@ -124,7 +170,7 @@ module rq_sprayer (
   // a reissue goes first; new packets need a free slot
   assign new_ok        = pkt_valid && !send_valid && slot_free;
   assign turn_eligible = eligible[turn];
-  assign enough        = deficit[turn] >= 9'(pkt_cost);
+  assign enough        = deficit[turn] >= 13'(pkt_cost);
   assign send_new      = new_ok && !pkt_bad && turn_eligible && enough && !busy[turn];
   assign alloc         = new_ok && (pkt_bad || send_new);
   assign pkt_take      = alloc;
@@ -144,7 +190,7 @@ module rq_sprayer (
   // Move on when the turn plane cannot send. After a send, also move on
   // in the same cycle once the remainder cannot pay for a full packet, so
   // packets go out one per cycle. The remainder stays with the plane.
-  assign spent   = deficit[turn] < 9'(pkt_cost) + 9'(FULL_COST);
+  assign spent   = deficit[turn] < 13'(pkt_cost) + 13'(FULL_COST);
   assign advance = new_ok && !pkt_bad && eligible != 4'd0 &&
                    ((!turn_eligible || !enough) || (send_new && spent && next_turn != turn));
 
@@ -152,10 +198,10 @@ module rq_sprayer (
   // the decision only selects one
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      logic [8:0] spend;
-      logic [8:0] refill;
-      spend  = deficit[p] - 9'(pkt_cost);
-      refill = deficit[p] + 9'(weight_seen[p]);
+      logic [12:0] spend;
+      logic [12:0] refill;
+      spend  = deficit[p] - 13'(pkt_cost);
+      refill = deficit[p] + quantum[p];
       if (send_new && turn == 2'(p)) begin
         deficit_next[p] = spend;
       end else if (advance && next_turn == 2'(p)) begin
