@@ -45,7 +45,7 @@ set_output_delay {*}$core_clock -min 0 $link_outputs
 
 # Sprayer, crossbar and events (north edge, registers in the top's band)
 set north_inputs [get_ports {plane_index[*] req_valid req_slot[*] req_addr[*] req_len[*] wr_ready}]
-set north_outputs [get_ports {req_ready wr_valid wr_slot[*] wr_word[*] wr_data[*] evt_valid evt_slot[*] evt_kind[*] weight[*]}]
+set north_outputs [get_ports {req_ready req_open wr_valid wr_slot[*] wr_word[*] wr_data[*] evt_valid evt_slot[*] evt_kind[*] weight[*]}]
 set_input_delay {*}$core_clock -max 400 $north_inputs
 set_input_delay {*}$core_clock -min 0 $north_inputs
 set_output_delay {*}$core_clock -max 480 $north_outputs

@@ -33,7 +33,7 @@ set_load 4 [all_outputs]
 # between two partitions' scan ports.
 set core_clock [at_mean_arrival clk]
 set core_inputs [get_ports {scan_in[0] scan_en rst_n link_rx_valid link_rx_sop link_rx_flit[*] link_rx_crc[*] link_tx_credit plane_index[*] req_valid req_slot[*] req_addr[*] req_len[*] wr_ready}]
-set core_outputs [get_ports {scan_out[0] link_tx_valid link_tx_sop link_tx_flit[*] link_tx_crc[*] link_rx_credit link_up req_ready wr_valid wr_slot[*] wr_word[*] wr_data[*] evt_valid evt_slot[*] evt_kind[*] weight[*]}]
+set core_outputs [get_ports {scan_out[0] link_tx_valid link_tx_sop link_tx_flit[*] link_tx_crc[*] link_rx_credit link_up req_ready req_open wr_valid wr_slot[*] wr_word[*] wr_data[*] evt_valid evt_slot[*] evt_kind[*] weight[*]}]
 set_input_delay {*}$core_clock -max 5000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 5500 $core_outputs

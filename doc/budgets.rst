@@ -52,7 +52,7 @@ instance's flat timing with extracted parasitics.
      - 462
      - The partition keeps the larger share because ``wr_ready`` holds the 256-bit word register and fans out to every bit of it.
      -
-   * - ``req_ready``, ``wr_*``, ``evt_*``, ``weight`` (out)
+   * - ``req_ready``, ``req_open``, ``wr_*``, ``evt_*``, ``weight`` (out)
      - north
      - Partition output register, up to about 40 um inside, the band's wire, plane register or sprayer in the top's band
      - 480

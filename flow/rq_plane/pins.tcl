@@ -10,7 +10,7 @@ place_edge_pins $block $link south M5 8.64 0.192
 
 # Place the sprayer, crossbar and event ports north, toward the top's band
 set north [ports_in_order $block {
-  plane_index req_valid req_slot req_addr req_len req_ready
+  plane_index req_valid req_slot req_addr req_len req_ready req_open
   evt_valid evt_slot evt_kind weight
   wr_ready wr_valid wr_slot wr_word wr_data
 }]

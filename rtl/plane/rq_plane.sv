@@ -27,6 +27,7 @@ module rq_plane (
   input  logic [63:0]  req_addr,
   input  logic [8:0]   req_len,
   output logic         req_ready,
+  output logic         req_open,
 
   output logic         wr_valid,
   output logic [6:0]   wr_slot,
@@ -164,6 +165,14 @@ module rq_plane (
 
   // Requests
   assign open = settings_valid & epoch_valid & ~quiet;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      req_open <= 1'b0;
+    end else begin
+      req_open <= open;
+    end
+  end
 
   rq_plane_transmit u_transmit (
     .clk            (clk),

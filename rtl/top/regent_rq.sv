@@ -100,6 +100,7 @@ module regent_rq #(
   logic [3:0][63:0]    req_addr;
   logic [3:0][8:0]     req_len;
   logic [3:0]          req_ready;
+  logic [3:0]          req_open;
   logic [3:0]          wr_valid;
   logic [3:0][6:0]     wr_slot;
   logic [3:0][2:0]     wr_word;
@@ -232,7 +233,7 @@ module regent_rq #(
     .host_req_valid (host_req_valid),
     .host_req_data  (host_req_data),
     .host_req_ready (host_req_ready),
-    .plane_ready    (req_ready),
+    .partition_open (req_open),
     .settings_valid (settings_valid),
     .pkt_valid      (pkt_valid),
     .pkt_address    (pkt_address),
@@ -504,6 +505,7 @@ module regent_rq #(
     .req_addr      (req_addr[0]),
     .req_len       (req_len[0]),
     .req_ready     (req_ready[0]),
+    .req_open      (req_open[0]),
     .wr_valid      (wr_valid[0]),
     .wr_slot       (wr_slot[0]),
     .wr_word       (wr_word[0]),
@@ -545,6 +547,7 @@ module regent_rq #(
     .req_addr      (req_addr[1]),
     .req_len       (req_len[1]),
     .req_ready     (req_ready[1]),
+    .req_open      (req_open[1]),
     .wr_valid      (wr_valid[1]),
     .wr_slot       (wr_slot[1]),
     .wr_word       (wr_word[1]),
@@ -586,6 +589,7 @@ module regent_rq #(
     .req_addr      (req_addr[2]),
     .req_len       (req_len[2]),
     .req_ready     (req_ready[2]),
+    .req_open      (req_open[2]),
     .wr_valid      (wr_valid[2]),
     .wr_slot       (wr_slot[2]),
     .wr_word       (wr_word[2]),
@@ -627,6 +631,7 @@ module regent_rq #(
     .req_addr      (req_addr[3]),
     .req_len       (req_len[3]),
     .req_ready     (req_ready[3]),
+    .req_open      (req_open[3]),
     .wr_valid      (wr_valid[3]),
     .wr_slot       (wr_slot[3]),
     .wr_word       (wr_word[3]),

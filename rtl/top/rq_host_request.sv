@@ -11,7 +11,7 @@ module rq_host_request (
   output logic         host_req_ready,
 
   // start-up state
-  input  logic [3:0]   plane_ready,
+  input  logic [3:0]   partition_open,
   input  logic         settings_valid,
 
   // packet register
@@ -27,7 +27,7 @@ module rq_host_request (
   input  logic         pkt_take
 );
 
-  logic [3:0]  seen_ready;
+  logic [3:0]  open_seen;
   logic        settled;
   logic        accept;
   logic        step;
@@ -56,16 +56,19 @@ module rq_host_request (
   logic [4:0]  cost_fit;
   logic [4:0]  cost_full;
 
-  // wait for every partition and the settings after reset
+  // Wait for every partition and the settings after reset
+  // A partition is open once it holds its settings and epoch and has left
+  // its quiet period. Its req_ready is no guide, because it stays low while
+  // the plane has no transmit credit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      seen_ready <= '0;
+      open_seen <= '0;
     end else begin
-      seen_ready <= seen_ready | plane_ready;
+      open_seen <= open_seen | partition_open;
     end
   end
 
-  assign settled = seen_ready == 4'hF && settings_valid;
+  assign settled = open_seen == 4'hF && settings_valid;
 
   assign accept = host_req_valid && host_req_ready;
   assign step   = active && (!pkt_valid || pkt_take);
