@@ -2,6 +2,7 @@
 module sequence_check (
   input logic         clk,
   input logic         reset,
+  input logic         restart,
   input logic         req_valid,
   input logic [6:0]   req_slot,
   input logic [63:0]  req_addr,
@@ -17,7 +18,7 @@ module sequence_check (
   logic [6:0]  push_slot;
   logic [3:0]  push_first_line;
   logic [3:0]  push_line_count;
-  logic [15:0] tail_sequence;
+  logic [31:0] tail_sequence;
   logic [7:0]  count;
   logic        head_valid;
   logic        started = 1'b0;
@@ -31,7 +32,7 @@ module sequence_check (
     .link_tx_valid(), .link_tx_sop(), .link_tx_flit(), .link_tx_crc());
 
   rq_plane_sequence u_sequence (
-    .clk(clk), .reset(reset), .push(push), .push_slot(push_slot), .push_first_line(push_first_line),
+    .clk(clk), .reset(reset), .restart(restart), .push(push), .push_slot(push_slot), .push_first_line(push_first_line),
     .push_line_count(push_line_count), .pop(pop), .timeout(timeout),
     .now(), .tail_sequence(tail_sequence), .head_sequence(), .count(count), .head_valid(head_valid),
     .head_slot(), .head_time(), .head_first_line(), .head_line_count(), .head_expired());
@@ -40,6 +41,8 @@ module sequence_check (
 
   always_comb begin
     if (!started) assume (reset);
+    // both resets together restart the count, only while the core is in reset
+    if (restart) assume (reset);
     // the match pops only a valid head
     if (pop) assume (head_valid);
     if (started && !reset) begin

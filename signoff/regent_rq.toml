@@ -60,8 +60,8 @@ reason = "The flow swaps every flop to a scan flop and stitches six chains by lo
 # The request header's kind field is always 1 and its top bits are reserved, so these bits are constant
 [[allow]]
 what = "constant_output"
-names = ["plane*_tx_flit[102]", "plane*_tx_flit[103]", "plane*_tx_flit[104]", "plane*_tx_flit[105]", "plane*_tx_flit[106]", "plane*_tx_flit[107]", "plane*_tx_flit[108]", "plane*_tx_flit[109]", "plane*_tx_flit[110]", "plane*_tx_flit[111]", "plane*_tx_flit[112]", "plane*_tx_flit[113]", "plane*_tx_flit[114]", "plane*_tx_flit[115]", "plane*_tx_flit[116]", "plane*_tx_flit[117]", "plane*_tx_flit[118]", "plane*_tx_flit[119]", "plane*_tx_flit[120]", "plane*_tx_flit[121]", "plane*_tx_flit[122]", "plane*_tx_flit[123]", "plane*_tx_flit[124]", "plane*_tx_flit[125]", "plane*_tx_flit[126]", "plane*_tx_flit[127]"]
-reason = "Request header of each plane: kind (bits 103:102) is 1 for every request and bits 127:104 are reserved, driven as zero. The top ties them, since the partition's abstract has no arc for a constant output."
+names = ["plane*_tx_flit[102]", "plane*_tx_flit[103]", "plane*_tx_flit[120]", "plane*_tx_flit[121]", "plane*_tx_flit[122]", "plane*_tx_flit[123]", "plane*_tx_flit[124]", "plane*_tx_flit[125]", "plane*_tx_flit[126]", "plane*_tx_flit[127]"]
+reason = "Request header of each plane: kind (bits 103:102) is 1 for every request and bits 127:120 are reserved, driven as zero. The top ties them, since the partition's abstract has no arc for a constant output."
 
 # Reserved bits of the host request word
 [[allow]]

@@ -90,8 +90,8 @@ reason = "The flow swaps every flop to a scan flop and stitches the chains by lo
 # The request header's kind field is always 1 and its top bits are reserved, so these bits are constant
 [[allow]]
 what = "constant_output"
-names = ["link_tx_flit[102]", "link_tx_flit[103]", "link_tx_flit[104]", "link_tx_flit[105]", "link_tx_flit[106]", "link_tx_flit[107]", "link_tx_flit[108]", "link_tx_flit[109]", "link_tx_flit[110]", "link_tx_flit[111]", "link_tx_flit[112]", "link_tx_flit[113]", "link_tx_flit[114]", "link_tx_flit[115]", "link_tx_flit[116]", "link_tx_flit[117]", "link_tx_flit[118]", "link_tx_flit[119]", "link_tx_flit[120]", "link_tx_flit[121]", "link_tx_flit[122]", "link_tx_flit[123]", "link_tx_flit[124]", "link_tx_flit[125]", "link_tx_flit[126]", "link_tx_flit[127]"]
-reason = "Request header: kind (bits 103:102) is 1 for every request and bits 127:104 are reserved, driven as zero."
+names = ["link_tx_flit[102]", "link_tx_flit[103]", "link_tx_flit[120]", "link_tx_flit[121]", "link_tx_flit[122]", "link_tx_flit[123]", "link_tx_flit[124]", "link_tx_flit[125]", "link_tx_flit[126]", "link_tx_flit[127]"]
+reason = "Request header: kind (bits 103:102) is 1 for every request and bits 127:120 are reserved, driven as zero."
 
 # Toggle handshakes between clk and ring_clk, each through a two-stage rq_sync
 [[crossing]]

@@ -54,6 +54,7 @@ module rq_plane (
   logic         settings_valid;
   logic [3:0]   epoch;
   logic         epoch_valid;
+  logic         restart;
   logic [3:0]   ring_epoch;
   logic         quiet;
   logic         open;
@@ -64,8 +65,8 @@ module rq_plane (
   logic [3:0]   push_line_count;
   logic         pop;
   logic [16:0]  now;
-  logic [15:0]  tail_sequence;
-  logic [15:0]  head_sequence;
+  logic [31:0]  tail_sequence;
+  logic [31:0]  head_sequence;
   logic [7:0]   sequence_count;
   logic         head_valid;
   logic [6:0]   head_slot;
@@ -158,6 +159,7 @@ module rq_plane (
     .reset           (reset),
     .core_epoch      (epoch),
     .core_epoch_valid(epoch_valid),
+    .core_restart    (restart),
     .ring_clk        (ring_clk),
     .ring_reset      (ring_reset),
     .ring_epoch      (ring_epoch)
@@ -203,6 +205,7 @@ module rq_plane (
   rq_plane_sequence u_sequence (
     .clk            (clk),
     .reset          (reset),
+    .restart        (restart),
     .push           (push),
     .push_slot      (push_slot),
     .push_first_line(push_first_line),
@@ -233,6 +236,7 @@ module rq_plane (
     .link_enable      (rst_n),
     .link_rx_credit   (link_rx_credit),
     .epoch            (epoch),
+    .tail_sequence    (tail_sequence),
     .settings_valid   (settings_valid & epoch_valid),
     .timeout          (timeout),
     .flit_taken       (flit_take),
@@ -292,8 +296,8 @@ module rq_plane (
     .record_line_count(record_line_count),
     .record_time      (record_time),
     .record_take      (record_take),
-    .head_sequence    (head_sequence),
-    .tail_sequence    (tail_sequence),
+    .head_sequence    (head_sequence[15:0]),
+    .tail_sequence    (tail_sequence[15:0]),
     .head_valid       (head_valid),
     .head_slot        (head_slot),
     .head_time        (head_time),

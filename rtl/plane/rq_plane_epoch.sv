@@ -5,6 +5,7 @@ module rq_plane_epoch (
   input  logic       reset,
   output logic [3:0] core_epoch,
   output logic       core_epoch_valid,
+  output logic       core_restart,
 
   input  logic       ring_clk,
   input  logic       ring_reset,
@@ -28,6 +29,8 @@ module rq_plane_epoch (
     .d  (~ring_reset),
     .q  (ring_running)
   );
+
+  assign core_restart = reset & ~ring_running;
 
   always_ff @(posedge clk) begin
     reset_last <= reset;

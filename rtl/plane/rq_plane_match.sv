@@ -74,7 +74,9 @@ module rq_plane_match (
 
   // Place the record against the outstanding window
   // The record is outstanding when it lies in [head, tail). With at most 128
-  // entries, both distances below stay under 128 exactly in that case. A
+  // entries, both distances below stay under 128 exactly in that case. The
+  // low halves of the sequence numbers suffice, because the receive check
+  // has dropped every response outside the last 128 requests. A
   // tentative record is classified while its CRC is checked, and the result
   // is kept only if the check confirms it.
   assign classifying = (record_valid | record_tentative) & ~classified;

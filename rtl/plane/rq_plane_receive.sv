@@ -13,6 +13,7 @@ module rq_plane_receive (
   output logic         link_rx_credit,
 
   input  logic [3:0]   epoch,
+  input  logic [31:0]  tail_sequence,
   input  logic         settings_valid,
   input  logic [15:0]  timeout,
   input  logic         flit_taken,
@@ -45,6 +46,9 @@ module rq_plane_receive (
   logic         check_sop;
   logic [31:0]  check_syndrome;
   logic         check_epoch;
+  logic [31:0]  port_behind;
+  logic         check_recent;
+  logic         check_current;
   logic         check_header;
   logic         accepting;
   logic         accept_now;
@@ -101,12 +105,19 @@ module rq_plane_receive (
     end
     check_syndrome <= flit_crc ^ port_crc;
     check_epoch    <= port_flit[99:96] == epoch;
+    check_recent   <= port_behind[31:7] == 25'd0;
   end
 
+  // Keep only responses to the last 128 requests
+  // Older ones left the window long ago. Testing the whole 32-bit sequence
+  // here lets the record queue and the window compare carry its low half.
+  assign port_behind = tail_sequence - {port_flit[119:104], port_flit[95:80]} - 32'd1;
+
   // Check the flit that left the port register
-  assign check_bad    = check_syndrome != 32'd0;
-  assign check_header = check_valid & check_sop;
-  assign header_push  = check_header & ~check_bad & check_epoch & ~quiet;
+  assign check_bad     = check_syndrome != 32'd0;
+  assign check_header  = check_valid & check_sop;
+  assign check_current = check_epoch & check_recent;
+  assign header_push   = check_header & ~check_bad & check_current & ~quiet;
 
   // Follow the payload of a good header
   // The first payload flit reaches the port while its header is checked, so
@@ -139,7 +150,7 @@ module rq_plane_receive (
       stale_header <= 1'b0;
     end else begin
       crc_error    <= check_valid & check_bad;
-      stale_header <= check_header & ~check_bad & ~check_epoch & ~quiet;
+      stale_header <= check_header & ~check_bad & ~check_current & ~quiet;
     end
   end
 

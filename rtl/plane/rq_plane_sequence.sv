@@ -3,6 +3,7 @@
 module rq_plane_sequence (
   input  logic        clk,
   input  logic        reset,
+  input  logic        restart,
 
   input  logic        push,
   input  logic [6:0]  push_slot,
@@ -12,8 +13,8 @@ module rq_plane_sequence (
   input  logic [15:0] timeout,
 
   output logic [16:0] now,
-  output logic [15:0] tail_sequence,
-  output logic [15:0] head_sequence,
+  output logic [31:0] tail_sequence,
+  output logic [31:0] head_sequence,
   output logic [7:0]  count,
   output logic        head_valid,
   output logic [6:0]  head_slot,
@@ -59,27 +60,35 @@ module rq_plane_sequence (
   assign head_margin   = threshold - head_time;
   assign staged_margin = threshold - read_data[23:7];
 
+  // Number requests on across a core reset alone
+  // A response from before the reset then lies behind the new head, so it
+  // is never taken for a new request. Only both resets together, which reset
+  // the fabric too, restart the count.
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      tail_sequence <= '0;
+    end else if (push & ~reset) begin
+      tail_sequence <= tail_sequence + 32'd1;
+    end
+  end
+
   // Move pointers and counters
   always_ff @(posedge clk) begin
     if (reset) begin
       now           <= '0;
       threshold     <= '0;
-      tail_sequence <= '0;
-      head_sequence <= '0;
+      head_sequence <= restart ? 32'd0 : tail_sequence;
       count         <= '0;
       unread        <= '0;
-      read_address  <= '0;
+      read_address  <= restart ? 7'd0 : tail_sequence[6:0];
       staged_valid  <= 1'b0;
       head_valid    <= 1'b0;
       head_expired  <= 1'b0;
     end else begin
       now          <= now + 17'd1;
       threshold    <= now - {1'b0, timeout};
-      if (push) begin
-        tail_sequence <= tail_sequence + 16'd1;
-      end
       if (pop) begin
-        head_sequence <= head_sequence + 16'd1;
+        head_sequence <= head_sequence + 32'd1;
       end
       if (push & ~pop) begin
         count <= count + 8'd1;

@@ -14,7 +14,7 @@ module rq_plane_transmit (
   input  logic [1:0]   plane_index,
   input  logic [3:0]   epoch,
   input  logic         open,
-  input  logic [15:0]  sequence_tail,
+  input  logic [31:0]  sequence_tail,
   input  logic [7:0]   sequence_count,
 
   output logic         push,
@@ -100,10 +100,11 @@ module rq_plane_transmit (
     header[63:0]    = request_addr;
     header[72:64]   = request_len;
     header[79:73]   = request_slot;
-    header[95:80]   = sequence_tail;
+    header[95:80]   = sequence_tail[15:0];
     header[99:96]   = epoch;
     header[101:100] = plane;
     header[103:102] = 2'd1;
+    header[119:104] = sequence_tail[31:16];
   end
 
   rq_crc32_128 u_crc (

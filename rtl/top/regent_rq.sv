@@ -471,13 +471,13 @@ module regent_rq #(
   );
 
   // Tie the constant header fields at the top
-  // Reserved bits and the request kind are constants of the flit format.
+  // The reserved bits and the request kind are constants of the flit format.
   // Tied here, these ports are driven by cells of this level, because the
   // partition's abstract has no timing arc for a constant output.
-  assign plane0_tx_flit = {24'd0, 2'd1, plane_tx_flit[0][101:0]};
-  assign plane1_tx_flit = {24'd0, 2'd1, plane_tx_flit[1][101:0]};
-  assign plane2_tx_flit = {24'd0, 2'd1, plane_tx_flit[2][101:0]};
-  assign plane3_tx_flit = {24'd0, 2'd1, plane_tx_flit[3][101:0]};
+  assign plane0_tx_flit = {8'd0, plane_tx_flit[0][119:104], 2'd1, plane_tx_flit[0][101:0]};
+  assign plane1_tx_flit = {8'd0, plane_tx_flit[1][119:104], 2'd1, plane_tx_flit[1][101:0]};
+  assign plane2_tx_flit = {8'd0, plane_tx_flit[2][119:104], 2'd1, plane_tx_flit[2][101:0]};
+  assign plane3_tx_flit = {8'd0, plane_tx_flit[3][119:104], 2'd1, plane_tx_flit[3][101:0]};
 
   // partition 0
   rq_plane u_plane0 (
