@@ -3,6 +3,7 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
+source scripts/signoff_verdict.sh
 cores="${SIGNOFF_CORES:-8}"
 side_cores="${SIGNOFF_SIDE_CORES:-6}"
 log=build/signoff_logs
@@ -47,25 +48,26 @@ stage() {
 # the signoff command at one level, or the verdict of its last run when nothing it reads has changed
 signoff_level() {
   local level=$1 jobs=$2
-  if grep -q "^stages: $level signoff kept" "$log/stages_$level.log"; then
-    local verdict
-    verdict=$(grep -h "^SIGNOFF" "$log/signoff_$level.log" | tail -1)
-    if [[ $verdict == "SIGNOFF PASS"* ]]; then
-      echo "PASS  signoff_$level, kept from its last run: $verdict"
-      passed=$((passed + 1))
-      return 0
-    fi
-    echo "FAIL  signoff_$level, kept from its last run: $verdict"
-    failed=$((failed + 1))
-    return 1
+  local detail="kept from its last run"
+  if ! grep -q "^stages: $level signoff kept" "$log/stages_$level.log"; then
+    local started start=$SECONDS
+    started=$(python3 scripts/stages.py "$level" hash signoff) || return 1
+    echo "running signoff_$level ($(date -u +%H:%M))"
+    signoff run "signoff/$level.toml" -j "$jobs" --out "build/signoff/$level" >"$log/signoff_$level.log" 2>&1
+    local minutes=$(((SECONDS - start + 30) / 60))
+    detail="$minutes min"
+    python3 scripts/stages.py "$level" record signoff --hash "$started" >>"$log/stages_$level.log"
   fi
-  local started
-  started=$(python3 scripts/stages.py "$level" hash signoff) || return 1
-  step "signoff_$level" signoff run "signoff/$level.toml" -j "$jobs" --out "build/signoff/$level"
-  local status=$?
-  grep -h "^SIGNOFF" "$log/signoff_$level.log" | tail -1
-  python3 scripts/stages.py "$level" record signoff --hash "$started" >>"$log/stages_$level.log"
-  return $status
+
+  # only SIGNOFF PASS counts, whether the run is new or kept
+  if signoff_verdict "signoff_$level" "$log/signoff_$level.log" "$detail"; then
+    printf "%s\tPASS\t%s\n" "signoff_$level" "${minutes:-0}" >>"$durations"
+    passed=$((passed + 1))
+    return 0
+  fi
+  printf "%s\tFAIL\t%s\n" "signoff_$level" "${minutes:-0}" >>"$durations"
+  failed=$((failed + 1))
+  return 1
 }
 
 # keep the stages whose inputs are unchanged and clear the rest
