@@ -94,3 +94,74 @@ back-to-back words removed it in a scratch run, at the cost of a longer
 
 The window and back-pressure runs checked the old 17-slot rule and failed
 until the bench followed the new rule.
+
+Weights and short packets
+-------------------------
+
+The figures above use the reset weights. Scratch copies of the workload case
+(the bench of commit 4316660 built with Verilator 5.046, 150 reads of 4 KB,
+packets 400 to 2200 measured) set ``WEIGHT`` on all four planes by ring
+writes before the traffic:
+
+.. list-table:: Cycles per 1,000 packets against equal weights (scratch copies)
+   :header-rows: 1
+
+   * - Round trip
+     - 4
+     - 8
+     - 16
+     - 17
+     - 18
+     - 34
+     - 255
+   * - 400 ns
+     - 4312
+     - 4250
+     - 4250
+     - 4250
+     - 4250
+     - 4375
+     - 5025
+   * - 454 ns (511 cycles)
+     - 4359
+     - 4297
+     - 4274
+     - 4250
+     - 4313
+     - 4500
+     - 5428
+
+Of the weights tried, only 17 meets the goal at 454 ns. Above 17 the sprayer
+sends ``WEIGHT`` / 17 full packets in a row to one plane, and below 17 a plane
+needs more than one turn to pay for a packet, so slots are held longer.
+Weights of 1 to 3 give 17,062, 8,562 and 5,729 cycles at 454 ns, because the
+sprayer adds one weight a cycle and each packet costs 17 flits.
+
+The same bench with 2,400 aligned reads of one packet each, in place of the
+4 KB reads, printed:
+
+.. list-table:: Cycles per 1,000 packets against packet size (scratch copies)
+   :header-rows: 1
+
+   * - Read
+     - Host words
+     - 100 ns round trip
+     - 454 ns round trip
+   * - 64 bytes
+     - 1
+     - 3000
+     - 4120
+   * - 128 bytes
+     - 2
+     - 3000
+     - 4166
+   * - 192 bytes
+     - 3
+     - 3250
+     - 4217
+
+Packets of one or two host words drain at one every three cycles: the head
+check waits for the next slot's descriptor, which the prefetch reads in the
+two cycles after the check. Three-word packets are held to 3.25 cycles by
+their links (13 flits a packet on each of four planes). At 454 ns the slots,
+not the drain, set the rate. The scratch copies were not kept.
