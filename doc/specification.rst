@@ -131,7 +131,7 @@ time, and a packet that finds no slot free waits for the next one. Slots are
 therefore never left idle in front of a waiting read, which the workload's
 rate depends on (see *Sizes and margins*). A
 read of length 0 or above 4096 takes one slot, sends nothing, and completes at
-once with error.
+once with error, even while no plane is eligible.
 
 Request path in the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -177,7 +177,13 @@ sequence FIFO, so the link never waits for it:
   output and its credits are returned.
 
 The head entry times out when its age exceeds ``TIMEOUT``. It is then popped
-and reported, but not while a record is waiting to match it.
+and reported, but not while a record is waiting to match it. At the ports, a
+response header that arrives up to ``TIMEOUT`` - 1 cycles after its request
+header left is matched, and one that arrives ``TIMEOUT`` or more cycles after
+it is timed out, unless an earlier record is still waiting. Only the record
+at the record queue's output holds a timeout back, while it is being
+classified or while it lies at or ahead of the head. A stale record being
+discarded and the records queued behind the output do not.
 
 Each plane has one ``evt_*`` port. The outcome of a packet (good, or CRC
 error for any bad payload flit) travels with its last word, and it has
@@ -256,7 +262,7 @@ is lost and no event needs a ready. A find-first search takes the lowest
 pending slot whenever the reissue is idle and the descriptor store's read port
 is free. The reissue reads the descriptor and stages the packet.
 
-If the packet has already had ``RETRY_LIMIT`` reissues, or no plane is a
+If the packet's retry count has reached ``RETRY_LIMIT``, or no plane is a
 candidate, it completes with error. The candidates are the planes that are
 enabled on the ring and have a nonzero weight. Each cycle the reissue chooses,
 in round-robin order, among the candidates whose ``req_ready`` is high. The
@@ -265,6 +271,12 @@ is ready for 2048 cycles, the failed plane is allowed too, and if none is
 ready for another 2048 cycles, the attempt counts as a retry. The retry limit
 then ends it with error, or the wait starts again. When the packet is sent,
 its retry count and plane are written back to the descriptor.
+
+The retry count is the reissues sent plus these 4,096-cycle wait-outs, and it
+is compared with ``RETRY_LIMIT`` at each failure and at each wait-out. With
+one failure and no plane ready, a ``RETRY_LIMIT`` of 1, 2 or 3 ends the packet
+after 1, 2 or 3 wait-outs. A waiting reissue also ends with error as soon as
+a new ``RETRY_LIMIT`` or candidate set makes it so.
 
 A staged reissue goes ahead of a new packet only in a cycle in which one of
 its allowed planes is ready. A plane that has stopped (``req_ready`` stuck
@@ -344,6 +356,9 @@ Throughput
    (0.235 a cycle, or 1,000 packets in 4,250 cycles). A full packet is four
    host words and the drain moves one host word a cycle, so the host port can
    take 0.25 packets a cycle. At full rate the drain is busy 16 cycles in 17.
+   The head check waits for the next slot's descriptor, which the prefetch
+   takes two cycles to read after each check, so packets of one or two host
+   words drain at one packet every three cycles.
 
 Plane register
    A plane makes one 256-bit word from two flits, so it offers a word at most
@@ -374,6 +389,14 @@ Slot coverage
    the margin is about 3 cycles of round trip. The rate depends on every
    slot being in use, which is why ``host_req_ready`` does not reserve slots
    for a whole read.
+
+   The rate and the covered round trip hold for equal weights of 17, the
+   reset value. Other weights delay packets in the sprayer, so slots are held
+   longer. Above 17, deficit round robin sends ``WEIGHT`` / 17 full packets in
+   a row to one plane, and below 17 a plane needs more than one turn to pay
+   for a packet. At the workload's 511-cycle round trip, equal weights of 8,
+   18, 34 and 255 give 4,297, 4,313, 4,500 and 5,428 cycles per 1,000 packets
+   (*Workload rate at the 454 ns round trip* in the run records).
 
 Output FIFO depth
    A credit is taken by the head check or the sequencer in the cycle that
@@ -1027,8 +1050,9 @@ Choices made for the models
 
 * A read's packets are one packet, since the splitter's order is not part of
   the protocol.
-* The reissue adds its retry when it takes the slot, and the second wait
-  adds one more, so ``RETRY_LIMIT`` counts reissues and waits out together.
+* The model adds the reissue's retry when it takes the slot, and the design
+  when it sends the packet. Each wait-out adds one more in both, so both end
+  the packet with error at the same failure or wait-out.
 * The plane of the last send is written back to the descriptor when the
   reissue sends, never when it only waits, so the descriptor store's write
   port is shared only with new packets, which a sending reissue holds back.
