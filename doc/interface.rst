@@ -138,7 +138,7 @@ Request and response headers share one layout. The fabric returns a response hea
      - Bytes in the packet, 1 to 256
    * - ``[79:73]``
      - ``slot``
-     - Reorder slot (informative; the block takes the slot from its own records)
+     - Reorder slot (informative; the block takes the slot from its own records). Slots are handed out in increasing order from slot 0 after a core reset, modulo the number of slots (the ``SLOTS`` parameter, 64 to 128, set to 128).
    * - ``[95:80]``
      - ``sequence``
      - Plane sequence number: 0 for the first request after a core reset, then counting up by one per request on this plane, modulo 65536
@@ -204,7 +204,7 @@ Host request port
      - reserved
      - Ignored
 
-A read is split at every 256-byte boundary of the address into packets, each of which takes one reorder slot. A read of length 0 or above 4096 is not sent to the fabric: it takes one slot and returns one host word with ``error`` and ``last`` set and zero data. ``host_req_ready`` is driven by a register and never depends on ``host_req_valid`` or ``host_req_data`` in the same cycle. It is low while the block is in reset or not yet ready after it, and while an earlier read is still being split into packets. It does not wait for free slots. The packets take slots in order, one at a time, and a packet that finds no free slot waits until one is freed, holding back the rest of its read. Beyond the 128 packets that hold slots, at most one read and one further packet therefore wait. A slot is freed in the cycle in which the drain issues the read of its packet's final host word from the reorder banks, a few cycles before that word reaches ``host_rsp_*``.
+A read is split at every 256-byte boundary of the address into packets, each of which takes one reorder slot. A read that runs past the top of the 64-bit address space wraps to address 0. A read of length 0 or above 4096 is not sent to the fabric: it takes one slot and returns one host word with ``error`` and ``last`` set and zero data. ``host_req_ready`` is driven by a register and never depends on ``host_req_valid`` or ``host_req_data`` in the same cycle. It is low while the block is in reset or not yet ready after it, and while an earlier read is still being split into packets. It does not wait for free slots. The packets take slots in order, one at a time, and a packet that finds no free slot waits until one is freed, holding back the rest of its read. Beyond the 128 packets that hold slots, at most one read and one further packet therefore wait. A slot is freed in the cycle in which the drain issues the read of its packet's final host word from the reorder banks, or for a packet of one host word in the cycle after its head check, a few cycles before that word reaches ``host_rsp_*``.
 
 Host response port
 ------------------
@@ -241,7 +241,7 @@ Host response port
      - 1
      - The host takes the word
 
-Reads complete in the order in which they were accepted. A packet returns one host word for each aligned 64-byte line that it touches, in address order, so a read returns its packets' host words in order, and a line that two packets share is returned twice (once for each). Byte ``k`` of a host word is the byte at address ``line + k``. Bytes outside the read's range are undefined. A packet that failed (retry limit exceeded, no plane to send it on, or a bad length) returns its host words with ``error`` set and zero data. ``host_rsp_ready`` may be held low for any number of cycles without loss.
+Reads complete in the order in which they were accepted. A packet returns one host word for each aligned 64-byte line that it touches, in address order, so a read returns its packets' host words in order. Byte ``k`` of a host word is the byte at address ``line + k``. Bytes outside the read's range are undefined. A packet that failed (retry limit exceeded, no plane to send it on, or a bad length) returns its host words with ``error`` set and zero data. ``host_rsp_ready`` may be held low for any number of cycles without loss.
 
 Example: a 32-byte read at 0x1F0 makes two packets (0x1F0 to 0x1FF and 0x200 to 0x20F), and returns the line at 0x1C0 with the data in bytes 48 to 63, then the line at 0x200 with the data in bytes 0 to 15 and ``last`` set.
 
@@ -293,7 +293,7 @@ The ring is clocked by ``ring_clk``. It passes the top's node (position 0), then
      - ``data``
      - Write data, or read data in a response
 
-A node that receives a read or write with ``hop`` zero takes it and sends a response in its place: ``op`` 2, ``hop`` 0, the same ``register``, and the register's value after the access in ``data`` (unused bits zero). A read or write with ``hop`` above zero is passed on with ``hop`` one lower. A response and a reserved word are passed on unchanged. A read or write addressed beyond position 4 therefore leaves the ring with its ``hop`` reduced by 5. A register index that a node does not implement reads as zero and ignores writes.
+A node that receives a read or write with ``hop`` zero takes it and sends a response in its place: ``op`` 2, ``hop`` 0, the same ``register``, and the register's value after the access in ``data`` (unused bits zero). A read or write with ``hop`` above zero is passed on with ``hop`` one lower. A response and a reserved word are passed on unchanged. A read or write addressed beyond position 4 therefore leaves the ring with its ``hop`` reduced by 5. A register index that a node does not implement reads as zero and ignores writes. A write takes the register's width from the low bits of ``data`` and ignores the rest.
 
 .. list-table:: Top node (position 0)
    :header-rows: 1
@@ -307,7 +307,7 @@ A node that receives a read or write with ``hop`` zero takes it and sends a resp
      - ``RETRY_LIMIT``
      - RW, 4 bits
      - 3
-     - Reissues allowed per packet
+     - Retries allowed per packet, counting reissues sent and 4,096-cycle waits for a plane
    * - 1
      - ``PLANE_ENABLE``
      - RW, 4 bits
@@ -363,7 +363,7 @@ A node that receives a read or write with ``hop`` zero takes it and sends a resp
      - 0
      - Core resets of this plane since both resets were last asserted together
 
-The smoothed round trip follows ``RTT = RTT + (sample - RTT) / 8`` (arithmetic shift, rounded toward minus infinity) for each matched response, where the sample is the cycles from the request's header leaving the port to its response header reaching it, saturating at 65,535. The first sample after a core reset is taken as it is. The read-only counters live in the core domain and are cleared by a core reset. A ring read returns a copy that is at most 16 ``ring_clk`` cycles old. In the first 16 ``ring_clk`` cycles after the ring reset ends, no copy may have arrived yet, and a read-only register then reads as zero.
+The smoothed round trip follows ``RTT = RTT + (sample - RTT) / 8`` (arithmetic shift, rounded toward minus infinity) for each matched response, where the sample is the cycles from the request's header leaving the port to its response header reaching it, saturating at 65,535. The first sample after a core reset is taken as it is. The read-only counters live in the core domain and are cleared by a core reset. A ring read returns a copy that is at most 16 ``ring_clk`` cycles old. In the first 16 ``ring_clk`` cycles after the ring reset ends, no copy may have arrived yet, and a read-only register other than ``EPOCH`` then reads as zero.
 
 A written setting reaches the core domain within 8 ``ring_clk`` cycles plus 4 ``clk`` cycles of the write's response leaving the node, and the core always acts on the value that a ring read returns once that time has passed.
 
