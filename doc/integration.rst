@@ -214,8 +214,7 @@ east of x = 50 + 50i um. The die holds 40 bumps of each net. The sign-off
 configuration models each bump as source points every 2 um along the M9
 straps of its net under the pad. ``make regent_rq-sources`` writes these
 points from the floorplan's database. The file in the configuration was
-written before floorplan 2 (VSS bumps at x = 56.25 + 50i um, on the straps of
-floorplan 1), and it must be written again from floorplan 2.
+written from floorplan 2.
 
 IR drop
 ~~~~~~~
@@ -250,10 +249,10 @@ the block's 3%.
      - 1.62%
      - 1.78%
      - IR study 1
-   * - ``regent_rq`` on floorplan 2
-     - not yet measured
-     - not yet measured
-     -
+   * - ``regent_rq`` on floorplan 2, against 2%
+     - 1.55%
+     - 1.56%
+     - route 5, ``signoff --only ir`` on copies of its final views
 
 The block draws 299.7 mW at TT on the testbench's sustained workload, with
 each partition counted at the 32.44 mW of its own sign-off run then (route 2,
@@ -317,11 +316,16 @@ arrival at the registers, counted from the block's pin.
      - 56.6 to 67.9 ps
      - 45.5 to 54.9 ps
      - abstract written from rq_plane route 2's database
-   * - Both clocks on floorplan 2
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     -
+   * - ``regent_rq`` ``clk`` on floorplan 2 (mean of 6,452 registers, estimate)
+     - 587.8 ps
+     - 461.0 ps
+     - 388.2 ps
+     - route 5, ``make port-clock`` in ``make signoff``
+   * - ``regent_rq`` ``ring_clk`` on floorplan 2
+     - not recorded
+     - not recorded
+     - not recorded
+     - route 5 (``make port-clock`` in ``make signoff``)
 
 On route 2 the top's ``clk`` registers spread over 137.7 ps at SS, and its
 port registers lie up to 52.3 ps from the mean at SS, against 44.45 ps (5% of
@@ -611,7 +615,7 @@ Known limits and open items
   on floorplan 2 it misses setup, hold, port register skew, clock slew, and
   slew and capacitance on routes 3 to 5 (route 5: setup -345.4 ps at SS, hold
   -73.2 ps at FF, port register skew 59.7 ps), while its drop is within its
-  share on route 3.
+  share on routes 3 and 5.
 * On floorplan 2 the routes leave reorder macro read data sent round at over
   three times their span at column 5's channel mouth (74 nets on route 5; on
   route 4 a clock trunk net as well, which the flow now keeps out of those
