@@ -20,10 +20,10 @@ Figures come from the runs named. Timing and power involve the register-file and
 | Sustained rate, all planes full, 454 ns round trip | at most 4,250 cycles per 1,000 packets | 4,250 | bench `test=workload`, runs/workload_rate.rst |
 | Latency, last flit to first host word | at most 13 cycles | 12 | bench `test=latency` |
 | Coverage | 90% of lines and branches at both levels | lines 100% at both levels, branches 99.0% (`rq_plane`) and 99.5% (`regent_rq`) | CI |
-| SLVT share | at most 35% of cells | 8.6% of all cells routed (`regent_rq` 16.0%, the four partitions 2.8%) | `make check-targets` on route 2 and the partition's ECO |
+| SLVT share | at most 35% of cells | 9.0% of the 137,409 cells of the top and four partitions on route 5 (12,379 SLVT); 8.6% on route 2 (`regent_rq` 16.0%, the four partitions 2.8%) | `make check-targets` in `make signoff` on route 5, runs/regent_rq_route_5.rst; `make check-targets` on route 2 and the partition's ECO |
 | Partition utilization | 54% at RTL freeze | 53.8% at the floorplan (83.16 um die, the outline fixed at freeze) | `make check-targets`, runs/rq_plane_route_2.rst |
 | Routing layers | M1 to M6 (partition), M1 to M7 with M8 and M9 for power (top) | `rq_plane` routed on M2 to M6; `regent_rq` routed on M2 to M7 with no violation, power on M8 and M9 | runs/rq_plane_route_1.rst, runs/regent_rq_route_2.rst |
-| Channels between partitions | at most 12 um | 10.37 um | `make check-targets` |
+| Channels between partitions | at most 12 um | 10.152 um on floorplan 2 (10.15 um as the floorplan check prints it), passed by `make check-targets` on route 5; 10.37 um on floorplan 1 (route 2) | runs/regent_rq_floorplan_2.rst, runs/regent_rq_route_5.rst, runs/regent_rq_route_2.rst |
 | Global route of the top (plan finding R8) | no overflow | floorplan 2 (`fp2`, timing-driven placement): 0 after 30 iterations and after layer assignment, with 131 nets guided over three times their pins' half perimeter; placement 10 (untimed placement): 1,625 at iteration 20, not finished; placement 11: 993 after a five-iteration route of the placed design, against 1,219 for `fp2` by the same route; the early build of the committed flow: 360 after 30 iterations and layer assignment (306 on M4, at the middle columns' channel mouths); placement 13: 0 after 30 iterations and layer assignment, with 239 nets (clock tree 3), 184 nets (clock tree 4) and 205 nets (clock tree 5) over three times their pins' half perimeter; placement 14's `s7` without a tree: 8 after layer assignment; clock tree 6 on placement 13: 0 after layer assignment (global route 8 and `c11`, routed as routes 4 and 5); placement 15, the plane registers' word held nearer the array's middle: 34 to 171 after layer assignment, at column 3's channel mouth; route 2 had 108 | runs/regent_rq_floorplan_2.rst, runs/regent_rq_place_10.rst, runs/regent_rq_place_11.rst, runs/regent_rq_early_1.rst, runs/regent_rq_place_9.rst, runs/regent_rq_groute_4.rst, runs/regent_rq_groute_5.rst, runs/regent_rq_groute_6.rst, runs/regent_rq_place_14.rst, runs/regent_rq_groute_8.rst, runs/regent_rq_place_15.rst |
 | Static IR drop | at most 3% (1% partition, 2% top) | `regent_rq` on route 5, the committed flow: 1.55% (VDD) and 1.56% (VSS) in `signoff --only ir`, within 2%, as on route 3, the first of floorplan 2, and with the partition's 2.41% and 2.39% summed by hand; `rq_plane` 0.865% in `signoff` (route 2), within its 1%; `regent_rq` 3.48% (VDD) and 4.03% (VSS) in signoff run 1 of the top, over its 2%; summed 4.34% (VDD) and 4.85% (VSS) with the partition's route 2 (`check_targets.py ir`); the uniform M8 and M9 mesh with M7 pairs every 5.4 um read 1.62% and 1.78% on copies of route 2; floorplan 2's grid reads 3.64% and 3.67% in the flow's own analysis of placement 10, which read the route 2 copy about 1.1 points above `signoff`; the committed grid, with the spine's straps, the north margin's rows cut and the pair over the partitions, reads 2.06% and 2.07% on the early build's placement (`make regent_rq-ir-estimate`); all estimates | runs/regent_rq_route_5.rst, runs/regent_rq_route_3.rst, runs/rq_plane_route_2.rst, runs/regent_rq_route_2.rst, runs/regent_rq_ir_study_1.rst, runs/regent_rq_ir_floorplan_2.rst, runs/regent_rq_ir_band.rst |
 | Size | about 92,000 cells | 102,910 at first synthesis with 128 slots (4 x 16,439 + 37,154); 100,473 with 64 slots | runs/regent_rq_place_1.rst |
