@@ -120,7 +120,8 @@ module regent_rq #(
   logic                pkt_last;
   logic [1:0]          pkt_first_line;
   logic [1:0]          pkt_last_line;
-  logic [4:0]          pkt_cost;
+  logic [12:0]         pkt_cost;
+  logic [7:0]          cost_scale;
   logic                pkt_bad;
   logic                pkt_take;
   logic [3:0]          weight_nonzero;
@@ -235,6 +236,7 @@ module regent_rq #(
     .host_req_ready (host_req_ready),
     .partition_open (req_open),
     .settings_valid (settings_valid),
+    .cost_scale     (cost_scale),
     .pkt_valid      (pkt_valid),
     .pkt_address    (pkt_address),
     .pkt_length     (pkt_length),
@@ -276,6 +278,7 @@ module regent_rq #(
     .weight         (weight),
     .req_ready      (req_ready),
     .weight_nonzero (weight_nonzero),
+    .cost_scale     (cost_scale),
     .plane_open     (plane_open),
     .tail           (tail),
     .slot_free      (slot_free),

@@ -13,6 +13,7 @@ module rq_host_request (
   // start-up state
   input  logic [3:0]   partition_open,
   input  logic         settings_valid,
+  input  logic [7:0]   cost_scale,
 
   // packet register
   output logic         pkt_valid,
@@ -22,7 +23,7 @@ module rq_host_request (
   output logic         pkt_last,
   output logic [1:0]   pkt_first_line,
   output logic [1:0]   pkt_last_line,
-  output logic [4:0]   pkt_cost,
+  output logic [12:0]  pkt_cost,
   output logic         pkt_bad,
   input  logic         pkt_take
 );
@@ -163,7 +164,7 @@ module rq_host_request (
     pkt_length     <= bad ? 9'd0 : fits ? length_fit : length_full;
     pkt_first_line <= bad ? 2'd0 : offset[7:6];
     pkt_last_line  <= bad ? 2'd0 : end_offset[7:6];
-    pkt_cost       <= fits ? cost_fit : cost_full;
+    pkt_cost       <= 13'(fits ? cost_fit : cost_full) * 13'(cost_scale);
   end
 
 endmodule

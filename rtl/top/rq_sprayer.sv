@@ -13,7 +13,7 @@ module rq_sprayer (
   input  logic               pkt_last,
   input  logic [1:0]         pkt_first_line,
   input  logic [1:0]         pkt_last_line,
-  input  logic [4:0]         pkt_cost,
+  input  logic [12:0]        pkt_cost,
   input  logic               pkt_bad,
   output logic               pkt_take,
 
@@ -34,6 +34,7 @@ module rq_sprayer (
   input  logic [3:0][7:0]    weight,
   input  logic [3:0]         req_ready,
   output logic [3:0]         weight_nonzero,
+  output logic [7:0]         cost_scale,
   output logic [3:0]         plane_open,
 
   // slot at the tail of the window
@@ -68,12 +69,12 @@ module rq_sprayer (
   localparam int FULL_COST = 17;
 
   logic [1:0]       turn;
-  logic [3:0][12:0] deficit;
-  logic [3:0][12:0] deficit_next;
+  logic [3:0][13:0] deficit;
+  logic [3:0][13:0] deficit_next;
   logic             spent;
   logic [3:0][7:0]  weight_seen;
   logic [7:0]       weight_least;
-  logic [4:0]       scale;
+  logic [12:0]      full_cost;
   logic [3:0][12:0] quantum;
   logic [3:0]       ready_seen;
   logic [3:0]       was_valid;
@@ -105,10 +106,12 @@ module rq_sprayer (
     assign weight_nonzero[p] = weight_seen[p] != 8'd0;
   end
 
-  // Scale every quantum by one factor
-  // The smallest weight in use is raised to at least a full packet, so that
-  // every visit of a plane can pay for one. A smaller quantum would move the
-  // turn one plane per cycle without a send. One factor keeps the ratios.
+  // Count deficits in units of the smallest weight
+  // Each quantum is 17 times the plane's weight, and each flit costs the
+  // smallest weight in use, so the lightest plane pays for exactly one full
+  // packet per visit and the shares follow the weights. The splitter
+  // multiplies the flit count by cost_scale into its packet register, off
+  // this cycle's decision.
   always_comb begin
     weight_least = 8'hFF;
     for (int p = 0; p < 4; p++) begin
@@ -120,30 +123,14 @@ module rq_sprayer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scale   <= 5'd1;
-      quantum <= '0;
+      cost_scale <= 8'd17;
+      full_cost  <= 13'(FULL_COST * 17);
+      quantum    <= '0;
     end else begin
-      case (weight_least)
-        8'd1:    scale <= 5'd17;
-        8'd2:    scale <= 5'd9;
-        8'd3:    scale <= 5'd6;
-        8'd4:    scale <= 5'd5;
-        8'd5:    scale <= 5'd4;
-        8'd6,
-        8'd7,
-        8'd8:    scale <= 5'd3;
-        8'd9,
-        8'd10,
-        8'd11,
-        8'd12,
-        8'd13,
-        8'd14,
-        8'd15,
-        8'd16:   scale <= 5'd2;
-        default: scale <= 5'd1;
-      endcase
+      cost_scale <= weight_least;
+      full_cost  <= 13'(weight_least) * 13'(FULL_COST);
       for (int p = 0; p < 4; p++) begin
-        quantum[p] <= 13'(weight_seen[p]) * 13'(scale);
+        quantum[p] <= 13'(weight_seen[p]) * 13'(FULL_COST);
       end
     end
   end
@@ -170,7 +157,7 @@ module rq_sprayer (
   // a reissue goes first; new packets need a free slot
   assign new_ok        = pkt_valid && !send_valid && slot_free;
   assign turn_eligible = eligible[turn];
-  assign enough        = deficit[turn] >= 13'(pkt_cost);
+  assign enough        = deficit[turn] >= 14'(pkt_cost);
   assign send_new      = new_ok && !pkt_bad && turn_eligible && enough && !busy[turn];
   assign alloc         = new_ok && (pkt_bad || send_new);
   assign pkt_take      = alloc;
@@ -190,7 +177,7 @@ module rq_sprayer (
   // Move on when the turn plane cannot send. After a send, also move on
   // in the same cycle once the remainder cannot pay for a full packet, so
   // packets go out one per cycle. The remainder stays with the plane.
-  assign spent   = deficit[turn] < 13'(pkt_cost) + 13'(FULL_COST);
+  assign spent   = deficit[turn] < 14'(pkt_cost) + 14'(full_cost);
   assign advance = new_ok && !pkt_bad && eligible != 4'd0 &&
                    ((!turn_eligible || !enough) || (send_new && spent && next_turn != turn));
 
@@ -198,10 +185,10 @@ module rq_sprayer (
   // the decision only selects one
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      logic [12:0] spend;
-      logic [12:0] refill;
-      spend  = deficit[p] - 13'(pkt_cost);
-      refill = deficit[p] + quantum[p];
+      logic [13:0] spend;
+      logic [13:0] refill;
+      spend  = deficit[p] - 14'(pkt_cost);
+      refill = deficit[p] + 14'(quantum[p]);
       if (send_new && turn == 2'(p)) begin
         deficit_next[p] = spend;
       end else if (advance && next_turn == 2'(p)) begin
