@@ -4,6 +4,7 @@
 import argparse
 import glob
 import hashlib
+import json
 import os
 import re
 import subprocess
@@ -164,9 +165,16 @@ def stage_inputs(level):
             sourced_scripts(path, scripts[stage])
 
     # sources, constraints, pin order and the build's own make files count from synthesis
-    common = tree_files("rtl/**/*", "designs/*", "constraints/*", "floorplan/*", "Makefile")
-    if level == "regent_rq":
-        common += tree_files("flow/regent_rq.mk")
+    # The partition's flow reads its source list from its design description, whose bench
+    # section does not count. The top reads every RTL file through the partition's abstract.
+    common = tree_files(f"constraints/{level}.*", "floorplan/*", "Makefile")
+    if level == "rq_plane":
+        with open(os.path.join(ROOT, "designs", "rq_plane.json")) as handle:
+            sources = json.load(handle)["files"]
+        inputs["synth"].append("sources " + " ".join(sources))
+        common += [os.path.join(ROOT, path) for path in sources]
+    else:
+        common += tree_files("rtl/**/*", "flow/regent_rq.mk")
     inputs["synth"].extend(tool_identity())
     if level == "regent_rq":
         abstract = tree_files("build/rq_plane/abstract/rq_plane.lef", "build/rq_plane/abstract/*.lib",
