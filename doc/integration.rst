@@ -355,7 +355,8 @@ clock. No port accepts a transfer while the logic behind it is in reset.
        out one ``TIMEOUT`` period with no flit received before it accepts
        traffic. Responses to requests made before the reset are dropped as
        stale. ``host_req_ready`` rises once the top has its settings and all
-       four partitions have left that quiet period.
+       four partitions have left that quiet period, whether or not the
+       fabric has returned transmit credits.
        The ring registers keep their values, and each plane's ``EPOCH``
        counts the reset.
    * - ``ring_rst_n``
@@ -364,13 +365,18 @@ clock. No port accepts a transfer while the logic behind it is in reset.
        word during the reset, and a word held in a node is lost. Traffic on
        the plane links and the host ports goes on throughout.
    * - Both together
-     - The whole block starts from reset, and ``EPOCH`` is cleared. You must
-       reset the fabric port at the same time, so that no response from
-       before the reset is delivered.
+     - The whole block starts from reset, and ``EPOCH`` and the plane
+       sequence numbers are cleared. You must reset the fabric port at the
+       same time, so that no response from before the reset is delivered.
 
 The resets count as together when both are asserted at once for at least
 four ``ring_clk`` cycles. A reset meant to act alone must begin at least 16
 ``ring_clk`` cycles after the other domain's reset has ended.
+
+The fabric must deliver or drop every response within 2^32 ``clk`` cycles
+(3.8 s) of its request. A response held longer can be taken for a later
+request on its plane, whatever resets came between, unless both resets were
+asserted together and the fabric port was reset with them.
 
 Scan
 ----

@@ -141,7 +141,7 @@ Request and response headers share one layout. The fabric returns a response hea
      - Reorder slot (informative; the block takes the slot from its own records). Slots are handed out in increasing order from slot 0 after a core reset, modulo the number of slots (the ``SLOTS`` parameter, 64 to 128, set to 128).
    * - ``[95:80]``
      - ``sequence``
-     - Plane sequence number: 0 for the first request after a core reset, then counting up by one per request on this plane, modulo 65536
+     - Bits 15:0 of the 32-bit plane sequence number: 0 for the first request after both resets together, then counting up by one per request on this plane, modulo 2^32, through any reset of one domain alone
    * - ``[99:96]``
      - ``epoch``
      - Core reset count of this plane, modulo 16
@@ -151,7 +151,10 @@ Request and response headers share one layout. The fabric returns a response hea
    * - ``[103:102]``
      - ``kind``
      - 1 for a read request, 2 for a read response
-   * - ``[127:104]``
+   * - ``[119:104]``
+     - ``sequence``
+     - Bits 31:16 of the plane sequence number
+   * - ``[127:120]``
      - reserved
      - Zero
 
@@ -326,7 +329,7 @@ A node that receives a read or write with ``hop`` zero takes it and sends a resp
      - ``WEIGHT``
      - RW, 8 bits
      - 17
-     - Deficit round robin quantum in flits; 0 stops new packets and reissues on the plane
+     - Deficit round robin weight: new packets are shared among the eligible planes in the ratio of their weights, and the plane of the smallest weight gets one full packet per turn; 0 stops new packets and reissues on the plane
    * - 1
      - ``TIMEOUT``
      - RW, 16 bits
@@ -371,19 +374,19 @@ Resets of one domain
 --------------------
 
 Core reset alone (``rst_n``)
-   Every read in flight is abandoned and gets no host word. ``host_req_ready``, ``host_rsp_valid``, every ``planeN_tx_valid`` and ``planeN_link_up`` are low while the core domain is in reset. After release each partition takes the settings that its ring node holds and the new ``EPOCH``, returns its 64 receive credits, and then waits in a quiet period: it drops every flit received until more than ``TIMEOUT`` cycles pass with no flit received (a flit that arrives after exactly ``TIMEOUT`` empty cycles is still dropped, and the first flit accepted follows at least ``TIMEOUT`` + 1 empty cycles). Only then does it accept requests, and ``host_req_ready`` rises once the top has its own settings, all four partitions have left the quiet period and slots are free. Responses to requests made before the reset carry the old ``epoch`` and are dropped as stale whenever they arrive, so they are never returned to the host. The ring domain, its registers and ``EPOCH`` are not changed, except that ``EPOCH`` counts the reset.
+   Every read in flight is abandoned and gets no host word. ``host_req_ready``, ``host_rsp_valid``, every ``planeN_tx_valid`` and ``planeN_link_up`` are low while the core domain is in reset. After release each partition takes the settings that its ring node holds and the new ``EPOCH``, returns its 64 receive credits, and then waits in a quiet period: it drops every flit received until more than ``TIMEOUT`` cycles pass with no flit received (a flit that arrives after exactly ``TIMEOUT`` empty cycles is still dropped, and the first flit accepted follows at least ``TIMEOUT`` + 1 empty cycles). Only then does it accept requests, and ``host_req_ready`` rises once the top has its own settings, all four partitions have left the quiet period and slots are free, whether or not the planes hold transmit credits. The plane sequence numbers count on from where they stood before the reset. Responses to requests made before the reset carry the old ``epoch`` or a sequence number behind the plane's sequence head, and are dropped as stale whenever they arrive, so they are never returned to the host. The ring domain, its registers and ``EPOCH`` are not changed, except that ``EPOCH`` counts the reset.
 
 Ring reset alone (``ring_rst_n``)
-   Every ring register except ``EPOCH`` returns to its reset value. ``EPOCH`` keeps its count, so that a later core reset never repeats an epoch that responses still in the fabric may carry; It is cleared only while both resets are asserted at the same time. The ring ports take no word and send none while the ring domain is in reset, and a word in a node is lost. When it is released, every node sends its settings to the core domain, which then acts on the reset values. Traffic on the plane links and the host ports continues throughout, and the core keeps the epoch that it took at its own last reset.
+   Every ring register except ``EPOCH`` returns to its reset value. ``EPOCH`` keeps its count, and it is cleared only while both resets are asserted at the same time. The ring ports take no word and send none while the ring domain is in reset, and a word in a node is lost. When it is released, every node sends its settings to the core domain, which then acts on the reset values. Traffic on the plane links and the host ports continues throughout, and the core keeps the epoch that it took at its own last reset.
 
 Both resets together
-   The resets are together when they are asserted at the same time for at least four ``ring_clk`` cycles. A reset alone must begin at least 16 ``ring_clk`` cycles after the other domain's reset has ended, because each domain sees the other's reset through a synchronizer and resets closer than that can be counted as alone by one domain and as together by the other. The whole block starts from reset. The fabric port must be reset too, so that no response from before the reset is delivered, because the epoch restarts at zero.
+   The resets are together when they are asserted at the same time for at least four ``ring_clk`` cycles. A reset alone must begin at least 16 ``ring_clk`` cycles after the other domain's reset has ended, because each domain sees the other's reset through a synchronizer and resets closer than that can be counted as alone by one domain and as together by the other. The whole block starts from reset. The fabric port must be reset too, so that no response from before the reset is delivered, because the epoch and the sequence numbers restart at zero.
 
 Outcome where requests meet
 ---------------------------
 
 Response after its packet failed
-   Once a packet has been reported lost on a plane (gap or timeout), a late response to it is behind the plane's sequence head and is dropped as stale, with its credits returned. The reissue is a new request with a new sequence number and never matches the old response.
+   Once a packet has been reported lost on a plane (gap or timeout), a late response to it is behind the plane's sequence head and is dropped as stale, with its credits returned. The reissue is a new request with a new sequence number and never matches the old response. A response header is dropped as stale at its check unless its 32-bit sequence number is one of the last 128 sent on its plane, and one among them is stale when it lies behind the head. A stale response can therefore be taken for a new request only after 2^32 more request headers have left on its plane. A plane sends at most one header per cycle, so the fabric must deliver or drop every response within 2^32 ``clk`` cycles (3.8 s) of its request.
 
 Two failures of one packet
    A slot is reissued at most once for each failure report, and a plane reports each request at most once, so a reissued packet can fail again only through its new request.

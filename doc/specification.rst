@@ -118,9 +118,13 @@ packet takes the slot at the tail of the window, and its descriptor (address,
 length, plane, retries, tag, last-of-read flag, first and last host word) is
 written into the descriptor store, two ``fakeregfile_128x64`` side by side
 (128 entries of 128 bits, indexed by slot). The sprayer chooses the plane in
-the same cycle, by deficit round robin. Each plane's quantum is its
-``WEIGHT``, each packet costs its flit count (the header plus one flit for
-each 16-byte line it touches), and a plane is eligible only while its
+the same cycle, by deficit round robin. Each packet costs its flit count (the
+header plus one flit for each 16-byte line it touches) times w, the smallest
+nonzero ``WEIGHT`` among the enabled planes, and each plane's quantum is 17
+times its ``WEIGHT``. The lightest plane thus pays for exactly one full packet
+per visit, and the shares follow the ratios of the weights. The splitter
+multiplies the flit count by w into its packet register, so the sprayer's
+decision only compares. A plane is eligible only while its
 partition raises ``req_ready``, its ``PLANE_ENABLE`` bit is set and its weight
 is not zero. A new packet waits in the splitter until a plane is eligible, so
 a read accepted while no plane is enabled waits until the ring enables one.
@@ -139,9 +143,11 @@ Request path in the partition
 The partition frames the packet as one header flit with its CRC-32 and sends
 it when it holds a transmit credit. It pushes the slot, the send time, the
 first line and the line count into the sequence FIFO (one
-``fakeregfile_128x64``, 128 entries). The header carries the plane sequence
-number, which counts the requests on this plane, and the epoch that the
-partition took at its last reset. ``req_ready`` is low while the partition has
+``fakeregfile_128x64``, 128 entries). The header carries the 32-bit plane
+sequence number, which counts the requests on this plane, and the epoch that
+the partition took at its last reset. The sequence number counts on through a
+core reset alone and restarts at 0 only when both resets are asserted
+together. ``req_ready`` is low while the partition has
 no credit, its sequence FIFO is full, it is in reset, its settings have not
 arrived, or it is in its quiet period.
 
@@ -154,9 +160,10 @@ flit is registered at the port, and its CRC-32 is checked in the next stage.
 
 A header with a bad CRC is dropped, and so is every flit after it up to the
 next ``sop``. The loss shows later as a gap or a timeout. A good header
-whose epoch differs from the partition's own is stale, and its packet is
+whose epoch differs from the partition's own, or whose sequence number is not
+one of the last 128 that the plane has sent, is stale, and its packet is
 dropped in the same way. Every other good header pushes a header record
-(sequence number, line count and receive time) into
+(the low 16 bits of the sequence number, line count and receive time) into
 the header record queue beside the ingress FIFO, and its payload flits are
 staged in the ingress FIFO (two ``fakeregfile_64x64`` side by side, 64
 entries of 128 bits). A flit that arrives while the FIFO is empty bypasses it.
@@ -390,13 +397,14 @@ Slot coverage
    slot being in use, which is why ``host_req_ready`` does not reserve slots
    for a whole read.
 
-   The rate and the covered round trip hold for equal weights of 17, the
-   reset value. Other weights delay packets in the sprayer, so slots are held
-   longer. Above 17, deficit round robin sends ``WEIGHT`` / 17 full packets in
-   a row to one plane, and below 17 a plane needs more than one turn to pay
-   for a packet. At the workload's 511-cycle round trip, equal weights of 8,
-   18, 34 and 255 give 4,297, 4,313, 4,500 and 5,428 cycles per 1,000 packets
-   (*Workload rate at the 454 ns round trip* in the run records).
+   The rate and the covered round trip hold for any equal weights, because
+   the lightest plane's quantum is always one full packet. At the workload's
+   511-cycle round trip, equal weights of 1 to 255 all give 4,250 cycles per
+   1,000 packets (*Workload rate at the 454 ns round trip* in the run
+   records). Unequal weights send more packets to the heavier planes, and the
+   plane with the largest share sets the rate: weights of 1, 2, 3 and 4 give
+   6,800 cycles, one full packet every 17 cycles on the plane that carries
+   four tenths of them.
 
 Output FIFO depth
    A credit is taken by the head check or the sequencer in the cycle that
@@ -746,11 +754,14 @@ Core reset alone (``rst_n``)
    When the reset ends, each partition takes its settings and the new epoch,
    raises ``link_up``, returns its 64 receive credits and counts its transmit
    credits from zero as the fabric returns them. It then waits out the quiet
-   period and drops flits until the next ``sop``. Responses to requests made
-   before the reset carry the old epoch and are dropped as stale whenever
-   they arrive. ``host_req_ready`` rises once the top has its settings and
-   all four partitions have left the quiet period. A read offered in the
-   first cycle after that is taken.
+   period and drops flits until the next ``sop``. Its sequence numbers count
+   on from where they stood before the reset. Responses to requests made
+   before the reset carry the old epoch and a sequence number behind the new
+   head, so they are dropped as stale whenever they arrive. ``host_req_ready``
+   rises once the top has its settings and all four partitions have their
+   settings and epoch and have left the quiet period (each partition's
+   ``req_open``), whether or not their planes hold transmit credits. A read
+   offered in the first cycle after that is taken.
    The ring domain keeps running, and its registers are unchanged.
 
 Ring reset alone (``ring_rst_n``)
@@ -893,9 +904,12 @@ The model leaves out the following, on purpose:
   resets the fabric port. A ring reset alone changes nothing that the model
   holds. Resets so close together that the core and ring domains disagree
   on whether they overlapped are not modelled.
-* Sequence numbers and epochs do not wrap. The block's 16-bit sequence
-  numbers alias only if a plane holds more than 32,767 requests, and its
-  4-bit epoch only if a response survives 16 core resets.
+* Sequence numbers and epochs do not wrap, and the sequence number restarts
+  at each core reset, where the block's counts on. A stale response is
+  therefore told apart by its epoch in the model and by its sequence number
+  in the block. The block takes a stale response for a new one only after
+  2^32 more request headers have left on its plane (see the interface,
+  *Outcome where requests meet*).
 
 Model of the top pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~
