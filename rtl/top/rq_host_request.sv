@@ -56,6 +56,9 @@ module rq_host_request (
   logic [8:0]  length_full;
   logic [4:0]  cost_fit;
   logic [4:0]  cost_full;
+  logic [4:0]  flits;
+  logic [12:0] cost_new;
+  logic [12:0] cost_held;
 
   // Wait for every partition and the settings after reset
   // A partition is open once it holds its settings and epoch and has left
@@ -164,7 +167,17 @@ module rq_host_request (
     pkt_length     <= bad ? 9'd0 : fits ? length_fit : length_full;
     pkt_first_line <= bad ? 2'd0 : offset[7:6];
     pkt_last_line  <= bad ? 2'd0 : end_offset[7:6];
-    pkt_cost       <= 13'(fits ? cost_fit : cost_full) * 13'(cost_scale);
+    flits          <= fits ? cost_fit : cost_full;
+  end
+
+  // Scale the packet's flit count to the sprayer's unit
+  // A waiting packet's cost follows a change of the unit one cycle later.
+  // Both products are ready before the sprayer's decision picks one.
+  assign cost_new  = 13'(fits ? cost_fit : cost_full) * 13'(cost_scale);
+  assign cost_held = 13'(flits) * 13'(cost_scale);
+
+  always_ff @(posedge clk) begin
+    pkt_cost <= step ? cost_new : cost_held;
   end
 
 endmodule

@@ -74,6 +74,9 @@ module rq_sprayer (
   logic             spent;
   logic [3:0][7:0]  weight_seen;
   logic [7:0]       weight_least;
+  logic [7:0]       weight_most;
+  logic [7:0]       unit;
+  logic             rescale;
   logic [12:0]      full_cost;
   logic [3:0][12:0] quantum;
   logic [3:0]       ready_seen;
@@ -108,18 +111,33 @@ module rq_sprayer (
 
   // Count deficits in units of the smallest weight
   // Each quantum is 17 times the plane's weight, and each flit costs the
-  // smallest weight in use, so the lightest plane pays for exactly one full
-  // packet per visit and the shares follow the weights. The splitter
-  // multiplies the flit count by cost_scale into its packet register, off
-  // this cycle's decision.
+  // unit, the smallest weight in use, so the lightest plane pays for exactly
+  // one full packet per visit and the shares follow the weights. The unit is
+  // at least a sixteenth of the largest weight, which holds a visit to 16
+  // full packets, so that one plane cannot take the whole window. The
+  // splitter multiplies the flit count by cost_scale, off this cycle's
+  // decision.
   always_comb begin
     weight_least = 8'hFF;
+    weight_most  = 8'h00;
     for (int p = 0; p < 4; p++) begin
       if (plane_enable[p] && weight_nonzero[p] && weight_seen[p] < weight_least) begin
         weight_least = weight_seen[p];
       end
+      if (plane_enable[p] && weight_nonzero[p] && weight_seen[p] > weight_most) begin
+        weight_most = weight_seen[p];
+      end
     end
   end
+
+  always_comb begin
+    logic [7:0] sixteenth;
+    sixteenth = 8'((9'(weight_most) + 9'd15) >> 4);
+    unit      = weight_least > sixteenth ? weight_least : sixteenth;
+  end
+
+  // Clear the deficits when the unit changes, since they count in the old one
+  assign rescale = unit != cost_scale;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -127,8 +145,8 @@ module rq_sprayer (
       full_cost  <= 13'(FULL_COST * 17);
       quantum    <= '0;
     end else begin
-      cost_scale <= weight_least;
-      full_cost  <= 13'(weight_least) * 13'(FULL_COST);
+      cost_scale <= unit;
+      full_cost  <= 13'(unit) * 13'(FULL_COST);
       for (int p = 0; p < 4; p++) begin
         quantum[p] <= 13'(weight_seen[p]) * 13'(FULL_COST);
       end
@@ -189,7 +207,9 @@ module rq_sprayer (
       logic [13:0] refill;
       spend  = deficit[p] - 14'(pkt_cost);
       refill = deficit[p] + 14'(quantum[p]);
-      if (send_new && turn == 2'(p)) begin
+      if (rescale) begin
+        deficit_next[p] = '0;
+      end else if (send_new && turn == 2'(p)) begin
         deficit_next[p] = spend;
       end else if (advance && next_turn == 2'(p)) begin
         deficit_next[p] = refill;
