@@ -10,8 +10,8 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from regent_rq_ref import (  # noqa: E402
-    ALL_ATTEMPTS, FAULT_DROP, FAULT_HEADER_CRC, FAULT_LATE, FAULT_PAUSE, FAULT_PAYLOAD_CRC,
-    Fault, read_words, self_test, split_read,
+    ALL_ATTEMPTS, FAULT_DROP, FAULT_HEADER_CRC, FAULT_HOLD, FAULT_LATE, FAULT_PAUSE, FAULT_PAYLOAD_CRC,
+    Fault, memory_bytes, read_words, self_test, split_read,
 )
 
 MADE_BY = "python3 model/make_cases.py"
@@ -54,6 +54,9 @@ SENT_ONCE = 0x21
 PLANE_DRIP = 0x22
 CHECK_TURNS = 0x23
 PLANE_PHANTOM = 0x24
+POWER_UP = 0x25
+WAIT_READY = 0x26
+HEADER_SPAN = 0x27
 NEW_PLANE_EACH_TIME = 0xF0
 
 ALL_PLANES = 4
@@ -88,7 +91,7 @@ RTT_MODEL = 10
 # Plane statistics
 STAT_REQUESTS = 0
 STAT_HELD = 1
-STAT_OLD_EPOCH = 2
+STAT_OLD = 2
 STAT_HEADER_CRC = 3
 STAT_PAYLOAD_CRC = 4
 STAT_DROPPED = 5
@@ -108,12 +111,18 @@ SLOTS = 128
 # drained packets (16 host words) wait there beyond a full window.
 DRAINED_PACKETS = 4
 
+# Header span comparisons
+SPAN_KEEP = 1
+SPAN_COMPARE = 2
+
 TURN_WARM_UP = 40
 TURN_CHECKED = 160
 
 PERIOD_PS = 889
 PLAN_ROUND_TRIP_PS = 454_000
 RESET_TIMEOUT = 2250
+FULL_PACKET_FLITS = 17
+SEQUENCE_SPAN = 1 << 16
 
 
 def node(plane):
@@ -165,6 +174,7 @@ class Case:
         self.weights = [17] * 4
         self.tag = 0
         self.packets = 0
+        self.read_total = 0
         self.cursor = base
         self.timeout = [RESET_TIMEOUT] * 4
 
@@ -240,14 +250,30 @@ class Case:
         for other in sorted(before - after):
             self.forbid(other)
 
-    def ring_reset(self, ring_cycles=6):
+    def reset_settings(self):
         for plane in sorted(set(range(4)) - self.allowed()):
             self.forbid(plane, False)
-        self.command(RING_RESET, 0, 0, ring_cycles)
         self.enable = 0xF
         self.weights = [17] * 4
         self.retry_limit = 3
         self.timeout = [RESET_TIMEOUT] * 4
+
+    def ring_reset(self, ring_cycles=6):
+        self.reset_settings()
+        self.command(RING_RESET, 0, 0, ring_cycles)
+
+    def power_up(self, ring_cycles=10):
+        """Both resets together, with the fabric port reset beside them."""
+        self.reset_settings()
+        self.command(POWER_UP, 0, 0, ring_cycles)
+
+    def wait_ready(self, cycles):
+        """Wait for host_req_ready, which must rise within cycles of the last reset's end."""
+        self.command(WAIT_READY, value=cycles)
+
+    def header_span(self, headers, mode, most=0, over_reference=0):
+        """Cycles from the first request header after the mark to header number headers."""
+        self.command(HEADER_SPAN, 0, mode, headers, most | over_reference << 32)
 
     def wait_window(self, refused, drained=0):
         """Wait until a read is refused for a while, then check the packets in flight."""
@@ -277,6 +303,11 @@ class Case:
         self.cursor = (self.cursor + 4095) // 4096 * 4096 if self.rng.random() < 0.3 else self.cursor
         return address
 
+    def aligned(self, size):
+        """A new address range that starts on a multiple of size."""
+        self.cursor = (self.cursor + size - 1) // size * size
+        return self.fresh(size)
+
     def fault(self, address, kind, attempts=ALL_ATTEMPTS, param=0):
         self.faults[address] = Fault(address, kind, attempts, param)
 
@@ -286,10 +317,23 @@ class Case:
         words = read_words(address, length, tag, self.faults, self.retry_limit, failed)
         packets = len(split_read(address, length)) if 1 <= length <= 4096 else 1
         reserved = self.rng.getrandbits(35)
-        self.reads.append((self.issue_number, len(self.words), len(words), packets, tag, length, reserved, address))
+        self.reads.append((0, self.issue_number, len(self.words), len(words), packets, tag, length, reserved, address))
         self.words.extend(words)
         self.packets += packets
-        return len(self.reads) - 1
+        self.read_total += 1
+        return self.read_total - 1
+
+    def lost_series(self, address, count, length=16, stride=16):
+        """Reads of one packet each that the fabric loses, so each returns error words.
+        The testbench expands the series; it returns the first and last read numbers."""
+        if any((address + index * stride) % 256 + length > 256 for index in range(count)):
+            raise ValueError("every read of a series must be one packet")
+        reserved = self.rng.getrandbits(35)
+        self.reads.append((1, self.issue_number, count, stride, 0, self.tag & 0xFFFF, length, reserved, address))
+        self.tag += count
+        self.packets += count
+        self.read_total += count
+        return self.read_total - count, self.read_total - 1
 
     def fresh_read(self, length, offset=0, failed=()):
         return self.read(self.fresh(length, offset), length, failed)
@@ -308,7 +352,9 @@ class Case:
 
     # Files: one record a line in hex, most significant field first, after zero marker bits
     #   commands  op, target, register, value (32 bits), extra (64), text (48 characters)
-    #   reads     issue phase, first word, word count, packets, tag, length, reserved (40), address (64)
+    #   reads     issue phase, first word, word count, packets, tag, length, reserved (40), address (64);
+    #             a series record has marker 01 and holds its read count and stride in place of the first
+    #             word and word count, and no packets
     #   words     end of packet, error, last, tag, byte mask (64), data (512)
     #   faults    kind, attempts, parameter (32), packet address (64)
     def write(self, folder):
@@ -324,8 +370,8 @@ class Case:
                 handle.write(f"{record:0128x}\n")
         with open(os.path.join(folder, f"{self.name}.reads.hex"), "w") as handle:
             handle.write(header)
-            for phase, base, count, packets, tag, length, reserved, address in self.reads:
-                record = (phase << 200) | (base << 168) | (count << 152) | (packets << 136) | (tag << 120)
+            for marker, phase, base, count, packets, tag, length, reserved, address in self.reads:
+                record = (marker << 216) | (phase << 200) | (base << 168) | (count << 152) | (packets << 136) | (tag << 120)
                 record |= (length << 104) | (reserved << 64) | address
                 handle.write(f"{record:056x}\n")
         with open(os.path.join(folder, f"{self.name}.words.hex"), "w") as handle:
@@ -339,7 +385,7 @@ class Case:
             for fault in self.faults.values():
                 record = (fault.kind << 112) | (fault.attempts << 96) | (fault.param << 64) | fault.address
                 handle.write(f"{record:032x}\n")
-        return len(self.commands), len(self.reads), len(self.words), len(self.faults)
+        return len(self.commands), self.read_total, len(self.words), len(self.faults)
 
 
 def workload():
@@ -958,8 +1004,8 @@ def core_reset():
     case.issue()
     case.wait_idle()
     for plane in range(4):
-        case.command(PLANE_CHECK, plane, STAT_OLD_EPOCH, 1, 1000)
-        case.ring_read(node(plane), STALE_DROPS, EQUAL_PLUS_STAT, 0, STAT_OLD_EPOCH)
+        case.command(PLANE_CHECK, plane, STAT_OLD, 1, 1000)
+        case.ring_read(node(plane), STALE_DROPS, EQUAL_PLUS_STAT, 0, STAT_OLD)
         case.ring_read(node(plane), GAP_EVENTS, EQUAL, 0)
         case.ring_read(node(plane), TIMEOUT_EVENTS, EQUAL, 0)
         case.ring_read(node(plane), EPOCH, EQUAL, 5)
@@ -998,8 +1044,8 @@ def core_reset():
     for plane in (0, 1, 2):
         case.set_weight(plane, 17)
     case.wait_idle()
-    case.command(PLANE_CHECK, 3, STAT_OLD_EPOCH, stale, stale)
-    case.ring_read(node(3), STALE_DROPS, EQUAL_PLUS_STAT, 0, STAT_OLD_EPOCH)
+    case.command(PLANE_CHECK, 3, STAT_OLD, stale, stale)
+    case.ring_read(node(3), STALE_DROPS, EQUAL_PLUS_STAT, 0, STAT_OLD)
     for plane in range(4):
         case.ring_read(node(plane), EPOCH, EQUAL, 6)
 
@@ -1032,8 +1078,8 @@ def core_reset():
         case.fresh_read(16, 16 * case.rng.randrange(0, 16))
     case.issue()
     case.wait_idle()
-    case.command(PLANE_CHECK, 3, STAT_OLD_EPOCH, stale, stale)
-    case.ring_read(node(3), STALE_DROPS, EQUAL_PLUS_STAT, 0, STAT_OLD_EPOCH)
+    case.command(PLANE_CHECK, 3, STAT_OLD, stale, stale)
+    case.ring_read(node(3), STALE_DROPS, EQUAL_PLUS_STAT, 0, STAT_OLD)
     for register in (CRC_ERRORS, GAP_EVENTS, TIMEOUT_EVENTS):
         case.ring_read(node(3), register, EQUAL, 0)
     for plane in (0, 1, 2):
@@ -1184,8 +1230,8 @@ def ring_reset():
     case.wait_idle()
     for plane in range(4):
         case.command(PLANE_CHECK, plane, STAT_HELD, 12, 1000)
-        case.command(PLANE_CHECK, plane, STAT_OLD_EPOCH, 12, 1000)
-        case.ring_read(node(plane), STALE_DROPS, EQUAL_PLUS_STAT, 0, STAT_OLD_EPOCH)
+        case.command(PLANE_CHECK, plane, STAT_OLD, 12, 1000)
+        case.ring_read(node(plane), STALE_DROPS, EQUAL_PLUS_STAT, 0, STAT_OLD)
         case.ring_read(node(plane), GAP_EVENTS, EQUAL, 0)
         case.ring_read(node(plane), TIMEOUT_EVENTS, EQUAL, 0)
         case.ring_read(node(plane), EPOCH, EQUAL, 2)
@@ -1215,6 +1261,201 @@ def mixed():
     return case
 
 
+# host_req_ready may follow the last quiet period by the settings' ring
+# round trip and a few registers
+READY_MARGIN = 64
+
+
+def plane_3_without_credit(case, timeout):
+    """After a reset with plane 3 stopped: host_req_ready rises, and reads go out on planes 0 to 2 alone."""
+    case.command(PLANE_MARK)
+    case.wait_ready(timeout + READY_MARGIN)
+    reads = [case.fresh_read(1024) for _ in range(4)]
+    case.issue()
+    case.wait_done(reads[-1])
+    case.command(PLANE_CHECK, 3, STAT_REQUESTS, 0, 0)
+    for plane in (0, 1, 2):
+        case.command(PLANE_CHECK, plane, STAT_REQUESTS, 1, 16)
+    case.command(PLANE_STOP, 3, 0, 0)
+
+
+def ready_without_credit():
+    case = Case("ready_without_credit", 0x0000_00B0_0000_0000)
+    timeout = 300
+    case.power_up()
+    case.rtt(cycles_ps(100))
+    for plane in range(4):
+        case.ring_write(node(plane), TIMEOUT, timeout)
+
+    # Plane 3's fabric keeps both requests and answers neither. A stopped
+    # plane returns no credit after link_up, as a fabric with a full buffer.
+    case.phase("plane 3 holds two requests, core reset alone")
+    case.set_enable(0b1000)
+    case.command(PLANE_STOP, 3, 0, 1)
+    case.command(PLANE_HOLD, 3, 0, 1)
+    for _ in range(2):
+        case.fresh_read(256)
+    case.issue()
+    case.command(WAIT_STAT, 3, STAT_REQUESTS, 2)
+    case.set_enable(0b1111)
+    case.command(CORE_RESET, 0, 0, 6, 0)
+    plane_3_without_credit(case, timeout)
+    case.command(PLANE_HOLD, 3, 0, 2)
+    case.wait_idle()
+    case.command(PLANE_CHECK, 3, STAT_OLD, 2, 2)
+    case.ring_read(node(3), STALE_DROPS, EQUAL_PLUS_STAT, 0, STAT_OLD)
+
+    case.phase("plane 3 disabled by PLANE_ENABLE, core reset")
+    case.set_enable(0b0111)
+    case.command(PLANE_STOP, 3, 0, 1)
+    case.command(CORE_RESET, 0, 0, 6, 0)
+    plane_3_without_credit(case, timeout)
+    case.wait_idle()
+    case.set_enable(0b1111)
+
+    case.phase("plane 3 at weight 0, core reset")
+    case.set_weight(3, 0)
+    case.command(PLANE_STOP, 3, 0, 1)
+    case.command(CORE_RESET, 0, 0, 6, 0)
+    plane_3_without_credit(case, timeout)
+    case.wait_idle()
+    case.set_weight(3, 17)
+
+    case.phase("power-up, plane 3 never returns a credit")
+    case.command(PLANE_STOP, 3, 0, 1)
+    case.power_up()
+    plane_3_without_credit(case, RESET_TIMEOUT)
+    case.wait_idle()
+    return case
+
+
+def small_weights():
+    case = Case("small_weights", 0x0000_00C0_0000_0000)
+    headers = 96
+
+    # Four full packets every 17 cycles bound the span of the headers. Each
+    # burst starts from both resets, so spans at weights of one ratio may
+    # differ only by a round of the four turns.
+    most = -(-(headers - 1) * FULL_PACKET_FLITS // 4)
+    turn_round = 4
+    bursts = [
+        ([17, 17, 17, 17], 16, SPAN_KEEP, most),
+        ([1, 1, 1, 1], 16, SPAN_COMPARE, most),
+        ([17, 34, 51, 68], 10, SPAN_KEEP, 0),
+        ([1, 2, 3, 4], 10, SPAN_COMPARE, 0),
+    ]
+    for weights, count, mode, bound in bursts:
+        case.phase("weights " + " ".join(str(weight) for weight in weights))
+        case.power_up()
+        case.rtt(cycles_ps(40))
+        for plane, weight in enumerate(weights):
+            if weight != 17:
+                case.set_weight(plane, weight)
+        case.command(PLANE_MARK)
+        for _ in range(count):
+            case.read(case.aligned(4096), 4096)
+        case.issue()
+        case.header_span(headers, mode, bound, turn_round if mode == SPAN_COMPARE else 0)
+        case.wait_idle()
+
+        # Every plane stays eligible, and each turn pays whole packets, so a
+        # plane's count is off its share by at most one turn's packets at the
+        # end and one packet of deficit left from before the burst.
+        packets = count * 4096 // 256
+        shares = [weight // min(weights) for weight in weights]
+        for plane, share in enumerate(shares):
+            expected = packets * share // sum(shares)
+            case.command(PLANE_CHECK, plane, STAT_REQUESTS, expected - share - 1, expected + share + 1)
+    return case
+
+
+def alias_epoch():
+    case = Case("alias_epoch", 0x0000_00D0_0000_0000)
+    timeout = 100
+    case.power_up()
+    case.rtt(cycles_ps(40))
+    for plane in range(4):
+        case.ring_write(node(plane), TIMEOUT, timeout)
+    case.set_enable(0b0001)
+
+    # Read A's response is held until plane 0 sends its request number 1,
+    # which is read B's once the sequence counts on across the core resets.
+    case.phase("read A held across 16 core resets")
+    first = case.cursor + 0xA0000
+    second = case.cursor + 0xB0000
+    case.cursor += 0x100000
+    if memory_bytes(first, 64) == memory_bytes(second, 64):
+        raise ValueError("reads A and B must return different data")
+    case.fault(first, FAULT_HOLD, ALL_ATTEMPTS, 1)
+    case.read(first, 64)
+    case.issue()
+    case.command(WAIT_STAT, 0, STAT_REQUESTS, 1)
+    for _ in range(16):
+        case.command(CORE_RESET, 0, 0, 6, 0)
+        case.wait_ready(timeout + READY_MARGIN)
+    case.ring_read(node(0), EPOCH, EQUAL, 0)
+
+    case.phase("read B after A's epoch has come round")
+    case.command(PLANE_MARK)
+    read = case.read(second, 64)
+    case.issue()
+    case.wait_done(read)
+    case.wait_idle()
+    case.command(PLANE_CHECK, 0, STAT_OLD, 1, 1)
+    case.ring_read(node(0), STALE_DROPS, EQUAL, 1)
+    case.ring_read(node(0), GAP_EVENTS, EQUAL, 0)
+    case.ring_read(node(0), TIMEOUT_EVENTS, EQUAL, 0)
+    case.set_enable(0b1111)
+    return case
+
+
+def alias_sequence():
+    case = Case("alias_sequence", 0x0000_00E0_0000_0000)
+    held_request = 100
+    wrapped = held_request + SEQUENCE_SPAN
+    case.power_up()
+    case.ring_write(TOP, RETRY_LIMIT, 0)
+    case.set_enable(0b0001)
+    case.ring_write(node(0), TIMEOUT, 30)
+    case.rtt(cycles_ps(12), 0)
+
+    # Request 100's response is held until the request whose sequence has
+    # the same low 16 bits goes out, and is then delivered ahead of its own.
+    case.phase("100 reads answered, the next one held")
+    for _ in range(held_request):
+        case.fresh_read(16)
+    held = case.fresh(16)
+    case.fault(held, FAULT_HOLD, ALL_ATTEMPTS, wrapped)
+    read = case.read(held, 16)
+    case.issue()
+    case.wait_done(read)
+
+    case.phase("65,535 requests lost, each timing out")
+    count = wrapped - held_request - 1
+    _, last = case.lost_series(case.fresh(16 * count), count)
+    case.issue()
+    case.wait_done(last, 8 * count)
+
+    case.phase("request 65,636, sequence 100 in its low bits")
+    case.command(PLANE_MARK)
+    read = case.fresh_read(16)
+    case.issue()
+    case.wait_done(read)
+    case.wait_idle()
+    case.command(PLANE_CHECK, 0, STAT_LATE, 1, 1)
+    case.ring_read(node(0), STALE_DROPS, EQUAL, 1)
+    case.ring_read(node(0), GAP_EVENTS, EQUAL, 0)
+    case.ring_read(node(0), TIMEOUT_EVENTS, EQUAL, 0xFFFF)
+    case.ring_read(node(0), CRC_ERRORS, EQUAL, 0)
+
+    case.phase("both resets restart the sequence at 0")
+    case.power_up()
+    case.full_reads(2, 1024)
+    case.issue()
+    case.wait_idle()
+    return case
+
+
 CASES = {
     "workload": workload,
     "latency": latency,
@@ -1226,6 +1467,10 @@ CASES = {
     "core_reset": core_reset,
     "ring_reset": ring_reset,
     "mixed": mixed,
+    "ready_without_credit": ready_without_credit,
+    "small_weights": small_weights,
+    "alias_epoch": alias_epoch,
+    "alias_sequence": alias_sequence,
 }
 
 

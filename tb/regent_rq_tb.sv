@@ -222,10 +222,10 @@ module regent_rq_tb;
 
   // Case files
   logic [511:0] command_memory [MAX_COMMANDS];
-  logic [223:0] read_memory [MAX_READS];
-  logic [599:0] word_memory [MAX_WORDS];
+  logic [223:0] read_memory [MAX_READ_RECORDS];
+  logic [599:0] word_memory [MAX_WORD_RECORDS];
   logic [127:0] fault_memory [MAX_FAULTS];
-  int           command_count = 0;
+  logic [511:0] command_list [$];
   string        test_name;
 
   localparam string CASE_FILES [4] = '{".commands.hex", ".reads.hex", ".words.hex", ".faults.hex"};
@@ -239,11 +239,48 @@ module regent_rq_tb;
     $fclose(handle);
   endtask
 
-  task automatic load_cases();
-    string prefix;
-    int    fault_count;
+  // Add one read of a lost series, with its single error word per host line
+  task automatic add_series_read(logic [63:0] address, int length, logic [15:0] tag, logic [34:0] reserved, int phase);
+    int lines;
+    lines = int'((((address + 64'(length) - 64'd1) & ~64'h3F) - (address & ~64'h3F)) >> 6) + 1;
+    if ((address & 64'hFF) + 64'(length) > 64'd256 || word_count + lines > MAX_WORDS) begin
+      fail($sformatf("series read of %0d bytes at %h is not one packet, or does not fit the bench's arrays", length, address));
+      return;
+    end
+    read_address[read_count]    = address;
+    read_reserved[read_count]   = reserved;
+    read_length[read_count]     = length;
+    read_tag[read_count]        = tag;
+    read_packets[read_count]    = 1;
+    read_word_count[read_count] = lines;
+    read_word_base[read_count]  = word_count;
+    read_phase[read_count]      = phase;
+    read_count++;
+    for (int line = 0; line < lines; line++) begin
+      word_data[word_count]          = '0;
+      word_mask[word_count]          = '1;
+      word_tag[word_count]           = tag;
+      word_last[word_count]          = line == lines - 1;
+      word_error[word_count]         = 1'b1;
+      word_end_of_packet[word_count] = line == lines - 1;
+      word_count++;
+    end
+  endtask
 
-    prefix = {"tests/cases/", test_name};
+  // Append one case to what is loaded. Its read numbers, packet numbers and
+  // issue phases continue from the cases before it.
+  task automatic load_case(string name);
+    string        prefix;
+    int           records;
+    int           fault_count;
+    int           read_offset;
+    int           word_offset;
+    int           phase_offset;
+    longint       packet_offset;
+    logic [511:0] command;
+    logic [223:0] record;
+
+    prefix = {"tests/cases/", name};
     foreach (CASE_FILES[kind]) begin
       require_file({prefix, CASE_FILES[kind]});
     end
@@ -259,33 +296,77 @@ module regent_rq_tb;
     $readmemh({prefix, ".words.hex"}, word_memory);
     $readmemh({prefix, ".faults.hex"}, fault_memory);
 
+    read_offset = read_count;
+    word_offset = word_count;
+    packet_offset = 0;
+    for (int read = 0; read < read_count; read++) begin
+      packet_offset += read_packets[read];
+    end
+    phase_offset = 0;
+    foreach (command_list[index]) begin
+      if (command_list[index][503:496] == 8'(OP_ISSUE)) begin
+        phase_offset++;
+      end
+    end
+
     // records begin with a zero marker byte; unloaded entries are all ones
-    command_count = 0;
-    while (command_count < MAX_COMMANDS && command_memory[command_count][511:504] == 8'h00) begin
-      command_count++;
-    end
-    read_count = 0;
-    while (read_count < MAX_READS && read_memory[read_count][223:216] == 8'h00) begin
-      read_address[read_count]    = read_memory[read_count][63:0];
-      read_reserved[read_count]   = read_memory[read_count][98:64];
-      read_length[read_count]     = int'(read_memory[read_count][119:104]);
-      read_tag[read_count]        = read_memory[read_count][135:120];
-      read_packets[read_count]    = int'(read_memory[read_count][151:136]);
-      read_word_count[read_count] = int'(read_memory[read_count][167:152]);
-      read_word_base[read_count]  = int'(read_memory[read_count][199:168]);
-      read_phase[read_count]      = int'(read_memory[read_count][215:200]);
-      read_count++;
-    end
-    word_count = 0;
-    while (word_count < MAX_WORDS && word_memory[word_count][599:596] == 4'h0) begin
-      word_data[word_count]          = word_memory[word_count][511:0];
-      word_mask[word_count]          = word_memory[word_count][575:512];
-      word_tag[word_count]           = word_memory[word_count][591:576];
-      word_last[word_count]          = word_memory[word_count][592];
-      word_error[word_count]         = word_memory[word_count][593];
-      word_end_of_packet[word_count] = word_memory[word_count][594];
+    records = 0;
+    while (records < MAX_WORD_RECORDS && word_memory[records][599:596] == 4'h0) begin
+      if (word_count == MAX_WORDS) begin
+        fail($sformatf("case %s has more host words than the bench holds", name));
+        return;
+      end
+      word_data[word_count]          = word_memory[records][511:0];
+      word_mask[word_count]          = word_memory[records][575:512];
+      word_tag[word_count]           = word_memory[records][591:576];
+      word_last[word_count]          = word_memory[records][592];
+      word_error[word_count]         = word_memory[records][593];
+      word_end_of_packet[word_count] = word_memory[records][594];
       word_count++;
+      records++;
     end
+    if (records == MAX_WORD_RECORDS) begin
+      fail($sformatf("case %s is larger than the bench's arrays", name));
+    end
+
+    // a record with marker 01 stands for a series of one-packet reads that the fabric loses
+    records = 0;
+    while (records < MAX_READ_RECORDS && read_memory[records][223:217] == 7'h00) begin
+      record = read_memory[records];
+      if (record[216]) begin
+        longint count;
+        count = longint'(record[199:168]);
+        if (longint'(read_count) + count > MAX_READS) begin
+          fail($sformatf("case %s: a series of %0d reads does not fit the bench's arrays", name, count));
+          return;
+        end
+        series_first.push_back(record[63:0]);
+        series_final.push_back(record[63:0] + 64'(count - 1) * 64'(record[167:152]) + 64'(record[119:104]) - 64'd1);
+        for (longint index = 0; index < count; index++) begin
+          add_series_read(record[63:0] + 64'(index) * 64'(record[167:152]), int'(record[119:104]),
+                          record[135:120] + 16'(index), record[98:64], int'(record[215:200]) + phase_offset);
+        end
+      end else begin
+        if (read_count == MAX_READS) begin
+          fail($sformatf("case %s has more reads than the bench holds", name));
+          return;
+        end
+        read_address[read_count]    = record[63:0];
+        read_reserved[read_count]   = record[98:64];
+        read_length[read_count]     = int'(record[119:104]);
+        read_tag[read_count]        = record[135:120];
+        read_packets[read_count]    = int'(record[151:136]);
+        read_word_count[read_count] = int'(record[167:152]);
+        read_word_base[read_count]  = int'(record[199:168]) + word_offset;
+        read_phase[read_count]      = int'(record[215:200]) + phase_offset;
+        read_count++;
+      end
+      records++;
+    end
+    if (records == MAX_READ_RECORDS) begin
+      fail($sformatf("case %s is larger than the bench's arrays", name));
+    end
+
     fault_count = 0;
     while (fault_count < MAX_FAULTS && fault_memory[fault_count][127:120] == 8'h00) begin
       fault_kind[fault_memory[fault_count][63:0]]     = int'(fault_memory[fault_count][119:112]);
@@ -293,19 +374,63 @@ module regent_rq_tb;
       fault_param[fault_memory[fault_count][63:0]]    = int'(fault_memory[fault_count][95:64]);
       fault_count++;
     end
-    if (command_count == 0) begin
+    if (fault_count == MAX_FAULTS) begin
+      fail($sformatf("case %s is larger than the bench's arrays", name));
+    end
+
+    // Shift the read, packet and phase numbers that commands name, and keep
+    // the end marker for the final case only.
+    records = 0;
+    while (records < MAX_COMMANDS && command_memory[records][511:504] == 8'h00) begin
+      command = command_memory[records];
+      records++;
+      case (int'(command[503:496]))
+        OP_END: continue;
+        OP_ISSUE: begin
+          command[479:448] = command[479:448] + 32'(phase_offset);
+        end
+        OP_WAIT_ACCEPT, OP_WAIT_DONE: command[479:448] = command[479:448] + 32'(read_offset);
+        OP_CHECK_TURNS: begin
+          command[479:448] = command[479:448] + 32'(read_offset);
+          command[447:384] = command[447:384] + 64'(read_offset);
+        end
+        OP_MEASURE: begin
+          command[479:448] = command[479:448] + 32'(packet_offset);
+          command[447:384] = command[447:384] + 64'(packet_offset);
+        end
+        default: ;
+      endcase
+      command_list.push_back(command);
+    end
+    if (records == 0) begin
       fail($sformatf("no commands in %s.commands.hex", prefix));
     end
-    if (command_count == MAX_COMMANDS || read_count == MAX_READS || word_count == MAX_WORDS || fault_count == MAX_FAULTS) begin
-      fail($sformatf("case %s is larger than the bench's arrays", test_name));
+    if (records == MAX_COMMANDS) begin
+      fail($sformatf("case %s is larger than the bench's arrays", name));
     end
-    for (int read = 0; read < read_count; read++) begin
+
+    for (int read = read_offset; read < read_count; read++) begin
       if (read_word_base[read] + read_word_count[read] > word_count || read_word_count[read] == 0) begin
-        fail($sformatf("case %s: read %0d names host words that %s.words.hex lacks", test_name, read, prefix));
+        fail($sformatf("case %s: read %0d names host words that %s.words.hex lacks", name, read - read_offset, prefix));
       end
     end
     note($sformatf("case %s: %0d commands, %0d reads, %0d host words, %0d planned faults",
-                   test_name, command_count, read_count, word_count, fault_count));
+                   name, records, read_count - read_offset, word_count - word_offset, fault_count));
+  endtask
+
+  // Load the cases named in +test, separated by commas, to run one after another
+  task automatic load_cases();
+    string name;
+    name = "";
+    for (int position = 0; position <= test_name.len(); position++) begin
+      if (position == test_name.len() || test_name[position] == ",") begin
+        load_case(name);
+        name = "";
+      end else begin
+        name = {name, string'(test_name[position])};
+      end
+    end
+    command_list.push_back('0);
   endtask
 
   // Sequencer steps run a little after the clock edge
@@ -332,13 +457,14 @@ module regent_rq_tb;
     return result;
   endfunction
 
+  // Count the issued reads from where the last count ended, since phases only rise
+  int issued_count = 0;
+
   function automatic int issued_reads();
-    int count;
-    count = 0;
-    while (count < read_count && read_phase[count] <= issue_phase) begin
-      count++;
+    while (issued_count < read_count && read_phase[issued_count] <= issue_phase) begin
+      issued_count++;
     end
-    return count;
+    return issued_count;
   endfunction
 
   // Keep the bench's copy of the settings that its checks use
@@ -501,6 +627,7 @@ module regent_rq_tb;
     old_response_delay = old_delay;
     ring_epoch = (ring_epoch + 1) % 16;
     core_epoch = ring_epoch;
+    core_resets++;
     rst_n = 1'b1;
     core_reset_low = 1'b0;
     core_release_cycle = cycle;
@@ -511,6 +638,63 @@ module regent_rq_tb;
     host_hold = 1'b0;
     next_cycle();
     note("core reset released");
+  endtask
+
+  // Release both resets in one instant
+  task automatic release_both();
+    core_epoch = 0;
+    ring_epoch = 0;
+    core_resets++;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    core_reset_low = 1'b0;
+    ring_reset_low = 1'b0;
+    core_release_cycle = cycle;
+    ring_release_cycle = ring_cycle;
+    core_release_ring_cycle = ring_cycle;
+    next_cycle();
+    host_hold = 1'b0;
+
+    // the ring domain leaves reset two ring cycles after the pin
+    while (ring_cycle < ring_release_cycle + 3) begin
+      next_cycle();
+    end
+  endtask
+
+  // Both resets together in mid-run. The plane models reset their fabric
+  // ports when they see link_up fall after it.
+  task automatic power_up(int low_ring_cycles);
+    longint end_cycle;
+
+    // keep clear of the last reset of either domain
+    while (ring_cycle < ring_release_cycle + RESET_SPACING || ring_cycle < core_release_ring_cycle + RESET_SPACING) begin
+      next_cycle();
+    end
+    host_hold = 1'b1;
+    power_ups++;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_reset_low = 1'b1;
+    ring_reset_low = 1'b1;
+    core_fall_cycle = cycle;
+    ring_fall_cycle = ring_cycle;
+    note($sformatf("both resets asserted with %0d packets in flight", packets_in_flight()));
+    repeat (4) next_cycle();
+    abandon_request = 1'b1;
+    end_cycle = ring_fall_cycle + longint'(low_ring_cycles);
+    while (ring_cycle < end_cycle) begin
+      next_cycle();
+    end
+
+    // every ring register returns to its reset value and EPOCH to zero
+    retry_limit = 3;
+    plane_enable = 'hF;
+    for (int plane = 0; plane < 4; plane++) begin
+      timeout_setting[plane] = RESET_TIMEOUT;
+    end
+    old_response_delay = 0;
+    release_both();
+    note("both resets released");
   endtask
 
   // Ring reset alone, with an access in the first ring cycle after it
@@ -605,8 +789,8 @@ module regent_rq_tb;
     int           final_plane;
 
     phase_number = 0;
-    for (int index = 0; index < command_count; index++) begin
-      command = command_memory[index];
+    for (int index = 0; index < command_list.size(); index++) begin
+      command = command_list[index];
       op = int'(command[503:496]);
       target = int'(command[495:488]);
       register = int'(command[487:480]);
@@ -734,6 +918,7 @@ module regent_rq_tb;
               stat[plane][statistic] = 0;
             end
           end
+          header_cycles.delete();
         end
         OP_PLANE_CHECK: begin
           for (int plane = first_plane; plane <= final_plane; plane++) begin
@@ -891,6 +1076,54 @@ module regent_rq_tb;
             progress_cycle = cycle;
           end
         end
+        OP_POWER_UP: begin
+          power_up(value);
+        end
+        OP_WAIT_READY: begin
+          longint earliest;
+          while (host_req_ready !== 1'b1 && !finished) begin
+            next_cycle();
+            if (cycle > core_release_cycle + longint'(value)) begin
+              fail($sformatf("host_req_ready still low %0d cycles after the reset ended (cycle %0d)%s",
+                             cycle - core_release_cycle, cycle, plane_summary()));
+            end
+          end
+
+          // every partition must have left its quiet period first
+          earliest = 0;
+          for (int plane = 0; plane < 4; plane++) begin
+            if (quiet_end[plane] > earliest) begin
+              earliest = quiet_end[plane];
+            end
+          end
+          if (cycle <= earliest && !finished) begin
+            fail($sformatf("host_req_ready high at cycle %0d, before the quiet period ends at %0d", cycle, earliest));
+          end
+          if (!finished) begin
+            note($sformatf("host_req_ready high %0d cycles after the reset ended", cycle - core_release_cycle));
+          end
+        end
+        OP_HEADER_SPAN: begin
+          longint span;
+          while (header_cycles.size() < value) begin
+            next_cycle();
+            check_deadline(deadline, $sformatf("%0d request headers", value));
+          end
+          span = header_cycles[value - 1] - header_cycles[0];
+          note($sformatf("%0d request headers in %0d cycles", value, span));
+          if (extra[31:0] != 0 && span > longint'(extra[31:0])) begin
+            fail($sformatf("%0d request headers took %0d cycles, expected at most %0d", value, span, extra[31:0]));
+          end
+          if (register[1] && reference_span < 0) begin
+            fail("no reference span of request headers to compare with");
+          end else if (register[1] && span > reference_span + longint'(extra[63:32])) begin
+            fail($sformatf("%0d request headers took %0d cycles, against %0d at the reference weights, expected at most %0d more",
+                           value, span, reference_span, extra[63:32]));
+          end
+          if (register[0]) begin
+            reference_span = span;
+          end
+        end
         default: begin
           fail($sformatf("unknown command %02h at line %0d", op, index));
         end
@@ -926,22 +1159,7 @@ module regent_rq_tb;
 
     // hold both resets for eight ring cycles, then release them together
     repeat (40) next_cycle();
-    core_epoch = 0;
-    ring_epoch = 0;
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    core_reset_low = 1'b0;
-    ring_reset_low = 1'b0;
-    core_release_cycle = cycle;
-    ring_release_cycle = ring_cycle;
-    core_release_ring_cycle = ring_cycle;
-    next_cycle();
-    host_hold = 1'b0;
-
-    // the ring domain leaves reset two ring cycles after the pin
-    while (ring_cycle < ring_release_cycle + 3) begin
-      next_cycle();
-    end
+    release_both();
     note($sformatf("reset released, clock period %0.3f ns, seed %0d", period_ns, seed));
 
     run_commands();

@@ -5,11 +5,13 @@ package regent_rq_tb_pkg;
   timeunit 1ns;
   timeprecision 1ps;
 
-  // Case file sizes
-  localparam int MAX_COMMANDS = 4096;
-  localparam int MAX_READS    = 8192;
-  localparam int MAX_WORDS    = 32768;
-  localparam int MAX_FAULTS   = 2048;
+  // Case file sizes, and reads and host words once series are expanded
+  localparam int MAX_COMMANDS     = 4096;
+  localparam int MAX_READ_RECORDS = 8192;
+  localparam int MAX_WORD_RECORDS = 32768;
+  localparam int MAX_FAULTS       = 2048;
+  localparam int MAX_READS        = 131072;
+  localparam int MAX_WORDS        = 131072;
 
   // Reorder slots
   localparam int SLOTS = 128;
@@ -52,6 +54,9 @@ package regent_rq_tb_pkg;
   localparam int OP_PLANE_DRIP    = 'h22;
   localparam int OP_CHECK_TURNS   = 'h23;
   localparam int OP_PLANE_PHANTOM = 'h24;
+  localparam int OP_POWER_UP      = 'h25;
+  localparam int OP_WAIT_READY    = 'h26;
+  localparam int OP_HEADER_SPAN   = 'h27;
 
   // Fault kinds on a response
   localparam int FAULT_NONE        = 0;
@@ -60,11 +65,12 @@ package regent_rq_tb_pkg;
   localparam int FAULT_PAYLOAD_CRC = 3;
   localparam int FAULT_LATE        = 4;
   localparam int FAULT_PAUSE       = 5;
+  localparam int FAULT_HOLD        = 6;
 
   // Plane statistics, counted since the last mark
   localparam int STAT_REQUESTS    = 0;
   localparam int STAT_HELD        = 1;
-  localparam int STAT_OLD_EPOCH   = 2;
+  localparam int STAT_OLD         = 2;
   localparam int STAT_HEADER_CRC  = 3;
   localparam int STAT_PAYLOAD_CRC = 4;
   localparam int STAT_DROPPED     = 5;
@@ -152,6 +158,11 @@ package regent_rq_tb_pkg;
   int core_epoch = 0;
   longint old_response_delay = 0;
 
+  // Core resets and power-ups since the run began. A response is old when
+  // its request went out before the latest core reset.
+  longint core_resets = 0;
+  longint power_ups = 0;
+
   // Settings as the ring holds them
   int retry_limit = 3;
   int plane_enable = 4'hF;
@@ -176,6 +187,14 @@ package regent_rq_tb_pkg;
   bit sent_once = 0;
   int drip_gap [4][$];
   int drip_pause [4][$];
+
+  // Reads of a series that the fabric loses, by address range
+  logic [63:0] series_first [$];
+  logic [63:0] series_final [$];
+
+  // Request headers on all planes since the last mark
+  longint header_cycles [$];
+  longint reference_span = -1;
 
   // Responses that match no outstanding request, by sequence offset from the plane's next request
   int          phantom_offset [4][$];

@@ -35,7 +35,8 @@ module regent_rq_tb_plane
     int           flits;
     int           fault;
     int           param;
-    int           epoch;
+    longint       generation;
+    longint       release_at;
     bit           held;
     bit           old;
     bit           phantom;
@@ -66,7 +67,8 @@ module regent_rq_tb_plane
   bit     link_was_up = 0;
   longint link_rise = 0;
   bit     credit_check_due = 0;
-  int     expected_sequence = 0;
+  logic [31:0] expected_sequence = '0;
+  longint power_ups_seen = 0;
 
   logic         next_tx_credit = '0;
   logic         next_rx_valid = '0;
@@ -90,11 +92,21 @@ module regent_rq_tb_plane
     end
   endtask
 
+  // Reads of a lost series
+  function automatic bit in_series(logic [63:0] address);
+    foreach (series_first[range]) begin
+      if (address >= series_first[range] && address <= series_final[range]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Check and queue one request header
   task automatic take_request(longint now);
     logic [63:0] address;
     int          length;
-    int          sequence_number;
+    logic [31:0] sequence_number;
     int          epoch;
     int          attempt;
     response_t   response;
@@ -107,10 +119,10 @@ module regent_rq_tb_plane
     end
     address = tx_flit[63:0];
     length = int'(tx_flit[72:64]);
-    sequence_number = int'(tx_flit[95:80]);
+    sequence_number = {tx_flit[119:104], tx_flit[95:80]};
     epoch = int'(tx_flit[99:96]);
-    if (tx_flit[103:102] != 2'd1 || tx_flit[127:104] != '0) begin
-      fail($sformatf("plane %0d: request header kind %0d, reserved %06h", plane, tx_flit[103:102], tx_flit[127:104]));
+    if (tx_flit[103:102] != 2'd1 || tx_flit[127:120] != '0) begin
+      fail($sformatf("plane %0d: request header kind %0d, reserved %02h", plane, tx_flit[103:102], tx_flit[127:120]));
     end
     if (tx_flit[101:100] != index) begin
       fail($sformatf("plane %0d: request header names plane %0d", plane, tx_flit[101:100]));
@@ -121,7 +133,16 @@ module regent_rq_tb_plane
     if (sequence_number != expected_sequence) begin
       fail($sformatf("plane %0d: request sequence %0d, expected %0d", plane, sequence_number, expected_sequence));
     end
-    expected_sequence = (expected_sequence + 1) % 65536;
+    header_cycles.push_back(now);
+
+    // a held response goes out in the cycle after the plane's request number release_at
+    foreach (responses[entry]) begin
+      if (responses[entry].release_at == longint'(expected_sequence)) begin
+        responses[entry].release_at = -1;
+        responses[entry].ready = now + 1;
+      end
+    end
+    expected_sequence++;
     if (!packet_length.exists(address) || packet_length[address] != length) begin
       fail($sformatf("plane %0d: request for %0d bytes at %h matches no accepted packet", plane, length, address));
     end
@@ -152,6 +173,8 @@ module regent_rq_tb_plane
     if (fault_kind.exists(address) && fault_attempts[address][(attempt > 7) ? 7 : attempt]) begin
       response.fault = fault_kind[address];
       response.param = fault_param[address];
+    end else if (!fault_kind.exists(address) && in_series(address)) begin
+      response.fault = FAULT_DROP;
     end else if (attempt == 0 && !fault_kind.exists(address) && burst_count[plane] > 0) begin
       response.fault = burst_kind[plane];
       response.param = burst_param[plane];
@@ -182,7 +205,8 @@ module regent_rq_tb_plane
     response.address = address;
     response.length = length;
     response.flits = payload_flits(address, length);
-    response.epoch = epoch;
+    response.generation = core_resets;
+    response.release_at = (response.fault == FAULT_HOLD) ? longint'(response.param) : -1;
     response.old = 1'b0;
     response.phantom = 1'b0;
     response.sent = now;
@@ -190,6 +214,8 @@ module regent_rq_tb_plane
     response.order = order_count++;
     if (response.fault == FAULT_LATE) begin
       response.ready = now + round_trip[plane] + longint'(response.param);
+    end else if (response.fault == FAULT_HOLD) begin
+      response.ready = now + round_trip[plane];
     end else begin
       response.ready = now + round_trip[plane];
       if (response.ready < in_order_ready) begin
@@ -216,13 +242,14 @@ module regent_rq_tb_plane
     response.header = '0;
     response.header[63:0] = response.address;
     response.header[72:64] = 9'(response.length);
-    response.header[95:80] = 16'(expected_sequence + offset);
+    {response.header[119:104], response.header[95:80]} = expected_sequence + 32'(offset);
     response.header[99:96] = 4'(core_epoch);
     response.header[101:100] = index;
     response.header[103:102] = 2'd2;
     response.fault = FAULT_NONE;
     response.param = 0;
-    response.epoch = core_epoch;
+    response.generation = core_resets;
+    response.release_at = -1;
     response.old = 1'b0;
     response.phantom = 1'b1;
     response.held = 1'b0;
@@ -250,7 +277,7 @@ module regent_rq_tb_plane
     int best;
     best = -1;
     for (int position = 0; position < responses.size(); position++) begin
-      if (!responses[position].held && responses[position].ready <= now &&
+      if (!responses[position].held && responses[position].release_at < 0 && responses[position].ready <= now &&
           !(responses[position].old && step_gap.size() > 0 && now < drip_next)) begin
         if (best < 0 || responses[position].ready < responses[best].ready ||
             (responses[position].ready == responses[best].ready && responses[position].order < responses[best].order)) begin
@@ -277,7 +304,7 @@ module regent_rq_tb_plane
       end
 
       // follow the smoothed round trip over the headers that match
-      if (!current.old && !current.phantom && current.fault != FAULT_HEADER_CRC && current.fault != FAULT_LATE) begin
+      if (!current.old && !current.phantom && !(current.fault inside {FAULT_HEADER_CRC, FAULT_LATE, FAULT_HOLD})) begin
         round_trip_sample(now - current.sent);
       end
     end else begin
@@ -312,12 +339,12 @@ module regent_rq_tb_plane
         end
       end
       stat[plane][STAT_RESPONSES]++;
-      if (current.fault == FAULT_LATE) begin
+      if (current.fault inside {FAULT_LATE, FAULT_HOLD}) begin
         stat[plane][STAT_LATE]++;
       end
       // a packet whose header came in the quiet period is dropped whole, never as stale
       if (current.old && !header_in_quiet) begin
-        stat[plane][STAT_OLD_EPOCH]++;
+        stat[plane][STAT_OLD]++;
       end
       if (current.old && step_gap.size() > 0) begin
         drip_next = now + longint'(step_gap[0]);
@@ -371,6 +398,19 @@ module regent_rq_tb_plane
           abort_current();
         end
         link_was_up = 1'b0;
+
+        // Both resets together reset the fabric port, which forgets every
+        // request and response, and the sequence starts again at zero.
+        if (power_ups_seen != power_ups) begin
+          power_ups_seen = power_ups;
+          responses.delete();
+          buffer_leave.delete();
+          sending = 1'b0;
+          step_gap.delete();
+          step_pause.delete();
+          in_order_ready = 0;
+          expected_sequence = '0;
+        end
         rx_credits[plane] = 0;
         block_credits[plane] = 0;
         credit_owed = 0;
@@ -387,7 +427,6 @@ module regent_rq_tb_plane
           link_was_up = 1'b1;
           link_rise = now;
           credit_check_due = 1'b1;
-          expected_sequence = 0;
           credit_owed = BUFFER_ENTRIES - buffer_leave.size();
           credit_withheld = 0;
           if (plane_stop[plane]) begin
@@ -407,7 +446,7 @@ module regent_rq_tb_plane
           drip_pause[plane].delete();
           old_count = 0;
           foreach (responses[entry]) begin
-            if (responses[entry].epoch != core_epoch) begin
+            if (responses[entry].generation != core_resets) begin
               responses[entry].old = 1'b1;
               old_count++;
               if (responses[entry].ready < now + old_response_delay) begin
