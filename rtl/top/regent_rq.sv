@@ -100,6 +100,7 @@ module regent_rq #(
   logic [3:0][63:0]    req_addr;
   logic [3:0][8:0]     req_len;
   logic [3:0]          req_ready;
+  logic [3:0]          req_open;
   logic [3:0]          wr_valid;
   logic [3:0][6:0]     wr_slot;
   logic [3:0][2:0]     wr_word;
@@ -232,7 +233,7 @@ module regent_rq #(
     .host_req_valid (host_req_valid),
     .host_req_data  (host_req_data),
     .host_req_ready (host_req_ready),
-    .plane_ready    (req_ready),
+    .partition_open (req_open),
     .settings_valid (settings_valid),
     .pkt_valid      (pkt_valid),
     .pkt_address    (pkt_address),
@@ -470,13 +471,13 @@ module regent_rq #(
   );
 
   // Tie the constant header fields at the top
-  // Reserved bits and the request kind are constants of the flit format.
+  // The reserved bits and the request kind are constants of the flit format.
   // Tied here, these ports are driven by cells of this level, because the
   // partition's abstract has no timing arc for a constant output.
-  assign plane0_tx_flit = {24'd0, 2'd1, plane_tx_flit[0][101:0]};
-  assign plane1_tx_flit = {24'd0, 2'd1, plane_tx_flit[1][101:0]};
-  assign plane2_tx_flit = {24'd0, 2'd1, plane_tx_flit[2][101:0]};
-  assign plane3_tx_flit = {24'd0, 2'd1, plane_tx_flit[3][101:0]};
+  assign plane0_tx_flit = {8'd0, plane_tx_flit[0][119:104], 2'd1, plane_tx_flit[0][101:0]};
+  assign plane1_tx_flit = {8'd0, plane_tx_flit[1][119:104], 2'd1, plane_tx_flit[1][101:0]};
+  assign plane2_tx_flit = {8'd0, plane_tx_flit[2][119:104], 2'd1, plane_tx_flit[2][101:0]};
+  assign plane3_tx_flit = {8'd0, plane_tx_flit[3][119:104], 2'd1, plane_tx_flit[3][101:0]};
 
   // partition 0
   rq_plane u_plane0 (
@@ -504,6 +505,7 @@ module regent_rq #(
     .req_addr      (req_addr[0]),
     .req_len       (req_len[0]),
     .req_ready     (req_ready[0]),
+    .req_open      (req_open[0]),
     .wr_valid      (wr_valid[0]),
     .wr_slot       (wr_slot[0]),
     .wr_word       (wr_word[0]),
@@ -545,6 +547,7 @@ module regent_rq #(
     .req_addr      (req_addr[1]),
     .req_len       (req_len[1]),
     .req_ready     (req_ready[1]),
+    .req_open      (req_open[1]),
     .wr_valid      (wr_valid[1]),
     .wr_slot       (wr_slot[1]),
     .wr_word       (wr_word[1]),
@@ -586,6 +589,7 @@ module regent_rq #(
     .req_addr      (req_addr[2]),
     .req_len       (req_len[2]),
     .req_ready     (req_ready[2]),
+    .req_open      (req_open[2]),
     .wr_valid      (wr_valid[2]),
     .wr_slot       (wr_slot[2]),
     .wr_word       (wr_word[2]),
@@ -627,6 +631,7 @@ module regent_rq #(
     .req_addr      (req_addr[3]),
     .req_len       (req_len[3]),
     .req_ready     (req_ready[3]),
+    .req_open      (req_open[3]),
     .wr_valid      (wr_valid[3]),
     .wr_slot       (wr_slot[3]),
     .wr_word       (wr_word[3]),
