@@ -263,9 +263,11 @@ class Case:
         self.command(RING_RESET, 0, 0, ring_cycles)
 
     def power_up(self, ring_cycles=10):
-        """Both resets together, with the fabric port reset beside them."""
+        """Both resets together, with the fabric port reset beside them. The
+        plane statistics start again, so that a case may follow any other."""
         self.reset_settings()
         self.command(POWER_UP, 0, 0, ring_cycles)
+        self.command(PLANE_MARK)
 
     def wait_ready(self, cycles):
         """Wait for host_req_ready, which must rise within cycles of the last reset's end."""
@@ -323,9 +325,9 @@ class Case:
         self.read_total += 1
         return self.read_total - 1
 
-    def lost_series(self, address, count, length=16, stride=16):
-        """Reads of one packet each that the fabric loses, so each returns error words.
-        The testbench expands the series; it returns the first and last read numbers."""
+    def series(self, address, count, length=16, stride=16):
+        """Reads of one packet each, without faults, which the testbench expands
+        and checks against memory. Returns the first and last read numbers."""
         if any((address + index * stride) % 256 + length > 256 for index in range(count)):
             raise ValueError("every read of a series must be one packet")
         reserved = self.rng.getrandbits(35)
@@ -846,17 +848,14 @@ def reads():
     case.issue()
     case.wait_idle()
 
-    # Each packet costs as many flits as a plane's quantum, so deficit round
-    # robin sends them to the planes in turn once the deficits left by
-    # earlier traffic are spent.
-    case.phase("one-line packets at weight 2, planes in turn")
+    # At WEIGHT 1 on every plane each quantum is 17 flits, the cost of a full
+    # packet, so deficit round robin sends full packets to the planes in turn
+    # and leaves no deficit behind. A quantum of any other size would let a
+    # plane take two packets in a row now and then.
+    case.phase("full packets at weight 1, planes in turn")
     for plane in range(4):
-        case.set_weight(plane, 2)
-    turns = []
-    for _ in range(TURN_WARM_UP + TURN_CHECKED):
-        start = case.rng.randrange(0, 16)
-        length = case.rng.randrange(1, 17 - start)
-        turns.append(case.fresh_read(length, 16 * case.rng.randrange(0, 16) + start))
+        case.set_weight(plane, 1)
+    turns = [case.fresh_read(256) for _ in range(TURN_WARM_UP + TURN_CHECKED)]
     case.issue()
     case.wait_idle()
     case.command(CHECK_TURNS, value=turns[TURN_WARM_UP], extra=turns[-1] + 1)
@@ -1430,11 +1429,14 @@ def alias_sequence():
     case.issue()
     case.wait_done(read)
 
-    case.phase("65,535 requests lost, each timing out")
+    # The reads in between are answered, which lets one plane take a request
+    # every third cycle. Lost ones would take half as long again, because
+    # each ends through a timeout and the reissue's error path.
+    case.phase("65,535 reads answered")
     count = wrapped - held_request - 1
-    _, last = case.lost_series(case.fresh(16 * count), count)
+    _, last = case.series(case.fresh(16 * count), count)
     case.issue()
-    case.wait_done(last, 8 * count)
+    case.wait_done(last, 6 * count)
 
     case.phase("request 65,636, sequence 100 in its low bits")
     case.command(PLANE_MARK)
@@ -1445,7 +1447,7 @@ def alias_sequence():
     case.command(PLANE_CHECK, 0, STAT_LATE, 1, 1)
     case.ring_read(node(0), STALE_DROPS, EQUAL, 1)
     case.ring_read(node(0), GAP_EVENTS, EQUAL, 0)
-    case.ring_read(node(0), TIMEOUT_EVENTS, EQUAL, 0xFFFF)
+    case.ring_read(node(0), TIMEOUT_EVENTS, EQUAL, 1)
     case.ring_read(node(0), CRC_ERRORS, EQUAL, 0)
 
     case.phase("both resets restart the sequence at 0")

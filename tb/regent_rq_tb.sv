@@ -239,9 +239,10 @@ module regent_rq_tb;
     $fclose(handle);
   endtask
 
-  // Add one read of a lost series, with its single error word per host line
+  // Add one read of a series, with the host words that memory gives it
   task automatic add_series_read(logic [63:0] address, int length, logic [15:0] tag, logic [34:0] reserved, int phase);
-    int lines;
+    int          lines;
+    logic [63:0] line;
     lines = int'((((address + 64'(length) - 64'd1) & ~64'h3F) - (address & ~64'h3F)) >> 6) + 1;
     if ((address & 64'hFF) + 64'(length) > 64'd256 || word_count + lines > MAX_WORDS) begin
       fail($sformatf("series read of %0d bytes at %h is not one packet, or does not fit the bench's arrays", length, address));
@@ -256,13 +257,20 @@ module regent_rq_tb;
     read_word_base[read_count]  = word_count;
     read_phase[read_count]      = phase;
     read_count++;
-    for (int line = 0; line < lines; line++) begin
-      word_data[word_count]          = '0;
-      word_mask[word_count]          = '1;
+    for (int index = 0; index < lines; index++) begin
+      line = (address & ~64'h3F) + 64'(64 * index);
+      word_data[word_count] = '0;
+      word_mask[word_count] = '0;
+      for (int k = 0; k < 64; k++) begin
+        if (line + 64'(k) >= address && line + 64'(k) < address + 64'(length)) begin
+          word_mask[word_count][k] = 1'b1;
+          word_data[word_count][8*k +: 8] = memory_byte(line + 64'(k));
+        end
+      end
       word_tag[word_count]           = tag;
-      word_last[word_count]          = line == lines - 1;
-      word_error[word_count]         = 1'b1;
-      word_end_of_packet[word_count] = line == lines - 1;
+      word_last[word_count]          = index == lines - 1;
+      word_error[word_count]         = 1'b0;
+      word_end_of_packet[word_count] = index == lines - 1;
       word_count++;
     end
   endtask
@@ -329,7 +337,7 @@ module regent_rq_tb;
       fail($sformatf("case %s is larger than the bench's arrays", name));
     end
 
-    // a record with marker 01 stands for a series of one-packet reads that the fabric loses
+    // a record with marker 01 stands for a series of one-packet reads without faults
     records = 0;
     while (records < MAX_READ_RECORDS && read_memory[records][223:217] == 7'h00) begin
       record = read_memory[records];
@@ -340,8 +348,6 @@ module regent_rq_tb;
           fail($sformatf("case %s: a series of %0d reads does not fit the bench's arrays", name, count));
           return;
         end
-        series_first.push_back(record[63:0]);
-        series_final.push_back(record[63:0] + 64'(count - 1) * 64'(record[167:152]) + 64'(record[119:104]) - 64'd1);
         for (longint index = 0; index < count; index++) begin
           add_series_read(record[63:0] + 64'(index) * 64'(record[167:152]), int'(record[119:104]),
                           record[135:120] + 16'(index), record[98:64], int'(record[215:200]) + phase_offset);

@@ -188,10 +188,6 @@ package regent_rq_tb_pkg;
   int drip_gap [4][$];
   int drip_pause [4][$];
 
-  // Reads of a series that the fabric loses, by address range
-  logic [63:0] series_first [$];
-  logic [63:0] series_final [$];
-
   // Request headers on all planes since the last mark
   longint header_cycles [$];
   longint reference_span = -1;

@@ -92,16 +92,6 @@ module regent_rq_tb_plane
     end
   endtask
 
-  // Reads of a lost series
-  function automatic bit in_series(logic [63:0] address);
-    foreach (series_first[range]) begin
-      if (address >= series_first[range] && address <= series_final[range]) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
   // Check and queue one request header
   task automatic take_request(longint now);
     logic [63:0] address;
@@ -173,8 +163,6 @@ module regent_rq_tb_plane
     if (fault_kind.exists(address) && fault_attempts[address][(attempt > 7) ? 7 : attempt]) begin
       response.fault = fault_kind[address];
       response.param = fault_param[address];
-    end else if (!fault_kind.exists(address) && in_series(address)) begin
-      response.fault = FAULT_DROP;
     end else if (attempt == 0 && !fault_kind.exists(address) && burst_count[plane] > 0) begin
       response.fault = burst_kind[plane];
       response.param = burst_param[plane];
