@@ -384,8 +384,8 @@ module regent_rq_tb;
       fail($sformatf("case %s is larger than the bench's arrays", name));
     end
 
-    // Shift the read, packet and phase numbers that commands name, and keep
-    // the end marker for the final case only.
+    // Shift the read, packet and phase numbers that commands name. End
+    // markers are dropped, and one is added after the final case.
     records = 0;
     while (records < MAX_COMMANDS && command_memory[records][511:504] == 8'h00) begin
       command = command_memory[records];
