@@ -138,10 +138,10 @@ Request and response headers share one layout. The fabric returns a response hea
      - Bytes in the packet, 1 to 256
    * - ``[79:73]``
      - ``slot``
-     - Reorder slot (informative; the block takes the slot from its own records)
+     - Reorder slot (informative; the block takes the slot from its own records). Slots are handed out in increasing order from slot 0 after a core reset, modulo the number of slots (the ``SLOTS`` parameter, 64 to 128, set to 128).
    * - ``[95:80]``
      - ``sequence``
-     - Plane sequence number: 0 for the first request after a core reset, then counting up by one per request on this plane, modulo 65536
+     - Bits 15:0 of the 32-bit plane sequence number: 0 for the first request after both resets together, then counting up by one per request on this plane, modulo 2^32, through any reset of one domain alone
    * - ``[99:96]``
      - ``epoch``
      - Core reset count of this plane, modulo 16
@@ -151,7 +151,10 @@ Request and response headers share one layout. The fabric returns a response hea
    * - ``[103:102]``
      - ``kind``
      - 1 for a read request, 2 for a read response
-   * - ``[127:104]``
+   * - ``[119:104]``
+     - ``sequence``
+     - Bits 31:16 of the plane sequence number
+   * - ``[127:120]``
      - reserved
      - Zero
 
@@ -204,7 +207,7 @@ Host request port
      - reserved
      - Ignored
 
-A read is split at every 256-byte boundary of the address into packets, each of which takes one reorder slot. A read of length 0 or above 4096 is not sent to the fabric: it takes one slot and returns one host word with ``error`` and ``last`` set and zero data. ``host_req_ready`` is driven by a register and never depends on ``host_req_valid`` or ``host_req_data`` in the same cycle. It is low while the block is in reset or not yet ready after it, and while an earlier read is still being split into packets. It does not wait for free slots. The packets take slots in order, one at a time, and a packet that finds no free slot waits until one is freed, holding back the rest of its read. Beyond the 128 packets that hold slots, at most one read and one further packet therefore wait. A slot is freed in the cycle in which the drain issues the read of its packet's final host word from the reorder banks, a few cycles before that word reaches ``host_rsp_*``.
+A read is split at every 256-byte boundary of the address into packets, each of which takes one reorder slot. A read that runs past the top of the 64-bit address space wraps to address 0. A read of length 0 or above 4096 is not sent to the fabric: it takes one slot and returns one host word with ``error`` and ``last`` set and zero data. ``host_req_ready`` is driven by a register and never depends on ``host_req_valid`` or ``host_req_data`` in the same cycle. It is low while the block is in reset or not yet ready after it, and while an earlier read is still being split into packets. It does not wait for free slots. The packets take slots in order, one at a time, and a packet that finds no free slot waits until one is freed, holding back the rest of its read. Beyond the 128 packets that hold slots, at most one read and one further packet therefore wait. A slot is freed in the cycle in which the drain issues the read of its packet's final host word from the reorder banks, or for a packet of one host word in the cycle after its head check, a few cycles before that word reaches ``host_rsp_*``.
 
 Host response port
 ------------------
@@ -241,7 +244,7 @@ Host response port
      - 1
      - The host takes the word
 
-Reads complete in the order in which they were accepted. A packet returns one host word for each aligned 64-byte line that it touches, in address order, so a read returns its packets' host words in order, and a line that two packets share is returned twice (once for each). Byte ``k`` of a host word is the byte at address ``line + k``. Bytes outside the read's range are undefined. A packet that failed (retry limit exceeded, no plane to send it on, or a bad length) returns its host words with ``error`` set and zero data. ``host_rsp_ready`` may be held low for any number of cycles without loss.
+Reads complete in the order in which they were accepted. A packet returns one host word for each aligned 64-byte line that it touches, in address order, so a read returns its packets' host words in order. Byte ``k`` of a host word is the byte at address ``line + k``. Bytes outside the read's range are undefined. A packet that failed (retry limit exceeded, no plane to send it on, or a bad length) returns its host words with ``error`` set and zero data. ``host_rsp_ready`` may be held low for any number of cycles without loss.
 
 Example: a 32-byte read at 0x1F0 makes two packets (0x1F0 to 0x1FF and 0x200 to 0x20F), and returns the line at 0x1C0 with the data in bytes 48 to 63, then the line at 0x200 with the data in bytes 0 to 15 and ``last`` set.
 
@@ -293,7 +296,7 @@ The ring is clocked by ``ring_clk``. It passes the top's node (position 0), then
      - ``data``
      - Write data, or read data in a response
 
-A node that receives a read or write with ``hop`` zero takes it and sends a response in its place: ``op`` 2, ``hop`` 0, the same ``register``, and the register's value after the access in ``data`` (unused bits zero). A read or write with ``hop`` above zero is passed on with ``hop`` one lower. A response and a reserved word are passed on unchanged. A read or write addressed beyond position 4 therefore leaves the ring with its ``hop`` reduced by 5. A register index that a node does not implement reads as zero and ignores writes.
+A node that receives a read or write with ``hop`` zero takes it and sends a response in its place: ``op`` 2, ``hop`` 0, the same ``register``, and the register's value after the access in ``data`` (unused bits zero). A read or write with ``hop`` above zero is passed on with ``hop`` one lower. A response and a reserved word are passed on unchanged. A read or write addressed beyond position 4 therefore leaves the ring with its ``hop`` reduced by 5. A register index that a node does not implement reads as zero and ignores writes. A write takes the register's width from the low bits of ``data`` and ignores the rest.
 
 .. list-table:: Top node (position 0)
    :header-rows: 1
@@ -307,7 +310,7 @@ A node that receives a read or write with ``hop`` zero takes it and sends a resp
      - ``RETRY_LIMIT``
      - RW, 4 bits
      - 3
-     - Reissues allowed per packet
+     - Retries allowed per packet, counting reissues sent and 4,096-cycle waits for a plane
    * - 1
      - ``PLANE_ENABLE``
      - RW, 4 bits
@@ -326,7 +329,7 @@ A node that receives a read or write with ``hop`` zero takes it and sends a resp
      - ``WEIGHT``
      - RW, 8 bits
      - 17
-     - Deficit round robin quantum in flits; 0 stops new packets and reissues on the plane
+     - Deficit round robin weight: new packets are shared among the eligible planes in the ratio of their weights, and the plane of the smallest weight gets one full packet per turn; 0 stops new packets and reissues on the plane
    * - 1
      - ``TIMEOUT``
      - RW, 16 bits
@@ -363,7 +366,7 @@ A node that receives a read or write with ``hop`` zero takes it and sends a resp
      - 0
      - Core resets of this plane since both resets were last asserted together
 
-The smoothed round trip follows ``RTT = RTT + (sample - RTT) / 8`` (arithmetic shift, rounded toward minus infinity) for each matched response, where the sample is the cycles from the request's header leaving the port to its response header reaching it, saturating at 65,535. The first sample after a core reset is taken as it is. The read-only counters live in the core domain and are cleared by a core reset. A ring read returns a copy that is at most 16 ``ring_clk`` cycles old. In the first 16 ``ring_clk`` cycles after the ring reset ends, no copy may have arrived yet, and a read-only register then reads as zero.
+The smoothed round trip follows ``RTT = RTT + (sample - RTT) / 8`` (arithmetic shift, rounded toward minus infinity) for each matched response, where the sample is the cycles from the request's header leaving the port to its response header reaching it, saturating at 65,535. The first sample after a core reset is taken as it is. The read-only counters live in the core domain and are cleared by a core reset. A ring read returns a copy that is at most 16 ``ring_clk`` cycles old. In the first 16 ``ring_clk`` cycles after the ring reset ends, no copy may have arrived yet, and a read-only register other than ``EPOCH`` then reads as zero.
 
 A written setting reaches the core domain within 8 ``ring_clk`` cycles plus 4 ``clk`` cycles of the write's response leaving the node, and the core always acts on the value that a ring read returns once that time has passed.
 
@@ -371,19 +374,19 @@ Resets of one domain
 --------------------
 
 Core reset alone (``rst_n``)
-   Every read in flight is abandoned and gets no host word. ``host_req_ready``, ``host_rsp_valid``, every ``planeN_tx_valid`` and ``planeN_link_up`` are low while the core domain is in reset. After release each partition takes the settings that its ring node holds and the new ``EPOCH``, returns its 64 receive credits, and then waits in a quiet period: it drops every flit received until more than ``TIMEOUT`` cycles pass with no flit received (a flit that arrives after exactly ``TIMEOUT`` empty cycles is still dropped, and the first flit accepted follows at least ``TIMEOUT`` + 1 empty cycles). Only then does it accept requests, and ``host_req_ready`` rises once the top has its own settings, all four partitions have left the quiet period and slots are free. Responses to requests made before the reset carry the old ``epoch`` and are dropped as stale whenever they arrive, so they are never returned to the host. The ring domain, its registers and ``EPOCH`` are not changed, except that ``EPOCH`` counts the reset.
+   Every read in flight is abandoned and gets no host word. ``host_req_ready``, ``host_rsp_valid``, every ``planeN_tx_valid`` and ``planeN_link_up`` are low while the core domain is in reset. After release each partition takes the settings that its ring node holds and the new ``EPOCH``, returns its 64 receive credits, and then waits in a quiet period: it drops every flit received until more than ``TIMEOUT`` cycles pass with no flit received (a flit that arrives after exactly ``TIMEOUT`` empty cycles is still dropped, and the first flit accepted follows at least ``TIMEOUT`` + 1 empty cycles). Only then does it accept requests, and ``host_req_ready`` rises once the top has its own settings, all four partitions have left the quiet period and slots are free, whether or not the planes hold transmit credits. The plane sequence numbers count on from where they stood before the reset. Responses to requests made before the reset carry the old ``epoch`` or a sequence number behind the plane's sequence head, and are dropped as stale whenever they arrive, so they are never returned to the host. The ring domain, its registers and ``EPOCH`` are not changed, except that ``EPOCH`` counts the reset.
 
 Ring reset alone (``ring_rst_n``)
-   Every ring register except ``EPOCH`` returns to its reset value. ``EPOCH`` keeps its count, so that a later core reset never repeats an epoch that responses still in the fabric may carry; It is cleared only while both resets are asserted at the same time. The ring ports take no word and send none while the ring domain is in reset, and a word in a node is lost. When it is released, every node sends its settings to the core domain, which then acts on the reset values. Traffic on the plane links and the host ports continues throughout, and the core keeps the epoch that it took at its own last reset.
+   Every ring register except ``EPOCH`` returns to its reset value. ``EPOCH`` keeps its count, and it is cleared only while both resets are asserted at the same time. The ring ports take no word and send none while the ring domain is in reset, and a word in a node is lost. When it is released, every node sends its settings to the core domain, which then acts on the reset values. Traffic on the plane links and the host ports continues throughout, and the core keeps the epoch that it took at its own last reset.
 
 Both resets together
-   The resets are together when they are asserted at the same time for at least four ``ring_clk`` cycles. A reset alone must begin at least 16 ``ring_clk`` cycles after the other domain's reset has ended, because each domain sees the other's reset through a synchronizer and resets closer than that can be counted as alone by one domain and as together by the other. The whole block starts from reset. The fabric port must be reset too, so that no response from before the reset is delivered, because the epoch restarts at zero.
+   The resets are together when they are asserted at the same time for at least four ``ring_clk`` cycles. A reset alone must begin at least 16 ``ring_clk`` cycles after the other domain's reset has ended, because each domain sees the other's reset through a synchronizer and resets closer than that can be counted as alone by one domain and as together by the other. The whole block starts from reset. The fabric port must be reset too, so that no response from before the reset is delivered, because the epoch and the sequence numbers restart at zero.
 
 Outcome where requests meet
 ---------------------------
 
 Response after its packet failed
-   Once a packet has been reported lost on a plane (gap or timeout), a late response to it is behind the plane's sequence head and is dropped as stale, with its credits returned. The reissue is a new request with a new sequence number and never matches the old response.
+   Once a packet has been reported lost on a plane (gap or timeout), a late response to it is behind the plane's sequence head and is dropped as stale, with its credits returned. The reissue is a new request with a new sequence number and never matches the old response. A response header is dropped as stale at its check unless its 32-bit sequence number is one of the last 128 sent on its plane, and one among them is stale when it lies behind the head. A stale response can therefore be taken for a new request only after 2^32 more request headers have left on its plane. A plane sends at most one header per cycle, so the fabric must deliver or drop every response within 2^32 ``clk`` cycles (3.8 s) of its request.
 
 Two failures of one packet
    A slot is reissued at most once for each failure report, and a plane reports each request at most once, so a reissued packet can fail again only through its new request.

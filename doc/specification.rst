@@ -118,9 +118,13 @@ packet takes the slot at the tail of the window, and its descriptor (address,
 length, plane, retries, tag, last-of-read flag, first and last host word) is
 written into the descriptor store, two ``fakeregfile_128x64`` side by side
 (128 entries of 128 bits, indexed by slot). The sprayer chooses the plane in
-the same cycle, by deficit round robin. Each plane's quantum is its
-``WEIGHT``, each packet costs its flit count (the header plus one flit for
-each 16-byte line it touches), and a plane is eligible only while its
+the same cycle, by deficit round robin. Each packet costs its flit count (the
+header plus one flit for each 16-byte line it touches) times w, the smallest
+nonzero ``WEIGHT`` among the enabled planes, and each plane's quantum is 17
+times its ``WEIGHT``. The lightest plane thus pays for exactly one full packet
+per visit, and the shares follow the ratios of the weights. The splitter
+multiplies the flit count by w into its packet register, so the sprayer's
+decision only compares. A plane is eligible only while its
 partition raises ``req_ready``, its ``PLANE_ENABLE`` bit is set and its weight
 is not zero. A new packet waits in the splitter until a plane is eligible, so
 a read accepted while no plane is enabled waits until the ring enables one.
@@ -131,7 +135,7 @@ time, and a packet that finds no slot free waits for the next one. Slots are
 therefore never left idle in front of a waiting read, which the workload's
 rate depends on (see *Sizes and margins*). A
 read of length 0 or above 4096 takes one slot, sends nothing, and completes at
-once with error.
+once with error, even while no plane is eligible.
 
 Request path in the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -139,9 +143,11 @@ Request path in the partition
 The partition frames the packet as one header flit with its CRC-32 and sends
 it when it holds a transmit credit. It pushes the slot, the send time, the
 first line and the line count into the sequence FIFO (one
-``fakeregfile_128x64``, 128 entries). The header carries the plane sequence
-number, which counts the requests on this plane, and the epoch that the
-partition took at its last reset. ``req_ready`` is low while the partition has
+``fakeregfile_128x64``, 128 entries). The header carries the 32-bit plane
+sequence number, which counts the requests on this plane, and the epoch that
+the partition took at its last reset. The sequence number counts on through a
+core reset alone and restarts at 0 only when both resets are asserted
+together. ``req_ready`` is low while the partition has
 no credit, its sequence FIFO is full, it is in reset, its settings have not
 arrived, or it is in its quiet period.
 
@@ -154,9 +160,10 @@ flit is registered at the port, and its CRC-32 is checked in the next stage.
 
 A header with a bad CRC is dropped, and so is every flit after it up to the
 next ``sop``. The loss shows later as a gap or a timeout. A good header
-whose epoch differs from the partition's own is stale, and its packet is
+whose epoch differs from the partition's own, or whose sequence number is not
+one of the last 128 that the plane has sent, is stale, and its packet is
 dropped in the same way. Every other good header pushes a header record
-(sequence number, line count and receive time) into
+(the low 16 bits of the sequence number, line count and receive time) into
 the header record queue beside the ingress FIFO, and its payload flits are
 staged in the ingress FIFO (two ``fakeregfile_64x64`` side by side, 64
 entries of 128 bits). A flit that arrives while the FIFO is empty bypasses it.
@@ -177,7 +184,13 @@ sequence FIFO, so the link never waits for it:
   output and its credits are returned.
 
 The head entry times out when its age exceeds ``TIMEOUT``. It is then popped
-and reported, but not while a record is waiting to match it.
+and reported, but not while a record is waiting to match it. At the ports, a
+response header that arrives up to ``TIMEOUT`` - 1 cycles after its request
+header left is matched, and one that arrives ``TIMEOUT`` or more cycles after
+it is timed out, unless an earlier record is still waiting. Only the record
+at the record queue's output holds a timeout back, while it is being
+classified or while it lies at or ahead of the head. A stale record being
+discarded and the records queued behind the output do not.
 
 Each plane has one ``evt_*`` port. The outcome of a packet (good, or CRC
 error for any bad payload flit) travels with its last word, and it has
@@ -256,7 +269,7 @@ is lost and no event needs a ready. A find-first search takes the lowest
 pending slot whenever the reissue is idle and the descriptor store's read port
 is free. The reissue reads the descriptor and stages the packet.
 
-If the packet has already had ``RETRY_LIMIT`` reissues, or no plane is a
+If the packet's retry count has reached ``RETRY_LIMIT``, or no plane is a
 candidate, it completes with error. The candidates are the planes that are
 enabled on the ring and have a nonzero weight. Each cycle the reissue chooses,
 in round-robin order, among the candidates whose ``req_ready`` is high. The
@@ -265,6 +278,12 @@ is ready for 2048 cycles, the failed plane is allowed too, and if none is
 ready for another 2048 cycles, the attempt counts as a retry. The retry limit
 then ends it with error, or the wait starts again. When the packet is sent,
 its retry count and plane are written back to the descriptor.
+
+The retry count is the reissues sent plus these 4,096-cycle wait-outs, and it
+is compared with ``RETRY_LIMIT`` at each failure and at each wait-out. With
+one failure and no plane ready, a ``RETRY_LIMIT`` of 1, 2 or 3 ends the packet
+after 1, 2 or 3 wait-outs. A waiting reissue also ends with error as soon as
+a new ``RETRY_LIMIT`` or candidate set makes it so.
 
 A staged reissue goes ahead of a new packet only in a cycle in which one of
 its allowed planes is ready. A plane that has stopped (``req_ready`` stuck
@@ -344,6 +363,9 @@ Throughput
    (0.235 a cycle, or 1,000 packets in 4,250 cycles). A full packet is four
    host words and the drain moves one host word a cycle, so the host port can
    take 0.25 packets a cycle. At full rate the drain is busy 16 cycles in 17.
+   The head check waits for the next slot's descriptor, which the prefetch
+   takes two cycles to read after each check, so packets of one or two host
+   words drain at one packet every three cycles.
 
 Plane register
    A plane makes one 256-bit word from two flits, so it offers a word at most
@@ -374,6 +396,15 @@ Slot coverage
    the margin is about 3 cycles of round trip. The rate depends on every
    slot being in use, which is why ``host_req_ready`` does not reserve slots
    for a whole read.
+
+   The rate and the covered round trip hold for any equal weights, because
+   the lightest plane's quantum is always one full packet. At the workload's
+   511-cycle round trip, equal weights of 1 to 255 all give 4,250 cycles per
+   1,000 packets (*Workload rate at the 454 ns round trip* in the run
+   records). Unequal weights send more packets to the heavier planes, and the
+   plane with the largest share sets the rate: weights of 1, 2, 3 and 4 give
+   6,800 cycles, one full packet every 17 cycles on the plane that carries
+   four tenths of them.
 
 Output FIFO depth
    A credit is taken by the head check or the sequencer in the cycle that
@@ -723,11 +754,14 @@ Core reset alone (``rst_n``)
    When the reset ends, each partition takes its settings and the new epoch,
    raises ``link_up``, returns its 64 receive credits and counts its transmit
    credits from zero as the fabric returns them. It then waits out the quiet
-   period and drops flits until the next ``sop``. Responses to requests made
-   before the reset carry the old epoch and are dropped as stale whenever
-   they arrive. ``host_req_ready`` rises once the top has its settings and
-   all four partitions have left the quiet period. A read offered in the
-   first cycle after that is taken.
+   period and drops flits until the next ``sop``. Its sequence numbers count
+   on from where they stood before the reset. Responses to requests made
+   before the reset carry the old epoch and a sequence number behind the new
+   head, so they are dropped as stale whenever they arrive. ``host_req_ready``
+   rises once the top has its settings and all four partitions have their
+   settings and epoch and have left the quiet period (each partition's
+   ``req_open``), whether or not their planes hold transmit credits. A read
+   offered in the first cycle after that is taken.
    The ring domain keeps running, and its registers are unchanged.
 
 Ring reset alone (``ring_rst_n``)
@@ -870,9 +904,12 @@ The model leaves out the following, on purpose:
   resets the fabric port. A ring reset alone changes nothing that the model
   holds. Resets so close together that the core and ring domains disagree
   on whether they overlapped are not modelled.
-* Sequence numbers and epochs do not wrap. The block's 16-bit sequence
-  numbers alias only if a plane holds more than 32,767 requests, and its
-  4-bit epoch only if a response survives 16 core resets.
+* Sequence numbers and epochs do not wrap, and the sequence number restarts
+  at each core reset, where the block's counts on. A stale response is
+  therefore told apart by its epoch in the model and by its sequence number
+  in the block. The block takes a stale response for a new one only after
+  2^32 more request headers have left on its plane (see the interface,
+  *Outcome where requests meet*).
 
 Model of the top pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1027,8 +1064,9 @@ Choices made for the models
 
 * A read's packets are one packet, since the splitter's order is not part of
   the protocol.
-* The reissue adds its retry when it takes the slot, and the second wait
-  adds one more, so ``RETRY_LIMIT`` counts reissues and waits out together.
+* The model adds the reissue's retry when it takes the slot, and the design
+  when it sends the packet. Each wait-out adds one more in both, so both end
+  the packet with error at the same failure or wait-out.
 * The plane of the last send is written back to the descriptor when the
   reissue sends, never when it only waits, so the descriptor store's write
   port is shared only with new packets, which a sending reissue holds back.
