@@ -115,7 +115,12 @@ DRAINED_PACKETS = 4
 SPAN_KEEP = 1
 SPAN_COMPARE = 2
 
-TURN_WARM_UP = 40
+# Deficits count in units of the smallest weight, and a change of weights
+# keeps them. A plane leaves a turn with less than one full packet's deficit
+# (17 x 17 units at WEIGHT 17), which at WEIGHT 1 pays for up to 16 more full
+# packets, two a turn, so the four planes settle within 4 x 2 x 16 packets
+# and a round.
+TURN_WARM_UP = 4 * 2 * 16 + 4
 TURN_CHECKED = 160
 
 PERIOD_PS = 889
@@ -850,8 +855,8 @@ def reads():
 
     # At WEIGHT 1 on every plane each quantum is 17 flits, the cost of a full
     # packet, so deficit round robin sends full packets to the planes in turn
-    # and leaves no deficit behind. A quantum of any other size would let a
-    # plane take two packets in a row now and then.
+    # once the deficits left at WEIGHT 17 are spent. A quantum of any other
+    # size would let a plane take two packets in a row now and then.
     case.phase("full packets at weight 1, planes in turn")
     for plane in range(4):
         case.set_weight(plane, 1)
