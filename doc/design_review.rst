@@ -9,7 +9,9 @@ to D6 are cases decided in a second reading of the plan, which the interface
 page now states. Rows P1 to P3 were found by the protocol models. Rows F1 to
 F9 are the findings of a review of the second top floorplan, its power grid
 and its clock gate placement, made on the specification alone before the
-floorplan was built.
+floorplan was built. Rows E1 to E3 are faults found in the laid-out design,
+each with a test that failed on it, and rows E4 to E8 are the findings of a
+review of their fixes.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +266,78 @@ floorplan was built.
      - None: the count follows from the link's fields (327 a plane) and the
        host ports (662).
      - ``make check-floorplan`` (pin order)
+   * - E1
+     - A core reset alone while plane 3's fabric holds both of its buffer's
+       requests: planes 0 to 2 return credits, plane 3's returns none, and
+       ``host_req_ready`` stays low for good, since it waited for each
+       partition's ``req_ready`` to be high once. Disabling plane 3 does not
+       help.
+     - Serious
+     - Each partition drives ``req_open`` (settings and epoch held, quiet
+       period over), and ``host_req_ready`` waits for those, not for
+       ``req_ready``.
+     - ``test=ready_without_credit`` (four variants)
+   * - E2
+     - ``WEIGHT`` 1 on every plane: the turn moved one plane per cycle and
+       refilled one weight, so a full packet of 17 flits left once every 17
+       cycles (96 headers in 1,572 cycles against 100 at the reset weights).
+     - Serious
+     - Each quantum is 17 times ``WEIGHT`` and each flit costs the smallest
+       weight in use, so the lightest plane pays one full packet a visit.
+     - ``test=small_weights``; weighted workload copies (run records,
+       *Workload rate at the 454 ns round trip*)
+   * - E3
+     - A response held by the fabric across 16 core resets, or until its
+       plane's 16-bit sequence number came round after 65,536 requests, was
+       returned as a later read's data.
+     - Minor
+     - A 32-bit sequence number that counts on through a core reset alone,
+       a check that keeps only the plane's last 128 requests, and a stated
+       limit of 2^32 cycles on the fabric.
+     - ``test=alias_epoch``, ``test=alias_sequence``
+   * - E4
+     - Weights 1, 255, 255 and 255 under the fix of E2: a heavy plane takes 255
+       full packets a visit, more than the 128 slots, and the rate falls to
+       about 10,600 cycles per 1,000 packets against 5,659 from the shares.
+     - Moderate
+     - The cost unit is at least a sixteenth of the largest weight, which
+       holds a visit to 16 full packets. The rate is then 5,636.
+     - Weighted workload copies (run records)
+   * - E5
+     - A ring write that changes the smallest weight leaves the deficits and
+       the waiting packet's cost in the old unit: one plane can take hundreds
+       of packets in a row, or a packet waits about 1,000 cycles with slots
+       free.
+     - Minor
+     - The deficits are cleared when the unit changes, and the waiting
+       packet's cost is scaled again each cycle.
+     - Not covered by a directed test
+   * - E6
+     - After a core reset, a plane that is disabled but whose fabric still
+       delivers old flits less than ``TIMEOUT`` apart keeps its partition in
+       the quiet period, and ``host_req_ready`` low, for as long as the
+       flits come.
+     - Moderate
+     - None in the design: ``host_req_ready`` waits for all four quiet
+       periods, as the reset rules state, because a partition leaves the
+       quiet period only when its fabric is idle. The interface gives the
+       rule.
+     - Not covered
+   * - E7
+     - The interface's partition port table did not list ``req_open``, said
+       that ``host_req_ready`` waits for free slots against the
+       specification, gave no limit for the stale check, and allowed a
+       power-up with one reset alone, which leaves the sequence count
+       unknown.
+     - Minor
+     - The interface lists ``req_open``, drops the slot clause, gives the
+       2^32-cycle limit and requires both resets together at power-up.
+     - Four-state simulation (both resets together at power-up)
+   * - E8
+     - The protocol model restarts the sequence number at each core reset and
+       never wraps the epoch, so the block's rejection of a response by a
+       sequence number behind the head after 16 core resets is not explored.
+     - Minor
+     - None in the model. The specification lists it among the model's
+       omissions.
+     - ``test=alias_epoch``

@@ -374,13 +374,13 @@ Resets of one domain
 --------------------
 
 Core reset alone (``rst_n``)
-   Every read in flight is abandoned and gets no host word. ``host_req_ready``, ``host_rsp_valid``, every ``planeN_tx_valid`` and ``planeN_link_up`` are low while the core domain is in reset. After release each partition takes the settings that its ring node holds and the new ``EPOCH``, returns its 64 receive credits, and then waits in a quiet period: it drops every flit received until more than ``TIMEOUT`` cycles pass with no flit received (a flit that arrives after exactly ``TIMEOUT`` empty cycles is still dropped, and the first flit accepted follows at least ``TIMEOUT`` + 1 empty cycles). Only then does it accept requests, and ``host_req_ready`` rises once the top has its own settings, all four partitions have left the quiet period and slots are free, whether or not the planes hold transmit credits. The plane sequence numbers count on from where they stood before the reset. Responses to requests made before the reset carry the old ``epoch`` or a sequence number behind the plane's sequence head, and are dropped as stale whenever they arrive, so they are never returned to the host. The ring domain, its registers and ``EPOCH`` are not changed, except that ``EPOCH`` counts the reset.
+   Every read in flight is abandoned and gets no host word. ``host_req_ready``, ``host_rsp_valid``, every ``planeN_tx_valid`` and ``planeN_link_up`` are low while the core domain is in reset. After release each partition takes the settings that its ring node holds and the new ``EPOCH``, returns its 64 receive credits, and then waits in a quiet period: it drops every flit received until more than ``TIMEOUT`` cycles pass with no flit received (a flit that arrives after exactly ``TIMEOUT`` empty cycles is still dropped, and the first flit accepted follows at least ``TIMEOUT`` + 1 empty cycles). Only then does it accept requests, and ``host_req_ready`` rises once the top has its own settings, all four partitions have left the quiet period, whether or not the planes hold transmit credits. The plane sequence numbers count on from where they stood before the reset. Responses to requests made before the reset carry a sequence number behind the plane's sequence head, and most carry the old ``epoch`` too, so they are dropped as stale if they arrive within the limit given in *Outcome where requests meet*, and are never returned to the host. The ring domain, its registers and ``EPOCH`` are not changed, except that ``EPOCH`` counts the reset.
 
 Ring reset alone (``ring_rst_n``)
    Every ring register except ``EPOCH`` returns to its reset value. ``EPOCH`` keeps its count, and it is cleared only while both resets are asserted at the same time. The ring ports take no word and send none while the ring domain is in reset, and a word in a node is lost. When it is released, every node sends its settings to the core domain, which then acts on the reset values. Traffic on the plane links and the host ports continues throughout, and the core keeps the epoch that it took at its own last reset.
 
 Both resets together
-   The resets are together when they are asserted at the same time for at least four ``ring_clk`` cycles. A reset alone must begin at least 16 ``ring_clk`` cycles after the other domain's reset has ended, because each domain sees the other's reset through a synchronizer and resets closer than that can be counted as alone by one domain and as together by the other. The whole block starts from reset. The fabric port must be reset too, so that no response from before the reset is delivered, because the epoch and the sequence numbers restart at zero.
+   The resets are together when they are asserted at the same time for at least four ``ring_clk`` cycles. A reset alone must begin at least 16 ``ring_clk`` cycles after the other domain's reset has ended, because each domain sees the other's reset through a synchronizer and resets closer than that can be counted as alone by one domain and as together by the other. The whole block starts from reset, and the first reset after power-up must be both resets together. The fabric port must be reset too, so that no response from before the reset is delivered, because the epoch and the sequence numbers restart at zero.
 
 Outcome where requests meet
 ---------------------------
@@ -471,6 +471,11 @@ The partition ``rq_plane`` is instantiated four times with no parameter override
      - 1
      - north
      - The partition takes a packet
+   * - ``req_open``
+     - out
+     - 1
+     - north
+     - The partition holds its settings and epoch and has left its quiet period
    * - ``wr_valid``, ``wr_slot[6:0]``, ``wr_word[2:0]``, ``wr_data[255:0]``
      - out
      - 267
@@ -501,6 +506,8 @@ The partition ``rq_plane`` is instantiated four times with no parameter override
      - 33
      - east
      - Ring to the east neighbour
+
+``req_open`` is a register. It is low in reset and rises once the settings and the epoch have arrived and the quiet period has ended, whichever comes last, and it does not fall again until the next core reset.
 
 ``req_ready`` is a register. It is low in reset, until the settings have arrived, through the quiet period, and whenever the partition could not send one more header (no transmit credit, or the sequence FIFO full). Outside reset it falls only in a cycle in which the partition takes a packet, so the top may offer a packet whenever it saw ``req_ready`` high in the previous cycle and offered none then.
 

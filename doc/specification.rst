@@ -756,8 +756,9 @@ Core reset alone (``rst_n``)
    credits from zero as the fabric returns them. It then waits out the quiet
    period and drops flits until the next ``sop``. Its sequence numbers count
    on from where they stood before the reset. Responses to requests made
-   before the reset carry the old epoch and a sequence number behind the new
-   head, so they are dropped as stale whenever they arrive. ``host_req_ready``
+   before the reset carry a sequence number behind the new head, and most
+   carry the old epoch too, so they are dropped as stale if they arrive within
+   2^32 cycles of their request. ``host_req_ready``
    rises once the top has its settings and all four partitions have their
    settings and epoch and have left the quiet period (each partition's
    ``req_open``), whether or not their planes hold transmit credits. A read
@@ -824,7 +825,8 @@ reference model and ends each run with ``BENCH PASS`` or ``BENCH FAIL``.
        at 50%, and low until the window fills.
    * - ``test=reads``
      - Short and unaligned reads (32 bytes at 0x1F0, 16 bytes at 0x108), bad
-       lengths, 16-byte packets among full ones, random lengths.
+       lengths, 16-byte packets among full ones, random lengths, and full
+       packets at weight 1 sent to the planes in turn.
    * - ``test=window``
      - Every slot in use, timers lowered with the window full, and the window
        refilled at full rate.
@@ -838,6 +840,14 @@ reference model and ends each run with ``BENCH PASS`` or ``BENCH FAIL``.
        it.
    * - ``test=mixed``
      - Random traffic with random faults and settings, two seeds.
+   * - ``test=ready_without_credit,small_weights,alias_epoch,alias_sequence``
+     - Four directed cases in one run, each from both resets together:
+       ``host_req_ready`` after a core reset and at power-up while plane 3's
+       fabric returns no credit (also with plane 3 disabled or at weight 0);
+       request headers at weight 1 and at weights 1, 2, 3 and 4 against the
+       reset weights, with each plane's share; a response held across 16 core
+       resets; a response held until its plane's sequence number comes round
+       again after 65,536 requests.
 
 The page *Regent-RQ design review* maps every review finding and every
 decided case to the run that covers it. Beside the testbench, the project
@@ -1070,9 +1080,13 @@ Choices made for the models
 * The plane of the last send is written back to the descriptor when the
   reissue sends, never when it only waits, so the descriptor store's write
   port is shared only with new packets, which a sending reissue holds back.
-* A stale header (wrong epoch) is dropped at the check stage with its
-  payload, and a stale sequence number at the record queue output. Both give
-  the same result at the ports.
+* A stale header (wrong epoch, or a sequence number outside the plane's
+  last 128 requests) is dropped at the check stage with its payload, and a
+  record behind the head at the record queue output. The packet is dropped
+  either way. The credits of a packet dropped at the check return as it is
+  checked, and those of a discarded record as its flits leave the ingress
+  FIFO. A record being classified holds a timeout back, as the response path
+  describes.
 * The slot is freed at its final pair read, as described above. The model
   checks that no write reaches the slot in the cycle of that read and that
   no stale word reaches the host.
