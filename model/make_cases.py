@@ -408,6 +408,20 @@ def workload():
     return case
 
 
+def weighted_workload(weights):
+    """The workload at the given WEIGHT of each plane, for the rate against weights (outside the bench list)."""
+    case = Case("workload_weights", 0x0000_0010_0000_0000)
+    case.phase(f"workload at weights {weights}")
+    for plane, weight in enumerate(weights):
+        case.set_weight(plane, weight)
+    case.rtt(PLAN_ROUND_TRIP_PS)
+    case.full_reads(150)
+    case.issue()
+    case.command(MEASURE, 0, 0, 400, 2200)
+    case.wait_idle()
+    return case
+
+
 def latency():
     case = Case("latency", 0x0000_0020_0000_0000)
     case.phase("latency: one packet at a time")
@@ -1484,10 +1498,18 @@ CASES = {
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("--weights", help="write only workload_weights, at these four weights (for example 1,2,3,4)")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     arguments = parser.parse_args()
     self_test()
     os.makedirs(arguments.out, exist_ok=True)
+    if arguments.weights:
+        weights = [int(weight) for weight in arguments.weights.split(",")]
+        if len(weights) != 4 or not all(0 <= weight <= 255 for weight in weights):
+            parser.error("--weights takes four weights from 0 to 255")
+        commands, read_count, word_count, fault_count = weighted_workload(weights).write(arguments.out)
+        print(f"workload_weights: {commands} commands, {read_count} reads, {word_count} host words")
+        return
     for name in arguments.names or CASES:
         case = CASES[name]()
         commands, read_count, word_count, fault_count = case.write(arguments.out)

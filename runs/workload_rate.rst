@@ -98,44 +98,41 @@ until the bench followed the new rule.
 Weights and short packets
 -------------------------
 
-The figures above use the reset weights. Scratch copies of the workload case
-(the bench of commit 4316660 built with Verilator 5.046, 150 reads of 4 KB,
-packets 400 to 2200 measured) set ``WEIGHT`` on all four planes by ring
-writes before the traffic:
+The figures above use the reset weights. The sprayer first kept each
+plane's quantum equal to its ``WEIGHT`` in flits. Scratch copies of the
+workload case on the bench of commit 4316660 (Verilator 5.046, 150 reads of
+4 KB, packets 400 to 2200 measured), with ``WEIGHT`` set on all four planes
+before the traffic, printed at the 454 ns round trip 17,062, 8,562 and 5,729
+cycles per 1,000 packets at equal weights of 1, 2 and 3, then 4,359 (4),
+4,297 (8), 4,274 (16), 4,250 (17), 4,313 (18), 4,500 (34) and 5,428 (255).
+Below 17 the turn moved one plane per cycle and refilled one weight, and
+above 17 a plane took ``WEIGHT`` / 17 full packets in a row.
 
-.. list-table:: Cycles per 1,000 packets against equal weights (scratch copies)
+The sprayer now counts deficits in a unit of the smallest weight in use (at
+least a sixteenth of the largest), and each quantum is 17 times the plane's
+weight. The same measurement, from the case that
+``python3 model/make_cases.py --out DIR/tests/cases --weights W0,W1,W2,W3``
+writes, run as ``+test=workload_weights`` in DIR on the bench that
+``signoff run signoff/regent_rq.toml --only bench`` built at commit 1b62a7a:
+
+.. list-table:: Cycles per 1,000 packets at the 454 ns round trip
    :header-rows: 1
 
-   * - Round trip
-     - 4
-     - 8
-     - 16
-     - 17
-     - 18
-     - 34
-     - 255
-   * - 400 ns
-     - 4312
-     - 4250
-     - 4250
-     - 4250
-     - 4250
-     - 4375
-     - 5025
-   * - 454 ns (511 cycles)
-     - 4359
-     - 4297
-     - 4274
-     - 4250
-     - 4313
-     - 4500
-     - 5428
+   * - Weights of planes 0 to 3
+     - Cycles
+   * - Equal: 1, 2, 3, 4, 8, 16, 17, 18, 34 or 255
+     - 4250 for each
+   * - 1, 2, 3, 4 and 17, 34, 51, 68
+     - 6800
+   * - 1, 64, 64, 64
+     - 5632
+   * - 1, 255, 255, 255
+     - 5636
 
-Of the weights tried, only 17 meets the goal at 454 ns. Above 17 the sprayer
-sends ``WEIGHT`` / 17 full packets in a row to one plane, and below 17 a plane
-needs more than one turn to pay for a packet, so slots are held longer.
-Weights of 1 to 3 give 17,062, 8,562 and 5,729 cycles at 454 ns, because the
-sprayer adds one weight a cycle and each packet costs 17 flits.
+With unequal weights the plane with the largest share sets the rate: at 1,
+2, 3, 4 the fourth plane carries four tenths of the packets at one full
+packet every 17 cycles, so 1,000 packets take 400 x 17 = 6,800 cycles.
+At 1, 255, 255, 255 the three heavy planes share the packets at 16 a visit.
 
 The same bench with 2,400 aligned reads of one packet each, in place of the
 4 KB reads, printed:
