@@ -6,7 +6,7 @@ Regent-RQ is the read requester and reorder buffer for one host socket of a memo
 
 The top `regent_rq` after its detailed route (route 5, M1 to M7): the four partitions along the south edge with the host spine between the second and third, the band of top-level logic above them, and the two rows of eight reorder macros. `runs/img/rq_plane_route.png` shows the routed partition.
 
-**Status: not signed off.** The RTL is frozen at commit 38bf69e; a later RTL change needs a reason from a report, a review or a failing test. Both levels pass their bench with full line coverage, and CI passes. The partition `rq_plane` is signed off at its freeze outline (83.16 um): `make signoff` rebuilt it from an empty build folder as route 4, with the same router iterations and figures as routes 2 and 3, a detailed route of 40 minutes on eight threads, and SIGNOFF PASS with 29 checks (runs/rq_plane_route_4.rst). The top `regent_rq` is not signed off. Its committed flow (floorplan 2, clock tree 6 with a copy of each clock gate for every 12 registers and its H-tree held below y = 150 um, and the global route with its slew repair) was routed in detail as route 5, cleanly in 1 hour 48 minutes (runs/regent_rq_route_5.rst). Against route 4 (runs/regent_rq_route_4.rst), whose global route had sent a clock trunk net round, hold at FF improves from -240.0 to -73.2 ps, port register skew at SS from 200.0 to 59.7 ps (limit 44.45 ps) and setup at SS from -509.2 to -345.4 ps (3,950 endpoints); 2,264 pins stay over the slew limit and 22 clock pins over 60 ps at TT. Most setup misses are on the write side: the crossbar owner registers into the macros' write data (about 1,580 endpoints), the plane 2 and 3 registers, which the placer leaves at the die's east end, into the western macros, and the read stage into the drain register. The ECO that `make signoff` runs after the route took setup over both corners from -345.4 to -239.5 ps by sizing and threshold swaps after its slew repair, but its detailed route was killed when the machine ran out of memory, with signoff's layout checks started beside it, so it wrote nothing. Flat timing across both levels on route 5 (`make flat-timing`) misses setup only in `func` at SS (-345.4 ps) and hold by 73 to 76 ps in both modes at both corners. Holding the plane registers' word nearer the array's middle met setup after the tree in three of five trials (the others missed on one and three endpoints) and cut the global route's wire by a fifth, but every trial left overflow at column 3's channel mouth, and the one whose stage went on read -631.7 ps at global route on the owner registers' and the read stage's paths (runs/regent_rq_place_15.rst), so the flow leaves them free. The floorplan's bar of no net over three times its span stays missed (74 nets on route 5, 37 of them macro read data). `signoff --only drc,lvs,ir,routing,placement` passed on route 5 (DRC on a sample of 250 windows), with a drop of 1.55% (VDD) and 1.56% (VSS) against the top's 2%. Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL was frozen at commit 38bf69e and changed after the top's layout for three faults, each shown first by a test that failed on it (commits 3d20cbd to c86a907, design review rows E1 to E8): `host_req_ready` now waits for each partition's `req_open` rather than its `req_ready`, the sprayer counts deficits in a unit of the smallest weight so that every equal weight gives 4,250 cycles per 1,000 packets, and requests carry a 32-bit plane sequence number that counts on through a core reset alone. Both levels pass their bench with full line coverage, and CI passes. `make signoff` is laying both levels out again from that RTL (see Full rebuild); until it has, the top's figures below are those of route 5, built from the RTL before these changes. The partition `rq_plane` is signed off at its freeze outline (83.16 um): `make signoff` rebuilt it from an empty build folder as route 4, with the same router iterations and figures as routes 2 and 3, a detailed route of 40 minutes on eight threads, and SIGNOFF PASS with 29 checks (runs/rq_plane_route_4.rst). The top `regent_rq` is not signed off. Its committed flow (floorplan 2, clock tree 6 with a copy of each clock gate for every 12 registers and its H-tree held below y = 150 um, and the global route with its slew repair) was routed in detail as route 5, cleanly in 1 hour 48 minutes (runs/regent_rq_route_5.rst). Against route 4 (runs/regent_rq_route_4.rst), whose global route had sent a clock trunk net round, hold at FF improves from -240.0 to -73.2 ps, port register skew at SS from 200.0 to 59.7 ps (limit 44.45 ps) and setup at SS from -509.2 to -345.4 ps (3,950 endpoints); 2,264 pins stay over the slew limit and 22 clock pins over 60 ps at TT. Most setup misses are on the write side: the crossbar owner registers into the macros' write data (about 1,580 endpoints), the plane 2 and 3 registers, which the placer leaves at the die's east end, into the western macros, and the read stage into the drain register. The ECO that `make signoff` runs after the route took setup over both corners from -345.4 to -239.5 ps by sizing and threshold swaps after its slew repair, but its detailed route was killed when the machine ran out of memory, with signoff's layout checks started beside it, so it wrote nothing. Flat timing across both levels on route 5 (`make flat-timing`) misses setup only in `func` at SS (-345.4 ps) and hold by 73 to 76 ps in both modes at both corners. Holding the plane registers' word nearer the array's middle met setup after the tree in three of five trials (the others missed on one and three endpoints) and cut the global route's wire by a fifth, but every trial left overflow at column 3's channel mouth, and the one whose stage went on read -631.7 ps at global route on the owner registers' and the read stage's paths (runs/regent_rq_place_15.rst), so the flow leaves them free. The floorplan's bar of no net over three times its span stays missed (74 nets on route 5, 37 of them macro read data). `signoff --only drc,lvs,ir,routing,placement` passed on route 5 (DRC on a sample of 250 windows), with a drop of 1.55% (VDD) and 1.56% (VSS) against the top's 2%. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -17,7 +17,7 @@ Figures come from the runs named. Timing and power involve the register-file and
 | Core clock, setup at SS with 5% OCV | 889 ps, slack at least 0 | `rq_plane` +46.1 ps (`signoff`, routes 2 to 4 at 83.16 um); `regent_rq` -345.4 ps routed on floorplan 2 with the committed flow (`signoff --only slack`, 3,950 of 19,127 endpoints, route 5), -509.2 ps on route 4 (3,114 of 19,131 endpoints), before the tree was held low, -894.4 ps routed on floorplan 2 (`signoff --only slack`, 4,172 of 18,787 endpoints, route 3, a trial) and -1,048.5 ps on the earlier floorplan (route 2); 0.0 ps after clock tree 3's repair on placement 11, -106.3 ps on placement 12 (691 endpoints), and -43.3 ps after clock tree 4's repair on placement 13 (581 endpoints), with placement parasitics | runs/rq_plane_route_2.rst, runs/regent_rq_route_5.rst, runs/regent_rq_route_4.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst, runs/regent_rq_place_11.rst, runs/regent_rq_cts_4.rst |
 | Hold at SS and FF | slack at least 0 | `rq_plane` +2.4 ps (`signoff`, route 2); `regent_rq` -76.4 ps at SS and -73.2 ps at FF on route 5 (`signoff --only slack`, 1,008 endpoints at FF, the worst a scan shift path between FIFO registers); -256.4 ps at SS and -240.0 ps at FF on route 4, behind a detoured clock trunk net; -66.3 ps at SS and -82.9 ps at FF on route 3, on the partitions' event outputs into the plane registers; -48.9 ps and -115.2 ps on route 2, on the link inputs | runs/rq_plane_route_1.rst, runs/regent_rq_route_5.rst, runs/regent_rq_route_4.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst |
 | Skew at port registers | within 5% of the period or 30 ps of the mean | `rq_plane` 31.2 ps at SS against 44.4 ps (`signoff`, route 2); `regent_rq` on route 5: 59.7 ps at SS (53 of 665 over, `signoff --only clocks`); on route 4: 200.0 ps at SS (495 of 665 over, behind the detoured trunk net); on route 3: 69.9 ps at SS (19 of 665 over, `signoff --only clocks`); on route 2: 52.3 ps at SS (62 of 666 port registers of `clk` over), 37.8 ps at TT (`make port-clock`, `signoff --only clocks`) | runs/rq_plane_route_1.rst, runs/regent_rq_route_5.rst, runs/regent_rq_route_4.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst |
-| Sustained rate, all planes full, 454 ns round trip | at most 4,250 cycles per 1,000 packets | 4,250 | bench `test=workload`, runs/workload_rate.rst |
+| Sustained rate, all planes full, 454 ns round trip | at most 4,250 cycles per 1,000 packets | 4,250 at the reset weights, and at every equal weight from 1 to 255 | bench `test=workload`; `make_cases.py --weights`, runs/workload_rate.rst |
 | Latency, last flit to first host word | at most 13 cycles | 12 | bench `test=latency` |
 | Coverage | 90% of lines and branches at both levels | lines 100% at both levels, branches 99.0% (`rq_plane`) and 99.5% (`regent_rq`) | CI |
 | SLVT share | at most 35% of cells | 9.0% of the 137,409 cells of the top and four partitions on route 5 (12,379 SLVT); 8.6% on route 2 (`regent_rq` 16.0%, the four partitions 2.8%) | `make check-targets` in `make signoff` on route 5, runs/regent_rq_route_5.rst; `make check-targets` on route 2 and the partition's ECO |
@@ -41,6 +41,7 @@ Figures come from the runs named. Timing and power involve the register-file and
 - The hand-off views are tried on route 2 with the 82.08 um partition; floorplan 2 has none until both levels are routed on it.
 - Mutant 17 of the partition's `mutants` draw (the write clock of the sequence FIFO macro inverted) survives because no input reaches the one case that it changes. The inverted clock writes each entry half a cycle early, which shows only when a read takes the address being written in the same cycle. That needs 128 unread entries, but `req_ready` keeps the FIFO at 128 entries or fewer, and the staged register holds one of them whenever two or more are unread, so at most 127 are unread. `make formal` proves by induction that no write meets a read of its address (formal/sequence.sby), and `make formal-cover` reaches a full FIFO at cycle 132.
 - Mutant 108 of the top's draw (bit 7 of `window_count` stuck at 0 at the input of `window_count + 8'd1` in `rq_window`) survives for the same reason. The bit is set only while all 128 slots are counted in the window, and the sprayer allocates a slot only while one is free, so the count is never incremented from 128. `make formal` proves this by induction (formal/window.sby), and fails to prove it without the sprayer's rule.
+- Mutant 7 of the partition's draw (the constant 1 in `tail_sequence - record_sequence - 16'd1` of `rq_plane_match` made 0) survives because the term that it changes no longer decides anything. The receive check keeps only responses to the plane's last 128 requests, so a record at the window's output always lies behind the tail, and one more than 127 behind it also lies behind the head, which the other distance finds. No input reaches a case in which the mutant changes the outcome. This was found by reasoning and has no proof in `make formal`.
 - Mutant 93 of the partition's draw (`!capture` stuck at 1 in `pending` of `rq_settings_cdc`) and mutant 23 of the top's draw (`access & access_write` stuck at 1 in `changed` of `u_plane1.u_registers`) make a plane's ring node send its settings to the core again whenever the crossing is idle. The core reloads values that it already holds, and a written setting reaches the core up to one `ring_clk` cycle earlier or later than it does now, never more than 3 `ring_clk` plus 3 `clk` cycles after the write's response leaves the node. That is inside the interface's bound of 8 `ring_clk` plus 4 `clk` cycles, so no bench that checks the interface can fail them.
 
 ## Using the repository
@@ -49,7 +50,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with its constraint, macro and supply checks, the floorplan check, the scan shift simulation through the placed partition's chains, the four-state simulation of both levels after reset, `signoff run --early` on the placed partition and on the synthesized top, and prints a closing line with the counts of passed and failed steps. On a clean checkout of commit 1d2f1f0 it took 9 minutes 51 seconds (9 passed, 0 failed) on the 15-core machine that built route 4 of the partition, beside the top's global route; on the earlier, slower machine it took about 17 minutes alone (commit ceb975e).
+It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the test of how `make signoff` scores a `signoff` run by its verdict line (`scripts/signoff_verdict_test.sh`), the partition's flow through placement with its constraint, macro and supply checks, the floorplan check, the scan shift simulation through the placed partition's chains, the four-state simulation of both levels after reset, `signoff run --early` on the placed partition and on the synthesized top, and prints a closing line with the counts of passed and failed steps. On a clean checkout of commit 1d2f1f0 it took 9 minutes 51 seconds (9 passed, 0 failed) on the 15-core machine that built route 4 of the partition, beside the top's global route; on the earlier, slower machine it took about 17 minutes alone (commit ceb975e).
 
 Other targets:
 
@@ -75,7 +76,7 @@ Builds go to `build/`, which may be a link to a cache folder.
 
 ### Full rebuild
 
-`make signoff` builds each level one stage at a time (synthesis, floorplan, placement, clock tree, global route, detailed route, finish, ECO, and the partition's abstract) on `SIGNOFF_CORES` threads (8 by default). The results repeat only at a fixed thread count, so keep it. `scripts/stages.py` records each finished stage under `build/LEVEL/stages/` with a hash of what it reads: the tool versions and the flow's own scripts, the level's RTL, constraints and pin order, the settings of the level's `config.mk` that the stage reads first, the hook scripts that those settings name with every project script that they source, and the record of the stage before it. At the top, synthesis also reads the partition's abstract. The hash is taken when the stage starts, so a file edited while the stage runs makes it run again next time. A setting that the stage table in `scripts/stages.py` does not name counts as a synthesis input.
+`make signoff` builds each level one stage at a time (synthesis, floorplan, placement, clock tree, global route, detailed route, finish, ECO, and the partition's abstract) on `SIGNOFF_CORES` threads (8 by default). The results repeat only at a fixed thread count, so keep it. `scripts/stages.py` records each finished stage under `build/LEVEL/stages/` with a hash of what it reads: the tool versions and the flow's own scripts, the level's RTL (for the partition, the sources that its design description lists; for the top, every RTL file), its constraints and the pin order, the settings of the level's `config.mk` that the stage reads first, the hook scripts that those settings name with every project script that they source, and the record of the stage before it. At the top, synthesis also reads the partition's abstract. The hash is taken when the stage starts, so a file edited while the stage runs makes it run again next time. A setting that the stage table in `scripts/stages.py` does not name counts as a synthesis input.
 
 A stopped run resumes where its inputs last changed: run `make signoff` again. It keeps every stage whose record matches, gives the kept results new dates in build order so that make takes them as current, and removes the results of the first changed stage and of every stage after it. A changed ECO script takes its level back to the finish stage, since the ECO edits the finish stage's results in place. The `signoff` runs are kept the same way, with their verdicts, when nothing that they read has changed. Dates alone never decide, so a fresh checkout over a kept build folder resumes too.
 
