@@ -34,6 +34,7 @@ module four_state_rq_plane;
   logic [63:0]  req_addr;
   logic [8:0]   req_len;
   logic         req_ready;
+  logic         req_open;
 
   logic         wr_valid;
   logic [6:0]   wr_slot;
@@ -105,6 +106,7 @@ module four_state_rq_plane;
       check("link_rx_credit", link_rx_credit, 1);
       check("link_up", link_up, 1);
       check("req_ready", req_ready, 1);
+      check("req_open", req_open, 1);
       check("wr_valid", wr_valid, 1);
       check("evt_valid", evt_valid, 1);
       check("evt_kind", evt_kind, 2);
