@@ -439,3 +439,13 @@ macros. Overflow is the global router's total over all layers.
      - 0 (router)
      - 62,749 design area (final report)
      - regent_rq_route_5.rst
+   * - rq_plane route 5
+     - rq_plane
+     - GDS on the RTL with ``req_open`` and the 32-bit sequence, rebuilt by ``make signoff`` from an empty build folder; detailed route 47 min 9 s; ``signoff`` 1.6d
+     - +42.9 (``signoff``)
+     - 0
+     - +8.2 (``signoff``)
+     - 0
+     - passed (``signoff``)
+     - 3,154
+     - rq_plane_route_5.rst

@@ -16,16 +16,16 @@ regent_rq,timed_endpoints,39288
 regent_rq,wire_length_um,1.96979e+06
 rq_plane,bench_cycles_per_1000_packets,4250
 rq_plane,bench_latency_cycles,12
-rq_plane,cell_area_um2,3056.42
+rq_plane,cell_area_um2,3154.43
 rq_plane,core_area_um2,6561
 rq_plane,die_area_um2,6915.59
 rq_plane,excepted_endpoints,484
 rq_plane,exceptions,10
-rq_plane,hold_slack_ns,0.002374
+rq_plane,hold_slack_ns,0.008158
 rq_plane,max_delays_ns,0.889
 rq_plane,period_ns,0.889
-rq_plane,power_mw,32.4886
-rq_plane,setup_slack_ns,0.046073
-rq_plane,synth_cells,16817
-rq_plane,timed_endpoints,18506
-rq_plane,wire_length_um,126693
+rq_plane,power_mw,32.8748
+rq_plane,setup_slack_ns,0.042876
+rq_plane,synth_cells,17450
+rq_plane,timed_endpoints,18676
+rq_plane,wire_length_um,131183

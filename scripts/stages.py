@@ -194,8 +194,9 @@ def stage_inputs(level):
     if level == "rq_plane":
         sourced_scripts(os.path.join(ROOT, "flow/lib/abstract.tcl"), scripts["abstract"])
 
-    # the sign-off run reads the benches, the cases, its configuration and, at the top, the partition's run
-    checked = tree_files("tb/**/*", "tests/**/*", "signoff/*", "model/**/*.py", "formal/**/*")
+    # the sign-off run reads the benches, the cases, its configuration, the recorded figures and, at the
+    # top, the partition's run
+    checked = tree_files("tb/**/*", "tests/**/*", "signoff/*", "model/**/*.py", "formal/**/*", "runs/signoff.csv")
     inputs["signoff"] += [f"{os.path.relpath(path, ROOT)} {file_digest(path)}" for path in checked]
     try:
         inputs["signoff"].append(subprocess.run(["signoff", "--version"], capture_output=True, text=True,
