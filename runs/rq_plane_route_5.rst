@@ -77,5 +77,9 @@ The router took two more iterations to clear four violations. Timing keeps
 its margin at SS and gains hold margin at FF; every figure that rests on the
 abstract register file views is an estimate.
 
+``runs/img/rq_plane_route.png`` is route 5's final database drawn by
+``flow/regent_rq/image.tcl`` (``IMAGE_WIRES=1``, 600 pixels), reduced to 64
+colours.
+
 Not checked here: the partition's flat timing inside the top, which waits
 for the top's route on the new RTL.
