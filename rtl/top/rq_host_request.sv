@@ -57,6 +57,9 @@ module rq_host_request (
   logic [4:0]  cost_fit;
   logic [4:0]  cost_full;
   logic [4:0]  flits;
+  logic [7:0]  end_low;
+  logic [12:0] cost_fit_scaled;
+  logic [12:0] cost_full_scaled;
   logic [12:0] cost_new;
   logic [12:0] cost_held;
 
@@ -172,9 +175,14 @@ module rq_host_request (
 
   // Scale the packet's flit count to the sprayer's unit
   // A waiting packet's cost follows a change of the unit one cycle later.
-  // Both products are ready before the sprayer's decision picks one.
-  assign cost_new  = 13'(fits ? cost_fit : cost_full) * 13'(cost_scale);
-  assign cost_held = 13'(flits) * 13'(cost_scale);
+  // Both costs of a new packet are scaled from the low byte of its end, and
+  // fits picks one after the multipliers, to keep the carry into fits off
+  // them. Every product is ready before the sprayer's decision picks one.
+  assign end_low          = first ? offset + length[7:0] - 8'd1 : end_stored[7:0];
+  assign cost_fit_scaled  = 13'(5'(end_low[7:4]) - 5'(offset[7:4]) + 5'd2) * 13'(cost_scale);
+  assign cost_full_scaled = 13'(cost_full) * 13'(cost_scale);
+  assign cost_new         = fits ? cost_fit_scaled : cost_full_scaled;
+  assign cost_held        = 13'(flits) * 13'(cost_scale);
 
   always_ff @(posedge clk) begin
     pkt_cost <= step ? cost_new : cost_held;

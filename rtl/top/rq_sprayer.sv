@@ -76,6 +76,7 @@ module rq_sprayer (
   logic [7:0]       weight_least;
   logic [7:0]       weight_most;
   logic [7:0]       unit;
+  logic [7:0]       unit_next;
   logic             rescale;
   logic [12:0]      full_cost;
   logic [3:0][12:0] quantum;
@@ -133,7 +134,7 @@ module rq_sprayer (
   always_comb begin
     logic [7:0] sixteenth;
     sixteenth = 8'((9'(weight_most) + 9'd15) >> 4);
-    unit      = weight_least > sixteenth ? weight_least : sixteenth;
+    unit_next = weight_least > sixteenth ? weight_least : sixteenth;
   end
 
   // Clear the deficits when the unit changes, since they count in the old one
@@ -141,10 +142,12 @@ module rq_sprayer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      unit       <= 8'd17;
       cost_scale <= 8'd17;
       full_cost  <= 13'(FULL_COST * 17);
       quantum    <= '0;
     end else begin
+      unit       <= unit_next;
       cost_scale <= unit;
       full_cost  <= 13'(unit) * 13'(FULL_COST);
       for (int p = 0; p < 4; p++) begin
