@@ -133,6 +133,10 @@ With unequal weights the plane with the largest share sets the rate: at 1,
 2, 3, 4 the fourth plane carries four tenths of the packets at one full
 packet every 17 cycles, so 1,000 packets take 400 x 17 = 6,800 cycles.
 At 1, 255, 255, 255 the three heavy planes share the packets at 16 a visit.
+The bench of commit 2b7c3e6, which registers the unit and scales a new
+packet's two candidate costs before choosing, gave the same figures at 1, 1,
+1, 1 and 255, 255, 255, 255 (4250), 1, 2, 3, 4 (6800) and 1, 255, 255, 255
+(5636); the other rows were not run again.
 
 The same bench with 2,400 aligned reads of one packet each, in place of the
 4 KB reads, printed:
