@@ -71,7 +71,10 @@ four jobs (13 min) wrote the new figures into ``runs/signoff.csv`` and gave
 ``SIGNOFF PASS rq_plane: 28 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults, record``. ``scripts/stages.py`` now counts that
 file among the sign-off run's inputs, so that a kept verdict is not scored
-against figures that have since been recorded.
+against figures that have since been recorded. The next ``make signoff``
+(commit 2b7c3e6) kept the partition's stages and ran ``signoff`` again on
+six jobs beside the top's build: ``SIGNOFF PASS rq_plane: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`` in 12 minutes.
 
 The router took two more iterations to clear four violations. Timing keeps
 its margin at SS and gains hold margin at FF; every figure that rests on the

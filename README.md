@@ -6,7 +6,7 @@ Regent-RQ is the read requester and reorder buffer for one host socket of a memo
 
 The top `regent_rq` after its detailed route (route 5, M1 to M7): the four partitions along the south edge with the host spine between the second and third, the band of top-level logic above them, and the two rows of eight reorder macros. `runs/img/rq_plane_route.png` shows the routed partition (route 5, on the current RTL).
 
-**Status: not signed off.** The RTL was frozen at commit 38bf69e and changed after the top's layout for three faults, each shown first by a test that failed on it (commits 3d20cbd to c86a907, design review rows E1 to E8): `host_req_ready` now waits for each partition's `req_open` rather than its `req_ready`, the sprayer counts deficits in a unit of the smallest weight so that every equal weight gives 4,250 cycles per 1,000 packets, and requests carry a 32-bit plane sequence number that counts on through a core reset alone. Both levels pass their bench with full line coverage, and CI passes. `make signoff` is laying both levels out again from that RTL (see Full rebuild); until it has, the top's figures below are those of route 5, built from the RTL before these changes. The partition `rq_plane` is signed off on the current RTL at its freeze outline (83.16 um): `make signoff` rebuilt it from an empty build folder as route 5, with a detailed route of 47 minutes on eight threads, setup +42.9 ps at SS and hold +8.2 ps at FF, and a run of `signoff` with `--record` gave SIGNOFF PASS with 28 checks after the figures had moved by the RTL change (runs/rq_plane_route_5.rst). The top `regent_rq` is not signed off. Its committed flow (floorplan 2, clock tree 6 with a copy of each clock gate for every 12 registers and its H-tree held below y = 150 um, and the global route with its slew repair) was routed in detail as route 5, cleanly in 1 hour 48 minutes (runs/regent_rq_route_5.rst). Against route 4 (runs/regent_rq_route_4.rst), whose global route had sent a clock trunk net round, hold at FF improves from -240.0 to -73.2 ps, port register skew at SS from 200.0 to 59.7 ps (limit 44.45 ps) and setup at SS from -509.2 to -345.4 ps (3,950 endpoints); 2,264 pins stay over the slew limit and 22 clock pins over 60 ps at TT. Most setup misses are on the write side: the crossbar owner registers into the macros' write data (about 1,580 endpoints), the plane 2 and 3 registers, which the placer leaves at the die's east end, into the western macros, and the read stage into the drain register. The ECO that `make signoff` runs after the route took setup over both corners from -345.4 to -239.5 ps by sizing and threshold swaps after its slew repair, but its detailed route was killed when the machine ran out of memory, with signoff's layout checks started beside it, so it wrote nothing. Flat timing across both levels on route 5 (`make flat-timing`) misses setup only in `func` at SS (-345.4 ps) and hold by 73 to 76 ps in both modes at both corners. Holding the plane registers' word nearer the array's middle met setup after the tree in three of five trials (the others missed on one and three endpoints) and cut the global route's wire by a fifth, but every trial left overflow at column 3's channel mouth, and the one whose stage went on read -631.7 ps at global route on the owner registers' and the read stage's paths (runs/regent_rq_place_15.rst), so the flow leaves them free. The floorplan's bar of no net over three times its span stays missed (74 nets on route 5, 37 of them macro read data). `signoff --only drc,lvs,ir,routing,placement` passed on route 5 (DRC on a sample of 250 windows), with a drop of 1.55% (VDD) and 1.56% (VSS) against the top's 2%. Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL was frozen at commit 38bf69e and changed after the top's layout for three faults, each shown first by a test that failed on it (commits 3d20cbd to c86a907, design review rows E1 to E8): `host_req_ready` now waits for each partition's `req_open` rather than its `req_ready`, the sprayer counts deficits in a unit of the smallest weight so that every equal weight gives 4,250 cycles per 1,000 packets, and requests carry a 32-bit plane sequence number that counts on through a core reset alone. Both levels pass their bench with full line coverage, and CI passes. `make signoff` is laying both levels out again from that RTL (see Full rebuild); until it has, the top's figures below are those of route 5, built from the RTL before these changes. The partition `rq_plane` is signed off on the current RTL at its freeze outline (83.16 um): `make signoff` rebuilt it from an empty build folder as route 5, with a detailed route of 47 minutes on eight threads, setup +42.9 ps at SS and hold +8.2 ps at FF, and, once its figures were recorded for the new RTL, its `signoff` run in `make signoff` gave SIGNOFF PASS with 29 checks (runs/rq_plane_route_5.rst). The top `regent_rq` is not signed off. Its committed flow (floorplan 2, clock tree 6 with a copy of each clock gate for every 12 registers and its H-tree held below y = 150 um, and the global route with its slew repair) was routed in detail as route 5, cleanly in 1 hour 48 minutes (runs/regent_rq_route_5.rst). Against route 4 (runs/regent_rq_route_4.rst), whose global route had sent a clock trunk net round, hold at FF improves from -240.0 to -73.2 ps, port register skew at SS from 200.0 to 59.7 ps (limit 44.45 ps) and setup at SS from -509.2 to -345.4 ps (3,950 endpoints); 2,264 pins stay over the slew limit and 22 clock pins over 60 ps at TT. Most setup misses are on the write side: the crossbar owner registers into the macros' write data (about 1,580 endpoints), the plane 2 and 3 registers, which the placer leaves at the die's east end, into the western macros, and the read stage into the drain register. The ECO that `make signoff` runs after the route took setup over both corners from -345.4 to -239.5 ps by sizing and threshold swaps after its slew repair, but its detailed route was killed when the machine ran out of memory, with signoff's layout checks started beside it, so it wrote nothing. Flat timing across both levels on route 5 (`make flat-timing`) misses setup only in `func` at SS (-345.4 ps) and hold by 73 to 76 ps in both modes at both corners. Holding the plane registers' word nearer the array's middle met setup after the tree in three of five trials (the others missed on one and three endpoints) and cut the global route's wire by a fifth, but every trial left overflow at column 3's channel mouth, and the one whose stage went on read -631.7 ps at global route on the owner registers' and the read stage's paths (runs/regent_rq_place_15.rst), so the flow leaves them free. The floorplan's bar of no net over three times its span stays missed (74 nets on route 5, 37 of them macro read data). `signoff --only drc,lvs,ir,routing,placement` passed on route 5 (DRC on a sample of 250 windows), with a drop of 1.55% (VDD) and 1.56% (VSS) against the top's 2%. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -27,7 +27,7 @@ Figures come from the runs named. Timing and power involve the register-file and
 | Global route of the top (plan finding R8) | no overflow | floorplan 2 (`fp2`, timing-driven placement): 0 after 30 iterations and after layer assignment, with 131 nets guided over three times their pins' half perimeter; placement 10 (untimed placement): 1,625 at iteration 20, not finished; placement 11: 993 after a five-iteration route of the placed design, against 1,219 for `fp2` by the same route; the early build of the committed flow: 360 after 30 iterations and layer assignment (306 on M4, at the middle columns' channel mouths); placement 13: 0 after 30 iterations and layer assignment, with 239 nets (clock tree 3), 184 nets (clock tree 4) and 205 nets (clock tree 5) over three times their pins' half perimeter; placement 14's `s7` without a tree: 8 after layer assignment; clock tree 6 on placement 13: 0 after layer assignment (global route 8 and `c11`, routed as routes 4 and 5); placement 15, the plane registers' word held nearer the array's middle: 34 to 171 after layer assignment, at column 3's channel mouth; route 2 had 108 | runs/regent_rq_floorplan_2.rst, runs/regent_rq_place_10.rst, runs/regent_rq_place_11.rst, runs/regent_rq_early_1.rst, runs/regent_rq_place_9.rst, runs/regent_rq_groute_4.rst, runs/regent_rq_groute_5.rst, runs/regent_rq_groute_6.rst, runs/regent_rq_place_14.rst, runs/regent_rq_groute_8.rst, runs/regent_rq_place_15.rst |
 | Static IR drop | at most 3% (1% partition, 2% top) | `regent_rq` on route 5, the committed flow: 1.55% (VDD) and 1.56% (VSS) in `signoff --only ir`, within 2%, as on route 3, the first of floorplan 2, and with the partition's 2.41% and 2.39% summed by hand; `rq_plane` 0.826% in `signoff` (route 5; 0.865% on route 2), within its 1%; `regent_rq` 3.48% (VDD) and 4.03% (VSS) in signoff run 1 of the top, over its 2%; summed 4.34% (VDD) and 4.85% (VSS) with the partition's route 2 (`check_targets.py ir`); the uniform M8 and M9 mesh with M7 pairs every 5.4 um read 1.62% and 1.78% on copies of route 2; floorplan 2's grid reads 3.64% and 3.67% in the flow's own analysis of placement 10, which read the route 2 copy about 1.1 points above `signoff`; the committed grid, with the spine's straps, the north margin's rows cut and the pair over the partitions, reads 2.06% and 2.07% on the early build's placement (`make regent_rq-ir-estimate`); all estimates | runs/regent_rq_route_5.rst, runs/regent_rq_route_3.rst, runs/rq_plane_route_2.rst, runs/regent_rq_route_2.rst, runs/regent_rq_ir_study_1.rst, runs/regent_rq_ir_floorplan_2.rst, runs/regent_rq_ir_band.rst |
 | Size | about 92,000 cells | 102,910 at first synthesis with 128 slots (4 x 16,439 + 37,154); 100,473 with 64 slots | runs/regent_rq_place_1.rst |
-| Sign-off | SIGNOFF PASS at both levels | `rq_plane`: SIGNOFF PASS (28 checks passed under `signoff` 1.6d with `--record`, route 5 on the current RTL at 83.16 um, built by `make signoff`, whose own run passed every check but the record of route 4's figures; route 4 on the earlier RTL passed 29); `regent_rq`: SIGNOFF FAIL on route 5 and on route 4 in `--only slack,clocks,electrical` (all three fail), on route 3 in `--only slack,clocks,electrical` (all three fail), and in its first whole run on route 2 (23 checks pass, drc included; slack, electrical, clocks and ir open) | runs/rq_plane_route_5.rst, runs/rq_plane_route_2.rst, runs/regent_rq_route_5.rst, runs/regent_rq_route_4.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst |
+| Sign-off | SIGNOFF PASS at both levels | `rq_plane`: SIGNOFF PASS (29 checks passed under `signoff` 1.6d in `make signoff` at commit 2b7c3e6, route 5 on the current RTL at 83.16 um, after a run with `--record` had written its figures; route 4 on the earlier RTL also passed 29); `regent_rq`: SIGNOFF FAIL on route 5 and on route 4 in `--only slack,clocks,electrical` (all three fail), on route 3 in `--only slack,clocks,electrical` (all three fail), and in its first whole run on route 2 (23 checks pass, drc included; slack, electrical, clocks and ir open) | runs/rq_plane_route_5.rst, runs/rq_plane_route_2.rst, runs/regent_rq_route_5.rst, runs/regent_rq_route_4.rst, runs/regent_rq_route_3.rst, runs/regent_rq_route_2.rst |
 
 ## Open items
 
