@@ -449,3 +449,13 @@ macros. Overflow is the global router's total over all layers.
      - passed (``signoff``)
      - 3,154
      - rq_plane_route_5.rst
+   * - regent_rq route 6
+     - regent_rq
+     - clock tree on the new RTL (commit 2b7c3e6) by ``make signoff``; global route running when recorded
+     - -73.6 after the tree (``regent_rq-timing``, SS)
+     - -4,536 (SS)
+     - +2.5 at FF
+     - not yet routed
+     - not run
+     - 61,593 design area (clock tree)
+     - regent_rq_route_6.rst
