@@ -451,11 +451,11 @@ macros. Overflow is the global router's total over all layers.
      - rq_plane_route_5.rst
    * - regent_rq route 6
      - regent_rq
-     - clock tree on the new RTL (commit 2b7c3e6) by ``make signoff``; global route running when recorded
-     - -73.6 after the tree (``regent_rq-timing``, SS)
-     - -4,536 (SS)
-     - +2.5 at FF
-     - not yet routed
+     - global route on the new RTL (commit 2b7c3e6) by ``make signoff``; detailed route running when recorded
+     - -223.4 at global route (``post_groute.tcl``, 1,534 endpoints); -73.6 after the tree
+     - -4,536 after the tree (SS)
+     - -52.9 at global route
+     - 0 after layer assignment
      - not run
      - 61,593 design area (clock tree)
      - regent_rq_route_6.rst

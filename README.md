@@ -6,7 +6,7 @@ Regent-RQ is the read requester and reorder buffer for one host socket of a memo
 
 The top `regent_rq` after its detailed route (route 5, M1 to M7): the four partitions along the south edge with the host spine between the second and third, the band of top-level logic above them, and the two rows of eight reorder macros. `runs/img/rq_plane_route.png` shows the routed partition (route 5, on the current RTL).
 
-**Status: not signed off.** The RTL was frozen at commit 38bf69e and changed after the top's layout for three faults, each shown first by a test that failed on it (commits 3d20cbd to c86a907, design review rows E1 to E8): `host_req_ready` now waits for each partition's `req_open` rather than its `req_ready`, the sprayer counts deficits in a unit of the smallest weight so that every equal weight gives 4,250 cycles per 1,000 packets, and requests carry a 32-bit plane sequence number that counts on through a core reset alone. Both levels pass their bench with full line coverage, and CI passes. `make signoff` is laying both levels out again from that RTL (see Full rebuild); until it has, the top's figures below are those of route 5, built from the RTL before these changes. The partition `rq_plane` is signed off on the current RTL at its freeze outline (83.16 um): `make signoff` rebuilt it from an empty build folder as route 5, with a detailed route of 47 minutes on eight threads, setup +42.9 ps at SS and hold +8.2 ps at FF, and, once its figures were recorded for the new RTL, its `signoff` run in `make signoff` gave SIGNOFF PASS with 29 checks (runs/rq_plane_route_5.rst). The top `regent_rq` is not signed off. Its committed flow (floorplan 2, clock tree 6 with a copy of each clock gate for every 12 registers and its H-tree held below y = 150 um, and the global route with its slew repair) was routed in detail as route 5, cleanly in 1 hour 48 minutes (runs/regent_rq_route_5.rst). Against route 4 (runs/regent_rq_route_4.rst), whose global route had sent a clock trunk net round, hold at FF improves from -240.0 to -73.2 ps, port register skew at SS from 200.0 to 59.7 ps (limit 44.45 ps) and setup at SS from -509.2 to -345.4 ps (3,950 endpoints); 2,264 pins stay over the slew limit and 22 clock pins over 60 ps at TT. Most setup misses are on the write side: the crossbar owner registers into the macros' write data (about 1,580 endpoints), the plane 2 and 3 registers, which the placer leaves at the die's east end, into the western macros, and the read stage into the drain register. The ECO that `make signoff` runs after the route took setup over both corners from -345.4 to -239.5 ps by sizing and threshold swaps after its slew repair, but its detailed route was killed when the machine ran out of memory, with signoff's layout checks started beside it, so it wrote nothing. Flat timing across both levels on route 5 (`make flat-timing`) misses setup only in `func` at SS (-345.4 ps) and hold by 73 to 76 ps in both modes at both corners. Holding the plane registers' word nearer the array's middle met setup after the tree in three of five trials (the others missed on one and three endpoints) and cut the global route's wire by a fifth, but every trial left overflow at column 3's channel mouth, and the one whose stage went on read -631.7 ps at global route on the owner registers' and the read stage's paths (runs/regent_rq_place_15.rst), so the flow leaves them free. The floorplan's bar of no net over three times its span stays missed (74 nets on route 5, 37 of them macro read data). `signoff --only drc,lvs,ir,routing,placement` passed on route 5 (DRC on a sample of 250 windows), with a drop of 1.55% (VDD) and 1.56% (VSS) against the top's 2%. Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL was frozen at commit 38bf69e and changed after the top's layout for three faults, each shown first by a test that failed on it (commits 3d20cbd to c86a907, design review rows E1 to E8): `host_req_ready` now waits for each partition's `req_open` rather than its `req_ready`, the sprayer counts deficits in a unit of the smallest weight so that every equal weight gives 4,250 cycles per 1,000 packets, and requests carry a 32-bit plane sequence number that counts on through a core reset alone. Both levels pass their bench with full line coverage, and CI passes. `make signoff` is laying both levels out again from that RTL (see Full rebuild); until it has, the top's figures below are those of route 5, built from the RTL before these changes. Route 6, the top on the new RTL, reached its detailed route in this build (runs/regent_rq_route_6.rst). The partition `rq_plane` is signed off on the current RTL at its freeze outline (83.16 um): `make signoff` rebuilt it from an empty build folder as route 5, with a detailed route of 47 minutes on eight threads, setup +42.9 ps at SS and hold +8.2 ps at FF, and, once its figures were recorded for the new RTL, its `signoff` run in `make signoff` gave SIGNOFF PASS with 29 checks (runs/rq_plane_route_5.rst). The top `regent_rq` is not signed off. Its committed flow (floorplan 2, clock tree 6 with a copy of each clock gate for every 12 registers and its H-tree held below y = 150 um, and the global route with its slew repair) was routed in detail as route 5, cleanly in 1 hour 48 minutes (runs/regent_rq_route_5.rst). Against route 4 (runs/regent_rq_route_4.rst), whose global route had sent a clock trunk net round, hold at FF improves from -240.0 to -73.2 ps, port register skew at SS from 200.0 to 59.7 ps (limit 44.45 ps) and setup at SS from -509.2 to -345.4 ps (3,950 endpoints); 2,264 pins stay over the slew limit and 22 clock pins over 60 ps at TT. Most setup misses are on the write side: the crossbar owner registers into the macros' write data (about 1,580 endpoints), the plane 2 and 3 registers, which the placer leaves at the die's east end, into the western macros, and the read stage into the drain register. The ECO that `make signoff` runs after the route took setup over both corners from -345.4 to -239.5 ps by sizing and threshold swaps after its slew repair, but its detailed route was killed when the machine ran out of memory, with signoff's layout checks started beside it, so it wrote nothing. Flat timing across both levels on route 5 (`make flat-timing`) misses setup only in `func` at SS (-345.4 ps) and hold by 73 to 76 ps in both modes at both corners. Holding the plane registers' word nearer the array's middle met setup after the tree in three of five trials (the others missed on one and three endpoints) and cut the global route's wire by a fifth, but every trial left overflow at column 3's channel mouth, and the one whose stage went on read -631.7 ps at global route on the owner registers' and the read stage's paths (runs/regent_rq_place_15.rst), so the flow leaves them free. The floorplan's bar of no net over three times its span stays missed (74 nets on route 5, 37 of them macro read data). `signoff --only drc,lvs,ir,routing,placement` passed on route 5 (DRC on a sample of 250 windows), with a drop of 1.55% (VDD) and 1.56% (VSS) against the top's 2%. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -31,7 +31,7 @@ Figures come from the runs named. Timing and power involve the register-file and
 
 ## Open items
 
-- The sprayer's deficit unit added a long path to the splitter: after the top's clock tree on the new RTL (route 6, still being built) a new packet's scaled cost misses setup by 73.6 ps at SS, the worst path at that stage, because its end feeds a 5 by 8 bit multiplier in the same cycle (runs/regent_rq_route_6.rst). Moving the scaling off that path (fractional deficits with quanta divided when a weight changes, or the end computed when the read is accepted) was not tried.
+- The sprayer's deficit unit added a long path to the splitter: after the top's clock tree on the new RTL (route 6, still being built) a new packet's scaled cost misses setup by 73.6 ps at SS, the worst path at that stage, and by 106.8 ps at the global route, because its end feeds a 5 by 8 bit multiplier in the same cycle (runs/regent_rq_route_6.rst). Moving the scaling off that path (fractional deficits with quanta divided when a weight changes, or the end computed when the read is accepted) was not tried. At the global route 152 endpoints also fail from the sprayer's registered weights into the plane request and descriptor registers (worst -51.7 ps), a group that route 5 did not show; the added fanout of the weights into the unit's minimum and maximum is a likely cause, not analysed. Route 6's global route otherwise reads -223.4 ps setup and -52.9 ps hold against route 5's -260.3 ps and -67.8 ps at the same stage.
 - The top's clock tree (clock tree 6: clock tree 5 with the partition branch roots trimmed by size, runs/regent_rq_cts_6.rst) is the project's own trunk and partition branch; the tree builder grows only the taps, and each clock gate is copied beside every group of at most 12 of its registers (24 up to clock tree 5), which the copy drives directly, so that a gate's clock comes one gate delay before its registers' instead of about 260 ps (runs/regent_rq_cts_4.rst). The groups follow the scan chain, so that a shift path crosses between copies once a group, and the ring clock has a partition branch of its own and a balance step like `clk`'s (runs/regent_rq_cts_5.rst). On placement 13 (run before the chain split) it leaves the top's registers at about 462 to 551 ps at SS (placement parasitics, mean 501.5 ps; aim: about 60 ps apart), 1,561 hold buffers (aim: hundreds) and setup at -43.3 ps after the tree's repair, mostly on the enables that `host_rsp_ready` drives into 530 response registers within the 399 ps left by its port budget. The partition balance steps by one `BUFx4`, about 26 ps, which leaves the partitions up to 13 ps off the top's registers and moves hundreds of hold buffers on the link input ports; a finer step was not tried. A later clock on the response registers (useful skew of 25 or 60 ps) cleared their setup misses but added 2,500 to 3,100 hold buffers, and is not used. The insertion delay of about 500 ps is set by the partitions, whose branch takes 265 ps over about 400 um from the west-edge pin and whose own tree takes 250 ps on the mean, against the aim of about 350 ps. The balance works at SS only. On placement 13 clock tree 6 leaves the partitions 1.5 ps off the top's registers (-12.6 ps with clock tree 5), with 1,826 hold buffers, 182 of them on the link inputs that needed none with the partitions 12.6 ps early; `CLOCK_PARTITION_OFFSET` sets that offset; a run with the partitions about 6.5 ps early put 284 hold buffers on the link inputs, so it stays 0, and why clock tree 5 had none there was not found. Routed on clock tree 5 (route 3), the gate copies' nets, each an `ICGx4` driving up to 24 registers directly, carry nearly all of the 811 clock pins over 60 ps at TT (worst 235 ps), and port register skew reads 69.9 ps at SS; with 12 registers a copy the tree's own estimate at SS counts 266 clock pins over 60 ps against 2,204 with 24, for 2,328 hold buffers against 1,826 and setup after the repair at -50.8 ps against -42.2 ps (runs/regent_rq_cts_6.rst); the flow now copies each gate for every 12 registers. With the earlier layer adjustments that tree's global route left 185 edges over capacity at the lower macro row's pin corners and the stage stopped; with M4 0.10 and M5 to M7 0.05 (now the flow's) it routed with none and 160 nets over three times their span, the fewest of floorplan 2 (run g3, runs/regent_rq_groute_7.rst). A stronger copy, `ICGx8DC` for 24 registers, left setup after the tree at -84.5 ps with 3,592 hold buffers, and is not used.
 - Floorplan 2's detour bar is missed by every attempt, and route 3 was routed in detail regardless (runs/regent_rq_route_3.rst): its 202 nets over three times their span are the global route's, and its worst setup paths run through them. The flow's global route of placement 13 left no overflow after layer assignment with clock trees 3, 4 and 5, but 239, 184 and 205 nets over three times their pins' half perimeter, most of them at x = 280 to 360 um, y = 140 to 180 um, where the read chains and plane buses of the eastern columns meet column 5's macro pins and the drain register, in a band whose cells fill only 20 to 43% of it; the worst setup at that stage is a plane bus wire into column 5 or 6 (-857 ps with clock tree 4, -1,098.3 ps with clock tree 5; runs/regent_rq_groute_4.rst to runs/regent_rq_groute_6.rst). Placement 14 held cells in place during global placement (flow/regent_rq/seed_place.tcl, runs/regent_rq_place_14.rst): the FIFO in dense bit slices over the spine, or the write gates in strips under their columns, overflowed the route several times more; a placement region was refused by the global placer, which counted 20,761 um2 of fixed area in any region; holding only the FIFO's drain and head registers in two layers over the spine (variant `s7`) cut the wire by 22% and the nets across x = 290 um from 4,051 to 2,548, but left 8 edges over capacity at the mouths of columns 2 to 4, where the bank logic then stood densest. The options are off in the committed flow. Clock nets held to M5 to M7 left 440 edges over capacity on M6, so they stay on M4 to M7. The project's timing target read figures at that stage from guides read back into a new session, which give no parasitics (the router's warning GRT-0008): those figures, in two earlier records, are void, and the target stops with FAIL at that stage. Placement 12 put 1,681 slew and 4,720 long-wire buffers against 40 and 1,183 for placement 11 (the same on four, six and eight threads), not analysed (runs/regent_rq_place_12.rst).
 - The partition's detailed route took 1 hour 13 minutes on eight threads on the earlier machine (route 3) and 40 minutes on this one (route 4), with the same iterations; its first three iterations work on far more than the violations' surroundings, so its time follows the block's whole wiring rather than a few hard spots (runs/rq_plane_route_4.rst).
