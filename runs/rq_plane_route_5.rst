@@ -2,7 +2,7 @@ rq_plane route 5: the partition after the reset, sprayer and sequence fixes
 ===========================================================================
 
 Three faults were mended in the RTL after route 5 of the top (commits
-3d20cbd to c86a907). Two of them change the partition: a new north output,
+3d20cbd to 2b7c3e6). Two of them change the partition: a new north output,
 ``req_open``, tells the top that the partition holds its settings and epoch
 and has left its quiet period, and the plane sequence number grows from 16
 to 32 bits, counts on through a core reset alone, and is checked at the

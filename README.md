@@ -6,7 +6,7 @@ Regent-RQ is the read requester and reorder buffer for one host socket of a memo
 
 The top `regent_rq` after its detailed route (route 5, M1 to M7): the four partitions along the south edge with the host spine between the second and third, the band of top-level logic above them, and the two rows of eight reorder macros. `runs/img/rq_plane_route.png` shows the routed partition (route 5, on the current RTL).
 
-**Status: not signed off.** The RTL was frozen at commit 38bf69e and changed after the top's layout for three faults, each shown first by a test that failed on it (commits 3d20cbd to c86a907, design review rows E1 to E8): `host_req_ready` now waits for each partition's `req_open` rather than its `req_ready`, the sprayer counts deficits in a unit of the smallest weight so that every equal weight gives 4,250 cycles per 1,000 packets, and requests carry a 32-bit plane sequence number that counts on through a core reset alone. Both levels pass their bench with full line coverage, and CI passes. `make signoff` is laying both levels out again from that RTL (see Full rebuild); until it has, the top's figures below are those of route 5, built from the RTL before these changes. Route 6, the top on the new RTL, reached its detailed route in this build (runs/regent_rq_route_6.rst). The partition `rq_plane` is signed off on the current RTL at its freeze outline (83.16 um): `make signoff` rebuilt it from an empty build folder as route 5, with a detailed route of 47 minutes on eight threads, setup +42.9 ps at SS and hold +8.2 ps at FF, and, once its figures were recorded for the new RTL, its `signoff` run in `make signoff` gave SIGNOFF PASS with 29 checks (runs/rq_plane_route_5.rst). The top `regent_rq` is not signed off. Its committed flow (floorplan 2, clock tree 6 with a copy of each clock gate for every 12 registers and its H-tree held below y = 150 um, and the global route with its slew repair) was routed in detail as route 5, cleanly in 1 hour 48 minutes (runs/regent_rq_route_5.rst). Against route 4 (runs/regent_rq_route_4.rst), whose global route had sent a clock trunk net round, hold at FF improves from -240.0 to -73.2 ps, port register skew at SS from 200.0 to 59.7 ps (limit 44.45 ps) and setup at SS from -509.2 to -345.4 ps (3,950 endpoints); 2,264 pins stay over the slew limit and 22 clock pins over 60 ps at TT. Most setup misses are on the write side: the crossbar owner registers into the macros' write data (about 1,580 endpoints), the plane 2 and 3 registers, which the placer leaves at the die's east end, into the western macros, and the read stage into the drain register. The ECO that `make signoff` runs after the route took setup over both corners from -345.4 to -239.5 ps by sizing and threshold swaps after its slew repair, but its detailed route was killed when the machine ran out of memory, with signoff's layout checks started beside it, so it wrote nothing. Flat timing across both levels on route 5 (`make flat-timing`) misses setup only in `func` at SS (-345.4 ps) and hold by 73 to 76 ps in both modes at both corners. Holding the plane registers' word nearer the array's middle met setup after the tree in three of five trials (the others missed on one and three endpoints) and cut the global route's wire by a fifth, but every trial left overflow at column 3's channel mouth, and the one whose stage went on read -631.7 ps at global route on the owner registers' and the read stage's paths (runs/regent_rq_place_15.rst), so the flow leaves them free. The floorplan's bar of no net over three times its span stays missed (74 nets on route 5, 37 of them macro read data). `signoff --only drc,lvs,ir,routing,placement` passed on route 5 (DRC on a sample of 250 windows), with a drop of 1.55% (VDD) and 1.56% (VSS) against the top's 2%. Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL was frozen at commit 38bf69e and changed after the top's layout for three faults, each shown first by a test that failed on it (commits 3d20cbd to 2b7c3e6, design review rows E1 to E8): `host_req_ready` now waits for each partition's `req_open` rather than its `req_ready`, the sprayer counts deficits in a unit of the smallest weight so that every equal weight gives 4,250 cycles per 1,000 packets, and requests carry a 32-bit plane sequence number that counts on through a core reset alone. Both levels pass their bench with full line coverage, and CI passes. `make signoff` is laying both levels out again from that RTL (see Full rebuild); until it has, the top's figures below are those of route 5, built from the RTL before these changes. Route 6, the top on the new RTL, reached its detailed route in this build (runs/regent_rq_route_6.rst). The partition `rq_plane` is signed off on the current RTL at its freeze outline (83.16 um): `make signoff` rebuilt it from an empty build folder as route 5, with a detailed route of 47 minutes on eight threads, setup +42.9 ps at SS and hold +8.2 ps at FF, and, once its figures were recorded for the new RTL, its `signoff` run in `make signoff` gave SIGNOFF PASS with 29 checks (runs/rq_plane_route_5.rst). The top `regent_rq` is not signed off. Its committed flow (floorplan 2, clock tree 6 with a copy of each clock gate for every 12 registers and its H-tree held below y = 150 um, and the global route with its slew repair) was routed in detail as route 5, cleanly in 1 hour 48 minutes (runs/regent_rq_route_5.rst). Against route 4 (runs/regent_rq_route_4.rst), whose global route had sent a clock trunk net round, hold at FF improves from -240.0 to -73.2 ps, port register skew at SS from 200.0 to 59.7 ps (limit 44.45 ps) and setup at SS from -509.2 to -345.4 ps (3,950 endpoints); 2,264 pins stay over the slew limit and 22 clock pins over 60 ps at TT. Most setup misses are on the write side: the crossbar owner registers into the macros' write data (about 1,580 endpoints), the plane 2 and 3 registers, which the placer leaves at the die's east end, into the western macros, and the read stage into the drain register. The ECO that `make signoff` runs after the route took setup over both corners from -345.4 to -239.5 ps by sizing and threshold swaps after its slew repair, but its detailed route was killed when the machine ran out of memory, with signoff's layout checks started beside it, so it wrote nothing. Flat timing across both levels on route 5 (`make flat-timing`) misses setup only in `func` at SS (-345.4 ps) and hold by 73 to 76 ps in both modes at both corners. Holding the plane registers' word nearer the array's middle met setup after the tree in three of five trials (the others missed on one and three endpoints) and cut the global route's wire by a fifth, but every trial left overflow at column 3's channel mouth, and the one whose stage went on read -631.7 ps at global route on the owner registers' and the read stage's paths (runs/regent_rq_place_15.rst), so the flow leaves them free. The floorplan's bar of no net over three times its span stays missed (74 nets on route 5, 37 of them macro read data). `signoff --only drc,lvs,ir,routing,placement` passed on route 5 (DRC on a sample of 250 windows), with a drop of 1.55% (VDD) and 1.56% (VSS) against the top's 2%. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
