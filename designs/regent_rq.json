@@ -68,6 +68,7 @@
       "tb/regent_rq_tb_host.sv",
       "tb/regent_rq_tb_scoreboard.sv",
       "tb/regent_rq_tb_ring.sv",
+      "tb/regent_rq_tb_spray.sv",
       "tb/regent_rq_tb_watchdog.sv",
       "tb/regent_rq_tb.sv"
     ],

@@ -162,6 +162,13 @@ module regent_rq_tb;
     .ring_out_data  (ring_out_data)
   );
 
+  regent_rq_tb_spray u_spray (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .tx_valid (tx_valid),
+    .tx_flit  (tx_flit)
+  );
+
   regent_rq_tb_watchdog u_watchdog (
     .clk (clk)
   );
@@ -490,6 +497,8 @@ module regent_rq_tb;
       plane_enable = data & 'hF;
     end else if (node >= 1 && node <= 4 && register == REG_TIMEOUT) begin
       timeout_setting[node - 1] = data & 'hFFFF;
+    end else if (node >= 1 && node <= 4 && register == REG_WEIGHT) begin
+      weight_setting[node - 1] = data & 'hFF;
     end
   endfunction
 
@@ -697,6 +706,7 @@ module regent_rq_tb;
     plane_enable = 'hF;
     for (int plane = 0; plane < 4; plane++) begin
       timeout_setting[plane] = RESET_TIMEOUT;
+      weight_setting[plane] = RESET_WEIGHT;
     end
     old_response_delay = 0;
     release_both();
@@ -734,6 +744,7 @@ module regent_rq_tb;
     plane_enable = 'hF;
     for (int plane = 0; plane < 4; plane++) begin
       timeout_setting[plane] = RESET_TIMEOUT;
+      weight_setting[plane] = RESET_WEIGHT;
     end
     ring_send.push_back({2'd0, 3'd0, 3'(REG_RETRY_LIMIT), 24'd0});
     ring_send_at.push_back(ring_release_cycle + 2);
@@ -1128,6 +1139,20 @@ module regent_rq_tb;
           end
           if (register[0]) begin
             reference_span = span;
+          end
+        end
+        OP_SPRAY_WATCH: begin
+          if (spray_watch) begin
+            note($sformatf("sprayer watch off: longest run %0d packets, longest wait %0d cycles", spray_run_worst, spray_wait_worst));
+          end
+          spray_watch = target != 0;
+          spray_run_limit = value;
+          spray_wait_limit = int'(extra);
+          spray_run_worst = 0;
+          spray_wait_worst = 0;
+          if (spray_watch) begin
+            note($sformatf("sprayer watch on at weights %s: runs of at most %0d packets (0: not checked), waits of at most %0d cycles",
+                           weight_text(), spray_run_limit, spray_wait_limit));
           end
         end
         default: begin

@@ -57,6 +57,7 @@ package regent_rq_tb_pkg;
   localparam int OP_POWER_UP      = 'h25;
   localparam int OP_WAIT_READY    = 'h26;
   localparam int OP_HEADER_SPAN   = 'h27;
+  localparam int OP_SPRAY_WATCH   = 'h28;
 
   // Fault kinds on a response
   localparam int FAULT_NONE        = 0;
@@ -85,6 +86,7 @@ package regent_rq_tb_pkg;
   localparam int REG_WEIGHT       = 0;
   localparam int REG_TIMEOUT      = 1;
   localparam int RESET_TIMEOUT    = 2250;
+  localparam int RESET_WEIGHT     = 17;
 
   // Clocking
   real    period_ns = 0.889;
@@ -167,6 +169,7 @@ package regent_rq_tb_pkg;
   int retry_limit = 3;
   int plane_enable = 4'hF;
   int timeout_setting [4] = '{RESET_TIMEOUT, RESET_TIMEOUT, RESET_TIMEOUT, RESET_TIMEOUT};
+  int weight_setting [4] = '{RESET_WEIGHT, RESET_WEIGHT, RESET_WEIGHT, RESET_WEIGHT};
 
   // Plane controls
   longint round_trip [4] = '{default: 0};
@@ -187,6 +190,13 @@ package regent_rq_tb_pkg;
   bit sent_once = 0;
   int drip_gap [4][$];
   int drip_pause [4][$];
+
+  // Sprayer watch: limits while it is on, and the worst seen since it was turned on
+  bit spray_watch = 0;
+  int spray_run_limit = 0;
+  int spray_wait_limit = 0;
+  int spray_run_worst = 0;
+  int spray_wait_worst = 0;
 
   // Request headers on all planes since the last mark
   longint header_cycles [$];
@@ -297,6 +307,12 @@ package regent_rq_tb_pkg;
                               plane, stat[plane][STAT_REQUESTS], pending[plane], rx_credits[plane], block_credits[plane], buffer_used[plane])};
     end
     return text;
+  endfunction
+
+  // Name the weights and enable mask for a message
+  function automatic string weight_text();
+    return $sformatf("%0d %0d %0d %0d, mask %04b", weight_setting[0], weight_setting[1], weight_setting[2],
+                     weight_setting[3], 4'(plane_enable));
   endfunction
 
   // Judge no output before the reset has reached every register
