@@ -57,6 +57,7 @@ PLANE_PHANTOM = 0x24
 POWER_UP = 0x25
 WAIT_READY = 0x26
 HEADER_SPAN = 0x27
+SPRAY_WATCH = 0x28
 NEW_PLANE_EACH_TIME = 0xF0
 
 ALL_PLANES = 4
@@ -254,6 +255,28 @@ class Case:
         self.ring_write(node(plane), WEIGHT, weight)
         for other in sorted(before - after):
             self.forbid(other)
+
+    def set_weights(self, weights):
+        """Write the weights of several planes back to back on the ring, in plane order, so that
+        the core takes them a few cycles apart."""
+        before = self.allowed()
+        written = [plane for plane in range(4) if weights[plane] != self.weights[plane]]
+        self.weights = list(weights)
+        after = self.allowed()
+        for plane in sorted(after - before):
+            self.forbid(plane, False)
+        for plane in written:
+            self.ring_raw(ring_word(1, node(plane), WEIGHT, weights[plane]), ring_word(2, 0, WEIGHT, weights[plane]))
+        self.command(RING_FLUSH)
+        for plane in sorted(before - after):
+            self.forbid(plane)
+
+    def spray_watch(self, wait_limit=0):
+        """Check the sprayer's runs and waits at the current weights from here on; 0 turns the watch off."""
+        if wait_limit:
+            self.command(SPRAY_WATCH, 1, 0, spray_run_limit(self.weights, self.enable), wait_limit)
+        else:
+            self.command(SPRAY_WATCH)
 
     def reset_settings(self):
         for plane in sorted(set(range(4)) - self.allowed()):
@@ -1477,6 +1500,83 @@ def alias_sequence():
     return case
 
 
+def cost_unit(weights, enable):
+    """The sprayer's cost unit: the smallest weight in use, or a sixteenth of the largest if that is more."""
+    used = [weight for plane, weight in enumerate(weights) if enable >> plane & 1 and weight]
+    return max(min(used), -(-max(used) // 16))
+
+
+def spray_run_limit(weights, enable):
+    """Most full packets that one plane can take in a row, or 0 when it is the only plane in use.
+
+    A visit starts with less than a full packet's deficit left over and adds the quantum of 17 W,
+    so it pays for at most ceil(W / unit) full packets of 17 units, which the unit's sixteenth
+    rule holds to 16. A plane whose quantum pays less than a full packet still sends once in
+    every ceil(unit / W) of its visits, which ends the runs of the others.
+    """
+    used = {plane: weight for plane, weight in enumerate(weights) if enable >> plane & 1 and weight}
+    if len(used) < 2:
+        return 0
+    unit = cost_unit(weights, enable)
+    limit = 0
+    for plane, weight in used.items():
+        visits = min(-(-unit // other) for peer, other in used.items() if peer != plane)
+        limit = max(limit, -(-weight // unit) * visits)
+    return limit
+
+
+# With a slot free, the splitter's packet leaves once the turn reaches a plane
+# that can pay for it: at most four advances of one cycle, and two cycles for
+# that plane's request register to empty. A new read reaches a plane port five
+# register edges after the host port, so its packet shows there within 11
+# cycles. The limit leaves a few cycles for the bench's sampling.
+SPLITTER_WAIT_LIMIT = 16
+
+
+def weight_change():
+    case = Case("weight_change", 0x0000_00F0_0000_0000)
+    count = 1600
+    case.power_up()
+    case.rtt(cycles_ps(100))
+    case.set_weights([255] * 4)
+
+    # Reads of one full packet each keep a packet in the splitter, and the
+    # weights change while it waits. Each change moves the cost unit. The
+    # watch starts again once the write has reached the core, since the bench
+    # waits 10 ring and 6 core cycles after the response, beyond the
+    # interface's 8 and 4.
+    case.phase("full packets at weights 255")
+    first, _ = case.series(case.fresh(256 * count), count, 256, 256)
+    case.issue()
+    case.wait_accept(first + 150)
+    case.spray_watch(SPLITTER_WAIT_LIMIT)
+    # Single writes move the unit between 255 and 16. Writes to all four
+    # nodes back to back move it between 255 and 1. Plane 0's write lands
+    # first, so from 255, 0, 0, 0 no plane is eligible for a moment, and the
+    # waiting packet, costed at 17 x 255, cannot leave before the new unit.
+    steps = [
+        ("plane 0 to 1, unit 255 to 16", [1, 255, 255, 255], 400),
+        ("plane 0 back to 255, unit 16 to 255", [255, 255, 255, 255], 700),
+        ("all planes to 1, unit 255 to 1", [1, 1, 1, 1], 900),
+        ("plane 0 alone at 255, unit 1 to 255", [255, 0, 0, 0], 1100),
+        ("planes 1 to 3 at 1, unit 255 to 1", [0, 1, 1, 1], 1160),
+        ("reset weights, unit 1 to 17", [17, 17, 17, 17], 1360),
+    ]
+    for text, weights, accepted in steps:
+        case.wait_accept(first + accepted)
+        case.phase(text)
+        case.spray_watch()
+        changed = [plane for plane in range(4) if weights[plane] != case.weights[plane]]
+        if len(changed) == 1:
+            case.set_weight(changed[0], weights[changed[0]])
+        else:
+            case.set_weights(weights)
+        case.spray_watch(SPLITTER_WAIT_LIMIT)
+    case.wait_idle()
+    case.spray_watch()
+    return case
+
+
 CASES = {
     "workload": workload,
     "latency": latency,
@@ -1492,6 +1592,7 @@ CASES = {
     "small_weights": small_weights,
     "alias_epoch": alias_epoch,
     "alias_sequence": alias_sequence,
+    "weight_change": weight_change,
 }
 
 
