@@ -89,7 +89,7 @@
       "+test=ring_reset",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
-      "+test=ready_without_credit,small_weights,alias_epoch,alias_sequence +max_cycles=300000"
+      "+test=ready_without_credit,small_weights,alias_epoch,alias_sequence,weight_change +max_cycles=300000"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_plane0"

@@ -311,7 +311,7 @@ review of their fixes.
      - Minor
      - The deficits are cleared when the unit changes, and the waiting
        packet's cost is scaled again each cycle.
-     - Not covered by a directed test
+     - ``test=weight_change``
    * - E6
      - After a core reset, a plane that is disabled but whose fabric still
        delivers old flits less than ``TIMEOUT`` apart keeps its partition in

@@ -840,14 +840,18 @@ reference model and ends each run with ``BENCH PASS`` or ``BENCH FAIL``.
        it.
    * - ``test=mixed``
      - Random traffic with random faults and settings, two seeds.
-   * - ``test=ready_without_credit,small_weights,alias_epoch,alias_sequence``
-     - Four directed cases in one run, each from both resets together:
+   * - ``test=ready_without_credit,small_weights,alias_epoch,alias_sequence,weight_change``
+     - Five directed cases in one run, each from both resets together:
        ``host_req_ready`` after a core reset and at power-up while plane 3's
        fabric returns no credit (also with plane 3 disabled or at weight 0);
        request headers at weight 1 and at weights 1, 2, 3 and 4 against the
        reset weights, with each plane's share; a response held across 16 core
        resets; a response held until its plane's sequence number comes round
-       again after 65,536 requests.
+       again after 65,536 requests; ``WEIGHT`` writes in a stream of full
+       packets that move the sprayer's unit between 255, 16 and 1, after each
+       of which no plane may take more packets in a row than its weights
+       allow and no packet may wait in the splitter over 16 cycles with a
+       slot free.
 
 The page *Regent-RQ design review* maps every review finding and every
 decided case to the run that covers it. Beside the testbench, the project
