@@ -119,12 +119,18 @@ length, plane, retries, tag, last-of-read flag, first and last host word) is
 written into the descriptor store, two ``fakeregfile_128x64`` side by side
 (128 entries of 128 bits, indexed by slot). The sprayer chooses the plane in
 the same cycle, by deficit round robin. Each packet costs its flit count (the
-header plus one flit for each 16-byte line it touches) times w, the smallest
-nonzero ``WEIGHT`` among the enabled planes, and each plane's quantum is 17
-times its ``WEIGHT``. The lightest plane thus pays for exactly one full packet
-per visit, and the shares follow the ratios of the weights. The splitter
-multiplies the flit count by w into its packet register, so the sprayer's
-decision only compares. A plane is eligible only while its
+header plus one flit for each 16-byte line it touches) times the unit u, and
+each plane's quantum is 17 times its ``WEIGHT``. The unit is the smallest
+nonzero ``WEIGHT`` among the enabled planes, or the largest divided by 16 and
+rounded up where that is more. Where the smallest weight sets u, the lightest
+plane pays for exactly one full packet per visit. The sixteenth keeps a visit
+to at most 16 full packets, so that one plane cannot take the whole window,
+and the shares follow the ratios of the weights. A visit ends once the
+plane's deficit cannot pay for a full packet, and the remainder stays with
+the plane. When a ring write changes u, every deficit is cleared and the
+packet waiting in the splitter is costed in the new unit from the next cycle.
+The splitter keeps the flit count and multiplies it by u every cycle, so the
+sprayer's decision only compares. A plane is eligible only while its
 partition raises ``req_ready``, its ``PLANE_ENABLE`` bit is set and its weight
 is not zero. A new packet waits in the splitter until a plane is eligible, so
 a read accepted while no plane is enabled waits until the ring enables one.
