@@ -329,7 +329,7 @@ A node that receives a read or write with ``hop`` zero takes it and sends a resp
      - ``WEIGHT``
      - RW, 8 bits
      - 17
-     - Deficit round robin weight: new packets are shared among the eligible planes in the ratio of their weights, and the plane of the smallest weight gets one full packet per turn; 0 stops new packets and reissues on the plane
+     - Deficit round robin weight: new packets are shared among the eligible planes in the ratio of their weights, at most 16 full packets a visit; 0 stops new packets and reissues on the plane
    * - 1
      - ``TIMEOUT``
      - RW, 16 bits

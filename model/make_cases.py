@@ -116,11 +116,10 @@ DRAINED_PACKETS = 4
 SPAN_KEEP = 1
 SPAN_COMPARE = 2
 
-# Deficits count in units of the smallest weight, and a change of weights
-# keeps them. A plane leaves a turn with less than one full packet's deficit
-# (17 x 17 units at WEIGHT 17), which at WEIGHT 1 pays for up to 16 more full
-# packets, two a turn, so the four planes settle within 4 x 2 x 16 packets
-# and a round.
+# Deficits count in the sprayer's unit and are cleared when a write changes
+# it. The warm-up still allows for deficits kept across a write, which leave
+# a plane up to 16 full packets, two a turn, so the four planes settle within
+# 4 x 2 x 16 packets and a round.
 TURN_WARM_UP = 4 * 2 * 16 + 4
 TURN_CHECKED = 160
 
