@@ -9,16 +9,13 @@ scan and configuration ring on its west edge. The ports, formats, registers
 and reset rules are given in the page *Regent-RQ interface*, and the reasons
 behind the floorplan in the page *Regent-RQ specification*.
 
-The block is not signed off. The partition passes sign-off. The top's
-floorplan 2, which is built around the partition's freeze outline and has a
-new power grid, has been routed in detail three times (routes 3 to 5 in the
-run records), and each route misses setup, hold, port register skew, clock
-slew, and the slew and capacitance limits. The hand-off views, the flat timing and
-the port figures below are still those of route 2 of the earlier floorplan
-(floorplan 1), and they will be written again once the top is closed on
-floorplan 2. Every figure below names the run that produced it. Figures of
-floorplan 2 that come from its scripts rather than a run are marked as
-planned.
+The block is not signed off. The partition ``rq_plane`` passes sign-off on
+rq_plane route 5. The top's current layout is route 6, built on floorplan 2
+with clock tree 6 from the current RTL. Before its timing ECO, route 6 misses
+setup, hold, port register skew, clock slew, and the slew and capacitance
+limits, as listed in *Results*. Every figure below names the run that produced
+it, and a figure that was not measured on route 6 or on rq_plane route 5 is
+marked so.
 
 Outline and placement
 ---------------------
@@ -32,34 +29,26 @@ on M7, M8 and M9, so no layer is left for your wires to cross it.
    :header-rows: 1
 
    * - Figure
-     - Floorplan 2 (routes 3 to 5)
-     - Floorplan 1 (route 2)
+     - Route 6
    * - Die
      - 423.792 x 280.8 um
-     - 419.472 x 270.0 um
    * - Core
      - 1.08 um inside the die on every side
-     - 1.08 um inside the die on every side
    * - Partition outline
-     - 83.16 x 83.16 um
-     - 82.08 x 82.08 um
+     - 83.16 x 83.16 um (rq_plane route 5)
    * - Partitions (x of the south-west corner, all R0, y = 4.32 um)
      - 5.184, 98.496, 241.92, 335.232 um
-     - 5.184, 97.632, 239.76, 332.208 um
    * - Channels ``u_plane0`` to ``u_plane1`` and ``u_plane2`` to ``u_plane3``
      - 10.152 um
-     - 10.368 um
    * - Host spine between ``u_plane1`` and ``u_plane2``
      - 60.264 um
-     - 60.048 um
    * - East margin
      - 5.4 um
-     - 5.184 um
 
-The partition positions of route 2 are those that ``make handoff`` read back
-from the flat GDS of route 2. The 16 reorder macros stand in two rows of eight
-columns in the north part of the die, and the two descriptor macros at the
-head of the host spine.
+The positions are read from route 6's final DEF. The 16 reorder macros stand
+in R0 in two rows of eight columns in the north part of the die, with their
+south edges at y = 170.64 and 228.96 um. The two descriptor macros stand side
+by side in R0 at the head of the host spine, at y = 51.84 um.
 
 Pins
 ----
@@ -82,38 +71,31 @@ holds only about 625 pins across the spine. Every south pin is 0.4 um deep,
    * - Group
      - Pins
      - Layer
-     - x span, floorplan 2 (planned)
-     - x span, route 2
+     - x span, route 6
    * - ``plane0_*``
      - 327
      - M5
-     - 13.836 to 76.428 um
      - 13.836 to 76.428 um
    * - ``plane1_*``
      - 327
      - M5
      - 107.148 to 169.740 um
-     - 106.284 to 168.876 um
    * - ``host_req_*``
      - 130
      - M5 and M7, alternating
-     - about 182.65 to 194.00 um
-     - 180.732 to 192.016 um
+     - 182.652 to 194.000 um
    * - ``host_rsp_*``
      - 532
      - M5 and M7, alternating
-     - about 194.12 to 239.92 um
-     - 192.108 to 238.736 um
+     - 194.124 to 240.912 um
    * - ``plane2_*``
      - 327
      - M5
      - 250.572 to 313.164 um
-     - 248.412 to 311.004 um
    * - ``plane3_*``
      - 327
      - M5
      - 343.884 to 406.476 um
-     - 340.860 to 403.452 um
 
 Every bus runs from bit 0 up. Within a plane group the transmit fields come
 first (``tx_valid``, ``tx_sop``, ``tx_flit``, ``tx_crc`` and ``tx_credit``),
@@ -134,50 +116,41 @@ order below. Each is 0.4 um deep and 0.024 um wide.
    :header-rows: 1
 
    * - Pins
-     - y, floorplan 2 (planned)
-     - y, route 2
+     - y, route 6
    * - ``scan_in[0]`` to ``scan_in[5]``
      - 92.508 to 96.108 um
-     - 91.404 to 95.004 um
    * - ``scan_out[0]`` to ``scan_out[5]``
      - 96.828 to 100.428 um
-     - 95.724 to 99.324 um
    * - ``scan_en``
      - 101.148 um
-     - 100.044 um
    * - ``rst_n``
      - 101.868 um
-     - 100.764 um
    * - ``clk``
      - 102.588 um
-     - 101.484 um
    * - ``ring_clk``
      - 103.308 um
-     - 102.204 um
    * - ``ring_rst_n``
      - 104.028 um
-     - 102.924 um
    * - ``ring_in_valid``, ``ring_in_data[0]`` to ``ring_in_data[31]``
      - 104.748 to 127.788 um
-     - 103.644 to 126.684 um
    * - ``ring_out_valid``, ``ring_out_data[0]`` to ``ring_out_data[31]``
      - 128.508 to 151.548 um
-     - 127.404 to 150.444 um
 
-The west pins start 5 um above the partitions' north edge, beside the band of
-shared logic.
+The pin positions in both tables are the pin centres in route 6's final DEF.
+The west pins start about 5 um above the partitions' north edge, beside the
+band of shared logic.
 
 Partition pins
 ~~~~~~~~~~~~~~
 
 You need the partition's pins only if you time or check the top
-hierarchically with the partition's abstract. Its link pins lie on the south
-edge on M5 (from 8.64 um, 0.192 um apart), its request, crossbar, event and
-weight pins on the north edge on M5 (from 4.32 um, 0.144 um apart), its
-clocks, resets, scan inputs and ring input on the west edge on M4 (from
-24.0 um, 0.384 um apart), and its scan and ring outputs on the east edge on M4
-(from 2.4 um, 0.192 um apart). Its supply pins are M6 straps, 0.288 um wide,
-a VDD and a VSS strap every 5.4 um.
+hierarchically with the partition's abstract. The partition's pin script
+places its link pins on the south edge on M5 (from 8.64 um, 0.192 um apart),
+its request, crossbar, event and weight pins on the north edge on M5 (from
+4.32 um, 0.144 um apart), its clocks, resets, scan inputs and ring input on
+the west edge on M4 (from 24.0 um, 0.384 um apart), and its scan and ring
+outputs on the east edge on M4 (from 2.4 um, 0.192 um apart). Its supply pins
+are M6 straps, 0.288 um wide, a VDD and a VSS strap every 5.4 um.
 
 Power
 -----
@@ -190,22 +163,17 @@ core. Land your bumps on them.
    :header-rows: 1
 
    * - Layer
-     - Floorplan 2 (planned)
-     - Route 2
+     - Route 6
    * - M9 (supply pins)
      - 2.0 um straps, every 6.25 um for each net, VDD centred on x = 25 + 6.25k um
-     - 1.6 um straps, every 12.5 um for each net
    * - M8
      - 2.0 um straps, every 6.0 um for each net
-     - 1.6 um straps, every 10.8 um for each net
    * - M7
      - 0.544 um straps, a VDD and a VSS strap side by side every 5.4 um,
        which feed the partitions' M6 pins
-     - 0.544 um straps, every 10.8 um for each net, the two nets 5.4 um apart
    * - M5 and M6
      - 0.12 um and 0.288 um straps, a pair every 10.8 um, tied to the M1 and
        M2 rails, with M5 straps of the macros' own every 5.4 um over them
-     - the same straps, a pair every 5.4 um, and no straps of the macros' own
 
 The grid expects each net's bumps on a 50 um grid under 16 um pads. VDD bumps
 stand at x = 25 + 50i um and y = 25 + 50j um, over VDD straps. The VSS grid is
@@ -214,7 +182,8 @@ east of x = 50 + 50i um. The die holds 40 bumps of each net. The sign-off
 configuration models each bump as source points every 2 um along the M9
 straps of its net under the pad. ``make regent_rq-sources`` writes these
 points from the floorplan's database. The file in the configuration was
-written from floorplan 2.
+written from floorplan 2, and route 6's sign-off run read 1,035 VDD points and
+1,080 VSS points from it.
 
 IR drop
 ~~~~~~~
@@ -234,30 +203,22 @@ the block's 3%.
      - VSS
      - Run
    * - ``rq_plane``, against 1%
-     - 0.865%
-     - 0.826%
-     - rq_plane route 2 (83.16 um), as ``check_targets.py ir`` reads it
+     - 0.80%
+     - 0.83%
+     - rq_plane route 5, its sign-off run
    * - ``regent_rq``, against 2%
-     - 3.48%
-     - 4.03%
-     - route 2, sign-off run 1 of the top
+     - 1.95%
+     - 1.60%
+     - route 6 before its timing ECO, sign-off run
    * - Both levels summed, against 3%
-     - 4.34%
-     - 4.85%
-     - rq_plane route 2 and the top's route 2, ``check_targets.py ir``
-   * - ``regent_rq`` with floorplan 2's M7, M8 and M9 grid, on copies of route 2
-     - 1.62%
-     - 1.78%
-     - IR study 1
-   * - ``regent_rq`` on floorplan 2, against 2%
-     - 1.55%
-     - 1.56%
-     - route 5, ``signoff --only ir`` on copies of its final views
+     - 2.75%
+     - 2.43%
+     - the two rows above, added by hand (``check_targets.py ir`` has not been
+       run on route 6)
 
-The block draws 299.7 mW at TT on the testbench's sustained workload, with
-each partition counted at the 32.44 mW of its own sign-off run then (route 2,
-sign-off run 1 of the top, and rq_plane ECO 1); rq_plane route 2 draws
-32.49 mW. The macros' power in these
+The block draws 304.54 mW at TT on the testbench's sustained workload (route 6
+before its timing ECO, sign-off run). Each partition is counted in it at the
+32.87 mW of its own sign-off run (rq_plane route 5). The macros' power in these
 figures is the specification's estimate (4 mW for each 64x256 macro, 3 mW for
 each 128x64 and 2 mW for each 64x64), so every power and IR figure is an
 estimate.
@@ -277,10 +238,12 @@ other drives the top's trunk, an H-tree over the band whose leaves feed tap
 buffers over groups of registers and macro clock buffers (each reorder and
 descriptor macro has a ``BUFx4`` of its own beside its clock pin), and taps
 over copies of the clock gates, each beside the at most 12 registers that it
-drives. After the tree, buffers in
-front of the early taps align their registers, and the side that
-is early gets buffers at its root, so the partitions' registers see the
-clock together with the top's. The insertion delay is the mean clock
+drives. The H-tree spans the band from the partitions' north edge up to
+y = 150 um, below the lower row of reorder macros, because a trunk net that
+reached higher was routed round the congested corner under that row. After
+the tree, buffers in front of the early taps align their registers, and the
+side that is early gets buffers at its root, so the partitions' registers see
+the clock together with the top's. The insertion delay is the mean clock
 arrival at the registers, counted from the block's pin.
 
 .. list-table::
@@ -291,46 +254,38 @@ arrival at the registers, counted from the block's pin.
      - TT
      - FF
      - Run
-   * - ``regent_rq`` ``clk`` (mean of 6,452 registers)
-     - 640.8 ps
-     - 481.5 ps
-     - 391.2 ps
-     - route 2, ``make port-clock``
+   * - ``regent_rq`` ``clk`` (mean of 6,562 registers)
+     - not yet measured on route 6
+     - not yet measured on route 6
+     - not yet measured on route 6
+     - ``make port-clock`` has not been run on route 6
    * - ``regent_rq`` ``ring_clk`` (mean of 58 registers)
-     - 322.8 ps
-     - 245.2 ps
-     - 202.3 ps
-     - route 2, ``make port-clock``
+     - not yet measured on route 6
+     - not yet measured on route 6
+     - not yet measured on route 6
+     - ``make port-clock`` has not been run on route 6
    * - ``rq_plane`` ``clk`` (mean)
-     - 269.8 ps
-     - 196.3 ps
-     - 154.2 ps
-     - rq_plane route 2, ``make rq_plane-eco``
+     - 254.13 ps
+     - not measured on rq_plane route 5
+     - not measured on rq_plane route 5
+     - rq_plane route 5, from its abstract
    * - ``rq_plane`` ``clk``, clock tree paths of the abstract (earliest to latest rise)
-     - 178.4 to 280.6 ps
-     - 130.9 to 203.9 ps
-     - 103.8 to 160.1 ps
-     - abstract written from rq_plane route 2's database
+     - not measured on rq_plane route 5
+     - not measured on rq_plane route 5
+     - not measured on rq_plane route 5
+     - abstract of rq_plane route 5
    * - ``rq_plane`` ``ring_clk``, clock tree paths of the abstract
-     - 77.0 to 91.9 ps
-     - 56.6 to 67.9 ps
-     - 45.5 to 54.9 ps
-     - abstract written from rq_plane route 2's database
-   * - ``regent_rq`` ``clk`` on floorplan 2 (mean of 6,452 registers, estimate)
-     - 587.8 ps
-     - 461.0 ps
-     - 388.2 ps
-     - route 5, ``make port-clock`` in ``make signoff``
-   * - ``regent_rq`` ``ring_clk`` on floorplan 2
-     - not recorded
-     - not recorded
-     - not recorded
-     - route 5 (``make port-clock`` in ``make signoff``)
+     - not measured on rq_plane route 5
+     - not measured on rq_plane route 5
+     - not measured on rq_plane route 5
+     - abstract of rq_plane route 5
 
-On route 2 the top's ``clk`` registers spread over 137.7 ps at SS, and its
-port registers lie up to 52.3 ps from the mean at SS, against 44.45 ps (5% of
-the period). The partition's port registers lie within 31.2 ps at SS
-(rq_plane route 2).
+On route 6 before its timing ECO, the top's ``clk`` port registers lie up to
+45.7 ps from their mean at SS, against 44.45 ps (5% of the period), and 4 of
+the 666 are over (sign-off run). The spread of all the top's ``clk`` registers
+has not yet been measured on route 6. The partition's port registers pass the
+same check in the sign-off run of rq_plane route 5, whose figure was not
+recorded.
 
 Resets
 ------
@@ -384,10 +339,11 @@ Scan
 Every flop is a scan flop, and the chains never mix the two clocks. Hold
 ``scan_en`` at 1 to shift and at 0 in functional operation. Shift runs at
 10 ns (100 MHz) on both clocks. The chain lengths below were counted on the
-netlists of route 2 and rq_plane ECO 1, whose scan shift simulation passed
-through all six chains (23,546 flops, route 2). On those netlists every chain
-returns its input bits uninverted. Each stage of a chain inverts, so take the
-polarity from the netlist that you are given.
+netlists of route 6 and rq_plane route 5, whose scan shift simulation passed
+through all six chains (23,792 flops, ``make scan-shift LEVEL=regent_rq`` on
+route 6 before its timing ECO). On those netlists every chain returns its
+input bits uninverted. Each stage of a chain inverts, so take the polarity
+from the netlist that you are given.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +356,7 @@ polarity from the netlist that you are given.
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
-     - 6,444
+     - 6,554
      - The top's ``clk`` registers
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
@@ -411,8 +367,8 @@ polarity from the netlist that you are given.
    * - 2 to 5
      - ``scan_in[2]`` to ``scan_in[5]``, ``scan_out[2]`` to ``scan_out[5]``
      - ``clk``
-     - 4,080 each
-     - A head flop in the top, the 4,078 ``clk`` registers of ``u_plane0`` to
+     - 4,114 each
+     - A head flop in the top, the 4,112 ``clk`` registers of ``u_plane0`` to
        ``u_plane3`` (one partition a chain), and a tail flop in the top
 
 For each partition's chain, the head flop sits near its ``scan_in`` pin and
@@ -481,17 +437,19 @@ checked for hold.
 The partition's own port budgets, which hold for all four instances, are in
 the page *Partition port budgets*. They are the first split between the
 levels. The one rebudget from the worst instance's flat timing has not been
-made yet, so the column for the budgets after it is empty. The worst
-instance's figures for it come from route 2's flat timing.
+made yet, so the column for the budgets after it is empty. The latest flat
+timing across both levels is that of route 6 before its timing ECO, given in
+*Results*.
 
 Results
 -------
 
-The top's figures are from route 2 on floorplan 1, timed with the partition's
-abstract from rq_plane ECO 1 (82.08 um). The partition's are from rq_plane
-route 2 at its freeze outline. Timing that passes through the macros, and
-every power and IR figure, rests on the macros' abstract, typical-only views
-and is an estimate.
+The top's figures are from route 6 before its timing ECO, checked by the
+sign-off command (version 1.6d) on its final views with the partition's
+abstract from rq_plane route 5. The partition's are from rq_plane route 5 at
+its freeze outline. Timing that passes through the macros, and every power
+and IR figure, rests on the macros' abstract, typical-only views and is an
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -500,28 +458,46 @@ and is an estimate.
      - ``rq_plane``
      - ``regent_rq``
    * - Run
-     - rq_plane route 2 (83.16 um)
-     - route 2, sign-off run 1 of the top
+     - rq_plane route 5 (83.16 um)
+     - route 6 before its timing ECO
    * - Sign-off
-     - SIGNOFF PASS
-     - SIGNOFF FAIL (23 checks pass, and slack, clocks, electrical and IR are open)
+     - SIGNOFF PASS (29 checks)
+     - SIGNOFF FAIL (25 checks pass, ``ir`` and ``record`` fail, and
+       ``slack``, ``clocks`` and ``electrical`` are open)
    * - Setup at SS, ``func`` (estimate)
-     - +46.1 ps
-     - -1,048.5 ps
+     - +42.9 ps
+     - -240.2 ps (2,164 of 19,280 endpoints)
+   * - Setup at TT, ``func`` (estimate)
+     - met
+     - -28.4 ps (18 endpoints)
    * - Hold, ``func`` (estimate)
-     - +2.4 ps
-     - -115.2 ps at FF
+     - +8.2 ps at FF
+     - -51.2 ps at SS, -61.0 ps at FF (820 endpoints)
    * - Port register skew at SS, against 44.45 ps
-     - 31.2 ps
-     - 52.3 ps
+     - met (figure not recorded)
+     - 45.7 ps (4 of 666 port registers over)
+   * - Clock slew at TT, against 60 ps
+     - met
+     - 86.6 ps (5 clock pins over)
+   * - Pins over the slew limit at SS, over the capacitance limit
+     - 0, 0
+     - 1,790, 1
    * - Router violations, DRC
      - 0, passes
-     - 0, no judged marker in the windows drawn
-   * - Power (estimate)
-     - 32.44 mW
-     - 299.7 mW with the partitions
+     - 0, passes on a sample of 250 of the 1,247 windows
+   * - LVS, routing
+     - pass
+     - pass (LVS traced to the pins)
+   * - Power at TT (estimate)
+     - 32.87 mW
+     - 304.54 mW with the partitions
 
-Flat timing across both levels (route 2, ``make flat-timing``, estimates):
+The ``ir`` check of the top fails only on a stale pending entry, because the
+drop itself passes (see *IR drop*). ``record`` fails because the figures that
+the project has recorded for the top are those of an earlier route.
+
+Flat timing across both levels (route 6 before its timing ECO with rq_plane
+route 5, ``make flat-timing``, estimates):
 
 .. list-table::
    :header-rows: 1
@@ -530,24 +506,27 @@ Flat timing across both levels (route 2, ``make flat-timing``, estimates):
      - Setup WNS
      - Hold WNS
    * - ``func``, SS
-     - -1,048.5 ps
-     - -105.9 ps
+     - -240.2 ps
+     - -76.8 ps
    * - ``func``, FF
-     - -640.0 ps
-     - -119.3 ps
+     - +76.8 ps
+     - -73.8 ps
    * - ``shift``, SS
-     - +552.7 ps
-     - -100.9 ps
+     - +617.0 ps
+     - -76.8 ps
    * - ``shift``, FF
-     - +728.4 ps
-     - -121.2 ps
+     - +746.6 ps
+     - -73.8 ps
 
-The setup misses come from about 250 nets that the router sent round the
-mouths of the reorder macros' channels, and the hold misses lie on the
-partitions' link inputs, whose clock pins are late because their clock wires
-were routed on M2 and M3. Floorplan 2 and the buffering of long clock leaves
-that followed route 2 are meant to remove both, and neither has been measured
-on a routed database.
+Most setup misses at SS lie on the write side, from the crossbar's owner
+registers (``u_crossbar.owned``) into the reorder macros' write data, where
+the worst path is. Others run from ``host_rsp_ready`` into the host response
+registers, from the read stage into the drain register and from the sprayer's
+registered weights into the plane request registers. The hold misses lie on
+the partitions' write data (``u_planeN/wr_data``) into the top's plane
+registers, and flat timing reads them 12.8 ps worse at FF than the sign-off
+run with the partition's abstract. A timing ECO on route 6 follows, and its
+figures are not given here yet.
 
 Hand-off views
 --------------
@@ -556,9 +535,10 @@ Hand-off views
 into ``build/handoff/``. ``HANDOFF_PLANE_RESULTS`` and ``HANDOFF_TOP_RESULTS``
 select other result folders, and ``HANDOFF`` another output folder. The
 target fails, with a line that names the view, when any view can't be
-written, when a final view is older than its database, when the partition's
-outline differs from the one the top was built around, or when the flat GDS
-holds other partitions or macros than the netlists.
+written, when a final view is older than its database, when the netlists
+hold other partitions or macros than the plan's, when the partition's outline
+differs from the one the top was built around, or when the flat GDS holds
+other partitions or macros than the netlists.
 
 .. list-table::
    :header-rows: 1
@@ -604,33 +584,30 @@ worst-case or best-case RC corner exists. The SDC files are written from the
 constraints in ``constraints/`` in a session at SS. Sign-off reads the source
 files in each corner's own session, where the register nearest the mean
 arrival, from which the port delays count, can be another one a few
-picoseconds away (rq_plane ECO 1 shows such a change). The times are in ps
-and the loads in fF.
+picoseconds away. The times are in ps and the loads in fF.
 
 The kit ships no layout for ``fakeram7_64x256``, ``fakeregfile_128x64`` or
-``fakeregfile_64x64``, so their cells are empty in every GDS. The flat GDS of
-route 2 holds the 4 partitions and the 30 macros that the netlists hold: 16
-``fakeram7_64x256`` and 2 ``fakeregfile_128x64`` in the top, and one
-``fakeregfile_128x64`` and two ``fakeregfile_64x64`` in each partition.
+``fakeregfile_64x64``, so their cells are empty in every GDS. The netlists
+hold 4 partitions and 30 macros: route 6's top netlist holds the four
+``rq_plane`` instances, 16 ``fakeram7_64x256`` and 2 ``fakeregfile_128x64``,
+and each partition holds one ``fakeregfile_128x64`` and two
+``fakeregfile_64x64``. The flat GDS must hold the same, or ``make handoff``
+fails.
 
 Known limits and open items
 ---------------------------
 
-* The block is not signed off. The top misses setup, hold, port register
-  skew, slew and capacitance, and static IR drop on route 2, as above, and
-  on floorplan 2 it misses setup, hold, port register skew, clock slew, and
-  slew and capacitance on routes 3 to 5 (route 5: setup -345.4 ps at SS, hold
-  -73.2 ps at FF, port register skew 59.7 ps), while its drop is within its
-  share on routes 3 and 5.
-* On floorplan 2 the routes leave reorder macro read data sent round at over
-  three times their span at column 5's channel mouth (74 nets on route 5; on
-  route 4 a clock trunk net as well, which the flow now keeps out of those
-  rows). The partition at its freeze
-  outline (83.16 um) is routed and signed off (rq_plane route 4), and the
-  hand-off can be made for floorplan 2 once the top is closed on it.
+* The block is not signed off. On route 6 before its timing ECO the top
+  misses setup, hold, port register skew, clock slew, and the slew and
+  capacitance limits (see *Results*), while its static drop is within its
+  share. The partition is signed off on rq_plane route 5.
+* Route 6 leaves 60 nets routed at over three times their span, none of them
+  a clock net, where the floorplan allows none but the scan and ring chains.
+* ``make handoff`` has not been run on route 6, so no hand-off views of the
+  current layout exist yet.
 * The bump points of the IR analysis are written from floorplan 2's
-  floorplan (``make regent_rq-sources``); the drop figures above that name
-  route 2 were read with the earlier points.
+  floorplan (``make regent_rq-sources``), and route 6's drop was read with
+  them.
 * The partition's rebudget from the worst instance's flat figures has not
   been made, so the partition is closed to the first split.
 * No abstract of the top (LEF or Liberty) is delivered. Take the outline and
