@@ -1,12 +1,15 @@
-regent_rq route 6: the top on the new RTL, through the global route
-===================================================================
+regent_rq route 6: the top on the new RTL
+=========================================
 
 Route 6 is the committed top flow on the RTL with ``req_open``, the sprayer's
 deficit unit and the 32-bit plane sequence (commit 2b7c3e6), built by
 ``make signoff`` on eight threads over the partition's route 5. Synthesis
 started at 21:17, the clock tree ended at 21:56 and the global route with
-its slew repair at 22:45 (49 minutes). The detailed route started at 22:45
-and was still running when this record was written.
+its slew repair at 22:45 (49 minutes). That session ended during the
+detailed route. The next ``make signoff``, at commit 6c7f542, whose changes
+after 2b7c3e6 are documents and run records, kept every stage through the
+global route, since their inputs' content was unchanged, and ran the
+detailed route and the finish stage again from 23:07.
 
 The first build of this RTL (commit 1b62a7a) was stopped after its clock
 tree, because its two worst setup paths at SS were new with the deficit
@@ -98,5 +101,213 @@ own figure at the stage's end, -378.2 ps, is taken before the
 ``post_groute.tcl`` repair. The wire is a quarter shorter than route 5's at
 the same stage; why was not analysed.
 
-Not done: the detailed route, the ECO and the top's sign-off on this RTL,
-the detour report, and flat timing across both levels.
+Detailed route
+--------------
+
+.. image:: img/regent_rq_route_6.png
+
+The routed top (``make regent_rq-route-image`` on ``6_final.odb``, M1 to
+M7).
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 36932.
+   [INFO DRT-0199]   Number of violations = 11347.
+   [INFO DRT-0199]   Number of violations = 10308.
+   [INFO DRT-0199]   Number of violations = 617.
+   [INFO DRT-0199]   Number of violations = 61.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   Design area 61996 um^2 53% utilization.
+   Elapsed time: 1:46:59[h:]min:sec. CPU time: user 44250.46 sys 2500.77 (728%). Peak memory: 34868896KB.
+
+Clean after 27 iterations in 1 hour 47 minutes at 34.9 GB; one violation
+stood from the ninth to the 26th. The finish stage took 8 minutes. The
+detour report on the routed wires (``make regent_rq-detour
+DETOUR_STAGE=5_route``) still fails the floorplan's bar:
+
+.. code-block:: text
+
+   detour: 29751 nets measured (29751 from wires, 0 from guides), 0 without either, 60 over 3.0 times, 0 exempt
+
+Of the 60 nets, 35 are buffer nets, 14 read column nets, 6 read chain nets,
+2 reorder macro read data (route 5: 37), 2 write data bits and one a logic
+net. No clock net is among them. The report measures nets over 10 um, so
+its count of nets differs from route 5's.
+
+Sign-off before the ECO
+-----------------------
+
+``make signoff`` was stopped when it started the ECO, and the steps that it
+runs after the ECO were run by hand on the routed views: ``signoff run
+signoff/regent_rq.toml -j 8`` (version 1.6d, 37 minutes), ``make
+flat-timing`` and ``make scan-shift LEVEL=regent_rq``. The partition's run
+in the same ``make signoff`` gave SIGNOFF PASS (29 checks, 15 minutes).
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.24024 ns (at least 0), u_crossbar.owned[55]$_SDFF_PN0_/QN to u_banks.g_macro[7].u_sram.u_macro/wd_in[244]; 2164 of 19280 endpoints miss, by 123.3 ns in all
+   fail setup/func/TT: -0.028422 ns (at least 0), ...; 18 of 19280 endpoints miss, by 0.2339 ns in all
+   fail hold/func/SS: -0.051212 ns (at least 0), u_plane1/wr_data[137] to u_crossbar.g_plane[1].u_register.held_data[137]$_DFF_P_/D; 524 of 19277 endpoints miss
+   fail hold/func/FF: -0.060985 ns (at least 0), u_plane1/wr_data[12] to u_crossbar.g_plane[1].u_register.held_data[12]$_DFF_P_/D; 820 of 19277 endpoints miss, by 22.44 ns in all
+   fail port_skew/func/SS/clk: 0.045695 ns (at most 0.04445), u_crossbar.g_plane[3].u_register.held_data[244]$_DFF_P_/CLK at 0.4914, mean 0.5371; 4 of 666 port registers over
+   fail slew/func/TT: 86.551 ps (at most 60), u_output.g_entry[4].word[506]$_DFF_P_/CLK; 5 of 6620 pins over
+   fail slew/func/SS: 1790 pins over; worst _39029_/B1 0.5765 ns (at most 0.32), _40303_/B1 0.5765 ns (at most 0.32)
+   fail capacitance/func/SS: 1 pins over; worst _40821_/Y 27.66 fF (at most 23.04)
+   FAIL  ir           2 of 3 items passed, 778 s
+           fail pending/*: nothing fails under the pending row regent_rq:ir: remove the row
+   PASS  drc          3 of 3 items passed, 2238 s
+   SIGNOFF FAIL regent_rq (not signed off): 25 passed; failed: ir, record; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route 5 (earlier RTL)
+     - Route 6, before the ECO
+   * - Setup at SS
+     - -345.4 ps, 3,950 endpoints
+     - -240.2 ps, 2,164 endpoints
+   * - Setup at TT
+     - -99.1 ps, 178 endpoints
+     - -28.4 ps, 18 endpoints
+   * - Hold at FF
+     - -73.2 ps, 1,008 endpoints
+     - -61.0 ps, 820 endpoints
+   * - Output setup and hold
+     - -107.2 ps (22 ports), -3.2 ps (24 ports)
+     - met
+   * - Port registers of ``clk`` off the mean at SS (at most 44.45 ps)
+     - 59.7 ps, 53 of 665 over
+     - 45.7 ps, 4 of 666 over
+   * - Clock pins over 60 ps at TT
+     - 22 (worst 207.7 ps)
+     - 5 (worst 86.6 ps)
+   * - Pins over the slew limit at SS
+     - 2,264 (worst 0.48 ns)
+     - 1,790 (worst 0.58 ns)
+   * - Static IR drop, VDD and VSS (estimates, at most 2%)
+     - 1.55%, 1.56%
+     - 1.95%, 1.60%
+   * - Power at TT with the partitions (estimate)
+     - not recorded
+     - 304.54 mW
+   * - Nets over three times their span
+     - 74
+     - 60
+
+The route is better than route 5 on every timing figure. The IR check
+passes, so its pending row fails as stale and the run's verdict is FAIL
+rather than OPEN. ``record`` fails because ``runs/signoff.csv`` still holds
+the top's figures of route 2. The drop on VDD rose from 1.55% to 1.95%,
+close to the top's 2%; its cause was not analysed. DRC (the sample of 250
+windows), LVS, routing, gate-level simulation, mutants and the rest pass.
+
+Setup and hold by path group
+----------------------------
+
+A diagnostic ``sta`` session (the flat netlists of both levels with their
+SPEF, as ``make flat-timing`` reads them, outside the flow) listed every
+failing endpoint with its worst path's start. It counts 2,076 setup
+endpoints at func/SS and 869 hold endpoints at func/FF, against 2,164 and
+820 in ``signoff``, which times the partitions by their abstract views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup at SS, launch to capture
+     - Endpoints
+     - Worst (ps)
+   * - Crossbar owner registers (``u_crossbar.owned``) to the macros' write data
+     - 1,129
+     - -240.2
+   * - ``host_rsp_ready`` to the host response registers
+     - 358
+     - -64.5
+   * - Read stage (``stage_low``, ``stage_high``) to the drain register
+     - 208
+     - -220.2
+   * - Sprayer's registered weights (``weight_seen``) to the plane request registers, their clock gates, the descriptor macro and the unit
+     - 152
+     - -51.1
+   * - Window head select to itself, the read and drain tags and ``read_use``
+     - 87
+     - -144.6
+   * - Plane registers to the macros' write data
+     - 74
+     - -121.0
+   * - Completion map to the head select
+     - 16
+     - -44.7
+   * - Splitter's scaled cost (``length`` to ``pkt_cost``)
+     - 8
+     - -70.7
+   * - ``read_use`` to the macros
+     - 7
+     - -160.4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold at FF, launch to capture
+     - Endpoints
+     - Worst (ps)
+   * - Partitions' write data (``u_planeN/wr_data``) to the plane registers
+     - 547
+     - -73.8
+   * - Output FIFO words to their neighbours' scan inputs
+     - 103
+     - -53.3
+   * - Host request inputs to the splitter's registers
+     - 96
+     - -21.9
+   * - Others (drain, reissue and descriptor paths)
+     - 123
+     - -29.5
+
+The write side still holds most setup misses. The hold misses are on the
+partitions' write data into the top's plane registers, where flat timing
+reads 12.8 ps worse than ``signoff`` with the abstract (-73.8 against
+-61.0 ps).
+
+Flat timing across both levels (``make flat-timing``):
+
+.. code-block:: text
+
+   FAIL  flat func/SS setup: WNS -240.2 ps, TNS -118893.9 ps
+   FAIL  flat func/SS hold: WNS -76.8 ps, TNS -21967.7 ps
+   PASS  flat func/FF setup: WNS 76.8 ps, TNS 0.0 ps
+   FAIL  flat func/FF hold: WNS -73.8 ps, TNS -30052.1 ps
+   PASS  flat shift/SS setup: WNS 617.0 ps, TNS 0.0 ps
+   FAIL  flat shift/SS hold: WNS -76.8 ps, TNS -21962.8 ps
+   PASS  flat shift/FF setup: WNS 746.6 ps, TNS 0.0 ps
+   FAIL  flat shift/FF hold: WNS -73.8 ps, TNS -29220.4 ps
+
+Target checks and scan shift
+----------------------------
+
+``make check-targets`` (6 minutes) and ``make scan-shift LEVEL=regent_rq``
+(25 minutes) on the same views:
+
+.. code-block:: text
+
+   PASS  SLVT share of the whole design (top and 4 partitions) 9.3% of 138600 cells (LVT 125367, RVT 289, SLVT 12944), at most 35%
+   FAIL  rq_plane utilization 55.1% (cells and macros over the core), target 54% +- 1
+   PASS  channel u_plane0-u_plane1 10.15 um, at most 12 um
+   PASS  south pin order of regent_rq against pin_order.csv, 1970 pins
+   PASS  static IR drop on VDD 2.75% (rq_plane 0.801% + regent_rq 1.95%), at most 3%
+   PASS  static IR drop on VSS 2.42% (rq_plane 0.826% + regent_rq 1.6%), at most 3%
+   port_clock: regent_rq SS clk insertion delay 537.1 ps (mean of 6562 registers), skew 117.6 ps
+   FAIL  port register clock regent_rq SS clk: worst 45.7 ps off the mean 537.1 ps (u_crossbar.g_plane[3].u_register.held_data[244]$_DFF_P_/CLK at 491.4 ps), 4 of 666 over, at most 44.4 ps
+   PASS  port register clock regent_rq TT clk: worst 40.9 ps off the mean 416.5 ps (u_output.host_rsp_data[421]$_DFFE_PP_/CLK at 375.7 ps), 0 of 666 over, at most 44.4 ps
+   PASS  port register clock regent_rq FF clk: worst 38.2 ps off the mean 347.5 ps (u_output.host_rsp_data[421]$_DFFE_PP_/CLK at 309.3 ps), 0 of 666 over, at most 44.4 ps
+   scan-shift: regent_rq 6_final: 6 chains, 0 failed checks, 1469 s: PASS
+
+The partition's utilization is read on its floorplan: the fixes after the
+RTL freeze added 633 cells to the partition, which take it from 53.8% to
+55.1% of the freeze outline. The outline stays, since the top is built
+around it. The summed drop passes for the first time, and the port
+registers of ``clk`` miss only at SS, by 1.3 ps. The worst point of the
+top's VDD drop lies in the top cell row at the north edge, near
+x = 263 um (``place36954``), not in the grid's middle.
+

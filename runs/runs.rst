@@ -451,11 +451,11 @@ macros. Overflow is the global router's total over all layers.
      - rq_plane_route_5.rst
    * - regent_rq route 6
      - regent_rq
-     - global route on the new RTL (commit 2b7c3e6) by ``make signoff``; detailed route running when recorded
-     - -223.4 at global route (``post_groute.tcl``, 1,534 endpoints); -73.6 after the tree
-     - -4,536 after the tree (SS)
-     - -52.9 at global route
-     - 0 after layer assignment
-     - not run
-     - 61,593 design area (clock tree)
+     - GDS on the current RTL (commit 2b7c3e6) by ``make signoff``, detailed route 1 h 47 min on eight threads; ``signoff`` 1.6d before the ECO
+     - -240.2 (``signoff``, func/SS); -223.4 at global route, -73.6 after the tree
+     - -123,300 (``signoff``, 2,164 endpoints)
+     - -61.0 at FF (``signoff``)
+     - 0 after layer assignment; 60 nets over three times their pins' half perimeter
+     - passed (``signoff``, 250 windows)
+     - 61,996 design area (final report)
      - regent_rq_route_6.rst
