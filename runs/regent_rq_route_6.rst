@@ -5,8 +5,8 @@ Route 6 is the committed top flow on the RTL with ``req_open``, the sprayer's
 deficit unit and the 32-bit plane sequence (commit 2b7c3e6), built by
 ``make signoff`` on eight threads over the partition's route 5. Synthesis
 started at 21:17, the clock tree ended at 21:56 and the global route with
-its slew repair at 22:45 (49 minutes). That session ended during the
-detailed route. The next ``make signoff``, at commit 6c7f542, whose changes
+its slew repair at 22:45 (49 minutes). That build was stopped during
+the detailed route. The next ``make signoff``, at commit 6c7f542, whose changes
 after 2b7c3e6 are documents and run records, kept every stage through the
 global route, since their inputs' content was unchanged, and ran the
 detailed route and the finish stage again from 23:07.
