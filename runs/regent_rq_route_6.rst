@@ -106,8 +106,8 @@ Detailed route
 
 .. image:: img/regent_rq_route_6.png
 
-The routed top (``make regent_rq-route-image`` on ``6_final.odb``, M1 to
-M7).
+The routed top after its ECO (``make regent_rq-route-image`` on
+``6_final.odb``, M1 to M7).
 
 .. code-block:: text
 
@@ -310,4 +310,148 @@ around it. The summed drop passes for the first time, and the port
 registers of ``clk`` miss only at SS, by 1.3 ps. The worst point of the
 top's VDD drop lies in the top cell row at the north edge, near
 x = 263 um (``place36954``), not in the grid's middle.
+
+ECO
+---
+
+The ECO that ``make signoff`` runs after the finish stage
+(``flow/regent_rq/eco.tcl``, the same script and settings on eight
+threads) was started by hand at 01:14 with its output in a folder of its
+own, so that the checks above could read the unrepaired views while it ran.
+When it ended, its database, constraints and marker were copied into the
+build, ``make regent_rq-eco-finish`` wrote the final views from them, and
+the ECO stage was recorded with the hash that its inputs had when it
+started. The next ``make signoff`` keeps every stage of the top through the
+ECO.
+
+.. code-block:: text
+
+   eco: routed setup WNS -240.2 ps, TNS -137273.8 ps, worst at u_banks.g_macro[7].u_sram.u_macro/wd_in[244]
+   eco: routed hold WNS -61.0 ps, TNS -21875.1 ps, worst at u_crossbar.g_plane[1].u_register.held_data[12]$_DFF_P_/D
+   [INFO RSZ-0038] Inserted 181 buffers in 371 nets.
+       final |       0 |    1321 |        0 |      0 |     0 |    +0.0% |  -94.263 |   -37354.1 |   -20127.5 |    561 | u_output.host_rsp_data\[221\]$_DFFE_PP_/D
+   [INFO RSZ-0046] Found 819 endpoints with hold violations.
+       final |       1 |     125 |            0 |    +0.1% |   5.045 |   0.000 | u_banks.g_macro[5].u_sram.u_macro/wd_in[174]
+   eco: 2219 instances new or resized
+   eco: 2219 instances new, resized or moved; wires taken off 4170 nets
+   eco: 5238 nets without wires before the detailed route
+   [INFO DRT-0199]   Number of violations = 32470.
+   [INFO DRT-0199]   Number of violations = 3002.
+   [INFO DRT-0199]   Number of violations = 1758.
+   [INFO DRT-0199]   Number of violations = 146.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: wrote /var/cache/regent-rq/eco6/6_1_fill.odb in 6028 s
+
+The slew repair buffered 371 nets, the setup repair (sizing and threshold
+swaps only) took the worst setup over both corners from -240.2 to -94.3 ps
+on the extracted parasitics of the unchanged nets, and the hold repair met
+its 5 ps margin. The resizer's summary line counts 125 hold buffers, but
+the final netlist holds 887 more cells named ``hold`` than before the ECO
+(59,004 top cells against 57,936: 887 hold and 181 slew buffers are new), so
+the summary counts only its last pass. With the unchanged cells locked,
+detailed placement moved only the 2,219 new and resized cells (at most
+28.3 um). The detailed route of the 5,238 unwired nets ran over the whole
+die, as a first route does: 30 minutes for its first iteration and 80 in
+all, clean after seven iterations, with a peak of 37.5 GB. The ECO took
+100 minutes, 34 of them before its detailed route.
+
+Sign-off after the ECO
+----------------------
+
+``signoff run signoff/regent_rq.toml -j 8 --record`` at commit 379bcb1
+(whose changes after 6c7f542 are the bench's ``weight_change`` case and
+documents) on the views that the ECO's finish wrote:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.65413 ns (at least 0), u_crossbar.g_plane[1].u_register.held_data[249]$_DFF_P_/QN to u_banks.g_macro[3].u_sram.u_macro/wd_in[249]; 1660 of 19280 endpoints miss, by 93.82 ns in all
+   fail setup/func/TT: -0.30717 ns (at least 0), u_crossbar.g_plane[3].u_register.held_data[57]$_DFF_P_/QN to u_banks.g_macro[0].u_sram.u_macro/wd_in[57]; 86 of 19280 endpoints miss, by 6.024 ns in all
+   fail setup/func/FF: -0.2103 ns (at least 0), ...; 22 of 19280 endpoints miss, by 1.543 ns in all
+   fail hold/func/FF: -0.018677 ns (at least 0), host_req_valid to u_request.tag[1]$_DFFE_PP_/D; 91 of 19277 endpoints miss, by 0.6275 ns in all
+   fail slew/func/SS: 1067 pins over; worst _36311_/B1 2.185 ns (at most 0.32), hold49392/Y 1.703 ns (at most 0.32)
+   fail capacitance/func/SS: 1 pins over; worst hold49392/Y 69.6 fF (at most 23.04)
+   fail port_skew/func/SS/clk: 0.045877 ns (at most 0.04445), u_crossbar.g_plane[3].u_register.held_data[244]$_DFF_P_/CLK at 0.4903, mean 0.5362; 11 of 666 port registers over
+   fail slew/func/TT: 86.506 ps (at most 60), u_output.g_entry[4].word[506]$_DFF_P_/CLK; 4 of 6620 pins over
+   PASS  ir           2 of 2 items passed, 1079 s
+   PASS  drc          3 of 3 items passed, 2537 s
+   SIGNOFF OPEN regent_rq (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route 6 before the ECO
+     - Route 6 after the ECO
+   * - Setup at SS
+     - -240.2 ps, 2,164 endpoints
+     - -654.1 ps, 1,660 endpoints
+   * - Setup at TT and FF
+     - -28.4 ps (18), met
+     - -307.2 ps (86), -210.3 ps (22)
+   * - Hold at SS, TT and FF
+     - -51.2, -54.7, -61.0 ps (820 at FF)
+     - met, -9.8, -18.7 ps (91 at FF)
+   * - Port registers of ``clk`` off the mean at SS
+     - 45.7 ps, 4 over
+     - 45.9 ps, 11 over
+   * - Pins over the slew limit at SS
+     - 1,790 (worst 0.58 ns)
+     - 1,067 (worst 2.19 ns)
+   * - Pins over the capacitance limit
+     - 1 (27.66 fF)
+     - 1 (69.6 fF)
+   * - Static IR drop, VDD and VSS (estimates)
+     - 1.95%, 1.60%
+     - 1.95%, 1.60%
+
+The ECO met hold at SS and took the hold misses at FF from 820 endpoints
+to 91 (the worst on host request inputs), but it made setup 414 ps worse. Its hold
+repair added delay cells (``HB4xp67``) that drive long wires: the worst,
+``hold49392``, drives 69.6 fF into a single OAI22 input at up to 2.2 ns of
+slew, and that gate feeds macro 3's write data. The repair timed
+each new net by its placement estimate, and the script's slew repair runs
+before the hold repair, so nothing caught the load afterwards. A slew and
+capacitance repair and a setup check after the hold repair, or hold buffers
+placed beside their loads, are the next changes to the ECO; neither was tried,
+since another ECO and sign-off run take about two and a half hours.
+
+The run wrote the top's figures to ``runs/signoff.csv`` (``--record``),
+which until then held route 2's, so ``record`` is not judged in it. Every
+other check passes, DRC on the sample of 250 windows, LVS, routing and
+gate-level simulation included, and every miss is on the pending list, so
+the verdict is SIGNOFF OPEN. Power is 304.96 mW at TT with the partitions
+(an estimate).
+
+Checks after the ECO
+--------------------
+
+The steps that ``make signoff`` runs after the top's ``signoff`` run, on
+the views after the ECO:
+
+.. code-block:: text
+
+   PASS  SLVT share of the whole design (top and 4 partitions) 9.8% of 139668 cells (LVT 124615, RVT 1330, SLVT 13723), at most 35%
+   FAIL  rq_plane utilization 55.1% (cells and macros over the core), target 54% +- 1
+   PASS  static IR drop on VDD 2.75% (rq_plane 0.801% + regent_rq 1.95%), at most 3%
+   PASS  static IR drop on VSS 2.42% (rq_plane 0.826% + regent_rq 1.6%), at most 3%
+   FAIL  port register clock regent_rq SS clk: worst 45.9 ps off the mean 536.2 ps (u_crossbar.g_plane[3].u_register.held_data[244]$_DFF_P_/CLK at 490.3 ps), 11 of 666 over, at most 44.4 ps
+   FAIL  flat func/SS setup: WNS -654.1 ps, TNS -90304.3 ps
+   FAIL  flat func/SS hold: WNS -4.4 ps, TNS -10.3 ps
+   FAIL  flat func/FF setup: WNS -210.3 ps, TNS -1543.1 ps
+   FAIL  flat func/FF hold: WNS -25.2 ps, TNS -1491.0 ps
+   PASS  flat shift/SS setup: WNS 617.0 ps, TNS 0.0 ps
+   PASS  flat shift/SS hold: WNS 4.2 ps, TNS 0.0 ps
+   PASS  flat shift/FF setup: WNS 746.6 ps, TNS 0.0 ps
+   FAIL  flat shift/FF hold: WNS -17.4 ps, TNS -736.4 ps
+   scan-shift: regent_rq 6_final: 6 chains, 0 failed checks, 1403 s: PASS
+   detour: 30136 nets measured (30136 from wires, 0 from guides), 0 without either, 93 over 3.0 times, 0 exempt
+
+Flat hold after the ECO misses by 25.2 ps at FF, against 18.7 ps in
+``signoff`` with the partition's abstract. The ECO's detailed route added
+detours: 93 nets lie over three times their span (60 before it), 64 of
+them buffer nets; none is a clock net. The picture at the head of this
+record is of the views after the ECO. ``make handoff`` then passed: it wrote
+every view, and the flat GDS holds the 4 partitions and 30 macros of the
+netlists.
 

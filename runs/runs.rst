@@ -451,11 +451,11 @@ macros. Overflow is the global router's total over all layers.
      - rq_plane_route_5.rst
    * - regent_rq route 6
      - regent_rq
-     - GDS on the current RTL (commit 2b7c3e6) by ``make signoff``, detailed route 1 h 47 min on eight threads; ``signoff`` 1.6d before the ECO
-     - -240.2 (``signoff``, func/SS); -223.4 at global route, -73.6 after the tree
-     - -123,300 (``signoff``, 2,164 endpoints)
-     - -61.0 at FF (``signoff``)
+     - GDS on the current RTL (commit 2b7c3e6) by ``make signoff``, detailed route 1 h 47 min on eight threads, then the ECO (100 min); ``signoff`` 1.6d before and after the ECO
+     - -240.2 before the ECO, -654.1 after it (``signoff``, func/SS); -223.4 at global route, -73.6 after the tree
+     - -123,300 before the ECO (2,164 endpoints), -93,820 after it (1,660 endpoints)
+     - -61.0 at FF before the ECO, -18.7 after it (``signoff``)
      - 0 after layer assignment; 60 nets over three times their pins' half perimeter
-     - passed (``signoff``, 250 windows)
-     - 61,996 design area (final report)
+     - passed (``signoff``, 250 windows), before and after the ECO
+     - 61,996 design area (final report, before the ECO)
      - regent_rq_route_6.rst
