@@ -320,7 +320,9 @@ clock. No port accepts a transfer while the logic behind it is in reset.
 
 The resets count as together when both are asserted at once for at least
 four ``ring_clk`` cycles. A reset meant to act alone must begin at least 16
-``ring_clk`` cycles after the other domain's reset has ended.
+``ring_clk`` cycles after the other domain's reset has ended. A core reset
+alone must also begin at least 16 ``ring_clk`` cycles after the previous core
+reset has ended.
 
 The fabric must deliver or drop every response within 2^32 ``clk`` cycles
 (3.8 s) of its request. A response held longer can be taken for a later

@@ -141,7 +141,7 @@ Request and response headers share one layout. The fabric returns a response hea
      - Reorder slot (informative; the block takes the slot from its own records). Slots are handed out in increasing order from slot 0 after a core reset, modulo the number of slots (the ``SLOTS`` parameter, 64 to 128, set to 128).
    * - ``[95:80]``
      - ``sequence``
-     - Bits 15:0 of the 32-bit plane sequence number: 0 for the first request after both resets together, then counting up by one per request on this plane, modulo 2^32, through any reset of one domain alone
+     - Bits 15:0 of the 32-bit plane sequence number: 0 for the first request after both resets together, then counting up by one per request on this plane, modulo 2^32, through any reset of one domain alone. A request cut off by a core reset leaves its number unused.
    * - ``[99:96]``
      - ``epoch``
      - Core reset count of this plane, modulo 16
@@ -380,7 +380,7 @@ Ring reset alone (``ring_rst_n``)
    Every ring register except ``EPOCH`` returns to its reset value. ``EPOCH`` keeps its count, and it is cleared only while both resets are asserted at the same time. The ring ports take no word and send none while the ring domain is in reset, and a word in a node is lost. When it is released, every node sends its settings to the core domain, which then acts on the reset values. Traffic on the plane links and the host ports continues throughout, and the core keeps the epoch that it took at its own last reset.
 
 Both resets together
-   The resets are together when they are asserted at the same time for at least four ``ring_clk`` cycles. A reset alone must begin at least 16 ``ring_clk`` cycles after the other domain's reset has ended, because each domain sees the other's reset through a synchronizer and resets closer than that can be counted as alone by one domain and as together by the other. The whole block starts from reset, and the first reset after power-up must be both resets together. The fabric port must be reset too, so that no response from before the reset is delivered, because the epoch and the sequence numbers restart at zero.
+   The resets are together when they are asserted at the same time for at least four ``ring_clk`` cycles. A reset alone must begin at least 16 ``ring_clk`` cycles after the other domain's reset has ended, because each domain sees the other's reset through a synchronizer and resets closer than that can be counted as alone by one domain and as together by the other. A core reset alone must also begin at least 16 ``ring_clk`` cycles after the previous core reset has ended. The whole block starts from reset, and the first reset after power-up must be both resets together. The fabric port must be reset too, so that no response from before the reset is delivered, because the epoch and the sequence numbers restart at zero.
 
 Outcome where requests meet
 ---------------------------

@@ -153,7 +153,9 @@ first line and the line count into the sequence FIFO (one
 sequence number, which counts the requests on this plane, and the epoch that
 the partition took at its last reset. The sequence number counts on through a
 core reset alone and restarts at 0 only when both resets are asserted
-together. ``req_ready`` is low while the partition has
+together. A request cut off by a core reset leaves its number unused, so the
+numbers sent on a plane are unique and increasing but need not be contiguous.
+``req_ready`` is low while the partition has
 no credit, its sequence FIFO is full, it is in reset, its settings have not
 arrived, or it is in its quiet period.
 
