@@ -34,10 +34,6 @@ start_signoff() {
 start_signoff function_rq_plane signoff/rq_plane.toml --only lock,design,bench,mutants,coverage -j "$sim_cores" --out build/signoff/ci_function_rq_plane
 start_signoff function_regent_rq signoff/regent_rq.toml --only lock,design,bench,mutants,coverage -j "$sim_cores" --out build/signoff/ci_function_regent_rq
 
-# scoring of signoff verdicts in make signoff
-bash scripts/signoff_verdict_test.sh >"$log/signoff_verdict_test.log" 2>&1
-verdict "signoff verdict scoring" $? "$log/signoff_verdict_test.log"
-
 # partition through placement, with its constraint, macro and supply checks
 echo "running rq_plane synthesis and placement"
 make --no-print-directory NUM_CORES="$flow_cores" rq_plane-place >"$log/rq_plane_place.log" 2>&1

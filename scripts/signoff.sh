@@ -103,7 +103,7 @@ if [ $plane_built -eq 1 ]; then
   resume regent_rq
   top_built=1
   for entry in synth:regent_rq-synth floorplan:regent_rq-floorplan place:regent_rq-place cts:regent_rq-cts \
-      grt:regent_rq-grt route:regent_rq-route finish:regent_rq-finish eco:regent_rq-eco; do
+      grt:regent_rq-grt route:regent_rq-route finish:regent_rq-finish eco:regent_rq-eco-checked; do
     stage regent_rq "${entry%%:*}" "${entry#*:}" || { top_built=0; break; }
   done
 

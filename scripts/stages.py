@@ -191,6 +191,9 @@ def stage_inputs(level):
     # the ECO's and the abstract's scripts
     sourced_scripts(os.path.join(ROOT, "flow", level, "eco.tcl"), scripts["eco"])
     scripts["eco"].add(os.path.join(ROOT, "flow/eco.mk"))
+    if level == "regent_rq":
+        for path in ("flow/regent_rq_eco.mk", "flow/regent_rq/eco_figures.tcl", "scripts/eco_check.py"):
+            scripts["eco"].add(os.path.join(ROOT, path))
     if level == "rq_plane":
         sourced_scripts(os.path.join(ROOT, "flow/lib/abstract.tcl"), scripts["abstract"])
 

@@ -1,14 +1,8 @@
 # regent_rq timing ECO on the routed database
-#
+
 # Inputs: ECO_SOURCE (folder of 6_final.odb and 6_final.spef), ECO_RESULTS (folder that gets
 # 6_1_fill.odb), ECO_SDC (the functional constraints) and PLANE_ABSTRACT (the partition's views).
-#
-# Reads the routed top with its extracted parasitics at SS and FF. Where setup or hold is below
-# its margin, it repairs timing as the tree's step does, moves only new and resized cells, takes
-# the wires off every net whose pins changed or moved, and routes those nets again, globally and
-# in detail. It then places the fill cells again and writes the fill stage, from which the flow
-# writes the final views. A database that meets both margins is left as it is.
-
+# A database that meets both margins is left as it is.
 set corners {SS FF}
 set setup_margin 5.0
 set hold_margin 5.0
@@ -89,6 +83,124 @@ proc snapshot {} {
   return [list $insts $nets]
 }
 
+# The kit's LVT, RVT and SLVT cells differ only in their implant layers, so a swap between them
+# keeps the cell's place and wires
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master ""
+}
+
+# Name the instances that are new, moved or of another footprint since the snapshot
+proc moved_insts {} {
+  set moved [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::insts_before $name]} {
+      dict set moved $name 1
+      continue
+    }
+    lassign [dict get $::insts_before $name] master x y orient
+    if {[footprint $master] ne [footprint [[$inst getMaster] getName]] ||
+        [list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      dict set moved $name 1
+    }
+  }
+  return $moved
+}
+
+# Name the nets whose pins changed or that reach a moved instance
+proc touched_nets {moved} {
+  set touched [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    if {![dict exists $::nets_before $name] || [dict get $::nets_before $name] ne $pins} {
+      dict set touched $name 1
+      continue
+    }
+    foreach pin $pins {
+      if {[dict exists $moved [lindex $pin 0]]} {
+        dict set touched $name 1
+        break
+      }
+    }
+  }
+  return $touched
+}
+
+# Legalize with every instance of its old footprint locked, so that only new and resized cells move
+proc legalize {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::insts_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [footprint [lindex [dict get $::insts_before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[catch {detailed_placement} message]} {
+    # Upsized cells in full rows find no site with their neighbours held, so free every cell then
+    puts "eco: detailed placement with unchanged cells locked failed ($message), placing again with every cell free"
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set locked {}
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Estimate the touched nets from the legal placement; every other net keeps its extracted parasitics
+proc estimate_touched {touched} {
+  est::set_parasitics_src placement
+  set count 0
+  foreach net [get_nets *] {
+    if {[dict exists $touched [[sta::sta_to_db_net $net] getName]]} {
+      est::estimate_parasitic_net $net
+      incr count
+    }
+  }
+  puts "eco: $count of [dict size $touched] changed nets estimated from the legal placement"
+}
+
+# Place each new hold buffer at the load at the end of its chain, so that the new nets are short and the
+# long wire keeps its own driver
+proc place_hold_buffers {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $::insts_before [$inst getName]] || ![string match hold* [$inst getName]]} continue
+    set load $inst
+    for {set step 0} {$step < 32} {incr step} {
+      set next ""
+      foreach iterm [$load getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set sinks {}
+        foreach sink [[$iterm getNet] getITerms] {
+          if {[$sink isInputSignal]} {
+            lappend sinks $sink
+          }
+        }
+        if {[llength $sinks] == 1} {
+          set next [[lindex $sinks 0] getInst]
+        }
+      }
+      if {$next eq ""} break
+      set load $next
+      if {[dict exists $::insts_before [$load getName]] || ![string match hold* [$load getName]]} break
+    }
+    if {$load ne $inst} {
+      $inst setLocation {*}[$load getLocation]
+      $inst setPlacementStatus PLACED
+      incr count
+    }
+  }
+  puts "eco: $count hold buffers placed at their loads"
+}
+
 # Repair on the routed database: fillers out, the global router tracking the edits
 remove_fillers
 lassign [snapshot] insts_before nets_before
@@ -99,72 +211,50 @@ lassign [snapshot] insts_before nets_before
 estimate_parasitics -placement
 read_parasitics
 global_route -start_incremental -allow_congestion
-# Resize only for setup: the repair's buffering builds its trees from the global routes, which a
-# routed database does not hold in full (RSZ-0074 on route 2)
-# Slew and capacitance limits by buffering and sizing, first: the routed nets keep their extracted
-# parasitics and the new ones are estimated. Run after the setup repair it stopped on RSZ-0074 again
-# on route 3. A failure is reported and the repair goes on without it.
-if {[catch {repair_design -verbose} message]} {
-  puts "eco: repair_design failed ($message); slew and capacitance left to the sizing"
-}
+
+# Resize for setup, without buffering: a routed database holds no global routes for most nets (RSZ-0074)
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -verbose
+
+# Repair hold, then move the delay cells to their loads and legalize
 repair_timing -hold -hold_margin $hold_margin -verbose
+place_hold_buffers
+legalize
+estimate_touched [touched_nets [moved_insts]]
 
-# Only new and resized cells move while the placement is legalized
-set changed_insts {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $insts_before $name] &&
-      [lindex [dict get $insts_before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed_insts $name
+# Repair slew and capacitance on the changed nets only. Buffers that route 6's ECO added to the routed
+# nets under the macro rows were routed at up to five times their span, and their slew rose to 1.6 ns.
+set held {}
+set touched [touched_nets [moved_insts]]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $touched [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held $net
   }
 }
-if {[catch {detailed_placement} message]} {
-  # Upsized cells in full rows find no site with their neighbours held, so free every cell then
-  puts "eco: detailed placement with unchanged cells locked failed ($message), placing again with every cell free"
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set locked {}
-  detailed_placement
+if {[catch {repair_design -verbose} message]} {
+  puts "eco: repair_design failed ($message)"
 }
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach net $held {
+  $net setDoNotTouch 0
 }
+
+# Check setup on the result by sizing again, then legalize and estimate what moved
+legalize
+estimate_touched [touched_nets [moved_insts]]
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -verbose
+legalize
 check_placement -verbose
-puts "eco: [llength $changed_insts] instances new or resized"
+set moved [moved_insts]
+set touched [touched_nets $moved]
+estimate_touched $touched
+measure placed
 
-# Take the wires off every net whose pins changed, or that reaches a new, resized or moved instance
-set moved [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $insts_before $name] ||
-      [dict get $insts_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-    dict set moved $name 1
-  }
-}
+# Take the wires off every touched net
 set rewired 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
-  if {!$touched} {
-    foreach pin $pins {
-      if {[dict exists $moved [lindex $pin 0]]} {
-        set touched 1
-        break
-      }
-    }
-  }
-  if {$touched && [$net getWire] ne "NULL"} {
+  if {[dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rewired
   }

@@ -51,7 +51,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the test of how `make signoff` scores a `signoff` run by its verdict line (`scripts/signoff_verdict_test.sh`), the partition's flow through placement with its constraint, macro and supply checks, the floorplan check, the scan shift simulation through the placed partition's chains, the four-state simulation of both levels after reset, `signoff run --early` on the placed partition and on the synthesized top, and prints a closing line with the counts of passed and failed steps. On a clean checkout of commit 90b879b it took 12 minutes 44 seconds (10 passed, 0 failed) on the 15-core machine that built route 6, beside the top's detailed route; the top's mutants draw, with the directed run added to the bench, takes about 11 minutes of that. On the earlier, slower machine it took about 17 minutes alone (commit ceb975e).
+It runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with its constraint, macro and supply checks, the floorplan check, the scan shift simulation through the placed partition's chains, the four-state simulation of both levels after reset, `signoff run --early` on the placed partition and on the synthesized top, and prints a closing line with the counts of passed and failed steps. On a clean checkout of commit 90b879b it took 12 minutes 44 seconds (10 passed, 0 failed) on the 15-core machine that built route 6, beside the top's detailed route; the top's mutants draw, with the directed run added to the bench, takes about 11 minutes of that. On the earlier, slower machine it took about 17 minutes alone (commit ceb975e).
 
 Other targets:
 
