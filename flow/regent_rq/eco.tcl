@@ -84,7 +84,7 @@ proc snapshot {} {
 }
 
 # The kit's LVT, RVT and SLVT cells differ only in their implant layers, so a swap between them
-# keeps the cell's place and wires
+# keeps the cell's place. The resizer still takes the wires off every net of a cell that it resizes.
 proc footprint {master} {
   regsub {_ASAP7_75t_(L|R|SL)$} $master ""
 }
