@@ -11,9 +11,10 @@ behind the floorplan in the page *Regent-RQ specification*.
 
 The block is not signed off. The partition ``rq_plane`` passes sign-off on
 rq_plane route 5. The top's current layout is route 6, built on floorplan 2
-with clock tree 6 from the current RTL, followed by the flow's timing ECO.
-Route 6 misses setup, hold, port register skew, clock slew, and the slew and
-capacitance limits, before the ECO and after it, as listed in *Results*. Every figure below names the run that produced
+with clock tree 6 from the current RTL, followed by the flow's timing ECO
+(ECO 2). Route 6 misses setup, hold, port register skew, clock slew, and the
+slew and capacitance limits, before the ECO and after it, as listed in
+*Results*. Every figure below names the run that produced
 it, and a figure that was not measured on route 6 or on rq_plane route 5 is
 marked so.
 
@@ -207,16 +208,16 @@ the block's 3%.
      - 0.83%
      - rq_plane route 5, its sign-off run
    * - ``regent_rq``, against 2%
-     - 1.95%
+     - 1.96%
      - 1.60%
-     - route 6 after its timing ECO, sign-off run (the same before it)
+     - route 6 after ECO 2, sign-off run
    * - Both levels summed, against 3%
-     - 2.75%
-     - 2.42%
-     - route 6 after its timing ECO, ``make check-targets``
+     - 2.76%
+     - 2.43%
+     - route 6 after ECO 2, ``make check-targets``
 
-The block draws 304.96 mW at TT on the testbench's sustained workload (route 6
-after its timing ECO, sign-off run). Each partition is counted in it at the
+The block draws 304.82 mW at TT on the testbench's sustained workload (route 6
+after ECO 2, sign-off run). Each partition is counted in it at the
 32.87 mW of its own sign-off run (rq_plane route 5). The macros' power in these
 figures is the specification's estimate (4 mW for each 64x256 macro, 3 mW for
 each 128x64 and 2 mW for each 64x64), so every power and IR figure is an
@@ -254,15 +255,15 @@ arrival at the registers, counted from the block's pin.
      - FF
      - Run
    * - ``regent_rq`` ``clk`` (mean of 6,562 registers)
-     - 536.2 ps
-     - 415.8 ps
-     - 346.8 ps
-     - route 6 after its timing ECO, ``make port-clock``
+     - 536.5 ps
+     - 416.1 ps
+     - 347.1 ps
+     - route 6 after ECO 2, ``make port-clock``
    * - ``regent_rq`` ``ring_clk`` (mean of 58 registers)
-     - 336.2 ps
-     - 248.5 ps
-     - 197.1 ps
-     - route 6 after its timing ECO, ``make port-clock``
+     - 336.3 ps
+     - 248.6 ps
+     - 197.2 ps
+     - route 6 after ECO 2, ``make port-clock``
    * - ``rq_plane`` ``clk`` (mean of 4,112 registers)
      - 274.5 ps
      - 199.2 ps
@@ -274,10 +275,9 @@ arrival at the registers, counted from the block's pin.
      - 52.1 ps
      - rq_plane route 5, ``make port-clock``
 
-On route 6 after its timing ECO the top's ``clk`` registers spread over
-118.0 ps at SS, and its port registers lie up to 45.9 ps from their mean at
-SS, against 44.45 ps (5% of the period), with 11 of the 666 over; at TT and
-FF they lie within 41.4 and 38.7 ps. The partition's port registers lie
+On route 6 after ECO 2 the top's ``clk`` port registers lie up to 45.7 ps
+from their mean at SS, against 44.45 ps (5% of the period), with 4 of the
+666 over; at TT and FF they lie within 40.9 and 38.2 ps. The partition's port registers lie
 within 27.5 ps at SS (rq_plane route 5). All figures are from ``make
 port-clock``.
 
@@ -337,7 +337,7 @@ Every flop is a scan flop, and the chains never mix the two clocks. Hold
 10 ns (100 MHz) on both clocks. The chain lengths below were counted on the
 netlists of route 6 and rq_plane route 5, whose scan shift simulation passed
 through all six chains (23,792 flops, ``make scan-shift LEVEL=regent_rq`` on
-route 6 before and after its timing ECO). On those netlists every chain returns its
+route 6 before its timing ECO and after ECO 2). On those netlists every chain returns its
 input bits uninverted. Each stage of a chain inverts, so take the polarity
 from the netlist that you are given.
 
@@ -441,8 +441,8 @@ Results
 
 The top's figures are from route 6, checked by the sign-off command
 (version 1.6d) on its final views with the partition's abstract from
-rq_plane route 5, after the timing ECO that the flow runs on the routed
-database and, for comparison, before it. The partition's are from rq_plane
+rq_plane route 5, after ECO 2, the timing ECO that the flow runs on the
+routed database, and, for comparison, before it. The partition's are from rq_plane
 route 5 at its freeze outline. Timing that passes through the macros, and
 every power and IR figure, rests on the macros' abstract, typical-only views
 and is an estimate.
@@ -466,27 +466,28 @@ and is an estimate.
        entry and ``record`` on an earlier route's figures)
    * - Setup at SS, ``func`` (estimate)
      - +42.9 ps
-     - -654.1 ps (1,660 of 19,280 endpoints)
+     - -132.9 ps (575 of 19,280 endpoints)
      - -240.2 ps (2,164 endpoints)
    * - Setup at TT and FF, ``func`` (estimate)
      - met
-     - -307.2 ps (86 endpoints), -210.3 ps (22)
+     - +1.2 ps, +80.8 ps
      - -28.4 ps (18 endpoints), met
    * - Hold, ``func`` (estimate)
      - +8.2 ps at FF
-     - met at SS, -9.8 ps at TT, -18.7 ps at FF (91 endpoints)
+     - met at SS, -2.9 ps at TT, -12.3 ps at FF (91 endpoints, host
+       request inputs)
      - -51.2 ps at SS, -61.0 ps at FF (820 endpoints)
    * - Port register skew at SS, against 44.45 ps
      - 27.5 ps (``make port-clock``)
-     - 45.9 ps (11 of 666 port registers over)
+     - 45.7 ps (4 of 666 port registers over)
      - 45.7 ps (4 over)
    * - Clock slew at TT, against 60 ps
      - met
-     - 86.5 ps (4 clock pins over)
+     - 84.8 ps (2 clock pins over)
      - 86.6 ps (5 clock pins over)
    * - Pins over the slew limit at SS, over the capacitance limit
      - 0, 0
-     - 1,067, 1 (69.6 fF)
+     - 1,503, 1 (27.44 fF)
      - 1,790, 1 (27.66 fF)
    * - Router violations, DRC
      - 0, passes
@@ -498,13 +499,13 @@ and is an estimate.
      - pass
    * - Power at TT (estimate)
      - 32.87 mW
-     - 304.96 mW with the partitions
+     - 304.82 mW with the partitions
      - 304.54 mW
 
-The ECO clears most hold misses, but its hold buffers drive long wires into
-the reorder macros' write data, so setup after it is worse than before it.
-Route 6 before the ECO is the better starting point for the closure that
-remains.
+The ECO leaves setup, hold, slew and capacitance at least as good as on the
+routed views at every corner, which its own check confirms. The setup misses
+that remain are led by the read stage into the drain register, and the hold
+misses lie on the host request inputs.
 
 Flat timing across both levels (route 6 with rq_plane route 5, ``make
 flat-timing``, estimates):
@@ -518,23 +519,23 @@ flat-timing``, estimates):
      - Setup WNS, before the ECO
      - Hold WNS, before the ECO
    * - ``func``, SS
-     - -654.1 ps
-     - -4.4 ps
+     - -132.9 ps
+     - +3.6 ps
      - -240.2 ps
      - -76.8 ps
    * - ``func``, FF
-     - -210.3 ps
-     - -25.2 ps
+     - +80.8 ps
+     - -20.8 ps
      - +76.8 ps
      - -73.8 ps
    * - ``shift``, SS
      - +617.0 ps
-     - +4.2 ps
+     - +8.6 ps
      - +617.0 ps
      - -76.8 ps
    * - ``shift``, FF
      - +746.6 ps
-     - -17.4 ps
+     - -17.9 ps
      - +746.6 ps
      - -73.8 ps
 
@@ -546,8 +547,11 @@ sprayer's registered weights into the plane request registers. The hold
 misses lie on the partitions' write data (``u_planeN/wr_data``) into the
 top's plane registers, and flat timing reads them 12.8 ps worse at FF than
 the sign-off run with the partition's abstract. After the ECO the worst
-setup paths run from the plane registers into the macros' write data
-through the ECO's hold buffers.
+setup paths run from the read stage into the drain register, from
+``host_rsp_ready`` into the host response registers and from the owner
+registers into the macros' write data, and every hold miss, in flat timing
+as in the sign-off run, lies on the host request inputs into ``u_request``'s
+registers.
 
 Hand-off views
 --------------
@@ -618,13 +622,13 @@ fails.
 Known limits and open items
 ---------------------------
 
-* The block is not signed off. On route 6 after its timing ECO the top
+* The block is not signed off. On route 6 after ECO 2 the top
   misses setup, hold, port register skew, clock slew, and the slew and
   capacitance limits (see *Results*), while its static drop is within its
   share. The partition is signed off on rq_plane route 5.
-* Route 6 leaves 93 nets routed at over three times their span after its
-  timing ECO (60 before it), none of them a clock net, where the floorplan allows none but the scan and ring chains.
-* ``make handoff`` passed on route 6 after its timing ECO. Its views carry
+* Route 6 leaves 57 nets routed at over three times their span after ECO 2
+  (60 before it), none of them a clock net, where the floorplan allows none but the scan and ring chains.
+* ``make handoff`` passed on route 6 after ECO 2. Its views carry
   the misses above, so use them for trial integration only.
 * The bump points of the IR analysis are written from floorplan 2's
   floorplan (``make regent_rq-sources``), and route 6's drop was read with

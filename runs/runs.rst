@@ -459,3 +459,13 @@ macros. Overflow is the global router's total over all layers.
      - passed (``signoff``, 250 windows), before and after the ECO
      - 61,996 design area (final report, before the ECO)
      - regent_rq_route_6.rst
+   * - regent_rq ECO 2
+     - regent_rq
+     - route 6's views after the mended ECO (commit 21ae5d5) by ``make signoff``, 85 min on eight threads; its check passed; ``signoff`` 1.6d
+     - -132.9 (``signoff``, func/SS), met at TT and FF; -130.0 placed
+     - -13,490 (575 endpoints)
+     - -12.3 at FF (``signoff``, 91 endpoints, host request inputs)
+     - 57 nets over three times their pins' half perimeter (60 before the ECO)
+     - passed (``signoff``, 250 windows)
+     - not read
+     - regent_rq_eco_2.rst

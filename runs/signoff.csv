@@ -1,19 +1,19 @@
 name,figure,value
 regent_rq,bench_cycles_per_1000_packets,4250
 regent_rq,bench_latency_cycles,12
-regent_rq,cell_area_um2,8599.37
+regent_rq,cell_area_um2,8585.04
 regent_rq,core_area_um2,117484
 regent_rq,die_area_um2,119001
 regent_rq,excepted_endpoints,44
 regent_rq,exceptions,10
-regent_rq,hold_slack_ns,-0.018677
+regent_rq,hold_slack_ns,-0.012338
 regent_rq,max_delays_ns,0.889
 regent_rq,period_ns,0.889
-regent_rq,power_mw,304.962
-regent_rq,setup_slack_ns,-0.654128
+regent_rq,power_mw,304.818
+regent_rq,setup_slack_ns,-0.132873
 regent_rq,synth_cells,40625
 regent_rq,timed_endpoints,40934
-regent_rq,wire_length_um,2.14002e+06
+regent_rq,wire_length_um,2.12624e+06
 rq_plane,bench_cycles_per_1000_packets,4250
 rq_plane,bench_latency_cycles,12
 rq_plane,cell_area_um2,3154.43
