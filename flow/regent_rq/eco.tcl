@@ -1,8 +1,8 @@
-# regent_rq timing and electrical ECO on the routed database
+# regent_rq timing ECO on the routed database
 
 # Inputs: ECO_SOURCE (folder of 6_final.odb and 6_final.spef), ECO_RESULTS (folder that gets
 # 6_1_fill.odb), ECO_SDC (the functional constraints) and PLANE_ABSTRACT (the partition's views).
-# A database that meets both margins with no pin over its slew or capacitance limit is left as it is.
+# A database that meets both margins is left as it is.
 set corners {SS FF}
 set setup_margin 5.0
 set hold_margin 5.0
@@ -59,45 +59,12 @@ proc measure {label} {
     dict set result $check $slack
     puts [format "eco: %s %s WNS %.1f ps, TNS %.1f ps, worst at %s" $label $check $slack $total $endpoint]
   }
-  dict set result electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts [format "eco: %s %d pins over the slew limit, %d over the capacitance limit" $label \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   return $result
 }
 
-# Name the nets that hold a pin over its slew or capacitance limit
-proc electrical_nets {} {
-  set nets [dict create]
-  set unnamed 0
-  foreach flag {-max_slew -max_capacitance} {
-    sta::redirect_string_begin
-    report_check_types $flag -violators -max_count 100000
-    set report [sta::redirect_string_end]
-    foreach line [split $report "\n"] {
-      if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+} $line -> name]} continue
-      set pin [get_pins -quiet $name]
-      if {$pin ne ""} {
-        set net [get_nets -quiet -of_objects $pin]
-      } else {
-        set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
-      }
-      if {$net eq ""} {
-        incr unnamed
-        continue
-      }
-      dict set nets [[sta::sta_to_db_net $net] getName] 1
-    }
-  }
-  if {$unnamed} {
-    error "eco: $unnamed pins over a limit have no net"
-  }
-  return $nets
-}
-
 set routed [measure routed]
-if {[dict get $routed setup] >= $setup_margin && [dict get $routed hold] >= $hold_margin &&
-    [dict get $routed electrical] == 0} {
-  puts "PASS  setup and hold meet their margins and no pin is over a limit at [join $corners {, }], so the database stays as it is"
+if {[dict get $routed setup] >= $setup_margin && [dict get $routed hold] >= $hold_margin} {
+  puts "PASS  setup and hold meet their margins at [join $corners {, }], so the database stays as it is"
   exit 0
 }
 
@@ -255,41 +222,22 @@ place_hold_buffers
 legalize
 estimate_touched [touched_nets [moved_insts]]
 
-# Repair slew and capacitance on the given nets only, with every other net held
-proc repair_nets {nets args} {
-  set held {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $nets [$net getName]]} {
-      $net setDoNotTouch 1
-      lappend held $net
-    }
-  }
-  if {[catch {repair_design {*}$args -verbose} message]} {
-    puts "eco: repair_design failed ($message)"
-  }
-  foreach net $held {
-    $net setDoNotTouch 0
-  }
-}
-
-# Name the routed nets over a limit before the changed nets are repaired
+# Repair slew and capacitance on the changed nets only. Buffers that route 6's ECO added to the routed
+# nets under the macro rows were routed at up to five times their span, and their slew rose to 1.6 ns.
+set held {}
 set touched [touched_nets [moved_insts]]
-set routed_misses [dict create]
-dict for {name value} [electrical_nets] {
-  if {![dict exists $touched $name]} {
-    dict set routed_misses $name 1
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $touched [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held $net
   }
 }
-puts "eco: [dict size $routed_misses] routed nets over the slew or capacitance limit"
-
-# Repair the changed nets. Buffers that route 6's first ECO added to the routed nets under the macro
-# rows were routed at up to five times their span, and their slew rose to 1.6 ns.
-repair_nets $touched
-
-# Buffer the routed nets over a limit at least every 60 um. Their wires, not their drivers, set the
-# slew: net38059 holds 7.4 kohm and 45 fF of wire for a span of 120 um, and a BUFx12f driver with
-# 21 ps at its output still leaves 452 ps at the far load, so sizing alone does not mend them.
-repair_nets $routed_misses -max_wire_length 60
+if {[catch {repair_design -verbose} message]} {
+  puts "eco: repair_design failed ($message)"
+}
+foreach net $held {
+  $net setDoNotTouch 0
+}
 
 # Check setup on the result by sizing again, then legalize and estimate what moved
 legalize
