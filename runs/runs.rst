@@ -469,3 +469,13 @@ macros. Overflow is the global router's total over all layers.
      - passed (``signoff``, 250 windows)
      - not read
      - regent_rq_eco_2.rst
+   * - regent_rq ECO 3
+     - regent_rq
+     - route 6's views after the ECO that also buffers the routed nets over the slew or capacitance limit (commit 722e196) by ``make signoff``, 147 min on eight threads; its check passed; ``signoff`` 1.6d; not adopted, since setup and hold came out worse than after ECO 2
+     - -141.9 (``signoff``, func/SS), -7.2 at TT; -130.0 placed
+     - -13,950 (611 endpoints)
+     - -12.7 at FF (``signoff``, 81 endpoints, host request inputs)
+     - 59 nets over three times their pins' half perimeter (57 after ECO 2)
+     - passed (``signoff``, 250 windows)
+     - not read
+     - regent_rq_eco_3.rst

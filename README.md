@@ -37,7 +37,7 @@ Figures come from the runs named. Timing and power involve the register-file and
 - The partition's detailed route took 1 hour 13 minutes on eight threads on the earlier machine (route 3) and 40 minutes on this one (route 4), with the same iterations; its first three iterations work on far more than the violations' surroundings, so its time follows the block's whole wiring rather than a few hard spots (runs/rq_plane_route_4.rst).
 - The rebudget from flat timing has not been made. Route 6 after ECO 2 has its flat timing, but its setup misses lie on the top's own paths and its hold misses on host request inputs into the top's own registers, in flat timing as in `signoff` (runs/regent_rq_eco_2.rst). The partition is closed to the first split of the budgets.
 - The top's static drop on route 6 is 1.96% on VDD after ECO 2 against its 2% (`signoff`, an estimate; 1.95% before it), up from 1.55% on route 5; the worst point lies in the top cell row at the north edge near x = 263 um, beside cells that the repairs placed there, and the rise was not analysed further. Summed with the partition's, the drop is 2.76% and 2.43% against 3% (`make check-targets`). `make regent_rq-ir-estimate` gives the flow's own `analyze_power_grid` estimate on a placed database, which `signoff` cannot extract; it read route 2's copy about 1.1 points above `signoff` (runs/regent_rq_ir_band.rst).
-- The top's timing ECO (`flow/regent_rq/eco.tcl`, run by `make signoff` as `make regent_rq-eco-checked` after the finish stage) sizes for setup, repairs hold, places each new delay cell at its load, repairs slew and capacitance on the nets that it changed, sizes for setup again and routes the changed nets (runs/regent_rq_eco_2.rst). `flow/regent_rq/eco_figures.tcl` measures setup, hold, slew and capacitance of the final views one corner a session before and after the edit, and `scripts/eco_check.py` fails the stage where any of them is worse (a slack that stays at or above zero counts as no worse). It failed on route 6's first ECO, whose hold cells drove long wires (-654.1 ps at SS), and passes on ECO 2. It does not compare port skew or clock slew, and the ECO leaves the slew misses of the routed views (1,503 pins) as they are. The resizer takes the wires off every net of a cell that it resizes, a threshold swap included, so ECO 2 routed 5,427 nets again; its detailed route needs the machine's memory to itself (37.5 GB at its peak on route 6's first ECO).
+- The top's timing ECO (`flow/regent_rq/eco.tcl`, run by `make signoff` as `make regent_rq-eco-checked` after the finish stage) sizes for setup, repairs hold, places each new delay cell at its load, repairs slew and capacitance on the nets that it changed, sizes for setup again and routes the changed nets (runs/regent_rq_eco_2.rst). `flow/regent_rq/eco_figures.tcl` measures setup, hold, slew and capacitance of the final views one corner a session before and after the edit, and `scripts/eco_check.py` fails the stage where any of them is worse (a slack that stays at or above zero counts as no worse). It failed on route 6's first ECO, whose hold cells drove long wires (-654.1 ps at SS), and passes on ECO 2. It does not compare port skew or clock slew, and the ECO leaves the slew misses of the routed views (1,503 pins at SS, worst 0.537 ns, against route 5's 2,264 pins and 0.48 ns) and their capacitance miss (27.44 fF against route 5's 25.97 fF) as they are. Their wires set the slew, so sizing the drivers does not mend them. ECO 3 (commit 722e196, runs/regent_rq_eco_3.rst) also buffered those nets at least every 60 um. It cut the slew misses at SS to 273 pins (worst 0.453 ns) and met port register skew, but left the capacitance pin at 26.00 fF, setup at SS 9.0 ps worse (-141.9 ps), setup at TT missed (-7.2 ps) and hold at FF 0.4 ps worse, after routing 6,097 nets again. A new ECO may not leave a listed miss larger than before, so the flow keeps ECO 2. The resizer takes the wires off every net of a cell that it resizes, a threshold swap included, so ECO 2 routed 5,427 nets again; its detailed route needs the machine's memory to itself (37.5 GB at its peak on route 6's first ECO).
 - Three global routes that ended with overflow stopped their stage right after the flow's antenna repair (EST-0005 from `estimate_parasitics -global_routing`), so they wrote no database and gave no timing; a fourth, run with `SKIP_ANTENNA_REPAIR=1`, went on past that point (runs/regent_rq_place_15.rst). The cause inside the repair was not traced. The committed flow's global route ends without overflow and is not affected.
 - `make handoff` passed on route 6 after ECO 2: it wrote every view, and the flat GDS holds the 4 partitions and 30 macros that the netlists hold. The views carry the misses listed above, so they are for trial integration, not a release.
 - Mutant 17 of the partition's `mutants` draw (the write clock of the sequence FIFO macro inverted) survives because no input reaches the one case that it changes. The inverted clock writes each entry half a cycle early, which shows only when a read takes the address being written in the same cycle. That needs 128 unread entries, but `req_ready` keeps the FIFO at 128 entries or fewer, and the staged register holds one of them whenever two or more are unread, so at most 127 are unread. `make formal` proves by induction that no write meets a read of its address (formal/sequence.sby), and `make formal-cover` reaches a full FIFO at cycle 132.
